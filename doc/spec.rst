@@ -1,0 +1,696 @@
+=================================================
+dap device-assignment partitioner: specification
+=================================================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+The block ``dap`` splits the root ports and memory of a partitioned server
+I/O hub among up to 16 domains. Each root-port request is looked up in a
+device table, which gives the requester's domain, and in a domain address
+map, which gives the domains that may read and write the request's 32 GiB
+granule. Passing requests leave on the coherent fabric tagged with their
+domain and hold a tracker entry until their completion returns. Failing
+requests are answered with a 32-bit reject. A 4-way, 256-set snoop filter
+records the lines that devices behind the hub cache and answers the home
+agent's snoops. A move engine reassigns one device to another domain while
+traffic runs. A 32-bit register ring on its own clock loads the tables and
+starts moves.
+
+The block is one flat level in ASAP7, with RVT and LVT cells only, seven
+SRAM macros and about 50,000 standard-cell instances. It performs one lookup
+per core clock at 800 MHz, which is 51.2 GB/s of 64-byte requests
+(section 16.10). Every format, register and ordering rule that is seen at the
+ports is given in the interface specification, cited below as interface.
+
+The block's sizes are set by the parameters below, which are held in the
+package ``dap_pkg``.
+
+=====================  =====  =================================================
+Parameter              Value  Meaning
+=====================  =====  =================================================
+TRACKER_ENTRIES        64     Port round trip, in cycles, covered at full rate
+                              (48 to 80, set after the first synthesis)
+REQ_ENTRIES            67     Request entries, TRACKER_ENTRIES + 3
+WBEVC_RESERVE          2      Request entries that only WB and EVC may take
+BI_ENTRIES             16     Back-invalidate entries
+WALK_BI_LIMIT          12     Back-invalidate entries the flush walk may hold
+ALLOC_QUEUE_DEPTH      16     Places for RDS and RDO filter updates
+RELEASE_QUEUE_DEPTH    8      Places for EVC and WB filter updates
+WRITE_QUEUE_DEPTH      4      Filter writes waiting for a slot
+SKID_DEPTH             2      Root-port skid buffer
+HOLD_DEPTH             8      Held headers of a moving device
+SNOOP_QUEUE_DEPTH      4      Snoop input queue
+RING_NODE_ID           1      Node number on the register ring
+=====================  =====  =================================================
+
+Clocks, resets and modes
+========================
+
+The block has two clocks, which are asynchronous to each other.
+
+========  ===========  ============  =================  ====================
+Clock     Functional   Scan shift    Registers          Enters
+          mode func    mode shift    (estimate)
+========  ===========  ============  =================  ====================
+clk       1.25 ns      10 ns         10,000             South edge, centre
+ring_clk  5.0 ns       10 ns         600                South edge
+========  ===========  ============  =================  ====================
+
+Clock uncertainty is 40 ps for setup and 8 ps for hold in both modes. In the
+functional mode scan_en and test_mode are held at 0, and in scan shift both
+are 1.
+
+The resets rst_n and ring_rst_n are active low and asynchronous to both
+clocks. Each is sampled by a two-flop synchronizer in its own domain, and
+every other register has a synchronous reset, since no ASAP7 scan flop has
+an asynchronous one. Each synchronized reset also crosses into the other
+domain through a two-flop synchronizer and returns that domain's end of the
+ring crossing to idle. In test_mode the synchronizers are bypassed and the
+reset comes straight from the port. Each reset must be held low for at least
+40 ns with both clocks running (section 16.6). What each reset does alone is
+stated in interface, section 10.
+
+rst_n resets the core together with the block's partners on clk (root ports,
+fabric and home agent), so a transfer in flight at those ports is abandoned
+on both sides. ring_rst_n resets the ring node alone while the core runs.
+Tables, moves, status and counters are core state and survive a ring reset.
+
+Ports
+=====
+
+The ports fall into the interfaces below. Every output comes straight from a
+register and every input goes straight into one. The full port list with
+widths and budgets is in interface, section 2.
+
+=================  =====  =====================================  ==========
+Interface          Edge   Ports                                  Budget
+=================  =====  =====================================  ==========
+Root-port request  West   rp_req_valid, rp_req_ready,            560 ps
+                          rp_req_hdr
+Root-port reject   West   rp_rej_valid, rp_rej_data              560 ps
+Fabric request     East   fab_req_valid, fab_req_hdr,            500 ps
+                          fab_req_domain, fab_req_tid,
+                          fab_req_credit
+Fabric completion  East   fab_cpl_valid, fab_cpl_data            500 ps
+Snoop              North  snp_req_valid, snp_req_ready,          810 ps
+                          snp_req_data, snp_rsp_valid,
+                          snp_rsp_data
+Ring               South  ring_in_valid, ring_in_data,           2.0 ns
+                          ring_out_valid, ring_out_data
+Clocks and resets  South  clk, rst_n, ring_clk, ring_rst_n       none
+Test               South  scan_en, test_mode, scan_in,           2.0 ns in
+                          scan_out                               shift
+=================  =====  =====================================  ==========
+
+Request pipeline
+================
+
+The request pipeline takes one request a cycle. It is fed by a skid buffer
+of two headers. rp_req_ready comes from a register that is loaded from the
+skid buffer's fill before each edge, so it is high only while two places are
+free, one for a beat taken at the loading edge and one for a beat taken at
+the next. Ready is low during core reset and until the snoop filter's
+initialization walk has finished.
+
+The stages are listed below. Each stage holds one request.
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+R0     Ingress register at the west edge. While a move holds a device, a
+       request of that bus and device other than WB and EVC enters the hold
+       buffer, or goes on marked for retry when the buffer is full. After
+       the hold is released, held requests replay in order ahead of new ones.
+R1     Request register near the table macros. It drives the device-table
+       address (bus) and the mask-table address (address bits [45:38]).
+R2     Table data arrives. The domain (device-table row bits
+       [device*4 +: 4]) and the read and write masks (mask row bits
+       [lane*16 +: 16], lane = address bits [37:35]) are selected and
+       registered. The line is registered at the tracker at the R2 edge and
+       matched during R2 against every busy coherent tracker entry and every
+       pending filter update. The match result is registered into R3.
+R3     Checks and allocation. The first rule of interface, section 4 that
+       applies decides whether the request is rejected, stalls or is
+       forwarded. A forwarded request takes a tracker entry, a credit and,
+       if it is coherent, an update place at the R3 edge.
+R4     Fabric output register at the east edge, or reject register at the
+       west edge.
+=====  ========================================================================
+
+Two conditions hold the pipeline. R3 stalls when no credit is available or
+the egress is taken by a back-invalidate in that cycle, and this is the only
+stall at R3. R1 holds for a cycle, and R0 and the skid buffer with it, when
+the ring or the move engine owns the table port, and a bubble enters R2.
+
+When R3 stalls, the selected domain and masks of the request in R2 are kept
+in a stall copy and used when R3 moves on, because the macros read the next
+row at the stalled edge.
+
+No request waits at R3 on a match. An RDS or RDO that meets a coherent
+entry, a pending update or the coherent request just ahead on its line is
+rejected with reason retry. RD, WR, EVC and WB are never rejected for a
+match, so a write-back that answers a back-invalidate always passes. An EVC
+or WB that meets an RDS, RDO or back-invalidate of its line is forwarded with
+its filter update skipped, which leaves the line recorded and is safe.
+
+Tracker
+=======
+
+The tracker holds REQ_ENTRIES request entries and BI_ENTRIES back-invalidate
+entries. A request entry holds busy, coherent, skip_update, the opcode, the
+40-bit line, the domain and the 13-bit bus and device. A back-invalidate
+entry holds busy, sent, the line, the old domain and a flag that marks the
+flush walk's entries. RDS, RDO, EVC, WB and back-invalidate entries are
+coherent.
+
+A forwarded request takes the lowest free request entry. RD, WR, RDS and RDO
+may hold at most REQ_ENTRIES - 2 entries between them, and WB and EVC may
+take any, so a write-back always finds an entry unless WB and EVC themselves
+fill the tracker.
+
+Completions enter the register C0 at the east edge. During C1 the tracker
+ID is decoded, and at the C1 edge the entry's busy bit clears. If the entry
+is coherent, has no skip_update and the completion reports no error, its
+filter update enters the allocation queue (RDS, RDO) or the release queue
+(EVC, WB). Otherwise the place that the request reserved is returned at the
+same edge. A back-invalidate completion frees its entry. An entry freed at
+an edge is offered for allocation from the next cycle on.
+
+Egress and credits
+==================
+
+The fabric output register at the east edge takes one request or one
+back-invalidate a cycle. A back-invalidate entry that is busy and not yet
+sent takes the egress first, the lowest such entry first, and the request
+in R3 stalls for that cycle. Back-invalidates go first so that victims and
+the flush walk make progress.
+
+The fabric grants credits on fab_req_credit, one a cycle. A 7-bit counter
+starts at 0 after core reset, counts up with each credit and down with each
+request or back-invalidate sent. The fabric never lets it pass 127.
+
+Snoop port and filter pipeline
+==============================
+
+Snoops enter a queue of four at the north edge, whose head is the S0
+register. snp_req_ready comes from a register and is low during core reset
+and initialization. The response register S4 also sits at the north edge.
+
+The filter has one slot a cycle. A slot either reads all four way macros of
+one set, or writes any of the ways of one set. Each cycle the slot goes to
+the first of the following that applies.
+
+a. The initialization walk, after core reset.
+b. A write, when the write queue is full.
+c. An earned slot that is due. The flush walk earns one slot in four while
+   it runs, and the update queues earn one in eight while either holds an
+   update. An earned slot is spent on the next slot that no snoop needs, or
+   is taken from a snoop once it has waited four slots.
+d. A waiting snoop.
+e. A pending write.
+f. A ring access to a way.
+g. The head of the release queue.
+h. The head of the allocation queue, only if a back-invalidate entry can be
+   reserved for it.
+i. A walk read, only if the walk then holds at most WALK_BI_LIMIT - 4
+   back-invalidate entries, four being reserved for the set it reads.
+j. Nothing.
+
+An earned update slot is spent like (g) and (h), so the release queue goes
+ahead of an allocation that has no back-invalidate entry.
+
+The filter pipeline is the same for every read.
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+S0     Snoop queue head at the north edge.
+S1     Slot choice and macro addresses. The macros read at the S1 edge.
+S2     SEC-DED correction of the four ways, registered. A snoop's line is
+       matched against busy coherent tracker entries and every pending
+       update.
+S3     Tag compare, write bypass, decision and the resulting write and
+       back-invalidates, registered. A snoop's line is also matched against
+       the back-invalidate lines allocated at the previous edge.
+S4     Response register at the north edge.
+=====  ========================================================================
+
+A read never waits for a write. At S3 the words of ways in the same set that
+are written by writes still in the write queue, or performed after the
+read's own edge, replace the words read, the youngest write winning. Ops on
+one set therefore take effect in slot order, each seeing every write decided
+by the ops ahead of it.
+
+A snoop answers from the filter after bypass. Its conflict flag is set when
+any of its matches hits. The effect of each snoop type on the filter is given
+in interface, section 5.
+
+Update queues and victims
+=========================
+
+A coherent request reserves a place in its queue when it is forwarded, and
+the place is held until its update has been written or dropped. The
+allocation queue has 16 places for RDS and RDO and the release queue 8 for
+EVC and WB. A request that finds no place is rejected with reason retry. The
+release queue is served ahead of the allocation queue, so releases drain
+past an allocation that waits for a back-invalidate entry.
+
+Each update is a read-modify-write of its set. Its effect for each opcode is
+given in interface, section 5. An allocation into a full set evicts a victim,
+and a line held by another domain changes domain. Either produces one
+back-invalidate for the old line and domain.
+
+A victim is a valid, correctable way chosen by one 2-bit round-robin pointer
+for the whole filter (interface, section 5.2). If every way of the set is
+uncorrectable, the allocation is dropped and counted.
+
+Back-invalidates are decided at S3, up to four for one walk read and at most
+one for an update, and are allocated in the tracker at the S3 edge together
+with the write that removes their lines. A line that leaves the filter is
+therefore always in the filter, in the write queue or in a back-invalidate
+entry.
+
+Errors
+======
+
+Every filter word is a (64,57) SEC-DED codeword (section 16.9). A corrected
+single-bit error found by any read is written back corrected in that op's
+write. A way with an uncorrectable word is never taken as free or as a
+victim, and a snoop to a set that holds one answers uncorrectable. Each
+error is logged in the ERROR_LOG register and counted. The ring can read
+and write a way's raw codeword, so it can repair a way or plant an error.
+
+For test, the INJECT registers flip chosen bits of the next filter write
+(interface, section 5.3).
+
+Move engine
+===========
+
+A ring write to the MOVE register starts a move of one device (bus, device)
+to a new domain. A second move while one runs is answered busy. The move
+runs these steps in order:
+
+1. Read the device's current domain through the table port. If it equals
+   the new domain, the move is done at once and nothing is walked.
+2. Hold the device's new requests at R0. WB and EVC pass the hold and are
+   judged in the old domain.
+3. Wait until the skid buffer and R0 to R3 hold no request of the device
+   other than WB and EVC.
+4. Wait until the tracker holds no entry of the device other than WB and
+   EVC.
+5. Wait until every allocation update queued at that moment has been
+   written.
+6. Walk sets 0 to 255 and free every valid way of the old domain, each with
+   a back-invalidate. The walk holds at most 12 back-invalidate entries. An
+   uncorrectable way stops the move with status error and goes to step 9
+   with the table entry unchanged.
+7. Wait until no back-invalidate entry of the old domain is busy, whoever
+   sent it, and then until the skid buffer and R0 to R3 hold no request of
+   the device of any opcode.
+8. Rewrite the device's table entry by a read-modify-write, holding the
+   table port and R1 for its cycles.
+9. Release the hold. Held requests replay ahead of new ones. The status
+   becomes done, or error.
+
+A ring table write to the device-table row of the moving bus is answered
+busy from step 1 to step 9. Step 5 keeps the walk from missing a line whose
+allocation is still queued. Step 7 keeps the rewrite from reaching a
+write-back that has been accepted at the root port but not yet judged.
+
+Ring and crossing
+=================
+
+The ring node is one register stage on ring_clk. A word that is not part of
+a command frame for this node leaves one ring_clk cycle after it arrives,
+unchanged. A command frame for this node is taken off the ring, crosses to
+the core and is answered by a frame that the node sends when the core
+answers. Frame formats and commands are given in interface, sections 3.8
+and 7.
+
+The crossing uses a request toggle from the ring to the core and an
+acknowledge toggle back, each through a two-flop synchronizer. The core
+copies the header and the 128 data bits into core registers in the cycle in
+which it accepts the request. The ring's staging and data registers have no
+reset, so a command that has crossed completes intact even if the ring is
+reset, and only its answer is lost. Answer data is held in core registers
+until the acknowledge returns.
+
+Memories
+========
+
+All seven macros are the kit's fakeram views behind the wrappers
+sram_256x128 and sram_256x64. They read one row at every enabled edge, with
+registered read data, and their output is undefined after an edge with the
+enable low.
+
+===========================  ===============  ====================================  ================
+Instance                     Macro            Content                               Index
+===========================  ===============  ====================================  ================
+u_devtab                     fakeram_256x128  32 domains of 4 bits, one bus         bus
+u_rmask, u_wmask             fakeram_256x128  8 read or write masks of 16 bits      address [45:38]
+u_sf_way0 to u_sf_way3       fakeram_256x64   One way, a (64,57) SEC-DED word       address [13:6]
+===========================  ===============  ====================================  ================
+
+The tables have no bit mask, so every table write is a whole row. The move
+engine therefore rewrites a device entry by read-modify-write. The macros'
+contents are random at power-up. The filter clears itself after every core
+reset, and the tables are loaded over the ring before the enable bit is set.
+
+The read access of a table macro is about 240 ps including the derate on
+its typical-only view. This and every other macro timing rests on a
+typical-only model and is an estimate.
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle, wide in x, at 54% starting utilization of
+the core by standard cells (flops counted as their scan twins) and macros.
+It is derived by the floorplan script from the synthesized area. The table
+below gives the estimate of the architecture, section 7, from which the
+outline was planned. The row for the first synthesis is to be filled from
+the measured area, which then replaces the estimate.
+
+=================================  ==========  ==========  ==============
+Item                               Count       Unit um2    Area um2
+=================================  ==========  ==========  ==============
+Scan flops                         10,600      0.36        3,816
+Other standard cells               33,000      0.10        3,300
+Table macros, 16.72 by 84 um       3           1,404.5     4,213
+Filter macros, 16.72 by 42 um      4           702.2       2,809
+Total of the estimate                                      14,138
+Core at 54%                                                26,200
+Core, 2:1                                                  229 by 114 um
+Measured at first synthesis                                pending
+=================================  ==========  ==========  ==============
+
+The floorplan script rounds the core height to whole steps of 4.32 um (16
+rows), so that a macro flush with the north edge keeps its pins on the M4
+tracks. Clock tree, hold buffers and repair add about 8,000 cells, about
+800 um2, which brings the routed utilization to about 57%.
+
+The figure below shows the arrangement of the core.
+
+::
+
+   N        snoop pins over the filter channels
+   +--------------------------------------------------------------------+
+   |               header band          |SF0|ch|SF1| |SF2|ch|SF3| snoop |
+   | ingress  +-----+-----+------+-----+| MY|  |R0 | |MY |  |R0 | port  |
+   | hold     |DEVTB|RMASK|select|WMASK|+---+--+---+-+---+--+---+       |
+   W buffer   | R0  | MY  |      | R0  |   tracker        egress        E
+   | reject   |     |     |      |     |   move engine    completions  |
+   +----------+-----+-----+------+-----+--csr--ring node--crossing-----+
+   S   clk  rst_n  ring  test pins
+
+The table macros stand flush with the south edge in the west half, the
+device table facing the ingress column and the two mask tables facing each
+other across the 18 um select channel. The filter macros stand flush with
+the north edge in the east half, in two facing pairs across 15 um channels
+that hold their capture and SEC-DED logic, with the snoop port column of
+18 um at the east end under the snoop pins. The tracker sits in the centre
+east between the request pipeline and the snoop cluster.
+
+Because the table macros (84 um) and the filter macros (42 um) together are
+taller than the core, the two clusters must stand apart in x. The west
+cluster takes 92.5 um from the west core edge and the east cluster 119.2 um
+from the east core edge, so the core must be at least 226.7 um wide to keep
+a 15 um channel between them. The estimate gives 229 um, about 2 um over
+that width, and the rounding of the height adds about 4 um more.
+
+The header band above the tables carries the request from west to east on
+M4 and M6. Signals may cross the macros on M5 to M7, since the fakeram
+obstructions end at M4. Macros are placed by query, at R0 or MY only, with a
+2.16 um keep-out. Pins are placed on M4 on the west and east edges and on M5
+on the north and south edges. The snoop pins are confined to the span above
+the filter macros.
+
+Clocking, scan and threshold voltage
+====================================
+
+clk enters at the centre of the south edge. Every group of registers that
+loads on an enable sits behind a clock gate, whose enable includes the
+synchronous reset so that reset reaches gated registers. A gate drives about
+8 flops at ICGx1, or a stronger gate drives a buffered subtree, so that
+clock-pin slew stays under 60 ps at the typical corner. The SRAM clock pins
+hang on the register tree. Registers at ports must sit within 30 ps of the
+mean clock arrival.
+
+Full scan uses SDFH flops, which have only a QN output. There are 8 chains on
+clk (scan_in[7:0], scan_out[7:0]) and one on ring_clk (scan_in[8],
+scan_out[8]), each stitched by location after the first placement. No chain
+mixes clocks, and no chain ends on a synchronizer's first stage. In shift
+both clocks run at 100 MHz, scan_en opens every clock gate, and test_mode
+bypasses the reset synchronizers.
+
+The library set is built from the kit's RVT and LVT views only, so no SLVT
+or SRAM-threshold cell can be chosen, and a don't-use list bars them again.
+Registers, clock buffers and hold buffers are RVT, and LVT serves the
+critical paths. RVT cells make up at least 30% of instances.
+
+Power grid and IR budget
+========================
+
+The grid runs from the cell rails to the block's VDD and VSS pins on M9.
+M8 and M9 carry power only, and signals stay on M1 to M7. The straps are
+listed below.
+
+=====  ==========  =========  ========  =============================================
+Layer  Direction   Width um   Pitch um  Role
+=====  ==========  =========  ========  =============================================
+M1     horizontal  0.018      row       Followpins on the cell rails
+M2     horizontal  0.018      row       Followpins on the cell rails
+M5     vertical    0.12       5.4       Core straps, and 2.7 um pitch over macros
+M6     horizontal  0.288      5.4       Core straps
+M7     vertical    0.544      21.6      Join M6 to M8, which run the same way
+M8     horizontal  1.6        21.6      Distribution
+M9     vertical    1.6        21.6      Block supply pins
+=====  ==========  =========  ========  =============================================
+
+The macros' M4 supply pins join the grid through M5 straps over them. Via
+arrays between the upper straps use cut pitches that the rules accept
+(0.078 um from M6 to M7 and 0.114 um from M8 to M9).
+
+The static drop budget is 3% of 0.63 V, 19 mV, on each rail at the slow
+corner, measured from the block's M9 pins. At that corner each 256x128 macro
+takes 6 mW (9.5 mA) and each 256x64 macro 4 mW (6.3 mA), 34 mW for the
+seven. The standard-cell power comes from the workload run's activity and
+is pending.
+
+Derivations
+===========
+
+Request entries
+---------------
+
+The round trip R is counted at the ports, from the edge at which the fabric
+samples a request to the edge at which the block samples its completion.
+An entry allocated at edge e is sent at edge e, sampled by the fabric at
+e + 1 and completed at e + 1 + R. Its busy bit clears at the C1 edge,
+e + 2 + R, and the entry is offered again for the allocation at edge
+e + 3 + R. One request a cycle therefore needs R + 3 entries, and
+REQ_ENTRIES = TRACKER_ENTRIES + 3 sustains full rate for R up to
+TRACKER_ENTRIES.
+
+RD, WR, RDS and RDO may hold only REQ_ENTRIES - 2 entries, so a stream of
+them alone keeps full rate for R up to TRACKER_ENTRIES - 2. The last two
+entries carry the stream's WB and EVC, and full rate for R up to
+TRACKER_ENTRIES holds when at least 2 of every REQ_ENTRIES requests are WB
+or EVC.
+
+Tracker IDs
+-----------
+
+fab_req_tid has 7 bits. Request entries use IDs 0 to REQ_ENTRIES - 1, at
+most 82 for TRACKER_ENTRIES = 80, and back-invalidate entry k uses 112 + k,
+so the two ranges never meet for any TRACKER_ENTRIES up to 109.
+
+A back-invalidate entry is held for B + 4 cycles (allocation, send, the
+round trip B at the ports, C0 and C1), so at B = 64 the sixteen entries carry
+one back-invalidate every 4.25 cycles. The walk may hold 12, which leaves 4 for victims and domain
+changes while it runs.
+
+Queue depths
+------------
+
+An update place is held from the R3 edge through the round trip and the
+entry's release (R + 3), the wait for a slot, the read-modify-write through
+S3 and the write, about R + 9 cycles in all. At R = 64 the allocation
+queue's 16 places carry RDS and RDO at up to one request in 4.6, and the
+release queue's 8 places carry EVC and WB at up to one in 9.1. Beyond these
+shares the requests are rejected with reason retry. Under a snoop every
+cycle the update queues drain one update in eight slots, so the places also
+hold coherent traffic to that rate instead of letting the queues overflow.
+
+The write queue holds the writes of the three reads in S1 to S3 and one
+more, so a read can always place its write. The snoop queue has two places
+for its registered ready, as in the skid buffer, and two more that absorb
+the slots taken in a row by earned work and a full write queue before ready
+falls.
+
+Snoop bound
+-----------
+
+A snoop meets no contention when no other snoop waits ahead of it or took a
+slot in the four cycles before. Its edges are then the following.
+
+====  =========================================================================
+Edge  Event
+====  =========================================================================
+0     snp_req_valid and snp_req_ready sampled, snoop in S0
+1     Slot won, macros read (S1)
+2     Four words corrected and registered (S2)
+3     Compare, bypass and decision registered (S3)
+4     Response register loaded, snp_rsp_valid high (S4)
+5     Home agent samples the response
+====  =========================================================================
+
+An earned slot can take a snoop's slot only after four slots of waiting,
+and the write queue fills only while snoops hold the slots, so a snoop with
+no contention is answered at edge 5. The sixth cycle is the margin for one
+lost slot. A pending update never delays a snoop, because a read takes the
+pending word by bypass.
+
+Move length
+-----------
+
+The length of a move is set by its steps (section 10). R is the request and
+B the back-invalidate round trip at the ports, both 64 cycles in the
+figures below. The worst case has a snoop every cycle, 16 queued
+allocations, and every way of the filter in the old domain. The typical case
+is the workload of the verification plan (one snoop in four, one coherent
+request in four, about 16 lines of the old domain).
+
+===============================  ======================  ===========  ==========
+Step                             Bound                   Worst        Typical
+===============================  ======================  ===========  ==========
+1 Read the entry                 3                       3            3
+2, 3 Pipeline drain              6 plus credit stalls    6            6
+4 Tracker drain                  R + 3                   67           67
+5 Allocation queue drain         8 per update, plus      196          10
+                                 B + 4 for an entry
+6 Walk, slot bound               4 x 256 at one slot     1,024        about 512
+                                 in four
+6 Walk, back-invalidate bound    12 per B + 4 cycles     5,848        136
+7 Last back-invalidate, drain    B + 4 + 6               74           74
+8 Rewrite                        3                       3            3
+Total                                                    about 6,200  about 680
+===============================  ======================  ===========  ==========
+
+The walk takes the longer of its two bounds. In the worst case that is 86
+rounds of 12 back-invalidates at 68 cycles for all 1,024 ways. In the
+typical case it is the slot bound, with the walk winning about one slot in
+two. A move thus takes at most about 7.8 us at 800 MHz with these round trips,
+and about 0.85 us typically. A longer B stretches the worst case in
+proportion.
+
+Reset length
+------------
+
+Each reset must be held low for 40 ns, which is 8 ring_clk and 32 clk
+periods. The core reset sets the figure, because it must also be seen in the
+ring domain and must hold the ring end of the crossing idle until the
+acknowledge synchronizer has settled. Summed in series, each chain taking up
+to three periods of its clock:
+
+==============================================================  =====
+Interval                                                        ns
+==============================================================  =====
+rst_n through its own synchronizer, 3 clk periods               3.75
+Synchronized core reset into the ring domain, 3 ring periods    15.0
+Acknowledge toggle settles in its synchronizer, 3 ring periods  15.0
+One ring edge to clear the ring end of the crossing             5.0
+Total                                                           38.75
+==============================================================  =====
+
+The ring reset alone needs 15 + 3.75 + 3.75 + 1.25 = 23.75 ns by the same
+count. Both are covered by 40 ns. Every register with a synchronous reset is
+cleared at the first edge at which its domain's reset is seen.
+
+Credits
+-------
+
+A credit spent at edge e is returned by the fabric L cycles after it samples
+the request, reaches the credit port register at e + 1 + L and the counter at
+e + 2 + L, and can be spent again at e + 3 + L. Full rate therefore needs a
+pool of at least L + 3 credits, 11 for the workload's L = 8, and the 7-bit
+counter accepts pools up to 127. Back-invalidates spend credits from the
+same pool.
+
+Hold buffer
+-----------
+
+In the workload each of 64 devices sends about one request in 64 cycles.
+Eight headers hold the moving device's requests for about 512 cycles,
+which covers the drains and most of a typical walk. A worst-case move of
+about 6,200 cycles would need about 100 headers, some 12,400 flops, more than
+the rest of the block's registers. Requests beyond the eighth are rejected
+with reason retry and counted, and the other devices keep their full rate.
+
+SEC-DED code
+------------
+
+A filter codeword w[63:0] holds the data d[56:0] in w[56:0], the check bits
+c[5:0] in w[62:57] and an overall parity bit in w[63]. Data bit j takes the
+Hamming position pos(j), the (j + 1)-th integer of 3 to 63 that is not a
+power of two.
+
+===========  ===================
+Data bits j  Positions pos(j)
+===========  ===================
+0            3
+1 to 3       5 to 7
+4 to 10      9 to 15
+11 to 25     17 to 31
+26 to 56     33 to 63
+===========  ===================
+
+Check bit c[k] is the XOR of the data bits d[j] whose pos(j) has bit k set.
+The masks over d[56:0] are given below, each covering 31 data bits.
+
+====  =====================
+c[k]  Mask over d[56:0]
+====  =====================
+c[0]  57'h155_5555_56AA_AD5B
+c[1]  57'h199_9999_9B33_366D
+c[2]  57'h1E1_E1E1_E3C3_C78E
+c[3]  57'h1FE_01FE_03FC_07F0
+c[4]  57'h1FF_FE00_03FF_F800
+c[5]  57'h1FF_FFFF_FC00_0000
+====  =====================
+
+w[63] is the XOR of w[62:0], so a codeword has even parity, and the all-zero
+word is a clean invalid entry. The decoder computes the syndrome
+s = c'(w[56:0]) XOR w[62:57] and the parity p = XOR of w[63:0].
+
+=====  ========  ==============================================================
+p      s         Result
+=====  ========  ==============================================================
+0      0         Clean
+1      0         Single error in w[63], corrected
+1      2^k       Single error in c[k], corrected
+1      other     Single error in the data bit j with pos(j) = s, corrected
+0      nonzero   Uncorrectable
+=====  ========  ==============================================================
+
+The filter entry within d[56:0] is given in interface, section 3.7.
+
+Throughput
+----------
+
+The pipeline accepts one request per clk cycle, so the peak rate is 800 M
+lookups per second, 51.2 GB/s of 64-byte requests. Rejects keep the rate,
+since they leave on their own port. Each cycle in which a back-invalidate
+takes the egress, the fabric withholds a credit, or the ring or the move
+engine takes the table port costs one request cycle at the root port, once
+the skid buffer has filled. The full rate holds in a window without these
+events and with R up to TRACKER_ENTRIES (section 16.1).
+
+Protocol model results
+======================
+
+The results of the protocol models will be given here once the models have
+been run.
