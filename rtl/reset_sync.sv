@@ -1,0 +1,26 @@
+// =============================================================================
+// reset_sync.sv
+// Reset synchronizer for one clock domain
+// =============================================================================
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic reset
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Plain flops sample the raw reset as data, so the reset reaches the
+  // domain two clock edges after rst_n falls and leaves two after it rises.
+  always_ff @(posedge clk) begin
+    stage1 <= ~rst_n;
+    stage2 <= stage1;
+  end
+
+  // Scan drives the reset from the port in test mode
+  assign reset = test_mode ? ~rst_n : stage2;
+
+endmodule
