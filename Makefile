@@ -26,7 +26,7 @@ endif
 
 include tools/tools.mk
 
-.PHONY: all kit synth synth-modules floorplan place ci-flow model signoff early equiv picture \
+.PHONY: all kit synth docs synth-modules floorplan place ci-flow model signoff early equiv picture \
         check-floorplan check-floorplan-case vt-report vt-report-case clean FORCE
 .DELETE_ON_ERROR:
 
@@ -109,6 +109,7 @@ $(eval $(call stage_rules,scan_swap,4_scan_swap,$(BUILD)/3_power_grid.odb,$(THRE
 $(eval $(call stage_rules,global_place,5_global_place,$(BUILD)/4_scan_swap.odb,$(PLACE_THREADS)))
 $(eval $(call stage_rules,scan_stitch,6_scan_stitch,$(BUILD)/5_global_place.odb,$(THREADS)))
 $(eval $(call stage_rules,detail_place,7_detail_place,$(BUILD)/6_scan_stitch.odb,$(PLACE_THREADS)))
+$(eval $(call stage_rules,clock_tree,8_clock_tree,$(BUILD)/7_detail_place.odb,$(PLACE_THREADS)))
 
 floorplan: $(BUILD)/3_power_grid.odb
 
@@ -173,3 +174,16 @@ signoff:
 
 clean:
 	rm -rf $(BUILD) $(STAMPS)
+
+# ----------------------------------------------------------------------------
+# Documents
+# ----------------------------------------------------------------------------
+
+DOCS := $(wildcard doc/*.rst runs/*.rst) models/README.rst tools/README.rst
+
+docs:
+	@mkdir -p build/doc
+	@for file in $(filter %.rst,$(DOCS)); do \
+	    $(PYTHON) -m docutils --halt=2 --report=2 $$file build/doc/$$(basename $$file .rst).html || exit 1; \
+	done
+	@echo "docs: $(words $(filter %.rst,$(DOCS))) documents built"

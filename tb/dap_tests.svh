@@ -1,0 +1,1242 @@
+// =============================================================================
+// dap_tests.svh
+// Test sequences of the partitioner testbench
+// =============================================================================
+
+  longint stall_release;
+
+  function automatic logic [39:0] open_line_in_set(int set, int index);
+    logic [45:0] address;
+    address = special_address(LANE_OPEN);
+    address[13:6]  = 8'(set);
+    address[34:14] = 21'h0C000 + 21'(index);
+    return address[45:6];
+  endfunction
+
+  task automatic snoop_expect(input logic [1:0] kind, input logic [39:0] line, input logic [1:0] expected,
+                              input string what);
+    issue_snoop(kind, line);
+    wait_snoops();
+    if (last_snoop_result != expected) begin
+      fail($sformatf("%s: snoop of line %010h answered %0d, expected %0d", what, line, last_snoop_result,
+                     expected));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint window;
+    bring_up();
+    snoop_mode   = SNOOP_QUARTER;
+    workload_on  = 1;
+    window_start = cycle + 4000;
+    window_end   = window_start + 16000;
+    wait (cycle >= window_start);
+    resident_sum     = 0;
+    resident_samples = 0;
+    count_victims    = 0;
+    wait (cycle >= window_end);
+    window = window_end - window_start;
+    $display("workload: %0d lookups and %0d retries in %0d cycles, %0d victims, %0.1f resident lines on average",
+             window_lookups, window_retries, window, count_victims,
+             real'(resident_sum) / real'(resident_samples > 0 ? resident_samples : 1));
+    workload_on = 0;
+    snoop_mode  = SNOOP_QUEUED;
+    audit();
+    check_counters();
+    check_clean_counters();
+    $display("FIGURE lookups_per_kcycle %0d", (window_lookups * 1000 + window / 2) / window);
+    $display("FIGURE retries_per_kcycle %0d", (window_retries * 1000 + window / 2) / window);
+    $display("FIGURE victims %0d", count_victims);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Isolated snoops
+  // ---------------------------------------------------------------------------
+
+  task automatic test_snoop_latency();
+    outcome_t    outcome;
+    logic [39:0] line;
+    logic [39:0] other;
+    int          device;
+    bring_up();
+    /* verilator unroll_disable */
+    for (int i = 0; i < 48; i++) begin
+      device = random_below(64);
+      request_until_forwarded(device, chance(50) ? OP_RDS : OP_RDO, coherent_line(device % 16, random_below(64)),
+                              outcome);
+    end
+    wait_quiet();
+    /* verilator unroll_disable */
+    for (int i = 0; i < 120; i++) begin
+      device = random_below(64);
+      if (chance(50) && held_lines[device].size() > 0) begin
+        line = held_lines[device][0];
+      end else begin
+        line = coherent_line(random_below(16), random_below(64));
+      end
+      issue_snoop(chance(80) ? SNP_QUERY : SNP_SHARE, line);
+      wait_snoops();
+      wait_cycles(2);
+    end
+
+    // snoops while an update of the same set is pending
+    /* verilator unroll_disable */
+    for (int i = 0; i < 60; i++) begin
+      logic [27:0] key;
+      int          delay;
+      device = random_below(64);
+      line   = coherent_line(device % 16, random_below(64));
+      if (holds(device, line) || counter_of(line_fabric_open, line) > 0) begin
+        continue;
+      end
+      if (i % 3 == 2 && held_lines[device].size() > 0) begin
+        line = held_lines[device][0];
+        key  = send_release(device, line, 0);
+      end else begin
+        key  = send_line(device, chance(50) ? OP_RDS : OP_RDO, line);
+      end
+      wait_outcome(key, outcome);
+      if (outcome.reason != OUTCOME_FORWARD) begin
+        continue;
+      end
+      while (!fabric[outcome.tid].completed) begin
+        @(posedge clk);
+      end
+      delay = random_below(7);
+      wait_cycles(delay);
+      other = line;
+      if (chance(60)) begin
+        other[39:8] = other[39:8] ^ 32'h0000_0100;
+      end
+      issue_snoop(SNP_QUERY, other);
+      wait_snoops();
+      wait_quiet(8);
+    end
+    audit();
+    check_counters();
+    check_clean_counters();
+    $display("snoop latency: %0d uncontended snoops, largest %0d cycles", isolated_snoops, max_isolated_latency);
+    $display("FIGURE snoop_latency_cycles %0d", max_isolated_latency);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Permissions, rejects, tables and registers
+  // ---------------------------------------------------------------------------
+
+  task automatic test_permissions();
+    logic [3:0]   bad_tables [4] = '{4'd3, 4'd8, 4'd11, 4'd15};
+    logic [31:0]  value;
+    logic [127:0] data;
+    logic [3:0]   status;
+    bit           answered;
+    logic [27:0]  key;
+    logic [27:0]  second;
+
+    // disabled until the enable is set
+    ring_rst_n = 0;
+    rst_n      = 0;
+    #(RESET_NS + 5.0);
+    rst_n      = 1;
+    ring_rst_n = 1;
+    wait_ready();
+    /* verilator unroll_disable */
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      void'(send(random_below(64), 4'(opcode), data_address(random_below(16))));
+    end
+    wait_quiet();
+    if (count_rejected[REJ_DISABLED] != 16) begin
+      fail($sformatf("%0d of 16 requests rejected DISABLED before the enable", count_rejected[REJ_DISABLED]));
+    end
+    reg_check(CSR_ID);
+    reg_check(CSR_CONTROL);
+
+    // table loads and read-back
+    load_tables();
+    /* verilator unroll_disable */
+    for (int select = 0; select < 3; select++) begin
+      /* verilator unroll_disable */
+      for (int row = 0; row < 256; row++) begin
+        if (tables.loaded[select][row]) begin
+          table_check(select, row);
+        end
+      end
+      table_write(select, 8'hA0 + 8'(select), {random32(), random32(), random32(), random32()});
+      table_check(select, 8'hA0 + select);
+    end
+    enable_block(1);
+    reg_check(CSR_CONTROL);
+
+    // every opcode against every kind of granule, from devices of several domains
+    /* verilator unroll_disable */
+    for (int round = 0; round < 3; round++) begin
+      /* verilator unroll_disable */
+      for (int device = 64; device < 96; device += 3) begin
+        /* verilator unroll_disable */
+        for (int opcode = 0; opcode < 16; opcode++) begin
+          void'(send(device, 4'(opcode), special_address(random_below(8))));
+          void'(send(device, 4'(opcode), data_address(random_below(16))));
+          void'(send(device, 4'(opcode), {coherent_line(random_below(16), 64 + random_below(256)), 6'h0}));
+        end
+      end
+      wait_quiet();
+    end
+
+    // RETRY on a line match
+    key    = send_line(0, OP_RDO, coherent_line(0, 1));
+    second = send_line(0, OP_RDO, coherent_line(0, 1));
+    expect_outcome(key, OUTCOME_FORWARD, "first RDO of a line");
+    expect_outcome(second, REJ_RETRY, "RDO right behind an RDO of its line");
+    wait_quiet();
+    /* verilator unroll_disable */
+    for (int reason = 1; reason <= 5; reason++) begin
+      if (count_rejected[reason] == 0) begin
+        fail($sformatf("reject reason %0d never seen", reason));
+      end
+    end
+
+    // enable off and on again
+    enable_block(0);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 12; i++) begin
+      key = send(random_below(64), 4'(random_below(16)), data_address(random_below(16)));
+    end
+    expect_outcome(key, REJ_DISABLED, "request with the enable off");
+    wait_quiet();
+    enable_block(1);
+
+    // registers
+    reg_write(CSR_INJECT_MASK_LO, random32());
+    reg_write(CSR_INJECT_MASK_HI, random32());
+    reg_check(CSR_INJECT_MASK_LO);
+    reg_check(CSR_INJECT_MASK_HI);
+    reg_write(CSR_INJECT_MASK_LO, 0);
+    reg_write(CSR_INJECT_MASK_HI, 0);
+    reg_read(8'h3C, value, RSTAT_ERROR);
+    reg_write(8'h3D, 32'h1234_5678, RSTAT_ERROR);
+    reg_read(CSR_MOVE_STATUS, value);
+    if (value[1:0] != MOVE_IDLE) begin
+      fail($sformatf("MOVE_STATUS reads %08h with no move", value));
+    end
+    reg_read(CSR_MOVE, value);
+    if (value != 0) begin
+      fail($sformatf("MOVE reads %08h", value));
+    end
+    reg_write(CSR_ID, 32'h0, RSTAT_ERROR);
+    reg_write(CSR_MOVE_STATUS, 32'h0, RSTAT_ERROR);
+    reg_write(CSR_CNT_FORWARDED, 32'h0, RSTAT_ERROR);
+    reg_check(CSR_ID);
+    /* verilator unroll_disable */
+    for (int command = 5; command < 8; command++) begin
+      ring_command(3'(command), 0, 0, '0, status, data, answered);
+      if (!answered || status != RSTAT_ERROR) begin
+        fail($sformatf("unknown command %0d answered %0d, status %0d", command, answered, status));
+      end
+    end
+    foreach (bad_tables[i]) begin
+      ring_command(RCMD_TABLE_READ, bad_tables[i], 8'h10, '0, status, data, answered);
+      if (!answered || status != RSTAT_ERROR) begin
+        fail($sformatf("read of table code %0d answered %0d, status %0d", bad_tables[i], answered, status));
+      end
+      ring_command(RCMD_TABLE_WRITE, bad_tables[i], 8'h10, '1, status, data, answered);
+      if (!answered || status != RSTAT_ERROR) begin
+        fail($sformatf("write of table code %0d answered %0d, status %0d", bad_tables[i], answered, status));
+      end
+    end
+    table_check(0, 8'h10);
+
+    // other nodes' frames pass, a NOP is answered
+    ring_command(RCMD_TABLE_WRITE, 0, 8'h10, {random32(), random32(), random32(), random32()}, status, data,
+                 answered, 4'h2);
+    if (!answered) begin
+      fail("a frame for another node did not come back");
+    end
+    ring_command(RCMD_NOP, 0, 0, '0, status, data, answered);
+    if (!answered || status != RSTAT_OK) begin
+      fail($sformatf("NOP answered %0d, status %0d", answered, status));
+    end
+    table_check(0, 8'h10);
+
+    // a completion for an idle tracker ID is dropped and counted
+    bogus_completion = 1;
+    wait_cycles(20);
+    reg_read(CSR_CNT_DROPPED, value);
+    if (value != 1) begin
+      fail($sformatf("CNT_DROPPED reads %0d after one unexpected completion", value));
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 40; i++) begin
+      void'(send(random_below(64), OP_RD, data_address(random_below(16))));
+    end
+    audit();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Conflicts on one line
+  // ---------------------------------------------------------------------------
+
+  task automatic test_conflicts();
+    logic [39:0] line;
+    logic [45:0] address;
+    logic [27:0] keys [4];
+    logic [27:0] key;
+    outcome_t    outcome;
+    outcome_t    outcomes_seen [4];
+    logic [39:0] lines [$];
+    bring_up();
+    exact = 1;
+
+    // A RDO L, X, C RDO L back to back (DR-9)
+    line    = coherent_line(0, 5);
+    keys[0] = send_line(0, OP_RDO, line);
+    keys[1] = send(1, OP_RD, data_address(1));
+    keys[2] = send_line(16, OP_RDO, line);
+    expect_outcome(keys[0], OUTCOME_FORWARD, "A RDO L");
+    expect_outcome(keys[1], OUTCOME_FORWARD, "X");
+    expect_outcome(keys[2], REJ_RETRY, "C RDO L two behind A");
+    wait_quiet();
+    line    = coherent_line(0, 6);
+    keys[0] = send_line(32, OP_RDS, line);
+    keys[1] = send_line(48, OP_RDS, line);
+    expect_outcome(keys[0], OUTCOME_FORWARD, "A RDS L");
+    expect_outcome(keys[1], REJ_RETRY, "C RDS L one behind A");
+    wait_quiet();
+
+    // RDS from a, RDO from b of one domain, then a snoop (DR-5)
+    line = coherent_line(0, 9);
+    request_until_forwarded(32, OP_RDS, line, outcome);
+    wait_quiet();
+    request_until_forwarded(48, OP_RDO, line, outcome);
+    wait_quiet();
+    if (holds(32, line) || !holds(48, line)) begin
+      fail("after RDS a and RDO b, a still holds the line or b does not");
+    end
+    snoop_expect(SNP_QUERY, line, SNR_HIT_E, "snoop after RDS a, RDO b");
+
+    // four WR to one line at full rate (DR-12)
+    address = data_address(2);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      keys[i] = send(2 + 16 * i, OP_WR, address);
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      wait_outcome(keys[i], outcomes_seen[i]);
+      if (outcomes_seen[i].reason != OUTCOME_FORWARD) begin
+        fail($sformatf("WR %0d of four to one line: outcome %0d", i, outcomes_seen[i].reason));
+      end
+      if (i > 0 && outcomes_seen[i].at != outcomes_seen[i - 1].at + 1) begin
+        fail($sformatf("WR %0d of four to one line left %0d cycles after the one before", i,
+                       outcomes_seen[i].at - outcomes_seen[i - 1].at));
+      end
+    end
+    wait_quiet();
+
+    // RDO of B, then EVC of A, served in order
+    line = coherent_line(3, 12);
+    request_until_forwarded(3, OP_RDS, line, outcome);
+    wait_quiet();
+    keys[0] = send_line(19, OP_RDO, line);
+    keys[1] = send_release(3, line, 0);
+    expect_outcome(keys[0], OUTCOME_FORWARD, "B RDO X");
+    expect_outcome(keys[1], OUTCOME_FORWARD, "A EVC X");
+    wait_quiet();
+    snoop_expect(SNP_QUERY, line, SNR_HIT_E, "filter still holds X for B after A's EVC");
+
+    // the same with a write-back
+    dirty_percent = 100;
+    line = coherent_line(4, 13);
+    request_until_forwarded(4, OP_RDO, line, outcome);
+    wait_quiet();
+    keys[0] = send_line(20, OP_RDO, line);
+    keys[1] = send_release(4, line, 0);
+    expect_outcome(keys[0], OUTCOME_FORWARD, "B RDO Y");
+    expect_outcome(keys[1], OUTCOME_FORWARD, "A WB Y");
+    wait_quiet();
+    snoop_expect(SNP_QUERY, line, SNR_HIT_E, "filter still holds Y for B after A's WB");
+
+    // a tracker full of RDOs waiting on write-backs still takes WBs
+    /* verilator unroll_disable */
+    for (int k = 20; k < 36; k++) begin
+      lines.push_back(coherent_line(5, k));
+    end
+    foreach (lines[i]) begin
+      request_until_forwarded(5, OP_RDO, lines[i], outcome);
+    end
+    wait_quiet();
+    completion_latency  = 400;
+    owed_delay          = 300;
+    max_request_entries = 0;
+    foreach (lines[i]) begin
+      void'(send_line(21, OP_RDO, lines[i]));
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 120; i++) begin
+      void'(send(1 + 16 * (i % 4), OP_RD, data_address(1)));
+      if (i % 2 == 0) begin
+        wait_cycles(2);
+      end
+    end
+    wait_cycles(300);
+    completion_latency = TRACKER_ENTRIES;
+    owed_delay         = 2;
+    wait_quiet(64, 40000);
+    $display("conflicts: %0d request entries held at most while RDOs waited on write-backs", max_request_entries);
+    if (max_request_entries < REQ_ENTRIES - WBEVC_RESERVE) begin
+      fail($sformatf("the tracker never filled (%0d entries at most)", max_request_entries));
+    end
+    foreach (lines[i]) begin
+      if (holds(5, lines[i])) begin
+        fail($sformatf("device A still holds line %010h", lines[i]));
+      end
+      if (!holds(21, lines[i])) begin
+        request_until_forwarded(21, OP_RDO, lines[i], outcome);
+      end
+    end
+    dirty_percent = 50;
+    audit();
+    check_counters();
+    check_clean_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Filter allocation, join, eviction and victims
+  // ---------------------------------------------------------------------------
+
+  task automatic test_filter();
+    logic [39:0] line;
+    logic [39:0] other;
+    logic [27:0] keys [2];
+    outcome_t    outcome;
+    int          set;
+    bring_up();
+    exact = 1;
+
+    // allocation and join
+    line = coherent_line(7, 3);
+    request_until_forwarded(7, OP_RDS, line, outcome);
+    wait_quiet();
+    snoop_expect(SNP_QUERY, line, SNR_HIT_S, "allocated line");
+    request_until_forwarded(23, OP_RDS, line, outcome);
+    wait_quiet();
+    request_until_forwarded(39, OP_RDS, line, outcome);
+    wait_quiet();
+    void'(send_release(23, line, 0));
+    wait_quiet();
+    snoop_expect(SNP_QUERY, line, SNR_HIT_S, "joined line");
+    filter_check(line[7:0]);
+
+    // a completion with its error bit set makes no update
+    error_completions = 1;
+    other = coherent_line(7, 4);
+    request_until_forwarded(55, OP_RDS, other, outcome);
+    wait_quiet();
+    snoop_expect(SNP_QUERY, other, SNR_MISS, "line whose completion carried an error");
+
+    // another domain takes a line
+    line = open_line_in_set(8'h21, 0);
+    request_until_forwarded(7, OP_RDS, line, outcome);
+    wait_quiet();
+    request_until_forwarded(8, OP_RDS, line, outcome);
+    wait_quiet();
+    if (holds(7, line)) begin
+      fail("the first domain still holds a line that another domain took");
+    end
+    snoop_expect(SNP_QUERY, line, SNR_HIT_S, "line that changed domain");
+    filter_check(8'h21);
+
+    // an overfilled set evicts a victim for every allocation
+    set = 8'h33;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 12; i++) begin
+      request_until_forwarded(64 + random_below(32), chance(50) ? OP_RDS : OP_RDO, open_line_in_set(set, i), outcome);
+      wait_quiet();
+      filter_check(set);
+    end
+    if (count_victims < 8) begin
+      fail($sformatf("12 allocations into one set gave %0d victims", count_victims));
+    end
+
+    // a dirty victim's write-back passes a waiting RDS (DR-2)
+    dirty_percent = 100;
+    set  = 8'h44;
+    line = open_line_in_set(set, 0);
+    request_until_forwarded(9, OP_RDO, line, outcome);
+    wait_quiet();
+    dirty_percent = 0;
+    /* verilator unroll_disable */
+    for (int i = 1; i < 4; i++) begin
+      request_until_forwarded(70 + i, OP_RDS, open_line_in_set(set, i), outcome);
+      wait_quiet();
+    end
+    owed_delay = 6;
+    watch_line = line;
+    watch_seen = 0;
+    /* verilator unroll_disable */
+    for (int i = 4; i < 16 && !watch_seen; i++) begin
+      keys[0] = send_line(75 + (i % 8), OP_RDS, open_line_in_set(set, i));
+      while (!watch_seen && !(outcomes.exists(keys[0]) && fabric_quiet() && pending.num() == 0)) begin
+        @(posedge clk);
+      end
+      if (watch_seen) begin
+        keys[1] = send_line(10, OP_RDS, line);
+        rp_queue.push_front(rp_queue.pop_back());
+        expect_outcome(keys[1], REJ_RETRY, "B RDS X while X's back-invalidate waits for A's write-back");
+      end
+      wait_quiet();
+    end
+    if (!watch_seen) begin
+      fail("the dirty line was never chosen as a victim");
+    end
+    if (holds(9, line)) begin
+      fail("device A still holds its evicted dirty line");
+    end
+    watch_line = '1;
+    owed_delay = 2;
+    request_until_forwarded(10, OP_RDS, line, outcome);
+    wait_quiet();
+    filter_check(set);
+    dirty_percent = 50;
+
+    // the sharer count sticks at 7
+    line = coherent_line(7, 20);
+    /* verilator unroll_disable */
+    for (int device = 96; device < 104; device++) begin
+      request_until_forwarded(device, OP_RDS, line, outcome);
+      wait_quiet();
+    end
+    snoop_expect(SNP_QUERY, line, SNR_HIT_S, "line of eight sharers");
+    /* verilator unroll_disable */
+    for (int device = 96; device < 103; device++) begin
+      void'(send_release(device, line, 0));
+      wait_quiet();
+    end
+    snoop_expect(SNP_QUERY, line, SNR_HIT_S, "line of a sticky count after seven EVCs");
+    snoop_expect(SNP_INVALIDATE, line, SNR_HIT_S, "invalidating snoop of a sticky line");
+    if (holds(103, line)) begin
+      fail("the last sharer kept a line that an invalidating snoop hit");
+    end
+    snoop_expect(SNP_QUERY, line, SNR_MISS, "line after the invalidating snoop");
+    audit();
+    check_counters();
+    check_clean_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Moves
+  // ---------------------------------------------------------------------------
+
+  task automatic test_move();
+    logic [31:0]  status;
+    logic [127:0] row;
+    logic [39:0]  line;
+    logic [27:0]  keys [$];
+    outcome_t     outcome;
+    longint       bis_before;
+    longint       started;
+    int           retries;
+    int           held;
+    bring_up();
+
+    // a move to the device's own domain (DR-17)
+    bis_before = count_bis;
+    start_move(5, 5);
+    finish_move(status);
+    if (status[1:0] != MOVE_DONE || status[19:8] != 0 || status[31:20] != 0 || count_bis != bis_before) begin
+      fail($sformatf("move to its own domain: status %08h, %0d back-invalidates", status, count_bis - bis_before));
+    end
+    table_check(0, 8'h10);
+
+    // a move that flushes the mover's dirty line; a second move and a row write meanwhile (DR-2, DR-13)
+    dirty_percent = 100;
+    request_until_forwarded(3, OP_RDO, coherent_line(3, 7), outcome);
+    dirty_percent = 0;
+    request_until_forwarded(3, OP_RDS, coherent_line(3, 8), outcome);
+    request_until_forwarded(19, OP_RDS, coherent_line(3, 9), outcome);
+    wait_quiet();
+    bis_before = count_walk_bis;
+    row        = tables.rows[0][8'h10];
+    start_move(3, 11);
+    reg_write(CSR_MOVE, {12'h0, 4'd2, 3'b0, 5'd4, 8'h10}, RSTAT_BUSY);
+    table_write(0, 8'h10, ~row, RSTAT_BUSY);
+    /* verilator unroll_disable */
+    for (int i = 0; i < HOLD_DEPTH + 2; i++) begin
+      keys.push_back(send(3, OP_RD, special_address(LANE_OPEN)));
+    end
+    finish_move(status);
+    if (status[1:0] != MOVE_DONE) begin
+      fail($sformatf("move with a dirty line ended with status %08h", status));
+    end
+    if (status[19:8] != SF_SETS) begin
+      fail($sformatf("move walked %0d sets", status[19:8]));
+    end
+    if (status[31:20] != count_walk_bis - bis_before) begin
+      fail($sformatf("MOVE_STATUS counts %0d walk back-invalidates, the fabric saw %0d", status[31:20],
+                     count_walk_bis - bis_before));
+    end
+    if (held_lines[3].size() != 0 || held_lines[19].size() != 0) begin
+      fail("devices of the old domain still hold lines after the move");
+    end
+    table_check(0, 8'h10);
+    retries = 0;
+    held    = 0;
+    foreach (keys[i]) begin
+      wait_outcome(keys[i], outcome);
+      if (outcome.reason == REJ_RETRY) begin
+        retries++;
+      end else if (outcome.reason == OUTCOME_FORWARD && outcome.domain == 11) begin
+        held++;
+      end else begin
+        fail($sformatf("held request of the mover: outcome %0d domain %0d", outcome.reason, outcome.domain));
+      end
+    end
+    if (held != HOLD_DEPTH || retries != 2) begin
+      fail($sformatf("mover's requests: %0d replayed in the new domain, %0d retried", held, retries));
+    end
+    keys.delete();
+    wait_quiet();
+
+    // the mover's write-back, stalled for a credit, is judged in the old domain
+    dirty_percent = 100;
+    line = coherent_line(4, 9);
+    request_until_forwarded(20, OP_RDO, line, outcome);
+    wait_quiet();
+    dirty_percent = 50;
+    owed_delay = 400;
+    watch_line = line;
+    watch_seen = 0;
+    owed_outcome.delete();
+    stall_release = 64'h7FFF_FFFF_FFFF;
+    start_move(20, 12);
+    fork
+      begin
+        int ahead;
+        wait (watch_seen);
+        credit_hold = 1;
+        ahead       = int'(credits_granted - credits_spent) + 2;
+        /* verilator unroll_disable */
+        for (int i = 0; i < ahead; i++) begin
+          void'(send(1, OP_RD, data_address(1)));
+        end
+        foreach (owed_queue[i]) begin
+          if (owed_queue[i].line == line) begin
+            owed_queue[i].ready = cycle + ahead + 1;
+          end
+        end
+        wait_cycles(ahead + 60);
+        stall_release = cycle;
+        credit_hold   = 0;
+      end
+    join_none
+    finish_move(status);
+    if (status[1:0] != MOVE_DONE) begin
+      fail($sformatf("move of a device holding a dirty line in a granule only its old domain writes: %08h", status));
+    end
+    if (!owed_outcome.exists(line)) begin
+      fail("the mover's write-back was never forwarded");
+    end else if (owed_outcome[line].reason != OUTCOME_FORWARD || owed_outcome[line].domain != 4) begin
+      fail($sformatf("the mover's write-back: outcome %0d domain %0d", owed_outcome[line].reason,
+                     owed_outcome[line].domain));
+    end else if (owed_outcome[line].at < stall_release) begin
+      fail("the mover's write-back did not wait at R3 for a credit");
+    end
+    owed_delay = 2;
+    watch_line = '1;
+    wait_quiet();
+
+    // the walk flushes a line whose allocation waits in the queue
+    hold_back_invalidates = 1;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4 + BI_ENTRIES; i++) begin
+      request_until_forwarded(22 + 16 * (i % 3), OP_RDS, coherent_line_in_set(6, 8'h66, i), outcome);
+      wait_cycles(120);
+    end
+    line = coherent_line(6, 10);
+    request_until_forwarded(6, OP_RDS, line, outcome);
+    while (!fabric[outcome.tid].completed) begin
+      @(posedge clk);
+    end
+    start_move(6, 14);
+    wait_cycles(300);
+    reg_read(CSR_MOVE_STATUS, status);
+    if (status[1:0] != MOVE_RUNNING) begin
+      fail($sformatf("move finished while an allocation waited for a back-invalidate entry: %08h", status));
+    end
+    hold_back_invalidates = 0;
+    finish_move(status);
+    if (status[1:0] != MOVE_DONE) begin
+      fail($sformatf("move after a queued allocation: status %08h", status));
+    end
+    if (holds(6, line)) begin
+      fail("the walk did not flush the mover's line whose allocation was queued");
+    end
+    wait_quiet();
+    snoop_expect(SNP_QUERY, line, SNR_MISS, "mover's flushed line");
+
+    // a move under the workload (DR-4)
+    snoop_mode   = SNOOP_QUARTER;
+    workload_on  = 1;
+    mover_share  = 6;
+    window_start = cycle + 2000;
+    window_end   = window_start + 2000;
+    wait (cycle >= window_end);
+    move_window_start = cycle;
+    move_window_end   = cycle + 1000000;
+    started           = cycle;
+    start_move(7, 13);
+    finish_move(status);
+    move_window_end = cycle;
+    if (status[1:0] != MOVE_DONE) begin
+      fail($sformatf("move under the workload: status %08h", status));
+    end
+    $display("move: before it, %0d lookups per kcycle; during its %0d cycles, others %0d per kcycle, %0d retries",
+             window_lookups * 1000 / 2000, move_window_end - move_window_start,
+             move_window_other * 1000 / (move_window_end - move_window_start), move_window_retries);
+    $display("FIGURE move_cycles %0d", move_window_end - move_window_start);
+    $display("FIGURE move_other_lookups_per_kcycle %0d",
+             move_window_other * 1000 / (move_window_end - move_window_start));
+    $display("FIGURE move_retries %0d", move_window_retries);
+    if (move_window_other * 1000 / (move_window_end - move_window_start) < 850) begin
+      fail("the move held up the other devices");
+    end
+    wait_cycles(1000);
+    workload_on = 0;
+    snoop_mode  = SNOOP_QUEUED;
+    audit();
+    check_counters();
+    check_clean_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A snoop every cycle
+  // ---------------------------------------------------------------------------
+
+  task automatic test_snoop_storm();
+    logic [31:0] status;
+    longint      started;
+    longint      forwarded_before;
+    longint      move_started;
+    longint      move_cycles;
+    int          rate;
+    bring_up();
+    coherent_only            = 1;
+    snoop_mode               = SNOOP_EVERY;
+    snoop_invalidate_percent = 15;
+    workload_on              = 1;
+    mover_share              = 4;
+    retry_window             = 2000;
+    started                  = cycle;
+    forwarded_before         = count_forwarded;
+    wait_cycles(3000);
+    move_started = cycle;
+    start_move(9, 2);
+    finish_move(status, 40000);
+    move_cycles = cycle - move_started;
+    if (status[1:0] != MOVE_DONE) begin
+      fail($sformatf("move during a snoop every cycle: status %08h", status));
+    end
+    wait_cycles(2000);
+    workload_on = 0;
+    snoop_mode  = SNOOP_QUEUED;
+    rate = int'((count_forwarded - forwarded_before) * 1000 / (cycle - started));
+    audit();
+    $display("storm: %0d coherent requests forwarded per kcycle, %0d retries, %0d snoops answered, move of %0d cycles",
+             rate, count_rejected[REJ_RETRY], csr.snoops, move_cycles);
+
+    // Updates earn one slot in eight, so coherent requests keep about that rate
+    if (rate < 100) begin
+      fail($sformatf("coherent requests fell to %0d per kcycle during the snoop storm", rate));
+    end
+    check_counters();
+    check_clean_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Injected errors
+  // ---------------------------------------------------------------------------
+
+  task automatic read_set(input int set, output logic [63:0] words [4]);
+    logic [127:0] data;
+    /* verilator unroll_disable */
+    for (int way = 0; way < SF_WAYS; way++) begin
+      table_read(TABLE_SF_WAY0 + way, set, data);
+      words[way] = data[63:0];
+    end
+  endtask
+
+  task automatic test_errors();
+    logic [39:0]   line;
+    logic [39:0]   second;
+    logic [63:0]   words [4];
+    logic [56:0]   data;
+    logic [31:0]   value;
+    logic [31:0]   status;
+    logic [27:0]   keys [$];
+    filter_entry_t entry;
+    outcome_t      outcome;
+    int            bad_way;
+    bring_up();
+    exact = 1;
+
+    // single error: corrected, answered and written back
+    line = coherent_line(10, 4);
+    reg_write(CSR_INJECT_MASK_LO, 32'h0000_0020);
+    reg_write(CSR_INJECT_MASK_HI, 32'h0);
+    reg_write(CSR_INJECT_CTRL, 32'h1);
+    request_until_forwarded(10, OP_RDS, line, outcome);
+    wait_quiet();
+    reg_read(CSR_INJECT_CTRL, value);
+    if (value[0]) begin
+      fail("injection still armed after a filter write");
+    end
+    read_set(line[7:0], words);
+    bad_way = -1;
+    foreach (words[way]) begin
+      if (secded::decode(words[way], data) == SECDED_CORRECTED) begin
+        bad_way = way;
+        entry   = filter_unpack(data);
+        if (entry.tag != line[39:8] || entry.domain != 10 || entry.state != SF_STATE_S) begin
+          fail($sformatf("corrected word of the injected way: %s", entry_text(entry)));
+        end
+      end
+    end
+    if (bad_way < 0) begin
+      fail("no way holds the injected single error");
+    end
+    snoop_expect(SNP_QUERY, line, SNR_HIT_S, "line with a single error");
+    wait_cycles(20);
+    read_set(line[7:0], words);
+    foreach (words[way]) begin
+      if (secded::decode(words[way], data) != SECDED_CLEAN) begin
+        fail($sformatf("way %0d of set %02h not written back clean: %016h", way, line[7:0], words[way]));
+      end
+    end
+    reg_read(CSR_ERROR_LOG, value);
+    if (!value[1] || value[9:2] != line[7:0] || value[11:10] != 2'(bad_way)) begin
+      fail($sformatf("ERROR_LOG %08h after a single error in set %02h way %0d", value, line[7:0], bad_way));
+    end
+    reg_write(CSR_ERROR_LOG, 32'h2);
+    reg_read(CSR_ERROR_LOG, value);
+    if (value[1:0] != 0) begin
+      fail($sformatf("ERROR_LOG %08h after clearing", value));
+    end
+    reg_read(CSR_CNT_CORRECTED, value);
+    if (value != 1) begin
+      fail($sformatf("CNT_CORRECTED reads %0d after one read of one corrected word", value));
+    end
+
+    // a single error in a check bit, planted over the ring
+    read_set(line[7:0], words);
+    foreach (words[way]) begin
+      if (words[way] == secded::encode(filter_data('{tag: line[39:8], domain: 4'd10, state: SF_STATE_S, count: 3'd1}))) begin
+        table_write(TABLE_SF_WAY0 + way, line[7:0], {64'h0, words[way] ^ (64'h1 << 60)});
+      end
+    end
+    snoop_expect(SNP_QUERY, line, SNR_HIT_S, "line with a check-bit error");
+    wait_cycles(20);
+    filter_check(line[7:0]);
+    reg_read(CSR_CNT_CORRECTED, value);
+    if (value != 2) begin
+      fail($sformatf("CNT_CORRECTED reads %0d after a second corrected read", value));
+    end
+
+    // double error: uncorrectable, never free nor a victim
+    second = coherent_line(10, 5);
+    reg_write(CSR_INJECT_MASK_LO, 32'h0000_0006);
+    reg_write(CSR_INJECT_CTRL, 32'h1);
+    request_until_forwarded(10, OP_RDS, second, outcome);
+    wait_quiet();
+    bad_set[second[7:0]] = 1;
+    read_set(second[7:0], words);
+    bad_way = -1;
+    foreach (words[way]) begin
+      if (secded::decode(words[way], data) == SECDED_UNCORRECTABLE) begin
+        bad_way = way;
+        filter.bad[second[7:0]][way] = 1;
+      end
+    end
+    if (bad_way < 0) begin
+      fail("no way holds the injected double error");
+    end
+    snoop_expect(SNP_QUERY, second, SNR_UNCORRECTABLE, "line with a double error");
+    reg_read(CSR_ERROR_LOG, value);
+    if (!value[0] || value[9:2] != second[7:0]) begin
+      fail($sformatf("ERROR_LOG %08h after a double error in set %02h", value, second[7:0]));
+    end
+    reg_read(CSR_CNT_UNCORRECTABLE, value);
+    if (value == 0) begin
+      fail("CNT_UNCORRECTABLE did not count the double error");
+    end
+    reg_read(CSR_CNT_UNCORRECTABLE, status);
+    snoop_expect(SNP_QUERY, second, SNR_UNCORRECTABLE, "line with a double error, again");
+    reg_read(CSR_CNT_UNCORRECTABLE, value);
+    if (value != status + 1) begin
+      fail($sformatf("CNT_UNCORRECTABLE went from %0d to %0d over one snoop read", status, value));
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 5; i++) begin
+      request_until_forwarded(26, OP_RDS, coherent_line_in_set(10, second[7:0], i), outcome);
+      wait_quiet();
+    end
+    filter_check(second[7:0]);
+
+    // a move that meets the double error stops and replays in the old domain
+    request_until_forwarded(11, OP_RDS, coherent_line(11, 3), outcome);
+    wait_quiet();
+    start_move(11, 1);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      keys.push_back(send(11, OP_RD, special_address(LANE_OPEN)));
+    end
+    finish_move(status);
+    if (status[1:0] != MOVE_ERROR) begin
+      fail($sformatf("move over an uncorrectable way ended with status %08h", status));
+    end
+    table_check(0, 8'h10);
+    foreach (keys[i]) begin
+      wait_outcome(keys[i], outcome);
+      if (outcome.reason != OUTCOME_FORWARD || outcome.domain != 11) begin
+        fail($sformatf("request held by a failed move: outcome %0d domain %0d", outcome.reason, outcome.domain));
+      end
+    end
+
+    // the ring repairs the way
+    entry = '{tag: second[39:8], domain: 4'd10, state: SF_STATE_S, count: 3'd1};
+    table_write(TABLE_SF_WAY0 + bad_way, second[7:0], {64'h0, secded::encode(filter_data(entry))});
+    bad_set[second[7:0]] = 0;
+    filter.bad[second[7:0]][bad_way] = 0;
+    filter.ways[second[7:0]][bad_way] = entry;
+    snoop_expect(SNP_QUERY, second, SNR_HIT_S, "repaired line");
+    filter_check(second[7:0]);
+    reg_write(CSR_ERROR_LOG, 32'h3);
+    audit();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // R3 stalls between domains and granules
+  // ---------------------------------------------------------------------------
+
+  task automatic test_stalls();
+    int          device;
+    int          lane;
+    logic [3:0]  opcode;
+    logic [27:0] keys [$];
+    outcome_t    outcome;
+    bring_up();
+    credit_hold = 1;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 40; i++) begin
+      void'(send(i % 64, OP_RD, data_address(i % 16)));
+    end
+    wait_cycles(200);
+    /* verilator unroll_disable */
+    for (int gap = 1; gap <= 3; gap++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 60; i++) begin
+        device = (i % 2 == 0) ? 64 + random_below(32) : random_below(64);
+        lane   = random_below(8);
+        opcode = (i % 4 == 3) ? (chance(50) ? OP_RDS : OP_RDO) : 4'(random_below(2));
+        if (chance(50)) begin
+          keys.push_back(send(device, opcode, special_address(lane)));
+        end else begin
+          keys.push_back(send(device, opcode, data_address(domain_of_device(device))));
+        end
+      end
+      while (keys.size() > 0) begin
+        manual_credits = 1;
+        wait_cycles(1 + random_below(gap));
+        while (keys.size() > 0 && outcomes.exists(keys[0])) begin
+          void'(keys.pop_front());
+        end
+      end
+      wait_cycles(100);
+    end
+    credit_hold = 0;
+    audit();
+    check_counters();
+    check_clean_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic ring_probe(input bit expect_core_reset);
+    logic [3:0]   status;
+    logic [127:0] data;
+    bit           answered;
+    ring_command(RCMD_REG_READ, 0, CSR_ID, '0, status, data, answered);
+    if (expect_core_reset && (!answered || status != RSTAT_CORE_RESET)) begin
+      fail($sformatf("ring command during a core reset: answered %0d, status %0d", answered, status));
+    end
+    if (answered && status == RSTAT_OK && data[31:0] != {DAP_ID_CODE, 8'h00, 8'(TRACKER_ENTRIES)}) begin
+      fail($sformatf("ID register reads %08h", data[31:0]));
+    end
+  endtask
+
+  task automatic traffic(input int length);
+    snoop_mode  = SNOOP_QUARTER;
+    workload_on = 1;
+    wait_cycles(length);
+  endtask
+
+  task automatic after_core_reset();
+    longint disabled_before;
+    disabled_before = count_rejected[REJ_DISABLED];
+    wait (!in_reset);
+    wait_ready();
+    wait_cycles(30);
+    if (count_rejected[REJ_DISABLED] == disabled_before) begin
+      fail("no request was rejected DISABLED after a core reset");
+    end
+    enable_block(1);
+  endtask
+
+  task automatic test_resets();
+    bring_up();
+
+    // core reset alone, at its minimum length, in mid-traffic
+    traffic(3000);
+    ring_tolerant = 1;
+    fork
+      ring_probe(0);
+      begin
+        wait_cycles(random_below(40));
+        core_reset(RESET_NS);
+      end
+    join
+    ring_tolerant = 0;
+    after_core_reset();
+    traffic(2000);
+
+    // ring reset alone, at its minimum length, in mid-traffic
+    ring_tolerant = 1;
+    fork
+      ring_probe(0);
+      begin
+        /* verilator unroll_disable */
+        repeat (1 + random_below(12)) @(posedge ring_clk);
+        ring_reset(RESET_NS);
+      end
+    join
+    ring_probe(0);
+    ring_tolerant = 0;
+    wait_cycles(200);
+    reg_check(CSR_CONTROL);
+    traffic(1000);
+
+    // a ring command while the core is in reset
+    fork
+      core_reset(400.0);
+      begin
+        wait (in_reset);
+        wait_cycles(40);
+        ring_probe(1);
+      end
+    join
+    after_core_reset();
+    traffic(1500);
+
+    // both resets together
+    ring_tolerant = 1;
+    fork
+      core_reset(RESET_NS);
+      ring_reset(RESET_NS);
+    join
+    wait_cycles(4);
+    ring_tolerant = 0;
+    after_core_reset();
+    traffic(2000);
+    workload_on = 0;
+    snoop_mode  = SNOOP_QUEUED;
+    audit();
+    check_counters();
+    check_clean_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets in each cycle of a ring-to-core table write (DR-7)
+  // ---------------------------------------------------------------------------
+
+  task automatic test_ring_resets();
+    logic [127:0] old_row;
+    logic [127:0] new_row;
+    logic [127:0] data;
+    logic [3:0]   status;
+    bit           answered;
+    int           took [2];
+    bring_up();
+    old_row = {random32(), random32(), random32(), random32()};
+    table_write(0, 8'h30, old_row);
+    took = '{0, 0};
+    /* verilator unroll_disable */
+    for (int core = 0; core < 2; core++) begin
+      /* verilator unroll_disable */
+      for (int offset = 0; offset < 28; offset++) begin
+        new_row = {random32(), random32(), random32(), random32()};
+        ring_tolerant = 1;
+        fork
+          ring_command(RCMD_TABLE_WRITE, 0, 8'h30, new_row, status, data, answered, RING_NODE_ID_DEFAULT, 80);
+          begin
+            /* verilator unroll_disable */
+            repeat (offset) @(posedge ring_clk);
+            if (core == 1) begin
+              #(real'(random_below(5000)) / 1000.0);
+              core_reset(RESET_NS);
+            end else begin
+              ring_reset(RESET_NS);
+            end
+          end
+        join
+        if (core == 1) begin
+          wait (!in_reset);
+          wait_ready();
+          if (!answered) begin
+            fail($sformatf("table write met by a core reset %0d ring cycles in was never answered", offset));
+          end
+        end
+        /* verilator unroll_disable */
+        repeat (4) @(posedge ring_clk);
+        ring_frames.delete();
+        ring_tolerant = 0;
+        table_read(0, 8'h30, data);
+        if (core == 1 && answered && status == RSTAT_OK && data !== new_row) begin
+          fail($sformatf("table write answered OK across a core reset, but the row reads %032h", data));
+        end
+        if (answered && !(status inside {RSTAT_OK, RSTAT_CORE_RESET})) begin
+          fail($sformatf("table write across a reset answered status %0d", status));
+        end
+        if (data === new_row) begin
+          took[1]++;
+          old_row = new_row;
+        end else if (data === old_row) begin
+          took[0]++;
+        end else begin
+          fail($sformatf("reset %0d ring cycles into a table write left row %032h, neither old %032h nor new %032h",
+                         offset, data, old_row, new_row));
+          old_row = data;
+        end
+        tables.write_row(0, 8'h30, old_row);
+      end
+      $display("%s reset sweep: %0d writes kept the old row, %0d wrote the new one", core ? "core" : "ring",
+               took[0], took[1]);
+      took = '{0, 0};
+    end
+    enable_block(1);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 200; i++) begin
+      void'(send(random_below(64), OP_RD, data_address(random_below(16))));
+    end
+    audit();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  // One process a run keeps each compiled coroutine small
+
+  initial begin : run_workload
+    #1;
+    if (test_name == "workload") begin
+      cycle_limit = 60000;
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : run_snoop_latency
+    #1;
+    if (test_name == "snoop_latency") begin
+      cycle_limit = 60000;
+      test_snoop_latency();
+      finish_run();
+    end
+  end
+
+  initial begin : run_permissions
+    #1;
+    if (test_name == "permissions") begin
+      cycle_limit = 60000;
+      test_permissions();
+      finish_run();
+    end
+  end
+
+  initial begin : run_conflicts
+    #1;
+    if (test_name == "conflicts") begin
+      cycle_limit = 80000;
+      test_conflicts();
+      finish_run();
+    end
+  end
+
+  initial begin : run_filter
+    #1;
+    if (test_name == "filter") begin
+      cycle_limit = 80000;
+      test_filter();
+      finish_run();
+    end
+  end
+
+  initial begin : run_move
+    #1;
+    if (test_name == "move") begin
+      cycle_limit = 120000;
+      test_move();
+      finish_run();
+    end
+  end
+
+  initial begin : run_snoop_storm
+    #1;
+    if (test_name == "snoop_storm") begin
+      cycle_limit = 80000;
+      test_snoop_storm();
+      finish_run();
+    end
+  end
+
+  initial begin : run_errors
+    #1;
+    if (test_name == "errors") begin
+      cycle_limit = 60000;
+      test_errors();
+      finish_run();
+    end
+  end
+
+  initial begin : run_stalls
+    #1;
+    if (test_name == "stalls") begin
+      cycle_limit = 40000;
+      test_stalls();
+      finish_run();
+    end
+  end
+
+  initial begin : run_resets
+    #1;
+    if (test_name == "resets") begin
+      cycle_limit = 60000;
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin : run_ring_resets
+    #1;
+    if (test_name == "ring_resets") begin
+      cycle_limit = 80000;
+      test_ring_resets();
+      finish_run();
+    end
+  end
