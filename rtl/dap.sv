@@ -57,17 +57,15 @@ module dap
   logic ring_reset;
 
   reset_sync u_reset_sync_core (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (core_reset)
+    .clk   (clk),
+    .rst_n (rst_n),
+    .reset (core_reset)
   );
 
   reset_sync u_reset_sync_ring (
-    .clk       (ring_clk),
-    .rst_n     (ring_rst_n),
-    .test_mode (test_mode),
-    .reset     (ring_reset)
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .reset (ring_reset)
   );
 
   // ---------------------------------------------------------------------------
@@ -158,6 +156,7 @@ module dap
   logic                    walk_done;
   logic                    walk_error;
   logic                    walk_step;
+  logic                    unused_walk_busy;
 
   // Snoop port and filter
   logic        snoop_valid;
@@ -262,6 +261,7 @@ module dap
     .clk                   (clk),
     .core_reset            (core_reset),
     .scan_en               (scan_en),
+    .test_mode             (test_mode),
     .enable                (enable),
     .r0_valid              (r0_valid),
     .r0_hdr                (r0_hdr),
@@ -459,6 +459,7 @@ module dap
     .clk                     (clk),
     .core_reset              (core_reset),
     .scan_en                 (scan_en),
+    .test_mode               (test_mode),
     .snoop_valid             (snoop_valid),
     .snoop_id                (snoop_id),
     .snoop_type              (snoop_type),
@@ -493,7 +494,7 @@ module dap
     .bi_walk_count           (bi_walk_count),
     .walk_start              (walk_start),
     .walk_domain             (walk_domain),
-    .walk_busy               (),
+    .walk_busy               (unused_walk_busy),
     .walk_done               (walk_done),
     .walk_error              (walk_error),
     .walk_step               (walk_step),
@@ -630,6 +631,9 @@ module dap
   // ---------------------------------------------------------------------------
 
   // Scan chains are stitched after placement, which rewires these ports
-  assign scan_out = 9'h000;
+  logic unused_scan_in;
+
+  assign unused_scan_in = ^scan_in;
+  assign scan_out       = 9'h000;
 
 endmodule

@@ -140,8 +140,20 @@ module dap_egress
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (core_reset) credit_ok_q == (credit_count_q != '0));
-  assert property (@(posedge clk) disable iff (core_reset) !(bi_take && r3_forward));
-  assert property (@(posedge clk) disable iff (core_reset) !(credit_count_q == '1 && credit_in_q && !send));
+`ifndef SYNTHESIS
+  // Checks run from the first reset on, because the registers hold
+  // arbitrary values before it.
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) credit_ok_q == (credit_count_q != '0));
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) !(bi_take && r3_forward));
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) !(credit_count_q == '1 && credit_in_q && !send));
+`endif
 
 endmodule

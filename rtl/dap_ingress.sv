@@ -242,9 +242,21 @@ module dap_ingress
   // Checks
   // ---------------------------------------------------------------------------
 
-  // A slot is written only while it is free or being read at that edge.
-  assert property (@(posedge clk) disable iff (core_reset) !(ready_q) || (!slot_full[write_slot] || (skid_pop && read_slot_q == write_slot)));
+`ifndef SYNTHESIS
+  // Checks run from the first reset on, because the registers hold
+  // arbitrary values before it.
+  logic checks_on;
 
-  assert property (@(posedge clk) disable iff (core_reset) hold_count_q <= HOLD_DEPTH[HOLD_POINTER_WIDTH:0]);
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // A slot is written only while it is free or being read at that edge.
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) !(ready_q) || (!slot_full[write_slot] || (skid_pop && read_slot_q == write_slot)));
+
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) hold_count_q <= HOLD_DEPTH[HOLD_POINTER_WIDTH:0]);
+`endif
 
 endmodule

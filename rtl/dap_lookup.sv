@@ -9,6 +9,7 @@ module dap_lookup
   input  logic                    clk,
   input  logic                    core_reset,
   input  logic                    scan_en,
+  input  logic                    test_mode,
   input  logic                    enable,
 
   // R0 to R1
@@ -345,6 +346,7 @@ module dap_lookup
 
   sram_256x128 u_devtab (
     .clk          (clk),
+    .test_mode    (test_mode),
     .chip_enable  (devtab_enable),
     .write_enable (devtab_write),
     .address      (devtab_address),
@@ -354,6 +356,7 @@ module dap_lookup
 
   sram_256x128 u_rmask (
     .clk          (clk),
+    .test_mode    (test_mode),
     .chip_enable  (rmask_enable),
     .write_enable (rmask_write),
     .address      (mask_address),
@@ -363,6 +366,7 @@ module dap_lookup
 
   sram_256x128 u_wmask (
     .clk          (clk),
+    .test_mode    (test_mode),
     .chip_enable  (wmask_enable),
     .write_enable (wmask_write),
     .address      (mask_address),
@@ -718,8 +722,20 @@ module dap_lookup
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (core_reset) !(r3_forward && r3_reject));
-  assert property (@(posedge clk) disable iff (core_reset) !(r1_advance) || (port_free));
-  assert property (@(posedge clk) disable iff (core_reset) !(copy_valid_q) || (r2_valid_q));
+`ifndef SYNTHESIS
+  // Checks run from the first reset on, because the registers hold
+  // arbitrary values before it.
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) !(r3_forward && r3_reject));
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) !(r1_advance) || (port_free));
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) !(copy_valid_q) || (r2_valid_q));
+`endif
 
 endmodule

@@ -5,18 +5,22 @@
 
 package dap_pkg;
 
+  // Every field of the formats is listed, also those that only the
+  // testbench reads.
+  /* verilator lint_off UNUSEDPARAM */
+
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
 
-  localparam int TRACKER_ENTRIES     = 64;
-  localparam int REQ_ENTRIES         = TRACKER_ENTRIES + 3;
+  localparam int TRACKER_ENTRIES     = 48;
+  localparam int REQ_ENTRIES         = TRACKER_ENTRIES + 5;
   localparam int BI_ENTRIES          = 16;
   localparam int BI_TID_BASE         = 112;
   localparam int TID_WIDTH           = 7;
   localparam int WBEVC_RESERVE       = 2;
   localparam int ALLOC_QUEUE_DEPTH   = 16;
-  localparam int RELEASE_QUEUE_DEPTH = 8;
+  localparam int RELEASE_QUEUE_DEPTH = 16;
   localparam int WALK_BI_LIMIT       = 12;
   localparam int HOLD_DEPTH          = 8;
   localparam int SKID_DEPTH          = 2;
@@ -246,5 +250,7 @@ package dap_pkg;
   // Answers to table requests from the core
   localparam logic [3:0] TABLE_RSP_OK   = 4'd0;
   localparam logic [3:0] TABLE_RSP_BUSY = 4'd1;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -329,7 +329,19 @@ module dap_reassign
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (core_reset) !(hold_q) || (move_busy));
-  assert property (@(posedge clk) disable iff (core_reset) !(walk_done) || (step_q == MOVE_STEP_WALK));
+`ifndef SYNTHESIS
+  // Checks run from the first reset on, because the registers hold
+  // arbitrary values before it.
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) !(hold_q) || (move_busy));
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) !(walk_done) || (step_q == MOVE_STEP_WALK));
+`endif
 
 endmodule

@@ -9,6 +9,7 @@ module dap_snoop_filter
   input  logic                    clk,
   input  logic                    core_reset,
   input  logic                    scan_en,
+  input  logic                    test_mode,
 
   // Snoop port
   input  logic                    snoop_valid,
@@ -262,8 +263,9 @@ module dap_snoop_filter
   );
 
   // The walk waits for allocation updates alone, so the release queue's own
-  // wait output is left open.
-  /* verilator lint_off PINCONNECTEMPTY */
+  // wait output is not used.
+  logic unused_release_marked;
+
   dap_snoop_filter_queue #(
     .DEPTH       (RELEASE_QUEUE_DEPTH),
     .INDEX_WIDTH (RELEASE_INDEX_WIDTH)
@@ -293,9 +295,8 @@ module dap_snoop_filter
     .snoop_line        (s1_line),
     .snoop_match       (rq_snoop_match),
     .mark              (1'b0),
-    .marked_busy       ()
+    .marked_busy       (unused_release_marked)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // ---------------------------------------------------------------------------
   // Write queue
@@ -576,6 +577,7 @@ module dap_snoop_filter
 
   sram_256x64 u_sf_way0 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .chip_enable  (way_enable[0]),
     .write_enable (way_write),
     .address      (slot_set),
@@ -585,6 +587,7 @@ module dap_snoop_filter
 
   sram_256x64 u_sf_way1 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .chip_enable  (way_enable[1]),
     .write_enable (way_write),
     .address      (slot_set),
@@ -594,6 +597,7 @@ module dap_snoop_filter
 
   sram_256x64 u_sf_way2 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .chip_enable  (way_enable[2]),
     .write_enable (way_write),
     .address      (slot_set),
@@ -603,6 +607,7 @@ module dap_snoop_filter
 
   sram_256x64 u_sf_way3 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .chip_enable  (way_enable[3]),
     .write_enable (way_write),
     .address      (slot_set),
@@ -1253,22 +1258,32 @@ module dap_snoop_filter
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Checks run from the first reset on, because the registers hold
+  // arbitrary values before it.
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic [2:0] grant_count;
 
   assign grant_count = 3'(grant_init) + 3'(grant_write) + 3'(grant_snoop) + 3'(grant_release)
                      + 3'(grant_alloc) + 3'(grant_walk) + 3'(grant_ring);
 
-  a_one_grant : assert property (@(posedge clk) disable iff (core_reset)
+  a_one_grant : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     grant_count <= 3'd1);
-  a_write_room : assert property (@(posedge clk) disable iff (core_reset)
+  a_write_room : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     write_load <= 4'(WRITE_QUEUE_DEPTH));
-  a_write_pending : assert property (@(posedge clk) disable iff (core_reset)
+  a_write_pending : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     grant_write |-> (wq_count != 3'd0));
-  a_alloc_one_bi : assert property (@(posedge clk) disable iff (core_reset)
+  a_alloc_one_bi : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     is_alloc |-> (bit_count(back_invalidate) <= 3'd1));
-  a_bi_room : assert property (@(posedge clk) disable iff (core_reset)
+  a_bi_room : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     {3'd0, bit_count(back_invalidate)} <= {1'b0, bi_free_count});
-  a_walk_idle_start : assert property (@(posedge clk) disable iff (core_reset)
+  a_walk_idle_start : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     walk_start |-> (walk_state == WALK_IDLE));
 `endif
 

@@ -192,17 +192,27 @@ module dap_snoop_filter_queue
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  a_push_room : assert property (@(posedge clk) disable iff (core_reset)
+  // Checks run from the first reset on, because the registers hold
+  // arbitrary values before it.
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_push_room : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     push_store |-> (occupancy != (INDEX_WIDTH + 1)'(DEPTH)));
-  a_push_reserved : assert property (@(posedge clk) disable iff (core_reset)
+  a_push_reserved : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     push_valid |-> (reserved != '0));
-  a_take_free : assert property (@(posedge clk) disable iff (core_reset)
+  a_take_free : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     place_take |-> place_free);
-  a_issue_valid : assert property (@(posedge clk) disable iff (core_reset)
+  a_issue_valid : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     issue_take |-> issue_valid);
-  a_decide_live : assert property (@(posedge clk) disable iff (core_reset)
+  a_decide_live : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     decide_free |-> live[decide_free_index]);
-  a_write_live : assert property (@(posedge clk) disable iff (core_reset)
+  a_write_live : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     write_free |-> live[write_free_index]);
 `endif
 

@@ -155,11 +155,21 @@ module dap_snoop_filter_write_queue
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  a_push_room : assert property (@(posedge clk) disable iff (core_reset)
+  // Checks run from the first reset on, because the registers hold
+  // arbitrary values before it.
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_push_room : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     push |-> (count != 3'(DEPTH)) || pop);
-  a_pop_valid : assert property (@(posedge clk) disable iff (core_reset)
+  a_pop_valid : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     pop |-> (count != 3'd0));
-  a_push_mask : assert property (@(posedge clk) disable iff (core_reset)
+  a_push_mask : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     push |-> (push_mask != 4'd0));
 `endif
 

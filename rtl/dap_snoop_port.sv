@@ -13,10 +13,7 @@ module dap_snoop_port
   // Home agent
   input  logic        snp_req_valid,
   output logic        snp_req_ready,
-  // The reserved bits [49:40] are never stored.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] snp_req_data,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        snp_rsp_valid,
   output logic [31:0] snp_rsp_data,
 
@@ -35,6 +32,11 @@ module dap_snoop_port
 );
 
   localparam int DEPTH = SNOOP_QUEUE_DEPTH;
+
+  // The reserved bits [49:40] are never stored.
+  logic unused_reserved;
+
+  assign unused_reserved = ^snp_req_data[49:40];
 
   // ---------------------------------------------------------------------------
   // Port registers
@@ -137,9 +139,19 @@ module dap_snoop_port
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  a_take_valid : assert property (@(posedge clk) disable iff (core_reset)
+  // Checks run from the first reset on, because the registers hold
+  // arbitrary values before it.
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_take_valid : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     snoop_take |-> snoop_valid);
-  a_no_overflow : assert property (@(posedge clk) disable iff (core_reset)
+  a_no_overflow : assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1)
     (count + {2'b00, accept}) <= 3'(DEPTH));
 `endif
 

@@ -83,6 +83,7 @@ module dap_tracker
   localparam int COUNT_WIDTH     = $clog2(REQUEST_ENTRIES + 1);
   localparam int GROUPS          = (REQUEST_ENTRIES + 7) / 8;
   localparam int PADDED          = GROUPS * 8;
+  localparam int ENTRY_WIDTH     = $clog2(PADDED);
 
   // ---------------------------------------------------------------------------
   // Search helpers
@@ -537,7 +538,7 @@ module dap_tracker
     free_vector = '0;
     free_vector[REQUEST_ENTRIES-1:0] = ~busy_q | freeing;
     current_one_hot = '0;
-    current_one_hot[alloc_index_q] = 1'b1;
+    current_one_hot[alloc_index_q[ENTRY_WIDTH-1:0]] = 1'b1;
   end
 
   assign free_without_current = free_vector & ~current_one_hot;
@@ -602,10 +603,22 @@ module dap_tracker
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (core_reset) !(r3_forward) || (!busy_q[alloc_index_q] && free_any_q));
-  assert property (@(posedge clk) disable iff (core_reset) (allocate & freeing) == '0);
-  assert property (@(posedge clk) disable iff (core_reset) 6'($countones(bi_alloc_valid)) <= 6'(bi_free_count_q));
-  assert property (@(posedge clk) disable iff (core_reset) 5'($countones(~bi_busy_q)) == bi_free_count_q);
-  assert property (@(posedge clk) disable iff (core_reset) COUNT_WIDTH'($countones(busy_q & general)) == general_count_q);
+`ifndef SYNTHESIS
+  // Checks run from the first reset on, because the registers hold
+  // arbitrary values before it.
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) !(r3_forward) || (!busy_q[alloc_index_q[ENTRY_WIDTH-1:0]] && free_any_q));
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) (allocate & freeing) == '0);
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) 6'($countones(bi_alloc_valid)) <= 6'(bi_free_count_q));
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) 5'($countones(~bi_busy_q)) == bi_free_count_q);
+  assert property (@(posedge clk) disable iff (core_reset || checks_on !== 1'b1) COUNT_WIDTH'($countones(busy_q & general)) == general_count_q);
+`endif
 
 endmodule

@@ -6,7 +6,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   output logic reset
 );
 
@@ -15,12 +14,12 @@ module reset_sync (
 
   // Plain flops sample the raw reset as data, so the reset reaches the
   // domain two clock edges after rst_n falls and leaves two after it rises.
+  // In scan capture the chain's own contents give the reset.
   always_ff @(posedge clk) begin
     stage1 <= ~rst_n;
     stage2 <= stage1;
   end
 
-  // Scan drives the reset from the port in test mode
-  assign reset = test_mode ? ~rst_n : stage2;
+  assign reset = stage2;
 
 endmodule

@@ -5,6 +5,7 @@
 
 module sram_256x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        chip_enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -12,10 +13,17 @@ module sram_256x64 (
   output logic [63:0] read_data
 );
 
+  // Scan capture must not write the macro, so test mode holds it off.
+  logic macro_enable;
+  logic macro_write;
+
+  assign macro_enable = chip_enable & ~test_mode;
+  assign macro_write  = write_enable & ~test_mode;
+
   fakeram_256x64 u_macro (
     .clk     (clk),
-    .ce_in   (chip_enable),
-    .we_in   (write_enable),
+    .ce_in   (macro_enable),
+    .we_in   (macro_write),
     .addr_in (address),
     .wd_in   (write_data),
     .rd_out  (read_data)
