@@ -11,132 +11,147 @@ Findings
 The plan was reviewed before design work by reading concrete cases through
 it against the requirements, the budgets and the design's own hazards. The
 first review found DR-1 to DR-22, and a second review of the revised plan
-found R2-1 to R2-6. Every finding below held for the plan and is fixed in
-the specification, except DR-18, which needed no change. The last column
-names the run of the testbench, the protocol models or the flow that covers
-the case. Results are recorded in runs/ as each run is made.
+found R2-1 to R2-6. The protocol models then found four more, M-1 to M-4,
+which are described in the specification, section 17. Every finding below
+held and is fixed in the specification, except DR-18, which needed no
+change.
+
+The last column names the testbench run, the protocol model or the check
+that covers the case. The testbench runs are workload, snoop_latency,
+permissions, conflicts, filter, move, snoop_storm, errors, stalls, resets
+(on two seeds, one from a random start) and ring_resets. The power grid and
+static IR checks and the clock-slew check have not run yet. The Vt report
+and the floorplan check run in CI.
+
+The findings and their fixes are listed below.
 
 =====  ========================================  ========  ========================================  ==============================
 Case   Failing case                              Severity  Fix, or reason for none                   Covered by
 =====  ========================================  ========  ========================================  ==============================
-DR-1   Lines in S were never freed, so in the    Serious   A saturating sharer count lets the last   Run workload, with victims
-       workload the filter filled after about              EVC free an S line. Back-invalidate       counted. Bench run filter
-       8,000 cycles and nearly every RDS then              entries rose to 16, and the workload mix  overfills one set.
-       needed a victim. Four back-invalidate               keeps about a quarter of the ways
-       entries cut the rate to about half.                 resident.
+DR-1   Lines in S were never freed, so in the    Serious   A saturating sharer count lets the last   Bench run workload, the rate
+       workload the filter filled after about              EVC free an S line, and there are 16      with victims counted. Bench
+       8,000 cycles and nearly every RDS then              back-invalidate entries. The workload     run filter, an overfilled set.
+       needed a victim. Four back-invalidate               allocates in sets taken in rotation and
+       entries cut the rate to about half.                 retires each device's oldest line, so
+                                                           about a quarter of the ways stay
+                                                           resident.
 
-DR-2   A WB that answers a back-invalidate       Serious   RD, WR, EVC and WB never wait on a        Protocol model. Bench run
-       waited on that entry at R3, so neither              match, WB and EVC pass the hold, and by   conflicts (dirty victim),
-       finished and the pipeline stopped. In a             rule F3 a back-invalidate completes only  bench run move (move that
-       move the device's WB sat in the hold                after the WB is accepted.                 flushes a dirty line).
+DR-2   A WB that answers a back-invalidate       Serious   RD, WR, EVC and WB never wait on a        Message model. Bench run
+       waited on that entry at R3, so neither              match, WB and EVC pass the hold, and by   filter, a dirty victim. Bench
+       finished and the pipeline stopped. In a             rule F3 a back-invalidate completes only  run move, the mover's dirty
+       move the device's WB sat in the hold                after the WB is accepted.                 line flushed.
        buffer while the walk waited for it.
 
-DR-3   The round trip was counted inside the     Serious   The round trip is counted at the ports,   Run workload, with completions
-       tracker, so each entry was held 2 to 3              and the tracker has TRACKER_ENTRIES + 3   TRACKER_ENTRIES cycles after
-       cycles past the fabric's 64, giving 955             request entries.                          sampling.
-       to 985 lookups per 1,000 cycles.
+DR-3   The round trip was counted inside the     Serious   The round trip is counted at the ports.   Bench run workload,
+       tracker, so each entry was held 2 to 3              The tracker has TRACKER_ENTRIES + 5       completions TRACKER_ENTRIES
+       cycles past the fabric's 64, giving 955             request entries, of which RD, WR, RDS     cycles after sampling.
+       to 985 lookups per 1,000 cycles.                    and RDO hold at most TRACKER_ENTRIES +
+                                                           3.
 
 DR-4   A moving device filled the hold buffer    Serious   Requests beyond the hold buffer are       Bench run move, under the
-       in a few hundred cycles, and its next               rejected RETRY and counted, the walk      workload, measuring the other
-       request blocked the in-order ingress of             holds at most 12 back-invalidate          devices' rate and the retries.
-       all 16 domains for the whole walk.                  entries, and the move's length is
-                                                           derived.
+       in a few hundred cycles, and its next               rejected RETRY and counted, the walk      workload. The other devices
+       request blocked the in-order ingress of             holds at most 12 back-invalidate          ran at 912 lookups per kcycle
+       all 16 domains for the whole walk.                  entries, and the move's length is         during the move, with 61
+                                                           derived.                                  retries.
 
-DR-5   Device a held X in S, device b of the     Serious   Rules F1 and F2, updates applied at       Protocol model with two
-       same domain sent RDO X, and the entry               completion, and a sharer count that       devices of one domain. Bench
-       became E without a being invalidated.               frees a line only at its last holder.     run conflicts (RDS a, RDO b,
-       After b's WB a snoop answered MISS while                                                      snoop).
+DR-5   Device a held X in S, device b of the     Serious   Rules F1 and F2, updates applied at       Message model, two devices of
+       same domain sent RDO X, and the entry               completion, and a sharer count that       one domain. Bench run
+       became E without a being invalidated.               frees a line only at its last holder.     conflicts.
+       After b's WB a snoop answered MISS while
        a still held X.
 
-DR-6   When R3 stalled, the table macros read    Serious   The selected domain and masks are kept    Bench run stalls, 1 to 3
-       the next row, and the request in R2                 in a stall copy while R3 stalls.          cycles, neighbours in other
-       resumed with another requester's domain                                                       domains and granules.
+DR-6   When R3 stalled, the table macros read    Serious   The selected domain and masks are kept    Bench run stalls.
+       the next row, and the request in R2                 in a stall copy while R3 stalls.
+       resumed with another requester's domain
        and masks.
 
-DR-7   A ring reset cleared the staging          Serious   The core copies the command and its data  Bench run ring_reset, a reset
-       register that still supplied a crossed              when it accepts them, and the ring's      in each cycle of a table
-       table write, so a whole row was written             staging and data registers have no        write, row read back.
+DR-7   A ring reset cleared the staging          Serious   The core copies the command and its data  Bench run ring_resets.
+       register that still supplied a crossed              when it accepts them, and the ring's
+       table write, so a whole row was written             staging and data registers have no
        with zeros.                                         reset.
 
-DR-8   Uncorrectable ways had no defined         Serious   Single errors are written back. An        Bench run errors, injected
-       behaviour. A walk that skipped one left             uncorrectable way is never free or a      single and double errors and a
-       an old-domain line, taking one as free              victim, its set answers UNCORRECTABLE, a  move that meets a double
-       forgot a held line, and unscrubbed                  move that meets one stops with error,     error.
+DR-8   Uncorrectable ways had no defined         Serious   Single errors are written back. An        Bench run errors.
+       behaviour. A walk that skipped one left             uncorrectable way is never free or a
+       an old-domain line, taking one as free              victim, its set answers UNCORRECTABLE, a
+       forgot a held line, and unscrubbed                  move that meets one stops with error,
        single errors could become double.                  and the ring can rewrite it. Error
                                                            injection serves test.
 
 DR-9   With RDO L, another request and RDO L     Serious   The line is registered at the tracker at  Pipeline model. Bench run
-       back to back, the second RDO was matched            the R2 edge and matched there, and R3     conflicts, the same sequence.
+       back to back, the second RDO was matched            the R2 edge and matched there, and R3     conflicts.
        before the first was allocated, and the             compares with the request one ahead.
        one-ahead compare saw only the middle
        request.
 
-DR-10  A lone snoop to a set with a pending      Serious   A read takes the pending word by bypass.  Run snoop_latency, with snoops
-       write waited for the write and was                                                            to sets with pending updates.
+DR-10  A lone snoop to a set with a pending      Serious   A read takes the pending word by bypass.  Bench run snoop_latency.
+       write waited for the write and was
        answered at edge 8.
 
-DR-11  With a snoop every cycle and strict       Serious   The walk earns one slot in four and the   Bench run snoop_storm, with
-       priority, updates and the walk never got            update queues one in eight, each taken    caching traffic and a move.
+DR-11  With a snoop every cycle and strict       Serious   The walk earns one slot in four and the   Bench run snoop_storm.
+       priority, updates and the walk never got            update queues one in eight, each taken
        a slot, entries never retired and every             from a snoop after four slots of
        snoop answered conflict.                            waiting.
 
-DR-12  Same-line RD and WR pairs stalled every   Minor     Only RDS and RDO are checked against      Bench run conflicts, four WR
-       domain.                                             matches.                                  to one line at full rate. Not
-                                                                                                     yet tested.
+DR-12  Same-line RD and WR pairs stalled every   Minor     Only RDS and RDO are checked against      Bench run conflicts.
+       domain.                                             matches.
 
-DR-13  A ring write to the moving device's row   Minor     The read-modify-write is atomic, and      Bench run move. Not yet
-       could be lost in the move's read-modify-            ring writes to that row are answered      tested.
+DR-13  A ring write to the moving device's row   Minor     The read-modify-write is atomic, and      Bench run move.
+       could be lost in the move's read-modify-            ring writes to that row are answered
        write.                                              BUSY.
 
-DR-14  Credits granted while the resets were     Minor     The fabric grants no credit until 4       Bench run core_reset, credits
-       skewed could be lost.                               cycles after rst_n rises (rule F4).       counted. Not yet tested.
+DR-14  Credits granted while the resets were     Minor     The fabric grants no credit until 4       Bench run resets, on two
+       skewed could be lost.                               cycles after rst_n rises (rule F4).       seeds, one from a random
+                                                                                                     start.
 
-DR-15  Ring commands were dropped while the      Minor     The ring node answers them CORE_RESET.    Bench run core_reset. Not yet
-       core was in reset.                                                                            tested.
+DR-15  Ring commands were dropped while the      Minor     The ring node answers them CORE_RESET.    Bench run resets, on two
+       core was in reset.                                                                            seeds, one from a random
+                                                                                                     start.
 
-DR-16  An eviction's back-invalidate could       Minor     A line enters the filter only when its    Protocol model. Not yet run.
-       overtake the victim line's own read                 completion arrives.
+DR-16  An eviction's back-invalidate could       Minor     A line enters the filter only when its    Message model only. Not
+       overtake the victim line's own read                 completion arrives.                       checked at the ports.
        data.
 
-DR-17  A move to the device's own domain         Minor     Such a move is done at once and walks     Bench run move. Not yet
-       flushed the whole domain.                           nothing.                                  tested.
+DR-17  A move to the device's own domain         Minor     Such a move is done at once and walks     Bench run move.
+       flushed the whole domain.                           nothing.
 
-DR-18  Setting TRACKER_ENTRIES from the cell     Minor     None. The parameter stays within 48 to    Record of the first synthesis
-       count looked like logic added to reach a            80, and each entry lengthens the round    run. Not yet made.
-       size.                                               trip covered at full rate.
+DR-18  Setting TRACKER_ENTRIES from the cell     Minor     None. The parameter stays within 48 to    Run record of the cell counts
+       count looked like logic added to reach a            80, and each entry lengthens the round    at 48, 56 and 64 entries in
+       size.                                               trip covered at full rate.                runs/, being added.
 
-DR-19  M6 and M8 both run east-west, so no via   Minor     M7 straps join them, with cut pitches     Sign-off grid and static IR
-       joined them.                                        that the rules accept.                    checks. Not yet run.
+DR-19  M6 and M8 both run east-west, so no via   Minor     M7 straps join them, with cut pitches     Power grid and static IR
+       joined them.                                        that the rules accept.                    checks of sign-off. Not yet
+                                                                                                     run.
 
-DR-20  SLVT was kept out only by don't-use       Minor     The library set holds RVT and LVT views   Vt report on every netlist and
-       lists, which the platform overwrites.               only.                                     the routed DEF. Not yet run.
+DR-20  SLVT was kept out only by don't-use       Minor     The library set holds RVT and LVT views   Vt report in CI, on the
+       lists, which the platform overwrites.               only.                                     synthesized netlist and the
+                                                                                                     placed DEF.
 
-DR-21  One ICGx1 cannot drive a 45-flop tracker  Minor     About 8 flops per gate, or a stronger     Clock-slew script and sign-off
-       entry within the clock-slew limit.                  gate with a buffered subtree.             clock checks. Not yet run.
+DR-21  One ICGx1 cannot drive a 45-flop tracker  Minor     About 8 flops per gate, or a stronger     Clock-slew check on the final
+       entry within the clock-slew limit.                  gate with a buffered subtree.             layout. Not yet run.
 
-DR-22  The core-size arithmetic was wrong,       Minor     The core is sized from the synthesized    Floorplan check in CI. Not yet
-       although the outline held.                          area with scan flops, and the routed      run.
+DR-22  The core-size arithmetic was wrong,       Minor     The core is sized from the synthesized    Floorplan check in CI.
+       although the outline held.                          area with scan flops, and the routed
                                                            utilization is stated.
 
-R2-1   An RDS waiting at R3 on a back-           Serious   No request waits on a match at R3. It is  Bench run conflicts, the case
-       invalidate blocked the WB that the back-            rejected RETRY. RD, WR, RDS and RDO hold  as given. Bench run rejects, a
-       invalidate needed, because the WB could             at most REQ_ENTRIES - 2 entries, so two   tracker full of RDO.
-       not pass R3, and every root port hung. A            are kept for WB and EVC.
-       tracker full of RDOs that need other
+R2-1   An RDS waiting at R3 on a back-           Serious   No request waits on a match at R3. An     Bench runs filter and
+       invalidate blocked the WB that the back-            RDS or RDO that matches is rejected       conflicts.
+       invalidate needed, because the WB could             RETRY. RD, WR, RDS and RDO hold at most
+       not pass R3, and every root port hung. A            REQ_ENTRIES - 2 entries, so two are kept
+       tracker full of RDOs that need other                for WB and EVC.
        devices' write-backs hung the same way.
 
-R2-2   Device a's EVC of X completed after       Serious   A WB or EVC that meets an RDS, RDO or     Bench run conflicts. Protocol
-       device b's RDO of X and freed the line              back-invalidate of its line in flight,    model.
-       that b now owned, so the next snoop                 or its pending allocation update, skips
-       answered MISS. A late WB did the same.              its filter update. Rule F3 covers
-                                                           invalidating snoops.
+R2-2   Device a's EVC of X completed after       Serious   A WB or EVC that meets an RDS, RDO or     Bench run conflicts.
+       device b's RDO of X and freed the line              back-invalidate of its line, or a
+       that b now owned, so the next snoop                 pending allocation update of it, is
+       answered MISS. A late WB did the same.              forwarded with skip_update and leaves
+                                                           the filter as it is.
 
-R2-3   With a snoop every cycle the update       Serious   An RDS or RDO reserves one of 16          Bench run snoop_storm.
-       queue drained one update in eight cycles            allocation places, and an EVC or WB one
-       against two coherent completions in                 of 8 release places, when it is
-       eight, and nothing held back                        forwarded, or it is rejected RETRY. The
-       completions, so an update was lost after            release queue drains past stalled
-       about 512 cycles.                                   allocations.
+R2-3   With a snoop every cycle the update       Serious   A coherent request reserves its update    Bench run snoop_storm.
+       queue drained one update in eight cycles            place when it is forwarded, one of 16
+       against two coherent completions in                 for RDS and RDO and one of 16 for EVC
+       eight, and nothing held back                        and WB. The release queue drains past
+       completions, so an update was lost after            stalled allocations.
+       about 512 cycles.
 
 R2-4   A WB of the moving device was accepted    Serious   Before the rewrite the move waits for     Bench run move.
        at the root port and stalled before R3,             every back-invalidate of the old domain,
@@ -147,13 +162,38 @@ R2-4   A WB of the moving device was accepted    Serious   Before the rewrite th
        eviction's back-invalidate just before
        the walk did the same.
 
-R2-5   The walk read a set before a queued       Serious   The walk first waits until every          Bench run move, with a snoop
-       allocation of the moving device was                 allocation update queued before it has    every cycle.
+R2-5   The walk read a set before a queued       Serious   The walk first waits until every          Bench run move.
+       allocation of the moving device was                 allocation update queued before it has
        written there, so the line was never                been written.
        flushed.
 
-R2-6   Eight sharers of one line saturated the   Serious   A count of 7 is sticky. Such a line is    Bench run filter, eight
-       count at 7, seven EVCs brought it to 0,             freed only by an INVALIDATE snoop, a      sharers of one line.
+R2-6   Eight sharers of one line saturated the   Serious   A count of 7 is sticky. Such a line is    Bench run filter.
+       count at 7, seven EVCs brought it to 0,             freed only by an INVALIDATE snoop, a
        and the line was freed while the eighth             back-invalidate, a WB or a change to E.
        still held it.
+
+M-1    A back-invalidate was open for a line     Serious   A snoop that misses the filter but        Message model. Bench runs move
+       that the filter no longer held. The home            matches an open back-invalidate answers   and filter.
+       agent's snoop for the hub's own RDO of              HIT_E in that back-invalidate's domain
+       that line answered MISS, and ownership              with the conflict flag. Rule F6 says how
+       was granted while the old holder still              the home agent uses the flag.
+       had the line.
+
+M-2    A WB was still on the link when an        Serious   A WB or EVC of the last moved device      Message model. Bench run move.
+       INVALIDATE snoop had removed its line               that its new domain refuses but its
+       and a move rewrote the device's entry.              previous domain permits is forwarded in
+       It was judged in the new domain,                    the previous domain until the next move
+       rejected NO_WRITE, and its data was                 starts.
+       lost.
+
+M-3    A device's EVC was still on the link      Serious   Rule F3 is widened. A device answers an   Message model. Bench run
+       when another device of its domain took              invalidating snoop or a back-invalidate   conflicts.
+       the line with RDO. The EVC completed                only after its own earlier EVC or WB of
+       last and freed the new owner's entry.               the line has completed.
+
+M-4    A WB that stalled at R3 lost the compare  Serious   A request that stalls at R3 keeps its R2  Pipeline model. Bench run
+       with the RDS of its line forwarded just             match and its compare with the edge       conflicts.
+       ahead, was forwarded without                        before, and also compares with every
+       skip_update, and its release freed the              back-invalidate allocated while it
+       new sharer's line.                                  waits.
 =====  ========================================  ========  ========================================  ==============================

@@ -47,27 +47,31 @@ carries the block's own insertion delay.
 Interface          Edge   Pin       Outside budget   Inside the block
                           layer
 =================  =====  ========  ===============  =================
-Root-port request  West   M4        560 ps           690 ps
-and reject
-Fabric request     East   M4        500 ps           750 ps
-and completion
+Root port          West   M4        560 ps           690 ps
+Fabric             East   M4        500 ps           750 ps
 Snoop              North  M5        810 ps           440 ps
 Ring               South  M5        2.0 ns           3.0 ns
 Scan               South  M5        2.0 ns in shift  8.0 ns in shift
 =================  =====  ========  ===============  =================
 
 The snoop pins lie only in the span of the north edge above the snoop-filter
-macros, in the east part of the block. Every input is assumed to be driven
+cluster, in the east part of the block, and stay off the tops of the way
+macros. Every input is assumed to be driven
 by a BUFx2_ASAP7_75t_R, and every output may carry 4 fF.
 
 Fabric and home agent
 =====================
 
-The fabric and home agent must keep rules F1 to F5 of interface, section 8.
-In short, the home agent snoops this hub for its own requests too, snoops a
-line only after the block has sampled the completion of the hub's earlier
-request for it, and completes a back-invalidate or invalidating snoop only
-after the device's write-back has been accepted at the root port. The fabric
+The fabric and home agent must keep rules F1 to F6 of interface, section 8.
+In short, the home agent snoops this hub for its own requests too, and
+snoops a line only after the block has sampled the completion of the hub's
+earlier request for it. A device answers a back-invalidate or invalidating
+snoop only after its write-back has been accepted at the root port and
+after its own earlier EVC or WB of the line has completed. A snoop answer
+with the conflict flag set may be stale, and the home agent snoops again
+after acting on it, except for a snoop that serves the hub's own RDS or
+RDO. A snoop can answer HIT_E for a line that the filter has already given
+up while its back-invalidate is open. The fabric
 completes every request and back-invalidate, returns credits without waiting
 on completions, grants no credit until 4 cycles after rst_n rises, and
 samples fab_req whenever fab_req_valid is high. The credit pool must hold at
@@ -75,13 +79,14 @@ least the fabric's credit return latency plus 3 cycles for full rate
 (specification, section 16.7).
 
 A root port must resend a request rejected with reason RETRY if it still
-wants it. The rejects are counted in CNT_RETRY.
+wants it. The rejects are counted in CNT_RETRY. WB and EVC are never
+rejected RETRY, and wait at R3 instead when the block has no room for them.
 
 Ring master
 ===========
 
 The ring master must keep at most one command on the ring and wait for its
-answer before sending the next. The block's node number is the parameter
+answer before sending the next. The words of a frame may have gaps. The block's node number is the parameter
 RING_NODE_ID, 1 by default, and must be unique on the ring. After ring_rst_n
 rises the master must send no word before the fourth rising ring_clk edge.
 
@@ -116,6 +121,12 @@ a time. During a move the device's requests beyond eight are rejected RETRY,
 and a table write to its bus's device-table row is answered BUSY. The length
 of a move is derived in the specification, section 16.5.
 
+After a move, and until the next one starts, a WB or EVC of the moved
+device that only its previous domain permits is still forwarded in that
+domain, because a write-back can still be on the link. Software that needs
+a hard cut between the domains must quiesce the device, with its caches
+flushed, before it writes MOVE.
+
 Power
 =====
 
@@ -142,9 +153,12 @@ Scan
 The block has full scan with nine chains. Eight run on clk (scan_in[7:0] to
 scan_out[7:0]) and one on ring_clk (scan_in[8] to scan_out[8]). The chain
 lengths are fixed when the chains are stitched after the first placement,
-and are pending. In scan shift, scan_en and test_mode are both 1, both clocks
-run at 100 MHz, every clock gate is open and the resets come straight from
-rst_n and ring_rst_n. In the functional mode scan_en and test_mode must be
+and are pending. In scan shift, scan_en and test_mode are both 1 and both
+clocks run at 100 MHz. scan_en drives the test enable of every clock gate.
+test_mode holds the chip enable and write enable of the seven macros low,
+so that scan capture never writes the tables or the filter. The reset
+synchronizers have no test-mode bypass, and rst_n and ring_rst_n reach only
+their first stages. In the functional mode scan_en and test_mode must be
 held at 0.
 
 Hand-off views

@@ -52,7 +52,7 @@ ring_in_data    in   32     ring_clk  South  2.0 ns   Ring word (section 3.8)
 ring_out_valid  out  1      ring_clk  South  2.0 ns   Ring word valid
 ring_out_data   out  32     ring_clk  South  2.0 ns   Ring word
 scan_en         in   1      ..        South  ..       Scan shift enable, also opens every clock gate
-test_mode       in   1      ..        South  ..       Test mode, drives the resets from the ports
+test_mode       in   1      ..        South  ..       Test mode, holds the macros' enables low
 scan_in         in   9      both      South  2.0 ns   Scan inputs, [7:0] on clk and [8] on ring_clk (shift)
 scan_out        out  9      both      South  2.0 ns   Scan outputs, as scan_in (shift)
 ==============  ===  =====  ========  =====  =======  ======================================================
@@ -107,7 +107,9 @@ Fabric request and back-invalidate
 
 A forwarded request carries its own header on fab_req_hdr, the requester's
 domain on fab_req_domain and its request entry (0 to REQ_ENTRIES - 1, 0 to
-66 with 64 tracker entries) on fab_req_tid. A back-invalidate carries the
+52 with 48 tracker entries) on fab_req_tid. A WB or EVC of the last moved
+device that only its previous domain permits carries that previous domain
+(section 9.6). A back-invalidate carries the
 header below, the old domain of the line on fab_req_domain, and 112 + k for
 back-invalidate entry k (112 to 127) on fab_req_tid.
 
@@ -124,6 +126,8 @@ Bits       Back-invalidate header
 Reject
 ------
 
+A reject is one word on rp_rej_data, with the fields below.
+
 =======  =========================================
 Bits     rp_rej_data
 =======  =========================================
@@ -132,6 +136,8 @@ Bits     rp_rej_data
 [11:0]   Root-port tag
 =======  =========================================
 
+The reasons are the following.
+
 ======  ==========  ==========================================================
 Reason  Name        Cause
 ======  ==========  ==========================================================
@@ -139,13 +145,16 @@ Reason  Name        Cause
 2       BAD_OPCODE  Opcode 6 to 15
 3       NO_READ     Read mask bit of the domain is 0 (RD, RDS, EVC)
 4       NO_WRITE    Write mask bit of the domain is 0 (WR, RDO, WB)
-5       RETRY       Hold buffer full, line busy, or no update place or entry
+5       RETRY       Hold buffer full, line busy, or no update place or entry.
+                    RD, WR, RDS and RDO only.
 ======  ==========  ==========================================================
 
 Reason 0 is never sent.
 
 Completion
 ----------
+
+A completion is one word on fab_cpl_data.
 
 =======  ======================================================================
 Bits     fab_cpl_data
@@ -158,6 +167,8 @@ Bits     fab_cpl_data
 Snoop request
 -------------
 
+A snoop request is one word on snp_req_data.
+
 =======  ======================================================================
 Bits     snp_req_data
 =======  ======================================================================
@@ -169,6 +180,8 @@ Bits     snp_req_data
 
 Snoop response
 --------------
+
+A snoop response is one word on snp_rsp_data.
 
 =======  ======================================================================
 Bits     snp_rsp_data
@@ -209,7 +222,8 @@ Ring frames
 
 A frame is five 32-bit words, each marked by ring_in_valid (or
 ring_out_valid): a header, then data[31:0], data[63:32], data[95:64] and
-data[127:96].
+data[127:96]. The words of a frame may have gaps, in which valid is low, and
+the node counts valid words.
 
 =======  ======================================================================
 Bits     Frame header
@@ -240,16 +254,23 @@ Rule  Condition                                                                O
 ====  =======================================================================  ====================
 1     CONTROL.enable is 0                                                      DISABLED
 2     Opcode above 5                                                           BAD_OPCODE
-3     Mask bit of the requester's domain is 0                                  NO_READ or NO_WRITE
+3     Mask bit of the requester's domain is 0, and for a WB or EVC of the      NO_READ or NO_WRITE
+      last moved device also that of its previous domain (section 9.6)
 4     Marked at R0 because the hold buffer was full                            RETRY
 5     RDS or RDO whose line is busy (section 9.1)                              RETRY
-6     RDS or RDO with no allocation place free, EVC or WB with no release      RETRY
-      place free
-7     No request entry free. RD, WR, RDS and RDO count as full at 65 entries   RETRY
-      held by them (REQ_ENTRIES - 2)
-8     No credit, or a back-invalidate takes the egress in this cycle           Stall, decide again
-9     Otherwise                                                                Forward
+6     RDS or RDO with no allocation place free                                 RETRY
+7     RD, WR, RDS or RDO with no request entry free. They count as full at     RETRY
+      51 entries held by them (REQ_ENTRIES - 2)
+8     EVC or WB with no request entry or no release place free                 Stall, decide again
+9     No credit, or a back-invalidate takes the egress in this cycle           Stall, decide again
+10    Otherwise                                                                Forward
 ====  =======================================================================  ====================
+
+WB and EVC are never rejected RETRY, because by rule F3 a back-invalidate
+may complete once the WB has been accepted, and a retried WB would lose its
+data. A stalled WB or EVC waits only for WB and EVC completions and
+release-queue writes. A request that stalls keeps the outcome of its line
+compare (section 9.1).
 
 Forwarded requests and rejects each leave in the order in which their
 requests were accepted. A held request of a moving device leaves after the
@@ -270,6 +291,13 @@ the filter operations ahead of it. The result is HIT_S or HIT_E for a valid
 way whose tag and set match the line, MISS otherwise, and UNCORRECTABLE when
 any way of the set holds an uncorrectable word. The conflict flag is set
 when the line is busy in the tracker or has a pending update (section 9.2).
+A snoop that finds no valid way for its line while a back-invalidate of the
+line is busy answers HIT_E with that back-invalidate's domain, count 0 and
+the conflict flag, so that the home agent treats the old holders as owners.
+When several back-invalidates of the line are busy, the lowest entry gives
+the domain.
+
+The effect of each snoop on the filter is given below.
 
 ================  ==================  ========================================
 Type              Filter result       Effect on the filter
@@ -281,6 +309,8 @@ INVALIDATE        HIT_S or HIT_E      Way freed
 any               MISS                None
 any               UNCORRECTABLE       None
 ================  ==================  ========================================
+
+A HIT_E that is answered for a busy back-invalidate changes nothing.
 
 Updates
 -------
@@ -321,8 +351,11 @@ Errors and initialization
 
 A single-bit error found by any read is corrected in the answer and the
 word is written back corrected. An uncorrectable word is never taken as
-free or as a victim. Both are counted and logged in ERROR_LOG. Ring reads
-and writes of a way are raw and log nothing.
+free or as a victim. A filter read that finds corrected words adds one to
+CNT_CORRECTED, and one that finds uncorrectable words adds one to
+CNT_UNCORRECTABLE, however many of its four words are affected. ERROR_LOG
+then names the lowest uncorrectable way of the read, or else its lowest
+corrected way. Ring reads and writes of a way are raw and log nothing.
 
 After every core reset the filter writes the all-zero codeword to every way,
 one set a cycle for 256 cycles, and the snoop and request ports stay not
@@ -342,7 +375,7 @@ are cleared by core reset only.
 =======  =================  ======  ===========  ===========================================
 Address  Name               Access  Reset        Fields
 =======  =================  ======  ===========  ===========================================
-0x00     ID                 RO      0xDA01_0040  [31:16] 0xDA01, [7:0] TRACKER_ENTRIES
+0x00     ID                 RO      0xDA01_0030  [31:16] 0xDA01, [7:0] TRACKER_ENTRIES
 0x01     CONTROL            RW      0            [0] enable
 0x02     MOVE               WO      0            [7:0] bus, [12:8] device, [19:16] new
                                                  domain. A write starts a move.
@@ -360,34 +393,36 @@ Address  Name               Access  Reset        Fields
 0x12     CNT_RETRY          RO      0            RETRY rejects
 0x13     CNT_SNOOPS         RO      0            Snoop responses
 0x14     CNT_BACKINV        RO      0            Back-invalidates sent
-0x15     CNT_CORRECTED      RO      0            Corrected single errors, one per word read
-0x16     CNT_UNCORRECTABLE  RO      0            Uncorrectable words, one per word read
+0x15     CNT_CORRECTED      RO      0            Filter reads that found a corrected word
+0x16     CNT_UNCORRECTABLE  RO      0            Filter reads that found an uncorrectable
+                                                 word
 0x17     CNT_DROPPED        RO      0            Allocations dropped, unexpected completions
                                                  and ring overruns, summed
 =======  =================  ======  ===========  ===========================================
 
 Bits not listed read as 0. A read of MOVE returns 0, and a write to a
 read-only register changes nothing and is answered ERROR. The ID reset value
-is given for 64 tracker entries.
+is given for 48 tracker entries.
 
 MOVE_STATUS.state is 0 idle, 1 running, 2 done and 3 error. It keeps done or
-error until the next move starts, which clears the walk counts. MOVE_STATUS.phase
-gives the part of the move that runs, by the steps of the specification,
-section 10.
+error until the next move starts, which clears the walk counts.
+MOVE_STATUS.phase gives the step of the move that runs, by the steps of the
+specification, section 10, and is 0 when no move runs. Sets walked counts
+the sets that the walk has finished, 0 to 256, and the back-invalidate count
+holds at 4,095 once it gets there.
 
 =====  =====================================================================
-Phase  Meaning
+Phase  Step that runs
 =====  =====================================================================
-0      No move runs
-1      Reading the device's entry (step 1)
-2      Waiting for the pipeline to drain of the device's requests (steps 2
-       and 3)
-3      Waiting for the device's tracker entries (step 4)
-4      Waiting for the allocation updates queued before the walk (step 5)
-5      Walking the filter (step 6)
-6      Waiting for the old domain's back-invalidates and the pipeline
-       (step 7)
-7      Rewriting the entry and releasing the hold (steps 8 and 9)
+0      None, idle or finished
+1      Reading the device's entry through the table port
+2      Waiting for the device's RD, WR, RDS and RDO past R0 to leave
+3      Waiting for every RD, WR, RDS and RDO entry, of any device, busy
+       at the start of the drain
+4      Walking the filter, including the wait for earlier allocation updates
+5      Waiting for the back-invalidates of the old domain
+6      Waiting for every request of the device to leave the pipeline
+7      Writing the device's table entry
 =====  =====================================================================
 
 Ring commands
@@ -409,14 +444,17 @@ Command  Name         Action and answer data
 4        TABLE_WRITE  Writes data as the whole table row. Data 0.
 =======  ===========  =========================================================
 
+An answer carries one of the status codes below.
+
 ======  ==========  ==========================================================
 Status  Name        Cause
 ======  ==========  ==========================================================
 0       OK          Done
 1       BUSY        Write to MOVE while a move runs, or table write to the
                     device-table row of the moving bus. Nothing is written.
-2       ERROR       Unknown register address, table code or command, or a
-                    write to a read-only register. Nothing is written.
+2       ERROR       Unknown register address or command, table code 3 or 8
+                    to 15, or a write to a read-only register. Nothing is
+                    written.
 3       CORE_RESET  The core is in reset. Nothing is done.
 ======  ==========  ==========================================================
 
@@ -440,7 +478,10 @@ F2    It snoops a line only after the block has sampled the completion of
       this hub's earlier request for that line.
 F3    A back-invalidate, and an INVALIDATE snoop that hit, complete on the
       device side only after the device has given up the line and its WB
-      has been accepted on rp_req.
+      has been accepted on rp_req. The device side also answers an
+      invalidating snoop or a back-invalidate of a line only after every
+      EVC or WB of that line that the device had sent earlier has
+      completed, its completion sampled by the block.
 F4    The fabric completes every forwarded request and back-invalidate, in
       any order. It grants no credit until 4 clk cycles after rst_n rises,
       and returns credits as it accepts requests, never waiting on a
@@ -448,6 +489,11 @@ F4    The fabric completes every forwarded request and back-invalidate, in
 F5    The fabric samples fab_req at every rising clk edge at which
       fab_req_valid is high, and lets the credit count pass no more than
       127.
+F6    For a snoop that serves another agent's request, a conflict flag of 1
+      means that the answer may be stale, and the home agent snoops again
+      after acting on it. For a snoop that serves this hub's own RDS or RDO
+      it takes the answer as it is, because the requester's own entry
+      always matches.
 ====  =========================================================================
 
 Requests meeting on one address or resource
@@ -461,8 +507,10 @@ until its tracker entry is freed and, if it makes an update, until that
 update has been written. A back-invalidate is busy from its allocation to
 its completion. A later request B sees an earlier request A when A is busy
 during the cycle after B's R2 edge, or when A was forwarded at the edge that
-moved B into R3. The outcome for B is given below, for each A on the same
-line.
+moved B into R3. B also sees a back-invalidate allocated at the edge that
+moved it into R3, or at any edge while it stalls in R3. A stall of B keeps
+what it has seen until B leaves R3. The outcome for B is given below, for
+each A on the same line.
 
 ==========  ============  ====================  ====================  ==================
 B           A: RD or WR   A: RDS or RDO         A: EVC or WB          A: back-invalidate
@@ -470,10 +518,7 @@ B           A: RD or WR   A: RDS or RDO         A: EVC or WB          A: back-in
 RD or WR    Forwarded     Forwarded             Forwarded             Forwarded
 RDS or RDO  Forwarded     RETRY                 RETRY                 RETRY
 EVC or WB   Forwarded,    Forwarded, update     Forwarded, update     Forwarded, update
-            update        skipped               made, skipped only    skipped
-                                                when A was forwarded
-                                                at the edge that
-                                                moved B into R3
+            update made   skipped               made                  skipped
 ==========  ============  ====================  ====================  ==================
 
 Since an RDS or RDO is never forwarded while its line is busy, and an EVC or
@@ -488,21 +533,22 @@ A snoop and a request on one line
 
 Requests never wait for snoops, and snoops never wait for requests, so
 snoop responses and forwarded requests are not ordered against each other. A
-snoop
-sets its conflict flag when, during S2, its line is busy in a coherent
+snoop sets its conflict flag when, during S2, its line is busy in a coherent
 request entry or a back-invalidate entry or has a pending update in either
-queue, or when a back-invalidate of its line was allocated at the edge
-that moved the snoop into S3. Its result is the filter's contents after every write decided
-ahead of it, so a pending update that has not reached S3 is not yet in the
-result.
+queue, or when a back-invalidate of its line was allocated at the edge that
+moved the snoop into S3. Its result is the filter's contents after every
+write decided ahead of it, so a pending update that has not reached S3 is
+not yet in the result. When the filter holds no valid way for the line but
+a back-invalidate of it is busy, the result is HIT_E in that
+back-invalidate's domain (section 5.1).
 
 A snoop and the flush walk on one set
 -------------------------------------
 
 The walk read and the snoop read take effect in the order of their slots.
 If the walk goes first, it frees the old domain's ways and allocates their
-back-invalidates, and the snoop answers MISS for such a line with its
-conflict flag set. If the snoop goes first, it answers from the set as it
+back-invalidates, and the snoop answers HIT_E in the old domain with its
+conflict flag set while the back-invalidate is busy. If the snoop goes first, it answers from the set as it
 was, an INVALIDATE that hits frees the way so the walk finds nothing, and
 after a QUERY or SHARE the walk frees the way with a back-invalidate.
 
@@ -534,7 +580,8 @@ A move and its device's requests
 
 The hold applies to requests of the moving bus and device that reach R0
 after the move has read the device's entry. Until then the device's requests
-pass as usual.
+pass as usual. The move's own drain waits for every RD, WR, RDS and RDO
+entry busy when the drain starts, of any device.
 
 ================================  ============================================
 Request of the moving device      Outcome
@@ -555,13 +602,23 @@ its own device. A move to the device's own domain holds nothing and is done
 at once. A move that meets an uncorrectable way ends with state error, the
 entry unchanged, and the held requests replayed in the old domain.
 
+The block keeps the last moved device and its previous domain from the
+rewrite until the next move starts, and a move that ends in error keeps
+nothing. In that time an EVC or WB of the device whose mask bit is 0 in its
+new domain but 1 in its previous domain is forwarded, with the previous
+domain on fab_req_domain, because its write-back can still be on the link
+after the walk. Every other request of the device is judged in the new
+domain. Note that the device can thus write back to granules of its old
+domain until the next move. Software that needs a hard cut must quiesce the
+device, so that no write-back is in flight, before it writes MOVE.
+
 Completion and allocation of one tracker entry
 ----------------------------------------------
 
 An entry freed at a C1 edge is offered for allocation from the next cycle,
 so it is allocated again at the following edge at the earliest.
 Completions may arrive in any order, one a cycle. A
-completion whose tracker ID is not busy, including IDs 67 to 111, is
+completion whose tracker ID is not busy, including IDs 53 to 111, is
 ignored and counted in CNT_DROPPED. A completion with the error bit set
 frees its entry without an update.
 
@@ -569,19 +626,21 @@ Credits at zero
 ---------------
 
 With no credit, a request that would be forwarded stalls at R3, and a
-back-invalidate waits at the egress. Rejects before rule 8 still leave, and
+back-invalidate waits at the egress. Rejects before rule 9 still leave, and
 snoops and completions carry on. fab_req_valid is never high without a
 credit. A credit and a send in the same cycle leave the count unchanged.
 
 Places and entries exhausted
 ----------------------------
 
-With no update place or request entry free, a request is rejected RETRY as
-in section 4. With no back-invalidate entry free, an allocation update waits
-at the head of its queue, the release queue is served past it, and the walk
-reads no further set while it holds more than 8 entries. A full hold buffer
-turns further requests of the moving device into RETRY. A full snoop queue
-or skid buffer lowers its ready.
+An RDS or RDO that finds no update place, and an RD, WR, RDS or RDO that
+finds no request entry, is rejected RETRY. An EVC or WB that finds no
+release place or no request entry stalls at R3 (section 4). With no
+back-invalidate entry free, an allocation update waits at the head of its
+queue, the release queue is served past it, and the walk reads no further
+set while it holds more than 8 entries. A full hold buffer turns further
+requests of the moving device into RETRY. A full snoop queue or skid buffer
+lowers its ready.
 
 Resets and initialization
 =========================

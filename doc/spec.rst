@@ -32,14 +32,15 @@ package ``dap_pkg``.
 =====================  =====  =================================================
 Parameter              Value  Meaning
 =====================  =====  =================================================
-TRACKER_ENTRIES        64     Port round trip, in cycles, covered at full rate
-                              (48 to 80, set after the first synthesis)
-REQ_ENTRIES            67     Request entries, TRACKER_ENTRIES + 3
+TRACKER_ENTRIES        48     Port round trip, in cycles, covered at full rate
+                              (48 to 80, set from the first synthesis,
+                              section 16.11)
+REQ_ENTRIES            53     Request entries, TRACKER_ENTRIES + 5
 WBEVC_RESERVE          2      Request entries that only WB and EVC may take
 BI_ENTRIES             16     Back-invalidate entries
 WALK_BI_LIMIT          12     Back-invalidate entries the flush walk may hold
 ALLOC_QUEUE_DEPTH      16     Places for RDS and RDO filter updates
-RELEASE_QUEUE_DEPTH    8      Places for EVC and WB filter updates
+RELEASE_QUEUE_DEPTH    16     Places for EVC and WB filter updates
 WRITE_QUEUE_DEPTH      4      Filter writes waiting for a slot
 SKID_DEPTH             2      Root-port skid buffer
 HOLD_DEPTH             8      Held headers of a moving device
@@ -62,15 +63,16 @@ ring_clk  5.0 ns       10 ns         600                South edge
 
 Clock uncertainty is 40 ps for setup and 8 ps for hold in both modes. In the
 functional mode scan_en and test_mode are held at 0, and in scan shift both
-are 1.
+are 1. test_mode holds the chip enable and write enable of the seven macros
+low, so scan capture never writes the tables or the filter.
 
 The resets rst_n and ring_rst_n are active low and asynchronous to both
 clocks. Each is sampled by a two-flop synchronizer in its own domain, and
 every other register has a synchronous reset, since no ASAP7 scan flop has
 an asynchronous one. Each synchronized reset also crosses into the other
 domain through a two-flop synchronizer and returns that domain's end of the
-ring crossing to idle. In test_mode the synchronizers are bypassed and the
-reset comes straight from the port. Each reset must be held low for at least
+ring crossing to idle. The synchronizers have no test-mode bypass, and the
+raw resets reach only their first stages. Each reset must be held low for at least
 40 ns with both clocks running (section 16.6). What each reset does alone is
 stated in interface, section 10.
 
@@ -133,6 +135,8 @@ R2     Table data arrives. The domain (device-table row bits
        registered. The line is registered at the tracker at the R2 edge and
        matched during R2 against every busy coherent tracker entry and every
        pending filter update. The match result is registered into R3.
+       For the last moved device the mask bits of its previous domain are
+       selected as well.
 R3     Checks and allocation. The first rule of interface, section 4 that
        applies decides whether the request is rejected, stalls or is
        forwarded. A forwarded request takes a tracker entry, a credit and,
@@ -141,21 +145,45 @@ R4     Fabric output register at the east edge, or reject register at the
        west edge.
 =====  ========================================================================
 
-Two conditions hold the pipeline. R3 stalls when no credit is available or
-the egress is taken by a back-invalidate in that cycle, and this is the only
-stall at R3. R1 holds for a cycle, and R0 and the skid buffer with it, when
-the ring or the move engine owns the table port, and a bubble enters R2.
+R3 stalls when no credit is available or a back-invalidate takes the
+egress in that cycle. A WB or EVC also stalls at R3 when no request entry or
+no release-queue place is free, and is never rejected RETRY. By rule F3 a
+back-invalidate may complete once its WB has been accepted at the root port,
+so a retried WB would lose its data. The stalled WB or EVC waits only for
+WB and EVC completions and release-queue writes, which wait on nothing else,
+so the stall cannot deadlock. R1 also holds for a cycle, and R0 and the skid
+buffer with it, when the ring or the move engine owns the table port, and a
+bubble enters R2.
 
 When R3 stalls, the selected domain and masks of the request in R2 are kept
 in a stall copy and used when R3 moves on, because the macros read the next
 row at the stalled edge.
 
-No request waits at R3 on a match. An RDS or RDO that meets a coherent
-entry, a pending update or the coherent request just ahead on its line is
-rejected with reason retry. RD, WR, EVC and WB are never rejected for a
-match, so a write-back that answers a back-invalidate always passes. An EVC
-or WB that meets an RDS, RDO or back-invalidate of its line is forwarded with
-its filter update skipped, which leaves the line recorded and is safe.
+No request waits at R3 on a match. An RDS or RDO is rejected with reason
+retry when its R2 match hits, when its line equals that of the RDS, RDO, EVC
+or WB forwarded at the previous edge, or when it equals a back-invalidate
+line allocated at the previous edge. RD, WR, EVC and WB are never rejected
+for a match, so a write-back that answers a back-invalidate always passes.
+An EVC or WB is forwarded with skip_update, which leaves the line recorded
+and is safe, when its R2 match hits an RDS, RDO or back-invalidate entry or
+a pending allocation update, or when its line equals that of the RDS or RDO
+forwarded at the previous edge or of a back-invalidate allocated at the
+previous edge.
+
+A request that stalls at R3 keeps the result of its R2 match and of its
+compare with the request and back-invalidates of the edge at which it
+entered R3. Back-invalidate lines allocated at any edge while it waits are
+compared too, with the same outcome. Without this, a WB that stalled behind a full release queue lost
+its skip_update (section 17).
+
+The block keeps the last moved device (bus and device) and its previous
+domain from the table rewrite until the next move starts. A WB or EVC of
+that device whose mask bit is 0 in its current domain but 1 in the previous
+domain is forwarded with the previous domain on fab_req_domain, because a
+write-back can still be on the link after the filter has given up its line.
+Note that the device can therefore write back to its old domain's granules
+until the next move, and software that needs a hard cut must quiesce the
+device before the move. A move that ends in error keeps nothing.
 
 Tracker
 =======
@@ -168,9 +196,9 @@ flush walk's entries. RDS, RDO, EVC, WB and back-invalidate entries are
 coherent.
 
 A forwarded request takes the lowest free request entry. RD, WR, RDS and RDO
-may hold at most REQ_ENTRIES - 2 entries between them, and WB and EVC may
-take any, so a write-back always finds an entry unless WB and EVC themselves
-fill the tracker.
+may hold at most REQ_ENTRIES - 2 entries (TRACKER_ENTRIES + 3, 51) between
+them, and WB and EVC may take any. The last two entries are therefore always
+left to WB and EVC, which wait for them at R3 when the tracker is full.
 
 Completions enter the register C0 at the east edge. During C1 the tracker
 ID is decoded, and at the C1 edge the entry's busy bit clears. If the entry
@@ -187,7 +215,8 @@ The fabric output register at the east edge takes one request or one
 back-invalidate a cycle. A back-invalidate entry that is busy and not yet
 sent takes the egress first, the lowest such entry first, and the request
 in R3 stalls for that cycle. Back-invalidates go first so that victims and
-the flush walk make progress.
+the flush walk make progress. Every back-invalidate thus costs one request
+cycle at full load (section 16.10).
 
 The fabric grants credits on fab_req_credit, one a cycle. A 7-bit counter
 starts at 0 after core reset, counts up with each credit and down with each
@@ -246,16 +275,22 @@ one set therefore take effect in slot order, each seeing every write decided
 by the ops ahead of it.
 
 A snoop answers from the filter after bypass. Its conflict flag is set when
-any of its matches hits. The effect of each snoop type on the filter is given
-in interface, section 5.
+any of its matches hits. A snoop that misses the filter but matches a busy
+back-invalidate, at S2 in the tracker or at S3 among those allocated at the
+previous edge, answers HIT_E in that back-invalidate's domain with count 0
+and the conflict flag, so the home agent invalidates the old holders before
+it grants the line. The lowest matching back-invalidate entry gives the
+domain. The effect of each snoop type on the filter is given in interface,
+section 5.
 
 Update queues and victims
 =========================
 
 A coherent request reserves a place in its queue when it is forwarded, and
 the place is held until its update has been written or dropped. The
-allocation queue has 16 places for RDS and RDO and the release queue 8 for
-EVC and WB. A request that finds no place is rejected with reason retry. The
+allocation queue has 16 places for RDS and RDO and the release queue 16 for
+EVC and WB. An RDS or RDO that finds no place is rejected with reason retry,
+and an EVC or WB that finds none stalls at R3. The
 release queue is served ahead of the allocation queue, so releases drain
 past an allocation that waits for a back-invalidate entry.
 
@@ -281,7 +316,9 @@ Every filter word is a (64,57) SEC-DED codeword (section 16.9). A corrected
 single-bit error found by any read is written back corrected in that op's
 write. A way with an uncorrectable word is never taken as free or as a
 victim, and a snoop to a set that holds one answers uncorrectable. Each
-error is logged in the ERROR_LOG register and counted. The ring can read
+filter read that finds a corrected or an uncorrectable word is counted once,
+however many of its four words had errors, and ERROR_LOG names the lowest
+uncorrectable way, or else the lowest corrected way. The ring can read
 and write a way's raw codeword, so it can repair a way or plant an error.
 
 For test, the INJECT registers flip chosen bits of the next filter write
@@ -292,34 +329,40 @@ Move engine
 
 A ring write to the MOVE register starts a move of one device (bus, device)
 to a new domain. A second move while one runs is answered busy. The move
-runs these steps in order:
+runs these steps in order, and MOVE_STATUS gives the step that runs as its
+phase (interface, section 6):
 
 1. Read the device's current domain through the table port. If it equals
    the new domain, the move is done at once and nothing is walked.
-2. Hold the device's new requests at R0. WB and EVC pass the hold and are
-   judged in the old domain.
-3. Wait until the skid buffer and R0 to R3 hold no request of the device
-   other than WB and EVC.
-4. Wait until the tracker holds no entry of the device other than WB and
-   EVC.
-5. Wait until every allocation update queued at that moment has been
-   written.
-6. Walk sets 0 to 255 and free every valid way of the old domain, each with
-   a back-invalidate. The walk holds at most 12 back-invalidate entries. An
-   uncorrectable way stops the move with status error and goes to step 9
-   with the table entry unchanged.
-7. Wait until no back-invalidate entry of the old domain is busy, whoever
-   sent it, and then until the skid buffer and R0 to R3 hold no request of
-   the device of any opcode.
-8. Rewrite the device's table entry by a read-modify-write, holding the
-   table port and R1 for its cycles.
-9. Release the hold. Held requests replay ahead of new ones. The status
+2. Hold the device's new requests at R0, and wait until the skid buffer and
+   R0 to R3 hold no request of the device other than WB and EVC. WB and EVC
+   pass the hold and are judged in the domain that the table holds, which
+   is the old one until step 7.
+3. Drain the tracker. At the start of the drain a snapshot is taken of every
+   busy RD, WR, RDS and RDO entry, of any device, and the move waits until
+   each of them has retired. The drain can therefore last up to one round
+   trip even when the device has nothing in flight, and a move can take one
+   round trip longer than a drain of the device's own entries.
+4. Walk the filter. The walk first waits until every allocation update
+   queued before it has been written. It then reads sets 0 to 255 and frees
+   every valid way of the old domain, each with a back-invalidate, holding
+   at most 12 back-invalidate entries. An uncorrectable way stops the move
+   with status error and goes to step 8 with the table entry unchanged.
+5. Wait until no back-invalidate entry of the old domain is busy, whoever
+   sent it.
+6. Wait until the skid buffer and R0 to R3 hold no request of the device of
+   any opcode.
+7. Rewrite the device's table entry by a read-modify-write, holding the
+   table port and R1 for its cycles. The device and its old domain are kept
+   as the last moved device (section 4).
+8. Release the hold. Held requests replay ahead of new ones. The status
    becomes done, or error.
 
 A ring table write to the device-table row of the moving bus is answered
-busy from step 1 to step 9. Step 5 keeps the walk from missing a line whose
-allocation is still queued. Step 7 keeps the rewrite from reaching a
-write-back that has been accepted at the root port but not yet judged.
+busy from step 1 to step 8. The wait at the start of step 4 keeps the walk
+from missing a line whose allocation is still queued. Steps 5 and 6 keep the
+rewrite from reaching a write-back that has been accepted at the root port
+but not yet judged.
 
 Ring and crossing
 =================
@@ -328,7 +371,8 @@ The ring node is one register stage on ring_clk. A word that is not part of
 a command frame for this node leaves one ring_clk cycle after it arrives,
 unchanged. A command frame for this node is taken off the ring, crosses to
 the core and is answered by a frame that the node sends when the core
-answers. Frame formats and commands are given in interface, sections 3.8
+answers. The words of a frame may have gaps, and the node counts valid
+words. Frame formats and commands are given in interface, sections 3.8
 and 7.
 
 The crossing uses a request toggle from the ring to the core and an
@@ -369,28 +413,33 @@ Floorplan
 
 The outline is a 2:1 rectangle, wide in x, at 54% starting utilization of
 the core by standard cells (flops counted as their scan twins) and macros.
-It is derived by the floorplan script from the synthesized area. The table
-below gives the estimate of the architecture, section 7, from which the
-outline was planned. The row for the first synthesis is to be filled from
-the measured area, which then replaces the estimate.
+The floorplan script derives it from the synthesized area. The table below
+gives the estimate from which the outline was planned and the core as
+built.
 
 =================================  ==========  ==========  ==============
 Item                               Count       Unit um2    Area um2
 =================================  ==========  ==========  ==============
-Scan flops                         10,600      0.36        3,816
-Other standard cells               33,000      0.10        3,300
+Scan flops, estimate               10,600      0.36        3,816
+Other standard cells, estimate     33,000      0.10        3,300
 Table macros, 16.72 by 84 um       3           1,404.5     4,213
 Filter macros, 16.72 by 42 um      4           702.2       2,809
 Total of the estimate                                      14,138
-Core at 54%                                                26,200
-Core, 2:1                                                  229 by 114 um
-Measured at first synthesis                                pending
+Core at 54%, estimate                                      26,200
+Core, 2:1, estimate                                        229 by 114 um
+Core as built, 64 entries                                  228.5 by 112.3
+                                                           um, 2.03:1,
+                                                           53.9%
 =================================  ==========  ==========  ==============
 
-The floorplan script rounds the core height to whole steps of 4.32 um (16
-rows), so that a macro flush with the north edge keeps its pins on the M4
-tracks. Clock tree, hold buffers and repair add about 8,000 cells, about
-800 um2, which brings the routed utilization to about 57%.
+The core as built comes from the floorplan of the placement run with
+TRACKER_ENTRIES = 64. The flow is being rerun at 48 entries, and its
+figures will replace these. The floorplan script rounds the core height to
+whole steps of 2.16 um (8 rows), so that a macro flush with the north edge
+keeps its pins on the M4 tracks, and the width to steps of 0.432 um. Clock
+tree, hold buffers and repair are expected to add about 8,000 cells, about
+800 um2, which would bring the routed utilization to about 57%. The routed
+figure is pending.
 
 The figure below shows the arrangement of the core.
 
@@ -406,27 +455,31 @@ The figure below shows the arrangement of the core.
    +----------+-----+-----+------+-----+--csr--ring node--crossing-----+
    S   clk  rst_n  ring  test pins
 
-The table macros stand flush with the south edge in the west half, the
-device table facing the ingress column and the two mask tables facing each
-other across the 18 um select channel. The filter macros stand flush with
-the north edge in the east half, in two facing pairs across 15 um channels
-that hold their capture and SEC-DED logic, with the snoop port column of
-18 um at the east end under the snoop pins. The tracker sits in the centre
-east between the request pipeline and the snoop cluster.
+The table macros stand flush with the south edge in the west half. The
+device table stands at R0 facing the 16 um ingress column, the read-mask
+table at MY back to back with it, and the write-mask table at R0 facing the
+read-mask table across the 16 um select channel. The filter macros stand flush with
+the north edge in the east half, ways 0 to 3 at MY, R0, MY and R0. Ways 0
+and 1 face each other across a 15 um channel, and so do ways 2 and 3, each
+channel holding the capture and SEC-DED logic of its pair. The snoop port
+column of 15 um stands at the east end under the snoop pins. The tracker
+sits in the centre east between the request pipeline and the snoop cluster.
 
 Because the table macros (84 um) and the filter macros (42 um) together are
-taller than the core, the two clusters must stand apart in x. The west
-cluster takes 92.5 um from the west core edge and the east cluster 119.2 um
-from the east core edge, so the core must be at least 226.7 um wide to keep
-a 15 um channel between them. The estimate gives 229 um, about 2 um over
-that width, and the rounding of the height adds about 4 um more.
+taller than the core, the two clusters must stand apart in x. With the
+2.16 um keep-out, back-to-back macros stand 4.32 um apart. The west cluster
+then takes 86.5 um from the west core edge and the east cluster 116.2 um
+from the east core edge, so the core must be at least 217.7 um wide to keep
+a 15 um channel between them. The core as built is 228.5 um wide.
 
 The header band above the tables carries the request from west to east on
 M4 and M6. Signals may cross the macros on M5 to M7, since the fakeram
 obstructions end at M4. Macros are placed by query, at R0 or MY only, with a
 2.16 um keep-out. Pins are placed on M4 on the west and east edges and on M5
-on the north and south edges. The snoop pins are confined to the span above
-the filter macros.
+on the north and south edges. The snoop pins are confined to the span of the
+filter cluster and kept off the tops of the ways, which meet the north edge
+and leave no room for a route to turn down. This cut the global-route
+overflow of the placed design from 191 to 25 tracks.
 
 Clocking, scan and threshold voltage
 ====================================
@@ -443,8 +496,10 @@ Full scan uses SDFH flops, which have only a QN output. There are 8 chains on
 clk (scan_in[7:0], scan_out[7:0]) and one on ring_clk (scan_in[8],
 scan_out[8]), each stitched by location after the first placement. No chain
 mixes clocks, and no chain ends on a synchronizer's first stage. In shift
-both clocks run at 100 MHz, scan_en opens every clock gate, and test_mode
-bypasses the reset synchronizers.
+both clocks run at 100 MHz and scan_en drives the test enable of every
+clock gate. The reset synchronizers have no test-mode bypass. test_mode
+holds the macros' chip enable and write enable low, so that capture never
+writes the tables or the filter.
 
 The library set is built from the kit's RVT and LVT views only, so no SLVT
 or SRAM-threshold cell can be chosen, and a don't-use list bars them again.
@@ -491,39 +546,39 @@ samples a request to the edge at which the block samples its completion.
 An entry allocated at edge e is sent at edge e, sampled by the fabric at
 e + 1 and completed at e + 1 + R. Its busy bit clears at the C1 edge,
 e + 2 + R, and the entry is offered again for the allocation at edge
-e + 3 + R. One request a cycle therefore needs R + 3 entries, and
-REQ_ENTRIES = TRACKER_ENTRIES + 3 sustains full rate for R up to
-TRACKER_ENTRIES.
+e + 3 + R. One request a cycle therefore needs R + 3 entries.
 
-RD, WR, RDS and RDO may hold only REQ_ENTRIES - 2 entries, so a stream of
-them alone keeps full rate for R up to TRACKER_ENTRIES - 2. The last two
-entries carry the stream's WB and EVC, and full rate for R up to
-TRACKER_ENTRIES holds when at least 2 of every REQ_ENTRIES requests are WB
-or EVC.
+RD, WR, RDS and RDO may hold REQ_ENTRIES - 2 entries, so REQ_ENTRIES =
+TRACKER_ENTRIES + 5 gives them TRACKER_ENTRIES + 3 (51) and sustains full
+rate for R up to TRACKER_ENTRIES (48) with any mix of opcodes. The other two
+entries are kept for WB and EVC, which therefore always find an entry unless
+WB and EVC themselves fill the tracker.
 
 Tracker IDs
 -----------
 
-fab_req_tid has 7 bits. Request entries use IDs 0 to REQ_ENTRIES - 1, at
-most 82 for TRACKER_ENTRIES = 80, and back-invalidate entry k uses 112 + k,
-so the two ranges never meet for any TRACKER_ENTRIES up to 109.
+fab_req_tid has 7 bits. Request entries use IDs 0 to REQ_ENTRIES - 1, which
+is 0 to 52, and at most 0 to 84 for TRACKER_ENTRIES = 80. Back-invalidate
+entry k uses 112 + k, so the two ranges never meet for any TRACKER_ENTRIES
+up to 107.
 
 A back-invalidate entry is held for B + 4 cycles (allocation, send, the
-round trip B at the ports, C0 and C1), so at B = 64 the sixteen entries carry
-one back-invalidate every 4.25 cycles. The walk may hold 12, which leaves 4 for victims and domain
-changes while it runs.
+round trip B at the ports, C0 and C1), so at B = 48 the sixteen entries
+carry one back-invalidate every 3.25 cycles. The walk may hold 12, which
+leaves 4 for victims and domain changes while it runs.
 
 Queue depths
 ------------
 
 An update place is held from the R3 edge through the round trip and the
 entry's release (R + 3), the wait for a slot, the read-modify-write through
-S3 and the write, about R + 9 cycles in all. At R = 64 the allocation
-queue's 16 places carry RDS and RDO at up to one request in 4.6, and the
-release queue's 8 places carry EVC and WB at up to one in 9.1. Beyond these
-shares the requests are rejected with reason retry. Under a snoop every
-cycle the update queues drain one update in eight slots, so the places also
-hold coherent traffic to that rate instead of letting the queues overflow.
+S3 and the write, about R + 9 cycles in all. At R = 48 each queue's 16
+places carry its requests at up to one in 3.6, RDS and RDO in the
+allocation queue and EVC and WB in the release queue. Beyond that share an
+RDS or RDO is rejected with reason retry and an EVC or WB stalls at R3.
+Under a snoop every cycle the update queues drain one update in eight slots,
+so the places also hold coherent traffic to that rate instead of letting
+the queues overflow.
 
 The write queue holds the writes of the three reads in S1 to S3 and one
 more, so a read can always place its write. The snoop queue has two places
@@ -558,33 +613,35 @@ Move length
 -----------
 
 The length of a move is set by its steps (section 10). R is the request and
-B the back-invalidate round trip at the ports, both 64 cycles in the
+B the back-invalidate round trip at the ports, both 48 cycles in the
 figures below. The worst case has a snoop every cycle, 16 queued
 allocations, and every way of the filter in the old domain. The typical case
-is the workload of the verification plan (one snoop in four, one coherent
-request in four, about 16 lines of the old domain).
+is the workload of section 16.10 (one snoop in four, one coherent request in
+four, about 16 lines of the old domain).
 
 ===============================  ======================  ===========  ==========
 Step                             Bound                   Worst        Typical
 ===============================  ======================  ===========  ==========
 1 Read the entry                 3                       3            3
-2, 3 Pipeline drain              6 plus credit stalls    6            6
-4 Tracker drain                  R + 3                   67           67
-5 Allocation queue drain         8 per update, plus      196          10
+2 Pipeline drain                 6 plus credit stalls    6            6
+3 Tracker drain                  R + 3                   51           51
+4 Wait for queued allocations    8 per update, plus      180          10
                                  B + 4 for an entry
-6 Walk, slot bound               4 x 256 at one slot     1,024        about 512
+4 Walk, slot bound               4 x 256 at one slot     1,024        about 512
                                  in four
-6 Walk, back-invalidate bound    12 per B + 4 cycles     5,848        136
-7 Last back-invalidate, drain    B + 4 + 6               74           74
-8 Rewrite                        3                       3            3
-Total                                                    about 6,200  about 680
+4 Walk, back-invalidate bound    12 per B + 4 cycles     4,472        104
+5, 6 Back-invalidates, drain     B + 4 + 6               58           58
+7 Rewrite                        3                       3            3
+Total                                                    about 4,800  about 640
 ===============================  ======================  ===========  ==========
 
 The walk takes the longer of its two bounds. In the worst case that is 86
-rounds of 12 back-invalidates at 68 cycles for all 1,024 ways. In the
+rounds of 12 back-invalidates at 52 cycles for all 1,024 ways. In the
 typical case it is the slot bound, with the walk winning about one slot in
-two. A move thus takes at most about 7.8 us at 800 MHz with these round trips,
-and about 0.85 us typically. A longer B stretches the worst case in
+two. The tracker drain waits for every general entry busy at its start, so
+it takes about one round trip even when the moving device has nothing in
+flight. A move thus takes at most about 6.0 us at 800 MHz with these round
+trips, and about 0.8 us typically. A longer B stretches the worst case in
 proportion.
 
 Reset length
@@ -626,9 +683,9 @@ Hold buffer
 In the workload each of 64 devices sends about one request in 64 cycles.
 Eight headers hold the moving device's requests for about 512 cycles,
 which covers the drains and most of a typical walk. A worst-case move of
-about 6,200 cycles would need about 100 headers, some 12,400 flops, more than
-the rest of the block's registers. Requests beyond the eighth are rejected
-with reason retry and counted, and the other devices keep their full rate.
+about 4,800 cycles would need about 75 headers, some 9,600 flops, nearly as
+many as the rest of the block's registers. Requests beyond the eighth are
+rejected with reason retry and counted, and the other devices are not held.
 
 SEC-DED code
 ------------
@@ -686,11 +743,115 @@ lookups per second, 51.2 GB/s of 64-byte requests. Rejects keep the rate,
 since they leave on their own port. Each cycle in which a back-invalidate
 takes the egress, the fabric withholds a credit, or the ring or the move
 engine takes the table port costs one request cycle at the root port, once
-the skid buffer has filled. The full rate holds in a window without these
-events and with R up to TRACKER_ENTRIES (section 16.1).
+the skid buffer has filled. At full offered load the forward rate is
+therefore 1,000 per 1,000 cycles minus the back-invalidates sent in them,
+and full rate holds in a window without these events and with R up to
+TRACKER_ENTRIES (section 16.1).
+
+The workload that measures the rate offers a request every cycle from 64
+devices on 4 buses. Of every 8 requests, 3 are RD, 3 WR, 1 RDS or RDO and 1
+EVC or WB. RDS and RDO allocate lines in sets taken in rotation, and each EVC
+or WB retires its device's oldest resident line, so the resident lines stay
+near a quarter of the 1,024 ways and spread evenly over the sets, and
+victims are rare. Victims are counted and printed, and a directed run
+overfills one set. Snoops come one cycle in four, half of them to resident
+lines. The fabric completes each request TRACKER_ENTRIES cycles after
+sampling it and returns each credit 8 cycles after the request, from a pool
+of 32. The testbench's workload run gives 1,000 lookups per 1,000 cycles
+with no victims.
+
+Tracker size
+------------
+
+TRACKER_ENTRIES was set from the first synthesis, to come nearest 50,000
+instances once the clock tree and about 3,500 hold buffers are added. The
+counts at three sizes are given below, with placement before the clock
+tree and hold repair.
+
+===============  ===============  ==========================
+TRACKER_ENTRIES  Synthesis cells  Placement logic instances
+===============  ===============  ==========================
+48               42,157           47,869
+56               44,742           50,350
+64               46,157           51,993
+===============  ===============  ==========================
+
+With the clock tree and hold buffers added, 48 comes nearest 50,000. The
+round trip covered at full rate is then 48 cycles, and REQ_ENTRIES is 53.
 
 Protocol model results
 ======================
 
-The results of the protocol models will be given here once the models have
-been run.
+Two Murphi models check the coherence protocol. The message model holds the
+devices' caches, the device table, the request pipeline reduced to one
+decision at R3, the hold buffer, the tracker's request and back-invalidate
+entries with their line match, both update queues, one filter set, the move
+engine's steps, the fabric and the home agent, and treats any message that a
+state does not expect as an error. The pipeline model steps one clock edge
+at a time through the filter slots S1 to S3 with the write queue and the
+bypass, the update queues, the R2 match, the R3 compare with the edge
+before, the stall of WB and EVC at R3, the snoop match at S2 and S3, and
+back-invalidate allocation at S3. Together they check single ownership,
+that the filter covers every holder, that a snoop never answers MISS without
+conflict while a device may hold the line, that dirty data is never lost,
+that no allocation and release of one line are pending together, that each
+update is applied once, deadlock, and that every request completes. What
+the models leave out is given in dap protocol models, section 5.
+
+Each run below passes with the protocol as specified here. Times are wall
+clock at 4 threads.
+
+==================  ==============================================  ==========  =====
+Run                 Size                                            States      Time
+==================  ==============================================  ==========  =====
+message_move        2 devices in domains 0 and 1, 1 line, 1 way,    31,665      1 s
+                    2 request entries, 2 back-invalidate entries,
+                    queues of 1, a move to a read-only domain
+message_one_domain  2 devices in one domain, 2 lines, 1 way         4,142,685   143 s
+                    (victims), no move
+message_three       3 devices in one domain, 1 line, sharer count   19,074      1 s
+                    saturating at 2
+pipeline            2 request lines, snoops to one line, 1 way,     416,525     65 s
+                    2 request entries, 1 back-invalidate entry,
+                    write queue of 2, queues of 1
+==================  ==============================================  ==========  =====
+
+The models forced the changes below to the protocol as first written. The
+table gives the case that fails without each. Variants of the models without
+the changes are kept and must each report their own error.
+
++------------------------------+----------------------------------------------------+
+| Change                       | Counterexample without it                          |
++==============================+====================================================+
+| A snoop that misses the      | A move's walk freed a line held in S and opened    |
+| filter but matches a busy    | its back-invalidate. The home agent's INVALIDATE   |
+| back-invalidate answers      | snoop for another device's RDO of the line         |
+| HIT_E in its domain with     | answered MISS, and the RDO was granted while the   |
+| conflict (section 7)         | old holder still had the line.                     |
++------------------------------+----------------------------------------------------+
+| The last moved device's WB   | A WB was still on the link when an INVALIDATE      |
+| or EVC is judged in its      | snoop removed its line and a move rewrote the      |
+| previous domain until the    | device's entry. The WB was rejected NO_WRITE in    |
+| next move (section 4)        | the new domain and its data was lost.              |
++------------------------------+----------------------------------------------------+
+| Rule F3 widened (interface,  | A device's EVC was still on the link when another  |
+| section 8)                   | device of its domain took the line with RDO. The   |
+|                              | EVC completed last and freed the new owner's       |
+|                              | entry.                                             |
++------------------------------+----------------------------------------------------+
+| A request stalled at R3      | A WB stalled behind a full release queue just      |
+| keeps its compare results    | after an RDS of its line was forwarded. It lost    |
+| (section 4)                  | the compare with that RDS, went without            |
+|                              | skip_update, and its release freed the new         |
+|                              | sharer's line.                                     |
++------------------------------+----------------------------------------------------+
+| WB and EVC stall at R3       | By rule F3 a back-invalidate completes once the WB |
+| instead of RETRY (section 4) | is accepted at the root port. A WB then rejected   |
+|                              | RETRY for want of an entry or place would be the   |
+|                              | only copy of the line and be lost.                 |
++------------------------------+----------------------------------------------------+
+
+The home agent's use of the conflict flag was left open and was settled for
+the models as rule F6 (interface, section 8). An allocation update never has
+to wait for a release update of its line, because the R2 match and the kept
+compare keep the two from being pending together, which both models check.
