@@ -228,9 +228,15 @@ module dap_lookup
     endcase
   end
 
+  // The moved entry is chosen by a compare per device, not by a variable
+  // part-select, which some tools read as a shift by a negative amount.
   always_comb begin
     move_row_next = devtab_read;
-    move_row_next[move_device_q*DOMAIN_WIDTH +: DOMAIN_WIDTH] = move_domain_q;
+    for (int device = 0; device < 128 / DOMAIN_WIDTH; device++) begin
+      if (move_device_q == DEVICE_WIDTH'(device)) begin
+        move_row_next[device*DOMAIN_WIDTH +: DOMAIN_WIDTH] = move_domain_q;
+      end
+    end
   end
 
   logic data_load;
