@@ -13,12 +13,15 @@ module dap_tb;
   // Runs and the review findings each covers
   //   workload        DR-1, DR-3 (full rate at a port round trip of TRACKER_ENTRIES)
   //   snoop_latency   DR-10 (snoops to sets with pending updates)
-  //   permissions     every reject reason, table loads and read-back, registers
-  //   conflicts       DR-5, DR-9, DR-12; EVC or WB behind another device's RDO; a full tracker
-  //   filter          DR-1 (overfilled set), DR-2 (dirty victim); sticky sharer count
-  //   move            DR-2, DR-4, DR-13, DR-17; mover's write-back at an R3 stall; queued allocation
+  //   permissions     every reject reason, table loads and read-back, registers, ring overrun
+  //   conflicts       DR-5, DR-9, DR-12; EVC or WB behind another device's RDO; a full tracker;
+  //                   late EVC, WB stalled behind an RDS, WB then RDS back to back
+  //   filter          DR-1 (overfilled set), DR-2 (dirty victim), DR-16; sticky sharer count;
+  //                   snoop of a victim, two RDS back to back, a burst into one set
+  //   move            DR-2, DR-4, DR-13, DR-17; mover's write-back at an R3 stall; queued allocation;
+  //                   snoop during the walk, write-back on the link, MOVE_STATUS phases
   //   snoop_storm     DR-11; no update lost under a snoop every cycle
-  //   errors          DR-8
+  //   errors          DR-8; an allocation dropped in a set of uncorrectable ways
   //   stalls          DR-6
   //   resets          DR-14, DR-15, both resets at minimum length, first access after each
   //   ring_resets     DR-7 (ring reset and core reset in each cycle of a table write)
@@ -546,6 +549,7 @@ module dap_tb;
     bit           skip;
     bit           snoop_wait;
     bit           error;
+    bit           free_order;
     logic [127:0] header;
     logic [3:0]   opcode;
     logic [39:0]  line;
@@ -601,6 +605,7 @@ module dap_tb;
   int          max_isolated_latency;
   longint      isolated_snoops;
   bit          audit_mode;
+  bit          snoop_model_off;
   bit          bad_set [256];
   int          snoop_results [4];
 
@@ -625,6 +630,8 @@ module dap_tb;
   int          request_timeout;
 
   bit          move_active;
+  bit          watch_phases;
+  bit          phases_seen [8];
   int          move_device;
   int          last_moved_device;
   logic [3:0]  last_moved_previous;
@@ -665,6 +672,7 @@ module dap_tb;
   logic [39:0] watch_line;
   bit          watch_seen;
   logic [1:0]  last_snoop_result;
+  logic [31:0] last_snoop_data;
   outcome_t    owed_outcome [logic [39:0]];
 
   // ===========================================================================
@@ -999,6 +1007,15 @@ module dap_tb;
       return;
     end
     check_tid_free(tid);
+
+    // entries are taken lowest index first
+    /* verilator unroll_disable */
+    for (int other = 0; other < tid; other++) begin
+      if (!fabric[other].valid || (fabric[other].completed && cycle >= fabric[other].completion_sampled + 5)) begin
+        fail($sformatf("forward took tracker ID %0d while ID %0d was free", tid, other));
+        break;
+      end
+    end
     if (!resolve(key, request)) begin
       fail($sformatf("forwarded header %032h was never accepted", fab_req_hdr));
       return;
@@ -1031,6 +1048,7 @@ module dap_tb;
     fabric[tid].snoop_wait      = 0;
     fabric[tid].error           = 0;
     fabric[tid].skip            = 0;
+    fabric[tid].free_order      = 0;
 
     if (opcode inside {OP_RDS, OP_RDO}) begin
       alloc_in_flight++;
@@ -1136,6 +1154,7 @@ module dap_tb;
     fabric[tid].snoop_wait      = 0;
     fabric[tid].error           = 0;
     fabric[tid].skip            = 0;
+    fabric[tid].free_order      = 0;
     open_line(line);
     invalidate_domain(line, fab_req_domain, 0);
   endfunction
@@ -1257,6 +1276,7 @@ module dap_tb;
     csr.snoops++;
     snoop_results[result]++;
     last_snoop_result = result;
+    last_snoop_data   = data;
     if (data[RSP_ID_MSB:RSP_ID_LSB] != snoop.id) begin
       fail($sformatf("snoop response ID %03h, expected %03h", data[31:20], snoop.id));
     end
@@ -1288,7 +1308,7 @@ module dap_tb;
     if (!conflict) begin
       check_truth(snoop, result, domain, count);
     end
-    if (exact) begin
+    if (exact && !snoop_model_off) begin
       model_result = filter.snoop(snoop.line, snoop.kind, model_domain, model_count);
       if (model_result == SNR_MISS) begin
         logic [3:0] bi_domain;
@@ -1358,7 +1378,7 @@ module dap_tb;
         if (fabric[tid].back_invalidate ? hold_back_invalidates : hold_requests) begin
           continue;
         end
-        if ((fabric[tid].back_invalidate || fabric[tid].opcode inside {OP_RDS, OP_RDO}) &&
+        if ((fabric[tid].back_invalidate || fabric[tid].opcode inside {OP_RDS, OP_RDO}) && !fabric[tid].free_order &&
             (owed_on(fabric[tid].line) > 0 || release_barrier(fabric[tid].line, fabric[tid].sampled))) begin
           continue;
         end
@@ -1774,6 +1794,7 @@ module dap_tb;
   logic [159:0] ring_frames [$];
   logic [31:0]  ring_words [$];
   bit           ring_tolerant;
+  int           ring_overrun_words;
   bit           ring_abort;
   logic [7:0]   ring_sequence;
   int           ring_reset_edges;
@@ -1894,6 +1915,22 @@ module dap_tb;
       while (!answered && waited < request.timeout && !ring_abort) begin
         @(posedge ring_clk);
         waited++;
+
+        // stray words while the node sends its answer
+        if (ring_overrun_words > 0 && ring_out_valid === 1'b1) begin
+          @(negedge ring_clk);
+          ring_in_valid = 1;
+          ring_in_data  = {4'h2, 1'b0, RCMD_NOP, 24'h00_0000};
+          /* verilator unroll_disable */
+          for (int word = 1; word < ring_overrun_words; word++) begin
+            @(negedge ring_clk);
+            ring_in_data = 32'(word);
+          end
+          @(negedge ring_clk);
+          ring_in_valid      = 0;
+          ring_in_data       = '0;
+          ring_overrun_words = 0;
+        end
         if (ring_frames.size() > 0) begin
           frame = ring_frames.pop_front();
           if (request.node != RING_NODE_ID_DEFAULT) begin
@@ -2259,6 +2296,24 @@ module dap_tb;
     end
   endtask
 
+  // Steps run in order, and only the walk moves the set count
+  function automatic void check_move_status(logic [31:0] status, int last_phase, int last_sets);
+    int phase;
+    int sets;
+    phase = int'(status[6:4]);
+    sets  = int'(status[19:8]);
+    if (status[1:0] == MOVE_RUNNING) begin
+      phases_seen[phase] = 1;
+      if (phase == 0 || phase < last_phase || sets < last_sets || sets > SF_SETS ||
+          (phase < 4 && sets != 0) || (phase > 4 && sets != SF_SETS)) begin
+        fail($sformatf("MOVE_STATUS %08h while running: phase %0d after %0d, %0d sets walked after %0d", status,
+                       phase, last_phase, sets, last_sets));
+      end
+    end else if (status[1:0] != MOVE_IDLE && phase != 0) begin
+      fail($sformatf("MOVE_STATUS %08h names phase %0d once the move has ended", status, phase));
+    end
+  endfunction
+
   // Move of a device; returns the final MOVE_STATUS
   task automatic start_move(input int device, input logic [3:0] domain);
     last_moved_device = -1;
@@ -2271,10 +2326,19 @@ module dap_tb;
 
   task automatic finish_move(output logic [31:0] status, input int timeout = 60000);
     longint started;
-    started = cycle;
-    status  = 0;
+    int     last_phase;
+    int     last_sets;
+    started    = cycle;
+    status     = 0;
+    last_phase = 0;
+    last_sets  = 0;
     do begin
       reg_read(CSR_MOVE_STATUS, status);
+      if (watch_phases) begin
+        check_move_status(status, last_phase, last_sets);
+        last_phase = (status[1:0] == MOVE_RUNNING) ? int'(status[6:4]) : last_phase;
+        last_sets  = int'(status[19:8]);
+      end
       if (cycle - started > timeout) begin
         fail($sformatf("move of device %0d not finished after %0d cycles, status %08h", move_device, timeout, status));
         break;

@@ -13,6 +13,118 @@
     return address[45:6];
   endfunction
 
+  localparam longint HELD = 64'h7FFF_FFFF_FFFF;
+
+  task automatic snoop_check(input logic [1:0] kind, input logic [39:0] line, input logic [1:0] result,
+                             input logic [3:0] domain, input logic [2:0] count, input bit conflict,
+                             input string what);
+    issue_snoop(kind, line);
+    wait_snoops();
+    if (last_snoop_data[RSP_RESULT_MSB:RSP_RESULT_LSB] != result ||
+        last_snoop_data[RSP_DOMAIN_MSB:RSP_DOMAIN_LSB] != domain ||
+        last_snoop_data[RSP_COUNT_MSB:RSP_COUNT_LSB] != count || last_snoop_data[RSP_CONFLICT] != conflict) begin
+      fail($sformatf("%s: snoop of line %010h answered result %0d domain %0d count %0d conflict %0d, expected %0d %0d %0d %0d",
+                     what, line, last_snoop_data[RSP_RESULT_MSB:RSP_RESULT_LSB],
+                     last_snoop_data[RSP_DOMAIN_MSB:RSP_DOMAIN_LSB], last_snoop_data[RSP_COUNT_MSB:RSP_COUNT_LSB],
+                     last_snoop_data[RSP_CONFLICT], result, domain, count, conflict));
+    end
+  endtask
+
+  // An EVC or WB that the device sends of its own accord
+  function automatic request_t give_up_request(int device, logic [3:0] opcode, logic [39:0] line);
+    request_t request;
+    request = make_request(device, opcode, {line, 6'h00});
+    request.voluntary = 1;
+    give_up(device, line, 0);
+    return request;
+  endfunction
+
+  function automatic logic [27:0] send_give_up(int device, logic [3:0] opcode, logic [39:0] line);
+    request_t request;
+    request = give_up_request(device, opcode, line);
+    rp_queue.push_back(request);
+    return key_of(request.header);
+  endfunction
+
+  // The fabric keeps a forwarded request open until complete_now
+  task automatic hold_completion(input logic [27:0] key, output int tid, input string what);
+    outcome_t outcome;
+    tid = -1;
+    wait_outcome(key, outcome);
+    if (outcome.reason != OUTCOME_FORWARD) begin
+      fail($sformatf("%s: outcome %0d, expected a forward", what, outcome.reason));
+      return;
+    end
+    tid = outcome.tid;
+    fabric[tid].due = HELD;
+  endtask
+
+  task automatic complete_now(input int tid);
+    int waited;
+    if (tid < 0) begin
+      return;
+    end
+    fabric[tid].due = cycle;
+    waited = 0;
+    while (fabric[tid].valid && !fabric[tid].completed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("tracker ID %0d was not completed", tid));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_completed(input int tid);
+    int waited;
+    waited = 0;
+    while (tid >= 0 && fabric[tid].valid && !fabric[tid].completed && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_back_invalidate(input int timeout = 4000, input bit required = 1);
+    int waited;
+    waited = 0;
+    while (!watch_seen && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!watch_seen && required) begin
+      fail($sformatf("no back-invalidate of line %010h", watch_line));
+    end
+  endtask
+
+  function automatic void release_back_invalidates();
+    /* verilator unroll_disable */
+    for (int tid = BI_TID_BASE; tid < FABRIC_IDS; tid++) begin
+      if (fabric[tid].valid && fabric[tid].back_invalidate && !fabric[tid].completed) begin
+        fabric[tid].due = cycle;
+      end
+    end
+  endfunction
+
+  // Tracker ID of an open back-invalidate whose line lies in the set
+  function automatic int open_back_invalidate_in_set(int set);
+    /* verilator unroll_disable */
+    for (int tid = BI_TID_BASE; tid < FABRIC_IDS; tid++) begin
+      if (fabric[tid].valid && fabric[tid].back_invalidate && !fabric[tid].completed && fabric[tid].line[7:0] == set) begin
+        return tid;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic expect_counter(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value != expected) begin
+      fail($sformatf("%s: register %02h reads %0d, expected %0d", what, address, value, expected));
+    end
+  endtask
+
   task automatic snoop_expect(input logic [1:0] kind, input logic [39:0] line, input logic [1:0] expected,
                               input string what);
     issue_snoop(kind, line);
@@ -267,6 +379,25 @@
     if (value != 1) begin
       fail($sformatf("CNT_DROPPED reads %0d after one unexpected completion", value));
     end
+
+    // words that arrive during an answer are dropped and counted
+    ring_tolerant      = 1;
+    ring_overrun_words = 5;
+    reg_check(CSR_ID);
+    /* verilator unroll_disable */
+    repeat (8) @(posedge ring_clk);
+    ring_frames.delete();
+    ring_tolerant      = 0;
+    reg_read(CSR_CNT_DROPPED, value);
+
+    // Four words of the frame arrive during the answer. Whether its fifth,
+    // which arrives after, goes with them is left open.
+    if (value != 1 + 4 && value != 1 + 5) begin
+      fail($sformatf("CNT_DROPPED reads %0d after a frame of five words met an answer", value));
+    end
+    reg_check(CSR_ID);
+    reg_check(CSR_CONTROL);
+    table_check(0, 8'h10);
     /* verilator unroll_disable */
     for (int i = 0; i < 40; i++) begin
       void'(send(random_below(64), OP_RD, data_address(random_below(16))));
@@ -358,6 +489,7 @@
     expect_outcome(keys[1], OUTCOME_FORWARD, "A WB Y");
     wait_quiet();
     snoop_expect(SNP_QUERY, line, SNR_HIT_E, "filter still holds Y for B after A's WB");
+    conflicts_model_cases();
 
     // a tracker full of RDOs waiting on write-backs still takes WBs
     /* verilator unroll_disable */
@@ -404,8 +536,284 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Cases from the protocol models
+  // ---------------------------------------------------------------------------
+
+  // Devices 0, 16 and 32 sit in domain 0, whose coherent granule no other domain reaches
+  task automatic conflicts_model_cases();
+    logic [39:0] line;
+    logic [39:0] others [$];
+    logic [27:0] keys [$];
+    logic [27:0] read_key;
+    logic [27:0] write_key;
+    int          release_tids [$];
+    int          read_tid;
+    int          write_tid;
+    int          evict_tid;
+    request_t    evict;
+    outcome_t    outcome;
+    f1_snoops     = 0;
+    dirty_percent = 0;
+
+    // WB then RDS of its line back to back, so the RDS is retried
+    line = coherent_line(0, 48);
+    request_until_forwarded(0, OP_RDO, line, outcome);
+    wait_quiet();
+    write_key = send_give_up(0, OP_WB, line);
+    read_key  = send_line(16, OP_RDS, line);
+    expect_outcome(write_key, OUTCOME_FORWARD, "WB ahead of an RDS of its line");
+    expect_outcome(read_key, REJ_RETRY, "RDS right behind a WB of its line");
+    wait_quiet();
+    snoop_check(SNP_QUERY, line, SNR_MISS, 0, 0, 0, "line after its write-back");
+    request_until_forwarded(16, OP_RDS, line, outcome);
+    wait_quiet();
+    snoop_check(SNP_QUERY, line, SNR_HIT_S, 0, 1, 0, "line read again after its write-back");
+
+    // a WB stalled at R3 behind an RDS of its line keeps skip_update
+    line = coherent_line(0, 40);
+    request_until_forwarded(0, OP_RDO, line, outcome);
+    /* verilator unroll_disable */
+    for (int i = 0; i < RELEASE_QUEUE_DEPTH; i++) begin
+      others.push_back(coherent_line(0, 64 + i));
+      void'(send_line(32, OP_RDS, others[i]));
+    end
+    wait_quiet();
+    completion_latency = 1_000_000_000;
+    foreach (others[i]) begin
+      keys.push_back(send_give_up(32, OP_EVC, others[i]));
+    end
+    foreach (keys[i]) begin
+      wait_outcome(keys[i], outcome);
+      if (outcome.reason != OUTCOME_FORWARD) begin
+        fail($sformatf("EVC %0d of %0d: outcome %0d", i, keys.size(), outcome.reason));
+      end
+      release_tids.push_back(outcome.tid);
+    end
+    read_key  = send_line(16, OP_RDS, line);
+    write_key = send_give_up(0, OP_WB, line);
+    hold_completion(read_key, read_tid, "RDS ahead of a stalled WB");
+
+    // The RDS completes ahead of the WB. The widened F3 orders only invalidating
+    // snoops and back-invalidates behind a device's give-ups.
+    if (read_tid >= 0) begin
+      fabric[read_tid].free_order = 1;
+    end
+    wait_cycles(40);
+    if (outcomes.exists(write_key)) begin
+      fail($sformatf("WB with every release place taken: outcome %0d, expected a stall at R3",
+                     outcomes[write_key].reason));
+    end
+    complete_now(release_tids[0]);
+    hold_completion(write_key, write_tid, "WB after a release place came free");
+    complete_now(read_tid);
+    wait_cycles(20);
+    complete_now(write_tid);
+    wait_cycles(20);
+    completion_latency = TRACKER_ENTRIES;
+    foreach (release_tids[i]) begin
+      if (i > 0) begin
+        fabric[release_tids[i]].due = cycle;
+      end
+    end
+    wait_quiet();
+    snoop_check(SNP_QUERY, line, SNR_HIT_S, 0, 2, 0, "line of the RDS ahead of a stalled WB");
+
+    // a late EVC under the widened F3 leaves the newer owner covered
+    line = coherent_line(0, 44);
+    request_until_forwarded(0, OP_RDO, line, outcome);
+    wait_quiet();
+    evict     = give_up_request(0, OP_EVC, line);
+    read_key  = send_line(16, OP_RDO, line);
+    hold_completion(read_key, read_tid, "RDO of the newer owner");
+    snoop_check(SNP_INVALIDATE, line, SNR_HIT_E, 0, 1, 1, "home's invalidate for the newer owner");
+    rp_queue.push_back(evict);
+    hold_completion(key_of(evict.header), evict_tid, "late EVC of the old owner");
+    complete_now(evict_tid);
+    complete_now(read_tid);
+    wait_quiet();
+    snoop_check(SNP_QUERY, line, SNR_HIT_E, 0, 1, 0, "line of the newer owner after the late EVC");
+
+    f1_snoops     = 1;
+    dirty_percent = 50;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Filter allocation, join, eviction and victims
   // ---------------------------------------------------------------------------
+
+  // Devices 96 and up share domain 7 and reach every open line
+  task automatic filter_model_cases();
+    logic [39:0] line;
+    logic [39:0] victim;
+    logic [27:0] keys [6];
+    outcome_t    outcome;
+    int          tid;
+    int          set;
+    longint      bis_before;
+    logic [27:0] keys_all [$];
+
+    // two RDS of one line back to back, then an EVC
+    line    = open_line_in_set(8'h5A, 0);
+    keys[0] = send_line(96, OP_RDS, line);
+    keys[1] = send_line(97, OP_RDS, line);
+    expect_outcome(keys[0], OUTCOME_FORWARD, "first of two RDS of one line");
+    expect_outcome(keys[1], REJ_RETRY, "second of two RDS of one line");
+    wait_quiet();
+    request_until_forwarded(97, OP_RDS, line, outcome);
+    wait_quiet();
+    snoop_check(SNP_QUERY, line, SNR_HIT_S, 7, 2, 0, "line of two sharers");
+    void'(send_give_up(96, OP_EVC, line));
+    wait_quiet();
+    snoop_check(SNP_QUERY, line, SNR_HIT_S, 7, 1, 0, "line of two sharers after one EVC");
+
+    // six lines of one set back to back, so updates meet pending writes
+    set = 8'h5B;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 6; i++) begin
+      keys[i] = send_line(96 + i, (i % 2 == 0) ? OP_RDS : OP_RDO, open_line_in_set(set, i));
+    end
+    wait_quiet();
+    filter_check(set);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 6; i++) begin
+      issue_snoop(SNP_QUERY, open_line_in_set(set, i));
+    end
+    wait_snoops();
+    void'(send_give_up(100, OP_EVC, open_line_in_set(set, 4)));
+    wait_quiet();
+    filter_check(set);
+
+    // no back-invalidate overtakes the read data of its line (DR-16)
+    set  = 8'h5D;
+    line = open_line_in_set(set, 0);
+    hold_completion(send_line(96, OP_RDS, line), tid, "RDS whose completion waits");
+    watch_line = line;
+    watch_seen = 0;
+    /* verilator unroll_disable */
+    for (int i = 1; i < 7; i++) begin
+      request_until_forwarded(97 + i % 4, OP_RDS, open_line_in_set(set, i), outcome);
+      wait_completed(outcome.tid);
+    end
+    wait_cycles(40);
+    if (watch_seen) begin
+      fail("back-invalidate of a line whose RDS had not completed");
+    end
+    complete_now(tid);
+    wait_quiet();
+    watch_line = '1;
+    snoop_check(SNP_QUERY, line, SNR_HIT_S, 7, 1, 0, "line allocated after the victims of its set");
+    filter_check(set);
+
+    // a victim's line answers HIT_E with conflict while its back-invalidate is open
+    set = 8'h5E;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      request_until_forwarded(96, OP_RDS, open_line_in_set(set, i), outcome);
+    end
+    wait_quiet();
+    hold_back_invalidates = 1;
+    bis_before = count_bis;
+    request_until_forwarded(97, OP_RDS, open_line_in_set(set, 4), outcome);
+    while (count_bis == bis_before && cycle - outcome.at < 2000) begin
+      @(posedge clk);
+    end
+    tid = open_back_invalidate_in_set(set);
+    if (tid < 0) begin
+      fail("no victim back-invalidate for an allocation into a full set");
+    end else begin
+      victim = fabric[tid].line;
+      snoop_check(SNP_QUERY, victim, SNR_HIT_E, 7, 0, 1, "victim line with its back-invalidate open");
+      snoop_check(SNP_SHARE, victim, SNR_HIT_E, 7, 0, 1, "sharing snoop of a victim line");
+    end
+    hold_back_invalidates = 0;
+    wait_quiet();
+    if (tid >= 0) begin
+      snoop_check(SNP_QUERY, victim, SNR_MISS, 0, 0, 0, "victim line after its back-invalidate");
+    end
+    filter_check(set);
+
+    // twelve victims of mixed domains held open at once
+    set = 8'h35;
+    hold_back_invalidates = 1;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 16; i++) begin
+      request_until_forwarded(64 + (i * 5) % 32, (i % 3 == 0) ? OP_RDO : OP_RDS, open_line_in_set(set, i), outcome);
+      wait_completed(outcome.tid);
+      wait_cycles(30);
+    end
+    hold_back_invalidates = 0;
+    wait_quiet();
+    filter_check(set);
+
+    // updates of one set while a snoop comes every cycle, so that reads meet
+    // queued writes
+    set             = 8'h59;
+    f1_snoops       = 0;
+    snoop_model_off = 1;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 6; i++) begin
+        if (round == 0) begin
+          void'(send_line(96 + i, (i % 2 == 0) ? OP_RDS : OP_RDO, open_line_in_set(set, i)));
+        end else if (holds(96 + i, open_line_in_set(set, i))) begin
+          void'(send_give_up(96 + i, (i % 2 == 0) ? OP_EVC : OP_WB, open_line_in_set(set, i)));
+        end
+      end
+      /* verilator unroll_disable */
+      for (int k = 0; k < 160; k++) begin
+        issue_snoop(SNP_QUERY, open_line_in_set(set, k % 8));
+      end
+      wait_quiet();
+      snoop_model_off = 0;
+      filter_check(set);
+      snoop_model_off = 1;
+    end
+    snoop_model_off = 0;
+
+    // coherent updates from every part of the tracker, in domains 8 and 7
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      int          below;
+      int          tids [$];
+      logic [39:0] lines [$];
+      completion_latency = 1_000_000_000;
+      below = (round == 0) ? REQ_ENTRIES - 2 - ALLOC_QUEUE_DEPTH : (REQ_ENTRIES - 2 - ALLOC_QUEUE_DEPTH) / 2;
+      if (round == 0) begin
+        void'(send_line(96, OP_EVC, open_line_in_set(8'h3A, 0)));
+        void'(send_line(96, OP_EVC, open_line_in_set(8'h3B, 0)));
+      end
+      /* verilator unroll_disable */
+      for (int i = 0; i < below; i++) begin
+        void'(send(1, OP_RD, data_address(1)));
+      end
+      /* verilator unroll_disable */
+      for (int i = 0; i < ALLOC_QUEUE_DEPTH; i++) begin
+        lines.push_back(open_line_in_set(8'h60 + i, round + 1));
+        keys_all.push_back(send_line((i % 2 == 0) ? 65 : 96, (i % 4 < 2) ? OP_RDS : OP_RDO, lines[i]));
+      end
+      foreach (keys_all[i]) begin
+        wait_outcome(keys_all[i], outcome);
+        if (outcome.reason != OUTCOME_FORWARD) begin
+          fail($sformatf("coherent request %0d of a full tracker: outcome %0d", i, outcome.reason));
+        end
+      end
+      keys_all.delete();
+      completion_latency = TRACKER_ENTRIES;
+      /* verilator unroll_disable */
+      for (int other = 0; other < REQ_ENTRIES; other++) begin
+        if (fabric[other].valid && !fabric[other].completed) begin
+          fabric[other].due = cycle;
+        end
+      end
+      wait_quiet();
+      foreach (lines[i]) begin
+        issue_snoop(SNP_QUERY, lines[i]);
+      end
+      wait_snoops();
+    end
+    f1_snoops = 1;
+  endtask
 
   task automatic test_filter();
     logic [39:0] line;
@@ -461,6 +869,8 @@
       fail($sformatf("12 allocations into one set gave %0d victims", count_victims));
     end
 
+    filter_model_cases();
+
     // a dirty victim's write-back passes a waiting RDS (DR-2)
     dirty_percent = 100;
     set  = 8'h44;
@@ -509,13 +919,13 @@
       request_until_forwarded(device, OP_RDS, line, outcome);
       wait_quiet();
     end
-    snoop_expect(SNP_QUERY, line, SNR_HIT_S, "line of eight sharers");
+    snoop_check(SNP_QUERY, line, SNR_HIT_S, 7, 7, 0, "line of eight sharers");
     /* verilator unroll_disable */
     for (int device = 96; device < 103; device++) begin
       void'(send_release(device, line, 0));
       wait_quiet();
     end
-    snoop_expect(SNP_QUERY, line, SNR_HIT_S, "line of a sticky count after seven EVCs");
+    snoop_check(SNP_QUERY, line, SNR_HIT_S, 7, 7, 0, "line of a sticky count after seven EVCs");
     snoop_expect(SNP_INVALIDATE, line, SNR_HIT_S, "invalidating snoop of a sticky line");
     if (holds(103, line)) begin
       fail("the last sharer kept a line that an invalidating snoop hit");
@@ -530,6 +940,133 @@
   // Moves
   // ---------------------------------------------------------------------------
 
+  // A snoop during the walk's open back-invalidate, and a write-back still on
+  // the link when the move rewrites the table
+  task automatic move_model_cases();
+    logic [31:0] status;
+    logic [39:0] line;
+    logic [39:0] shared;
+    logic [27:0] key;
+    outcome_t    outcome;
+    int          tid;
+    int          waited;
+    longint      walk_bis;
+    f1_snoops = 0;
+
+    // Device 0 (domain 0) shares ten lines ahead of L in the walk. Their held
+    // back-invalidates stop the walk, so that device 1 (domain 1) can ask to own
+    // L after the tracker drain and before the walk reaches L.
+    back_invalidate_latency = 1_000_000_000;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 10; i++) begin
+      request_until_forwarded(0, OP_RDS, open_line_in_set((i < 4) ? 8'h10 : 8'h0D + i, i), outcome);
+    end
+    line = open_line_in_set(8'hF0, 1);
+    request_until_forwarded(0, OP_RDS, line, outcome);
+    wait_quiet();
+    watch_line = line;
+    watch_seen = 0;
+    start_move(0, 2);
+    waited = 0;
+    do begin
+      walk_bis = count_walk_bis;
+      wait_cycles(200);
+      waited++;
+    end while ((count_walk_bis == 0 || count_walk_bis != walk_bis) && waited < 20);
+    reg_read(CSR_MOVE_STATUS, status);
+    if (status[1:0] != MOVE_RUNNING || status[6:4] != 4 || status[19:8] >= 8'hF0 || watch_seen) begin
+      fail($sformatf("walk held by %0d open back-invalidates: MOVE_STATUS %08h", count_walk_bis, status));
+    end
+    hold_completion(send_line(1, OP_RDO, line), tid, "RDO of another domain during the walk");
+    release_back_invalidates();
+    wait_back_invalidate();
+    if (watch_seen && open_back_invalidate_in_set(line[7:0]) >= 0 &&
+        fabric[open_back_invalidate_in_set(line[7:0])].domain != 0) begin
+      fail($sformatf("walk back-invalidate of line %010h in domain %0d", line,
+                     fabric[open_back_invalidate_in_set(line[7:0])].domain));
+    end
+    snoop_check(SNP_INVALIDATE, line, SNR_HIT_E, 0, 0, 1, "home's invalidate during the walk's back-invalidate");
+    waited = 0;
+    do begin
+      reg_read(CSR_MOVE_STATUS, status);
+      waited++;
+    end while (status[19:8] != SF_SETS && status[1:0] == MOVE_RUNNING && waited < 100);
+    if (status[1:0] != MOVE_RUNNING || status[6:4] != 5 || status[19:8] != SF_SETS || status[31:20] != 11) begin
+      fail($sformatf("move after its walk, with one back-invalidate open: %08h, expected phase 5", status));
+    end
+
+    // other devices keep R0 busy while the move ends
+    /* verilator unroll_disable */
+    for (int i = 0; i < 600; i++) begin
+      void'(send(5 + 16 * (i % 4), OP_RD, data_address(5)));
+    end
+    wait_cycles(40);
+    back_invalidate_latency = TRACKER_ENTRIES;
+    release_back_invalidates();
+    waited = 0;
+    do begin
+      reg_read(CSR_MOVE_STATUS, status);
+      waited++;
+    end while (status[1:0] == MOVE_RUNNING && waited < 100);
+    if (rp_queue.size() == 0) begin
+      fail($sformatf("the move ended only once other devices' requests stopped: %08h", status));
+    end
+    finish_move(status);
+    if (status[1:0] != MOVE_DONE || status[31:20] != 11 || held_lines[0].size() != 0) begin
+      fail($sformatf("move of a device sharing eleven lines: status %08h, %0d lines still held", status,
+                     held_lines[0].size()));
+    end
+    complete_now(tid);
+    wait_quiet();
+    watch_line = '1;
+    snoop_check(SNP_QUERY, line, SNR_HIT_E, 1, 1, 0, "line owned by the other domain after the move");
+
+    // device 2 holds L dirty in a granule that only domain 2 reaches
+    line   = coherent_line(2, 30);
+    shared = coherent_line(2, 31);
+    request_until_forwarded(2, OP_RDS, shared, outcome);
+    dirty_percent = 100;
+    request_until_forwarded(2, OP_RDO, line, outcome);
+    wait_quiet();
+    dirty_percent = 0;
+    owed_delay = 1_000_000_000;
+    snoop_check(SNP_INVALIDATE, line, SNR_HIT_E, 2, 1, 0, "other agent's invalidate of a dirty line");
+    snoop_check(SNP_INVALIDATE, shared, SNR_HIT_S, 2, 1, 0, "other agent's invalidate of a shared line");
+    owed_delay = 2;
+    start_move(2, 9);
+    finish_move(status);
+    if (status[1:0] != MOVE_DONE || status[19:8] != SF_SETS || status[31:20] != 0) begin
+      fail($sformatf("move of a device with nothing in the filter: status %08h", status));
+    end
+    owed_outcome.delete();
+    foreach (owed_queue[i]) begin
+      if (owed_queue[i].line == line) begin
+        owed_queue[i].ready = cycle;
+      end
+    end
+    waited = 0;
+    while (!owed_outcome.exists(line) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!owed_outcome.exists(line)) begin
+      fail("the moved device's write-back was never forwarded");
+    end else if (owed_outcome[line].reason != OUTCOME_FORWARD || owed_outcome[line].domain != 2) begin
+      fail($sformatf("the moved device's write-back from the link: outcome %0d domain %0d, expected a forward in 2",
+                     owed_outcome[line].reason, owed_outcome[line].domain));
+    end
+    key = send_line(2, OP_EVC, shared);
+    wait_outcome(key, outcome);
+    if (outcome.reason != OUTCOME_FORWARD || outcome.domain != 2) begin
+      fail($sformatf("the moved device's EVC from the link: outcome %0d domain %0d, expected a forward in 2",
+                     outcome.reason, outcome.domain));
+    end
+    expect_outcome(send_line(2, OP_RD, shared), REJ_NO_READ, "RD of the moved device in its old domain's granule");
+    expect_outcome(send_line(2, OP_RDO, line), REJ_NO_WRITE, "RDO of the moved device in its old domain's granule");
+    wait_quiet();
+    f1_snoops = 1;
+  endtask
+
   task automatic test_move();
     logic [31:0]  status;
     logic [127:0] row;
@@ -541,6 +1078,8 @@
     int           retries;
     int           held;
     bring_up();
+    watch_phases = 1;
+    move_model_cases();
 
     // a move to the device's own domain (DR-17)
     bis_before = count_bis;
@@ -551,13 +1090,20 @@
     end
     table_check(0, 8'h10);
 
+    // the move ends what the last moved device kept
+    expect_outcome(send_line(2, OP_WB, coherent_line(2, 30)), REJ_NO_WRITE,
+                   "WB of a device moved before the last move");
+
     // a move that flushes the mover's dirty line; a second move and a row write meanwhile (DR-2, DR-13)
     dirty_percent = 100;
     request_until_forwarded(3, OP_RDO, coherent_line(3, 7), outcome);
-    dirty_percent = 0;
     request_until_forwarded(3, OP_RDS, coherent_line(3, 8), outcome);
     request_until_forwarded(19, OP_RDS, coherent_line(3, 9), outcome);
     wait_quiet();
+    dirty_percent = 0;
+    if (!holds(3, coherent_line(3, 7)) || hold_state[hold_key(3, coherent_line(3, 7))] != HOLD_M) begin
+      fail("the mover does not hold its line dirty before the move");
+    end
     bis_before = count_walk_bis;
     row        = tables.rows[0][8'h10];
     start_move(3, 11);
@@ -596,6 +1142,37 @@
     end
     if (held != HOLD_DEPTH || retries != 2) begin
       fail($sformatf("mover's requests: %0d replayed in the new domain, %0d retried", held, retries));
+    end
+    keys.delete();
+    wait_quiet();
+
+    // a move that starts while the mover's requests wait behind a credit stall
+    credit_hold = 1;
+    wait_cycles(20);
+    /* verilator unroll_disable */
+    for (int i = 0; i < int'(credits_granted - credits_spent) + 1; i++) begin
+      void'(send(1, OP_RD, data_address(1)));
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      keys.push_back(send(23, OP_RD, special_address(LANE_OPEN)));
+    end
+    wait_cycles(20);
+    start_move(23, 13);
+    reg_read(CSR_MOVE_STATUS, status);
+    if (status[1:0] != MOVE_RUNNING || status[6:4] != 2 || status[19:8] != 0) begin
+      fail($sformatf("move of a device whose requests wait for credits: %08h, expected phase 2", status));
+    end
+    credit_hold = 0;
+    finish_move(status);
+    if (status[1:0] != MOVE_DONE) begin
+      fail($sformatf("move of a device whose requests waited for credits: status %08h", status));
+    end
+    foreach (keys[i]) begin
+      wait_outcome(keys[i], outcome);
+      if (outcome.reason != OUTCOME_FORWARD) begin
+        fail($sformatf("request of a mover that waited for credits: outcome %0d", outcome.reason));
+      end
     end
     keys.delete();
     wait_quiet();
@@ -663,8 +1240,8 @@
     start_move(6, 14);
     wait_cycles(300);
     reg_read(CSR_MOVE_STATUS, status);
-    if (status[1:0] != MOVE_RUNNING) begin
-      fail($sformatf("move finished while an allocation waited for a back-invalidate entry: %08h", status));
+    if (status[1:0] != MOVE_RUNNING || status[6:4] != 4 || status[19:8] != 0) begin
+      fail($sformatf("move while an allocation waits for a back-invalidate entry: %08h, expected phase 4", status));
     end
     hold_back_invalidates = 0;
     finish_move(status);
@@ -702,6 +1279,9 @@
     $display("FIGURE move_retries %0d", move_window_retries);
     if (move_window_other * 1000 / (move_window_end - move_window_start) < 850) begin
       fail("the move held up the other devices");
+    end
+    if (!phases_seen[4]) begin
+      fail("MOVE_STATUS never showed the walk's phase");
     end
     wait_cycles(1000);
     workload_on = 0;
@@ -779,6 +1359,8 @@
     filter_entry_t entry;
     outcome_t      outcome;
     int            bad_way;
+    logic [127:0]  data_row;
+    int            planted_bits [20] = '{0, 1, 2, 3, 4, 7, 10, 14, 21, 25, 31, 32, 33, 36, 37, 38, 40, 57, 60, 63};
     bring_up();
     exact = 1;
 
@@ -843,6 +1425,12 @@
     if (value != 2) begin
       fail($sformatf("CNT_CORRECTED reads %0d after a second corrected read", value));
     end
+    reg_write(CSR_ERROR_LOG, 32'h1);
+    reg_read(CSR_ERROR_LOG, value);
+    if (!value[1]) begin
+      fail($sformatf("ERROR_LOG %08h after writing 1 to the uncorrectable bit alone", value));
+    end
+    reg_write(CSR_ERROR_LOG, 32'h2);
 
     // double error: uncorrectable, never free nor a victim
     second = coherent_line(10, 5);
@@ -883,6 +1471,75 @@
       wait_quiet();
     end
     filter_check(second[7:0]);
+
+    // single errors planted in each way, at data, check and parity bits
+    /* verilator unroll_disable */
+    for (int i = 0; i < SF_WAYS; i++) begin
+      request_until_forwarded(10, OP_RDS, coherent_line_in_set(10, 8'h78, i), outcome);
+    end
+    wait_quiet();
+    /* verilator unroll_disable */
+    for (int way = 0; way < SF_WAYS; way++) begin
+      entry = filter.ways[8'h78][way];
+      foreach (planted_bits[b]) begin
+        table_write(TABLE_SF_WAY0 + way, 8'h78, {64'h0, secded::encode(filter_data(entry)) ^ (64'h1 << planted_bits[b])});
+        snoop_check(SNP_QUERY, {entry.tag, 8'h78}, SNR_HIT_S, 4'd10, 3'd1, 0,
+                    $sformatf("line with bit %0d of way %0d flipped", planted_bits[b], way));
+      end
+    end
+
+    // every bit of one way, read back once written back corrected
+    entry = filter.ways[8'h78][1];
+    /* verilator unroll_disable */
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      table_write(TABLE_SF_WAY0 + 1, 8'h78, {64'h0, secded::encode(filter_data(entry)) ^ (64'h1 << bit_index)});
+      snoop_check(SNP_QUERY, {entry.tag, 8'h78}, SNR_HIT_S, 4'd10, 3'd1, 0,
+                  $sformatf("line with bit %0d of way 1 flipped", bit_index));
+      wait_cycles(8);
+      table_read(TABLE_SF_WAY0 + 1, 8'h78, data_row);
+      if (data_row[63:0] !== secded::encode(filter_data(entry))) begin
+        fail($sformatf("way 1 with bit %0d flipped was written back as %016h", bit_index, data_row[63:0]));
+      end
+    end
+    wait_cycles(20);
+    filter_check(8'h78);
+    reg_write(CSR_ERROR_LOG, 32'h3);
+
+    // an allocation into a set of four uncorrectable ways is dropped and counted
+    f1_snoops = 0;
+    /* verilator unroll_disable */
+    for (int way = 0; way < SF_WAYS; way++) begin
+      entry = '{tag: 32'h00C0_FFEE + 32'(way), domain: 4'd10, state: SF_STATE_S, count: 3'd1};
+      table_write(TABLE_SF_WAY0 + way, 8'h77, {64'h0, secded::encode(filter_data(entry)) ^ (64'h3 << (way * 9))});
+      filter.bad[8'h77][way] = 1;
+    end
+    bad_set[8'h77] = 1;
+    reg_write(CSR_ERROR_LOG, 32'h3);
+    reg_read(CSR_CNT_DROPPED, value);
+    reg_read(CSR_CNT_UNCORRECTABLE, status);
+    request_until_forwarded(10, OP_RDS, coherent_line_in_set(10, 8'h77, 7), outcome);
+    wait_quiet();
+    expect_counter(CSR_CNT_DROPPED, value + 1, "allocation into a set of uncorrectable ways");
+    expect_counter(CSR_CNT_UNCORRECTABLE, status + 1, "update read of a set of uncorrectable ways");
+    reg_read(CSR_ERROR_LOG, value);
+    if (value[11:0] != {2'd0, 8'h77, 2'b01}) begin
+      fail($sformatf("ERROR_LOG %08h after reading a set of uncorrectable ways, expected way 0 of set 77", value));
+    end
+    snoop_check(SNP_QUERY, coherent_line_in_set(10, 8'h77, 7), SNR_UNCORRECTABLE, 0, 0, 0,
+                "line of a set of uncorrectable ways");
+
+    // the device gives up the line that the filter could not take
+    void'(send_give_up(10, OP_EVC, coherent_line_in_set(10, 8'h77, 7)));
+    wait_quiet();
+    /* verilator unroll_disable */
+    for (int way = 0; way < SF_WAYS; way++) begin
+      table_write(TABLE_SF_WAY0 + way, 8'h77, '0);
+      filter.bad[8'h77][way] = 0;
+    end
+    bad_set[8'h77] = 0;
+    snoop_check(SNP_QUERY, coherent_line_in_set(10, 8'h77, 7), SNR_MISS, 0, 0, 0, "line of a repaired set");
+    reg_write(CSR_ERROR_LOG, 32'h3);
+    f1_snoops = 1;
 
     // a move that meets the double error stops and replays in the old domain
     request_until_forwarded(11, OP_RDS, coherent_line(11, 3), outcome);
@@ -926,6 +1583,7 @@
     int          lane;
     logic [3:0]  opcode;
     logic [27:0] keys [$];
+    logic [27:0] key;
     outcome_t    outcome;
     bring_up();
     credit_hold = 1;
@@ -955,6 +1613,23 @@
         end
       end
       wait_cycles(100);
+    end
+
+    // a request goes at every credit count that is a power of two
+    /* verilator unroll_disable */
+    for (int i = 0; i < int'(credits_granted - credits_spent); i++) begin
+      void'(send(1, OP_RD, data_address(1)));
+    end
+    wait_cycles(100);
+    /* verilator unroll_disable */
+    for (int target = 1; target <= 32; target *= 2) begin
+      manual_credits = target - int'(credits_granted - credits_spent);
+      wait_cycles(target + 20);
+      key = send(1, OP_RD, data_address(1));
+      wait_outcome(key, outcome, 40);
+      if (outcome.reason != OUTCOME_FORWARD) begin
+        fail($sformatf("RD with %0d credits: outcome %0d", target, outcome.reason));
+      end
     end
     credit_hold = 0;
     audit();
@@ -1014,6 +1689,12 @@
     after_core_reset();
     traffic(2000);
 
+    // ring reads of the filter wait for slots that the traffic leaves
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      filter_check(random_below(SF_SETS));
+    end
+
     // ring reset alone, at its minimum length, in mid-traffic
     ring_tolerant = 1;
     fork
@@ -1067,6 +1748,7 @@
     logic [127:0] old_row;
     logic [127:0] new_row;
     logic [127:0] data;
+    logic [127:0] took_data;
     logic [3:0]   status;
     bit           answered;
     int           took [2];
@@ -1128,6 +1810,39 @@
       took = '{0, 0};
     end
     enable_block(1);
+
+    // a filter write that waits behind snoops keeps its own data across a ring reset
+    old_row = '0;
+    new_row = {64'h0, secded::encode(filter_data('{tag: random32(), domain: 4'd3, state: SF_STATE_S, count: 3'd1}))};
+    data    = {64'h0, secded::encode(filter_data('{tag: random32(), domain: 4'd5, state: SF_STATE_E, count: 3'd1}))};
+    /* verilator unroll_disable */
+    for (int k = 0; k < 400; k++) begin
+      issue_snoop(SNP_QUERY, coherent_line(random_below(16), random_below(64)));
+    end
+    wait_cycles(8);
+    ring_tolerant = 1;
+    fork
+      ring_command(RCMD_TABLE_WRITE, TABLE_SF_WAY0, 8'h42, new_row, status, took_data, answered, RING_NODE_ID_DEFAULT, 80);
+      begin
+        /* verilator unroll_disable */
+        repeat (12) @(posedge ring_clk);
+        ring_reset(RESET_NS);
+      end
+    join
+    /* verilator unroll_disable */
+    repeat (4) @(posedge ring_clk);
+    ring_frames.delete();
+    ring_tolerant = 0;
+    table_write(TABLE_SF_WAY0 + 1, 8'h43, data);
+    wait_snoops();
+    table_read(TABLE_SF_WAY0, 8'h42, took_data);
+    if (took_data !== new_row && took_data !== old_row) begin
+      fail($sformatf("filter write across a ring reset left %016h, neither %016h nor %016h", took_data[63:0],
+                     new_row[63:0], old_row[63:0]));
+    end
+    table_write(TABLE_SF_WAY0, 8'h42, '0);
+    table_write(TABLE_SF_WAY0 + 1, 8'h43, '0);
+
     /* verilator unroll_disable */
     for (int i = 0; i < 200; i++) begin
       void'(send(random_below(64), OP_RD, data_address(random_below(16))));
@@ -1208,7 +1923,7 @@
   initial begin : run_errors
     #1;
     if (test_name == "errors") begin
-      cycle_limit = 60000;
+      cycle_limit = 120000;
       test_errors();
       finish_run();
     end
