@@ -25,9 +25,12 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 
+# Options of laypnr's own, by flow step
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 # $(1) stage script, $(2) log, $(3) threads
 define pnr_run
-	THREADS=$(3) $(PNR) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	THREADS=$(3) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
 # ----------------------------------------------------------------------------
