@@ -27,7 +27,9 @@ endif
 include tools/tools.mk
 
 .PHONY: all kit synth docs synth-modules floorplan place ci-flow model signoff early equiv picture \
-        check-floorplan check-floorplan-case vt-report vt-report-case clean FORCE
+        check-floorplan check-floorplan-case vt-report vt-report-case clean FORCE route final \
+        final-timing handoff own-checks clock-slew clock-skew scan-check reset-check vt-final own-cases \
+        clock-slew-case clock-skew-case scan-check-case reset-check-case
 .DELETE_ON_ERROR:
 
 all: place
@@ -46,7 +48,7 @@ endef
 
 FORCE:
 
-FLOW_COMMON := flow/stage.tcl flow/settings.tcl constraints/dap_func.sdc $(KIT)/kit.done
+FLOW_COMMON := flow/stage.tcl flow/settings.tcl constraints/dap_func.sdc $(KIT)/kit.done $(PNR_HOOKS)
 
 # ----------------------------------------------------------------------------
 # Library set
@@ -110,6 +112,29 @@ $(eval $(call stage_rules,global_place,5_global_place,$(BUILD)/4_scan_swap.odb,$
 $(eval $(call stage_rules,scan_stitch,6_scan_stitch,$(BUILD)/5_global_place.odb,$(THREADS)))
 $(eval $(call stage_rules,detail_place,7_detail_place,$(BUILD)/6_scan_stitch.odb,$(PLACE_THREADS)))
 $(eval $(call stage_rules,clock_tree,8_clock_tree,$(BUILD)/7_detail_place.odb,$(PLACE_THREADS)))
+$(eval $(call stage_rules,repair_timing,9_repair,$(BUILD)/8_clock_tree.odb,$(PLACE_THREADS)))
+$(eval $(call stage_rules,global_route,10_global_route,$(BUILD)/9_repair.odb,$(PLACE_THREADS)))
+$(eval $(call stage_rules,detail_route,11_detail_route,$(BUILD)/10_global_route.odb,$(PLACE_THREADS)))
+$(eval $(call stage_rules,finish,12_final,$(BUILD)/11_detail_route.odb,$(PLACE_THREADS)))
+
+route: $(BUILD)/11_detail_route.odb
+final: $(BUILD)/final.gds
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(KIT)/lef/asap7_tech.lef $(KIT)/lef/asap7sc7p5t_RVT.lef $(KIT)/lef/asap7sc7p5t_LVT.lef \
+            $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef
+GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+
+# The fakeram macros have no layout and stay black boxes.
+$(BUILD)/final.gds: $(BUILD)/12_final.odb flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --def $(BUILD)/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    $(foreach lef,$(GDS_LEFS),--lef $(abspath $(lef))) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	    --black-box fakeram_256x128 --black-box fakeram_256x64 --out $@ > $(LOGS)/merge_gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/merge_gds.log; exit 1; }
 
 floorplan: $(BUILD)/3_power_grid.odb
 
@@ -125,7 +150,11 @@ $(REPORTS)/place_checks_%.pass: $(BUILD)/7_detail_place.odb flow/check_place.tcl
 	@! grep -E 'STA-0(363|366|471)|not found' $(LOGS)/check_place_$*.log
 	@touch $@
 
-picture: $(REPORTS)/place.png
+picture: $(REPORTS)/place.png $(REPORTS)/final.png
+
+$(REPORTS)/final.png: $(BUILD)/12_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def PNG=$@ \
+	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 
 $(REPORTS)/place.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/7_detail_place.def PNG=$@ \
@@ -169,8 +198,123 @@ ci-flow: place check-floorplan vt-report check-floorplan-case vt-report-case ear
 model:
 	$(MAKE) -C models
 
-signoff:
-	signoff run signoff/$(DESIGN).toml
+# The whole sign-off run of the final layout, then the project's own checks.
+# Every step runs even where one before it fails, and the target fails if
+# any did.
+signoff: final
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Final timing and views
+# ----------------------------------------------------------------------------
+
+VIEW_CORNERS := SS TT FF
+MODES        := func shift
+VIEWS        := $(BUILD)/views
+HANDOFF      := $(BUILD)/handoff
+
+$(VIEWS)/$(DESIGN).%.spef: $(BUILD)/12_final.odb flow/report_final.tcl
+	MODE=func CORNER=$* $(call pnr_run,flow/report_final.tcl,$(LOGS)/report_final_func_$*.log,$(THREADS))
+	@grep report_final: $(LOGS)/report_final_func_$*.log
+
+$(REPORTS)/final_timing_shift_%.rpt: $(VIEWS)/$(DESIGN).%.spef constraints/dap_shift.sdc
+	MODE=shift CORNER=$* $(call pnr_run,flow/report_final.tcl,$(LOGS)/report_final_shift_$*.log,$(THREADS))
+	@grep report_final: $(LOGS)/report_final_shift_$*.log
+
+final-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).spef $(REPORTS)/final_timing_shift_$(corner).rpt)
+
+handoff: final $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib)
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(HANDOFF)/
+	@ls -l $(HANDOFF)
+
+# One session a corner, since a session with several gives the fast view the
+# slow clock-to-output.
+# The slow session also writes the abstract and the SDC.
+$(HANDOFF)/$(DESIGN).%.lib: $(VIEWS)/$(DESIGN).%.spef flow/handoff.tcl constraints/dap_func.sdc
+	CORNER=$* $(call pnr_run,flow/handoff.tcl,$(LOGS)/handoff_$*.log,$(THREADS))
+
+# ----------------------------------------------------------------------------
+# Own checks of the final layout
+# ----------------------------------------------------------------------------
+
+SIM_DIR := $(BUILD)/sim
+SIM_MACROS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+
+own-checks: clock-slew clock-skew scan-check reset-check vt-final own-cases
+
+# Slew at every clock network pin, each mode and corner
+clock-slew: $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_slew_$(mode)_$(corner).txt))
+
+$(REPORTS)/clock_slew_%.txt: $(BUILD)/12_final.odb final-timing scripts/clock_slew.tcl scripts/clock_network.tcl
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SDC=constraints/dap_$(word 1,$(subst _, ,$*)).sdc \
+	    ODB=$(BUILD)/12_final.odb SPEF=$(VIEWS)/$(DESIGN).$(word 2,$(subst _, ,$*)).spef REPORT=$@.part \
+	    $(call pnr_run,scripts/clock_slew.tcl,$(LOGS)/clock_slew_$*.log,$(THREADS))
+	@grep clock_slew: $(LOGS)/clock_slew_$*.log
+	@mv $@.part $@
+
+# Insertion delay and skew by clock, mode and corner, and utilization
+clock-skew: $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_skew_$(mode)_$(corner).txt))
+	@cat $^
+
+$(REPORTS)/clock_skew_%.txt: $(BUILD)/12_final.odb final-timing scripts/clock_skew.tcl scripts/clock_network.tcl
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SDC=constraints/dap_$(word 1,$(subst _, ,$*)).sdc \
+	    ODB=$(BUILD)/12_final.odb SPEF=$(VIEWS)/$(DESIGN).$(word 2,$(subst _, ,$*)).spef REPORT=$@.part \
+	    $(call pnr_run,scripts/clock_skew.tcl,$(LOGS)/clock_skew_$*.log,$(THREADS))
+	@mv $@.part $@
+
+# Cell models from Liberty, for the netlist simulations
+$(SIM_DIR)/cells.v: $(KIT)/kit.done scripts/cell_models.py
+	@mkdir -p $(SIM_DIR)
+	$(PYTHON) scripts/cell_models.py $(KIT)/lib/TT $@
+
+# Shift through every chain of the final netlist
+scan-check: $(BUILD)/final.gds $(SIM_DIR)/cells.v scripts/scan_check.py scripts/netlist.py
+	$(PYTHON) scripts/scan_check.py $(BUILD)/final.v $(SIM_DIR)/scan
+	printf '%s\n' $(SIM_DIR)/cells.v $(SIM_MACROS) $(BUILD)/final.v $(SIM_DIR)/scan/scan_tb.sv > $(SIM_DIR)/scan/files.f
+	$(call sim_run,$(SIM_DIR)/scan/files.f,scan_tb,1,$(LOGS)/scan_check.log)
+	@grep -q "SCAN PASS" $(LOGS)/scan_check.log && grep chain $(LOGS)/scan_check.log
+
+# Control outputs known after reset, four-state, on the final netlist
+reset-check: $(BUILD)/final.gds $(SIM_DIR)/cells.v scripts/reset_check.py scripts/netlist.py
+	$(PYTHON) scripts/reset_check.py $(BUILD)/final.v $(SIM_DIR)/reset
+	printf '%s\n' $(SIM_DIR)/cells.v $(SIM_MACROS) $(BUILD)/final.v $(SIM_DIR)/reset/reset_tb.sv > $(SIM_DIR)/reset/files.f
+	$(call sim_run,$(SIM_DIR)/reset/files.f,reset_tb,1,$(LOGS)/reset_check.log)
+	@grep -q "RESET PASS" $(LOGS)/reset_check.log && grep known $(LOGS)/reset_check.log
+
+# Threshold mix of every netlist and the routed DEF
+vt-final: $(BUILD)/final.gds scripts/vt_report.py
+	$(PYTHON) scripts/vt_report.py $(BUILD)/synth/$(DESIGN).v
+	$(PYTHON) scripts/vt_report.py $(BUILD)/7_detail_place.v
+	$(PYTHON) scripts/vt_report.py $(BUILD)/final.v
+	$(PYTHON) scripts/vt_report.py $(BUILD)/final.def
+
+# Each own check must reject its bad case and a missing input.
+own-cases: clock-slew-case clock-skew-case scan-check-case reset-check-case vt-report-case
+
+clock-slew-case clock-skew-case: $(KIT)/kit.done
+	! MODE=func CORNER=TT SDC=tests/cases/clock_weak.sdc NETLIST=tests/cases/clock_weak.v REPORT=$(BUILD)/$@.txt \
+	    $(call pnr_run,scripts/$(subst -,_,$(@:-case=)).tcl,$(LOGS)/$@.log,1)
+	grep "FAIL" $(LOGS)/$@.log
+	! MODE=func CORNER=TT SDC=tests/cases/clock_weak.sdc ODB=tests/cases/missing.odb REPORT=$(BUILD)/$@.txt \
+	    $(call pnr_run,scripts/$(subst -,_,$(@:-case=)).tcl,$(LOGS)/$@_missing.log,1)
+	grep "FAIL missing" $(LOGS)/$@_missing.log
+
+scan-check-case: $(SIM_DIR)/cells.v
+	$(PYTHON) scripts/scan_check.py tests/cases/scan_stuck.v $(SIM_DIR)/scan_case
+	printf '%s\n' $(SIM_DIR)/cells.v tests/cases/scan_stuck.v $(SIM_DIR)/scan_case/scan_tb.sv > $(SIM_DIR)/scan_case/files.f
+	! $(call sim_run,$(SIM_DIR)/scan_case/files.f,scan_tb,1,$(LOGS)/scan_check_case.log)
+	grep "SCAN FAIL" $(LOGS)/scan_check_case.log
+	! $(PYTHON) scripts/scan_check.py tests/cases/missing.v $(SIM_DIR)/scan_case
+
+reset-check-case: $(SIM_DIR)/cells.v
+	$(PYTHON) scripts/reset_check.py tests/cases/reset_unknown.v $(SIM_DIR)/reset_case
+	printf '%s\n' $(SIM_DIR)/cells.v tests/cases/reset_unknown.v $(SIM_DIR)/reset_case/reset_tb.sv > $(SIM_DIR)/reset_case/files.f
+	! $(call sim_run,$(SIM_DIR)/reset_case/files.f,reset_tb,1,$(LOGS)/reset_check_case.log)
+	grep "RESET FAIL" $(LOGS)/reset_check_case.log
+	! $(PYTHON) scripts/reset_check.py tests/cases/missing.v $(SIM_DIR)/reset_case
 
 clean:
 	rm -rf $(BUILD) $(STAMPS)

@@ -134,3 +134,56 @@ set scan_map {
 set place_density    0.62
 set port_buffer      BUFx2_ASAP7_75t_R
 set report_corner    SS
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The platform's clock wire value (51 ohm/um) is for M3. The tree is
+# estimated on M5 (19 ohm/um), where its trunks are routed.
+set clock_wire_layer  M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+
+# Slew at the register pins is held under the sign-off limit of 60 ps at TT
+# with room for routing, at the slow corner where the tree is built. The
+# router takes the slew aim and skew bound through its own options.
+set clock_sink_slew   55
+set clock_cluster     16
+set clock_diameter    40
+set clock_max_skew    25
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Corner names of the repair session and their libraries
+set repair_corners    {slow SS fast FF}
+set setup_margin      15
+set hold_margin       15
+
+# Hold padding uses RVT delay cells and buffers alone, which keeps the RVT
+# share of instances up and leakage down.
+set hold_dont_use     {BUF*_ASAP7_75t_L HB*_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks kept back from global routing, so that
+# detailed routing finds room for pin access on M2 and M3.
+set route_adjustment  {M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
+set clock_layers      {M4 M7}
+set antenna_margin    10
+set route_iterations  64
+
+# Fill from the widest cell down, decap cells first, so that the rails get
+# their charge wherever the rows have room. Gaps beside LVT cells take LVT
+# fill, since the LVT implant must run on without a break.
+set fill_cells        {}
+foreach vt {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

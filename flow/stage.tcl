@@ -9,6 +9,17 @@ set threads 4
 if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 set_thread_count $threads
 
+# Options that only the installed router takes stand with the tools, in the
+# file that PNR_HOOKS names. Without it each step runs on its plain options.
+array set tool_options {}
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
+
+proc tool_options {step} {
+    global tool_options
+    if {[info exists tool_options($step)]} { return $tool_options($step) }
+    return {}
+}
+
 proc read_kit {corner} {
     global tech_lef cell_lefs
     read_lef $tech_lef
@@ -16,22 +27,41 @@ proc read_kit {corner} {
     foreach lib [kit_libs $corner] { read_liberty $lib }
 }
 
-# Wire values of the platform, from where the kit lies.
+# Slow and fast corners in one session, for repair of setup and hold together
+proc read_kit_corners {} {
+    global tech_lef cell_lefs repair_corners
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    define_corners {*}[dict keys $repair_corners]
+    dict for {name corner} $repair_corners {
+        foreach lib [kit_libs $corner] { read_liberty -corner $name $lib }
+    }
+}
+
+# Wire values of the platform, from where the kit lies. The platform gives
+# clock wires 51 ohm/um, so the tree is estimated on M5, where it is routed.
 proc read_wire_values {} {
+    global clock_wire_layer
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
 }
 
 # Modes: flow (functional constraints with the test ports left free), func
 # and shift (the sign-off constraints as written).
-proc open_stage {database {mode flow}} {
+# Corners: one (the report corner) or both (slow and fast).
+proc open_stage {database {mode flow} {corners one}} {
     global report_corner dont_use signal_layers
     if {![file readable $database]} {
         puts stderr "stage: missing $database"
         exit 1
     }
-    read_kit $report_corner
+    if {$corners eq "both"} {
+        read_kit_corners
+    } else {
+        read_kit $report_corner
+    }
     read_db $database
-    read_sdc [expr {$mode eq "shift" ? "constraints/dap_shift.sdc" : "constraints/dap_func.sdc"}]
+    read_constraints $mode
     read_wire_values
     set_dont_use $dont_use
     set_routing_layers -signal [join $signal_layers -]
@@ -40,6 +70,13 @@ proc open_stage {database {mode flow}} {
     # get hold repair and scan_en gets a buffer tree. The sign-off modes hold
     # both by case analysis.
     if {$mode eq "flow"} { unset_case_analysis [get_ports {scan_en test_mode}] }
+}
+
+# Stages behind the clock tree set ::clock_tree_built first, so that the SDC
+# propagates the clocks and counts port budgets from their arrival.
+proc read_constraints {mode} {
+    if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
+    read_sdc [expr {$mode eq "shift" ? "constraints/dap_shift.sdc" : "constraints/dap_func.sdc"}]
 }
 
 proc report_mode {} {

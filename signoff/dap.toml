@@ -91,6 +91,20 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Reserved fields of the completion and snoop request words
+[[allow]]
+what   = "unread_input"
+names  = ["fab_cpl_data[1]", "fab_cpl_data[2]", "fab_cpl_data[3]", "fab_cpl_data[4]",
+          "fab_cpl_data[5]", "fab_cpl_data[6]", "fab_cpl_data[7]", "fab_cpl_data[8]",
+          "snp_req_data[40]", "snp_req_data[41]", "snp_req_data[42]", "snp_req_data[43]",
+          "snp_req_data[44]", "snp_req_data[45]", "snp_req_data[46]", "snp_req_data[47]",
+          "snp_req_data[48]", "snp_req_data[49]"]
+reason = "reserved bits, ignored by the block (interface, completion and snoop request words)"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,86 @@
+// ----------------------------------------------------------------------------
+// clock_weak.v
+// Clock on a weak driver and a clock without a tree
+// ----------------------------------------------------------------------------
+module dap (clk, ring_clk, d, q);
+ input clk;
+ input ring_clk;
+ input d;
+ output [71:0] q;
+
+ wire weak_clk;
+
+ HB1xp67_ASAP7_75t_R weak (.A(clk), .Y(weak_clk));
+ SDFHx1_ASAP7_75t_R core_0 (.CLK(weak_clk), .QN(q[0]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_1 (.CLK(weak_clk), .QN(q[1]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_2 (.CLK(weak_clk), .QN(q[2]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_3 (.CLK(weak_clk), .QN(q[3]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_4 (.CLK(weak_clk), .QN(q[4]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_5 (.CLK(weak_clk), .QN(q[5]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_6 (.CLK(weak_clk), .QN(q[6]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_7 (.CLK(weak_clk), .QN(q[7]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_8 (.CLK(weak_clk), .QN(q[8]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_9 (.CLK(weak_clk), .QN(q[9]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_10 (.CLK(weak_clk), .QN(q[10]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_11 (.CLK(weak_clk), .QN(q[11]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_12 (.CLK(weak_clk), .QN(q[12]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_13 (.CLK(weak_clk), .QN(q[13]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_14 (.CLK(weak_clk), .QN(q[14]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_15 (.CLK(weak_clk), .QN(q[15]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_16 (.CLK(weak_clk), .QN(q[16]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_17 (.CLK(weak_clk), .QN(q[17]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_18 (.CLK(weak_clk), .QN(q[18]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_19 (.CLK(weak_clk), .QN(q[19]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_20 (.CLK(weak_clk), .QN(q[20]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_21 (.CLK(weak_clk), .QN(q[21]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_22 (.CLK(weak_clk), .QN(q[22]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_23 (.CLK(weak_clk), .QN(q[23]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_24 (.CLK(weak_clk), .QN(q[24]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_25 (.CLK(weak_clk), .QN(q[25]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_26 (.CLK(weak_clk), .QN(q[26]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_27 (.CLK(weak_clk), .QN(q[27]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_28 (.CLK(weak_clk), .QN(q[28]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_29 (.CLK(weak_clk), .QN(q[29]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_30 (.CLK(weak_clk), .QN(q[30]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_31 (.CLK(weak_clk), .QN(q[31]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_32 (.CLK(weak_clk), .QN(q[32]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_33 (.CLK(weak_clk), .QN(q[33]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_34 (.CLK(weak_clk), .QN(q[34]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_35 (.CLK(weak_clk), .QN(q[35]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_36 (.CLK(weak_clk), .QN(q[36]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_37 (.CLK(weak_clk), .QN(q[37]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_38 (.CLK(weak_clk), .QN(q[38]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_39 (.CLK(weak_clk), .QN(q[39]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_40 (.CLK(weak_clk), .QN(q[40]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_41 (.CLK(weak_clk), .QN(q[41]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_42 (.CLK(weak_clk), .QN(q[42]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_43 (.CLK(weak_clk), .QN(q[43]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_44 (.CLK(weak_clk), .QN(q[44]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_45 (.CLK(weak_clk), .QN(q[45]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_46 (.CLK(weak_clk), .QN(q[46]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_47 (.CLK(weak_clk), .QN(q[47]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_48 (.CLK(weak_clk), .QN(q[48]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_49 (.CLK(weak_clk), .QN(q[49]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_50 (.CLK(weak_clk), .QN(q[50]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_51 (.CLK(weak_clk), .QN(q[51]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_52 (.CLK(weak_clk), .QN(q[52]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_53 (.CLK(weak_clk), .QN(q[53]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_54 (.CLK(weak_clk), .QN(q[54]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_55 (.CLK(weak_clk), .QN(q[55]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_56 (.CLK(weak_clk), .QN(q[56]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_57 (.CLK(weak_clk), .QN(q[57]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_58 (.CLK(weak_clk), .QN(q[58]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_59 (.CLK(weak_clk), .QN(q[59]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_60 (.CLK(weak_clk), .QN(q[60]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_61 (.CLK(weak_clk), .QN(q[61]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_62 (.CLK(weak_clk), .QN(q[62]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R core_63 (.CLK(weak_clk), .QN(q[63]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R ring_0 (.CLK(ring_clk), .QN(q[64]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R ring_1 (.CLK(ring_clk), .QN(q[65]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R ring_2 (.CLK(ring_clk), .QN(q[66]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R ring_3 (.CLK(ring_clk), .QN(q[67]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R ring_4 (.CLK(ring_clk), .QN(q[68]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R ring_5 (.CLK(ring_clk), .QN(q[69]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R ring_6 (.CLK(ring_clk), .QN(q[70]), .D(d), .SE(d), .SI(d));
+ SDFHx1_ASAP7_75t_R ring_7 (.CLK(ring_clk), .QN(q[71]), .D(d), .SE(d), .SI(d));
+endmodule
