@@ -1,0 +1,52 @@
+..
+   ----------------------------------------------------------------------------
+   runs.rst
+   Layout runs of the partitioner
+   ----------------------------------------------------------------------------
+
+=====================
+Layout runs of dap
+=====================
+
+1. Runs
+=======
+
+Each run below went from the netlist of its RTL state to the stage named.
+Slack is at SS for setup and at FF for hold, in ps. Placement runs are timed
+with ideal clocks, routed runs on extracted wires, by sign-off where the
+source says so and by the flow's own final timing otherwise. Overflow is in
+global-route tracks after the router's extra passes, DRC is the detailed
+router's violation count, and utilization counts cells, taps and macros over
+the core. A dash marks a figure that the run did not measure.
+
+=================  ================  ==========  ======  ===  =====  ========  ===  ===========  =================
+Run                RTL state         Stage       WNS     TNS  Hold   Overflow  DRC  Utilization  Source
+=================  ================  ==========  ======  ===  =====  ========  ===  ===========  =================
+place_te48         tracker 48        placement   +78     0    —      —         —    —            flow
+place_te56         tracker 56        placement   +48     0    —      —         —    —            flow
+place_te64         tracker 64        placement   +63     0    —      191       —    —            flow
+place_snoop_pins   tracker 64        placement   +111    0    +20.6  25        —    53.9%        flow
+route1             tracker 48        GDS         +60.0   0    +9.2   0         0    59%          sign-off
+route2             tracker 48        GDS         +38.5   0    +10.2  0         0    —            flow
+route3             tracker 48        sign-off    +36.7   0    +12.5  0         0    58.6%        sign-off
+route5             tracker 48        GDS         +60.9   0    +8.7   0         0    58.8%        flow
+final              7194b3c           sign-off    +77.8   0    +7.6   0         0    58.8%        sign-off
+=================  ================  ==========  ======  ===  =====  ========  ===  ===========  =================
+
+The RTL took bug fixes between the routed runs, each one rebuilt by the
+content stamps from synthesis on, so slack moves from run to run by more
+than the layout changes alone explain.
+
+2. Records
+==========
+
+The runs that decided something have records of their own:
+
+- ``place_tracker.rst``: tracker size against placed timing (48, 56, 64).
+- ``place_snoop_pins.rst``: snoop pins kept off the tops of the ways.
+- ``route1_macro_clock.rst``: fakeram clock pins on leaf nets broke the
+  clock slew and port skew limits.
+- ``route2_macro_buffer.rst``: BUFx4 macro clock buffers still too slow.
+- ``route3_signoff.rst``: first whole sign-off run.
+- ``route5_macro_leaf.rst``: macro clock buffers beside true leaf buffers.
+- ``final_signoff.rst``: sign-off run of the block from a clean build.
