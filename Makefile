@@ -174,10 +174,12 @@ vt-report: $(BUILD)/7_detail_place.odb scripts/vt_report.py
 
 # Each check must reject its bad case.
 check-floorplan-case: scripts/check_floorplan.tcl $(KIT)/kit.done
+	@echo "check-floorplan-case: the FAIL lines below are expected"
 	! FLOORPLAN_DEF=tests/cases/floorplan_bad.def PLACED_DEF=tests/cases/floorplan_bad.def \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 vt-report-case: scripts/vt_report.py
+	@echo "vt-report-case: the FAIL lines below are expected"
 	! $(PYTHON) scripts/vt_report.py tests/cases/vt_slvt.v
 	! $(PYTHON) scripts/vt_report.py tests/cases/missing.v
 

@@ -19,9 +19,9 @@ change.
 The last column names the testbench run, the protocol model or the check
 that covers the case. The testbench runs are workload, snoop_latency,
 permissions, conflicts, filter, move, snoop_storm, errors, stalls, resets
-(on two seeds, one from a random start) and ring_resets. The power grid and
-static IR checks and the clock-slew check have not run yet. The Vt report
-and the floorplan check run in CI.
+(on two seeds, one from a random start) and ring_resets. The power grid,
+static IR and clock-slew checks ran in the sign-off of the routed block. The
+Vt report and the floorplan check also run in CI.
 
 The findings and their fixes are listed below.
 
@@ -116,18 +116,18 @@ DR-17  A move to the device's own domain         Minor     Such a move is done a
 
 DR-18  Setting TRACKER_ENTRIES from the cell     Minor     None. The parameter stays within 48 to    Run record of the cell counts
        count looked like logic added to reach a            80, and each entry lengthens the round    at 48, 56 and 64 entries in
-       size.                                               trip covered at full rate.                runs/, being added.
+       size.                                               trip covered at full rate.                runs/ (place_tracker).
 
 DR-19  M6 and M8 both run east-west, so no via   Minor     M7 straps join them, with cut pitches     Power grid and static IR
-       joined them.                                        that the rules accept.                    checks of sign-off. Not yet
-                                                                                                     run.
+       joined them.                                        that the rules accept.                    checks of sign-off: pass,
+                                                                                                     2.38% on VSS.
 
 DR-20  SLVT was kept out only by don't-use       Minor     The library set holds RVT and LVT views   Vt report in CI, on the
        lists, which the platform overwrites.               only.                                     synthesized netlist and the
                                                                                                      placed DEF.
 
 DR-21  One ICGx1 cannot drive a 45-flop tracker  Minor     About 8 flops per gate, or a stronger     Clock-slew check on the final
-       entry within the clock-slew limit.                  gate with a buffered subtree.             layout. Not yet run.
+       entry within the clock-slew limit.                  gate with a buffered subtree.             layout: 45.9 ps at TT.
 
 DR-22  The core-size arithmetic was wrong,       Minor     The core is sized from the synthesized    Floorplan check in CI.
        although the outline held.                          area with scan flops, and the routed

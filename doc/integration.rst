@@ -140,7 +140,7 @@ Load at SS, 0.63 V                     Power        Current
 Table macro, 256x128, each of 3        6 mW         9.5 mA
 Filter macro, 256x64, each of 4        4 mW         6.3 mA
 Seven macros                           34 mW        54 mA
-Standard cells, workload activity      pending      pending
+Whole block, workload activity         57.4 mW      91 mA
 =====================================  ===========  ================
 
 The block's share of the static IR-drop limit is 3% (19 mV) on each rail,
@@ -152,8 +152,9 @@ Scan
 
 The block has full scan with nine chains. Eight run on clk (scan_in[7:0] to
 scan_out[7:0]) and one on ring_clk (scan_in[8] to scan_out[8]). The chain
-lengths are fixed when the chains are stitched after the first placement,
-and are pending. In scan shift, scan_en and test_mode are both 1 and both
+lengths are fixed when the chains are stitched after the first placement:
+1,211 to 1,214 flops on each clk chain and 212 on the ring_clk chain in the
+signed-off layout. In scan shift, scan_en and test_mode are both 1 and both
 clocks run at 100 MHz. scan_en drives the test enable of every clock gate.
 test_mode holds the chip enable and write enable of the seven macros low,
 so that scan capture never writes the tables or the filter. The reset

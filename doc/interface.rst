@@ -458,9 +458,10 @@ Status  Name        Cause
 3       CORE_RESET  The core is in reset. Nothing is done.
 ======  ==========  ==========================================================
 
-The ring master must keep at most one command on the ring at a time. A word
-that arrives while the node sends an answer is dropped and counted in
-CNT_DROPPED. While the core is in reset, a command for this node is answered
+The ring master must keep at most one command on the ring at a time. A frame
+whose header arrives while the node sends an answer is dropped whole, so that
+nodes further along the ring stay in step, and each of its words counts once
+in CNT_DROPPED, also a word that arrives after the answer has ended. While the core is in reset, a command for this node is answered
 at once with CORE_RESET, and so is a command that was waiting for the core
 when the core reset began.
 

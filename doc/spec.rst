@@ -427,19 +427,17 @@ Filter macros, 16.72 by 42 um      4           702.2       2,809
 Total of the estimate                                      14,138
 Core at 54%, estimate                                      26,200
 Core, 2:1, estimate                                        229 by 114 um
-Core as built, 64 entries                                  228.5 by 112.3
+Core as built, 48 entries                                  223.8 by 110.2
                                                            um, 2.03:1,
-                                                           53.9%
+                                                           54.1%
 =================================  ==========  ==========  ==============
 
-The core as built comes from the floorplan of the placement run with
-TRACKER_ENTRIES = 64. The flow is being rerun at 48 entries, and its
-figures will replace these. The floorplan script rounds the core height to
-whole steps of 2.16 um (8 rows), so that a macro flush with the north edge
-keeps its pins on the M4 tracks, and the width to steps of 0.432 um. Clock
-tree, hold buffers and repair are expected to add about 8,000 cells, about
-800 um2, which would bring the routed utilization to about 57%. The routed
-figure is pending.
+The core as built comes from the floorplan of the final build at
+TRACKER_ENTRIES = 48 (runs, final run). The floorplan script rounds the core
+height to whole steps of 2.16 um (8 rows), so that a macro flush with the
+north edge keeps its pins on the M4 tracks, and the width to steps of
+0.432 um. The clock tree, 5,044 hold buffers and repair brought the routed
+design to 54,302 placed cells and a utilization of 58.8%.
 
 The figure below shows the arrangement of the core.
 
@@ -470,7 +468,7 @@ taller than the core, the two clusters must stand apart in x. With the
 2.16 um keep-out, back-to-back macros stand 4.32 um apart. The west cluster
 then takes 86.5 um from the west core edge and the east cluster 116.2 um
 from the east core edge, so the core must be at least 217.7 um wide to keep
-a 15 um channel between them. The core as built is 228.5 um wide.
+a 15 um channel between them. The core as built is 223.8 um wide.
 
 The header band above the tables carries the request from west to east on
 M4 and M6. Signals may cross the macros on M5 to M7, since the fakeram
@@ -532,8 +530,9 @@ arrays between the upper straps use cut pitches that the rules accept
 The static drop budget is 3% of 0.63 V, 19 mV, on each rail at the slow
 corner, measured from the block's M9 pins. At that corner each 256x128 macro
 takes 6 mW (9.5 mA) and each 256x64 macro 4 mW (6.3 mA), 34 mW for the
-seven. The standard-cell power comes from the workload run's activity and
-is pending.
+seven. With the workload run's activity the whole block takes 57.4 mW at SS,
+50.1 mW of it in the macros, and the static drop is 2.38% on VSS and 1.72%
+on VDD in the signed-off layout.
 
 Derivations
 ===========
@@ -855,3 +854,11 @@ The home agent's use of the conflict flag was left open and was settled for
 the models as rule F6 (interface, section 8). An allocation update never has
 to wait for a release update of its line, because the R2 match and the kept
 compare keep the two from being pending together, which both models check.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 7194b3c, after the first pass through routing
+and the whole sign-off run. A later change to the RTL needs a reason from a
+sign-off report, a review finding or a failing test, named in its commit
+message.

@@ -13,7 +13,9 @@ Run record: final, sign-off from a clean build
 
 ``make clean`` and ``make signoff`` rebuilt the block from the RTL of commit
 7194b3c to GDS and ran the sign-off command and the project's own checks.
-The stage figures are given below.
+The run was then repeated in a fresh clone of commit 1ab845f, with an empty
+build folder, which gave SIGNOFF PASS (section 5). The stage figures, the
+same in both runs, are given below.
 
 =================  ===========================================================
 Stage              Figures
@@ -45,27 +47,25 @@ routing      0 router violations, no signal above M7
 power        57.4 mW at SS, 50.1 mW of it in the macros
 ===========  ===========================================================
 
-The worst setup path runs from ``u_lookup.table_data_q[12]`` into the read
-mask table, and the worst hold path from ``u_lookup.table_data_q[22]`` into
-the device table. Both end at a fakeram, whose views are typical only, so
-these two figures are estimates.
+The worst setup path at SS runs from ``u_lookup.forwarded_q`` through the
+32-bit increment of a CSR counter into its top bit. The worst hold path at
+FF runs from ``u_lookup.table_data_q[12]`` into the write data of the read
+mask table. It ends at a fakeram, whose views are typical only, so the hold
+figure is an estimate.
 
-3. Failures
-===========
+3. Failures of the first run
+============================
 
-Two checks failed::
+The first run, with the testbench of commit 7194b3c, failed two checks::
 
     FAIL  mutants      1 of 2 items passed
             fail all: 63.333 % (at least 85), 19 of 30 caught (1 others proved equivalent, 1 set aside)
     ERROR record       0 of 1 items passed
             error run: runs/signoff.csv has no row for dap: run once with --record, and commit it
 
-The mutant score belongs to the testbench. A second whole run on the same
-layout, after the testbench had been improved, passed every check
-(``SIGNOFF PASS dap: 28 passed``) and wrote ``runs/signoff.csv`` with
-``--record``. The GDS was then written again without time stamps, so that
-the same database always gives the same file, and ``drc`` and ``lvs`` were
-run once more on it.
+The testbench then gained directed tests for the survivors and for the
+protocol models' counterexamples (commit 0534617), and a run with
+``--record`` on the same layout wrote ``runs/signoff.csv``.
 
 4. Own checks
 =============
@@ -78,3 +78,22 @@ shifted a random pattern through after their length (1,211 to 1,214 flops
 on clk, 212 on ring_clk), and every control output was known from the end
 of reset. RVT was 95.5% of the synthesized instances and 94.4% of the
 routed ones, with no SLVT.
+
+
+5. Sign-off from a fresh clone
+==============================
+
+The last lines of ``make signoff`` in a fresh clone of commit 1ab845f were::
+
+    PASS  mutants      2 of 2 items passed, 553 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS dap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    clock_slew: pass func  TT 12488 pins, worst 45.9 ps at clone_1_u_snoop_filter_u_cg_rsp_u_icg/CLK, 0 over 60 ps
+    clock_slew: pass func  SS 12488 pins, worst 60.3 ps at clkbuf_2_1__f__10550_/A, 1 over 60 ps (reported)
+
+Mutants were 29 of 30 caught over all modules and 19 of 20 in control logic
+in the testbench's own run of those checks. Every own check passed, and
+``make signoff`` exited 0. Antennas are not applicable because the kit has no
+antenna rules. The worst hold path ends at a fakeram macro, whose views are
+typical only (10% derate), so that slack is an estimate.
