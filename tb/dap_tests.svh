@@ -390,9 +390,9 @@
     ring_tolerant      = 0;
     reg_read(CSR_CNT_DROPPED, value);
 
-    // Four words of the frame arrive during the answer. Whether its fifth,
-    // which arrives after, goes with them is left open.
-    if (value != 1 + 4 && value != 1 + 5) begin
+    // Four words of the frame arrive during the answer and the fifth after it,
+    // and every word of the dropped frame counts.
+    if (value != 1 + 5) begin
       fail($sformatf("CNT_DROPPED reads %0d after a frame of five words met an answer", value));
     end
     reg_check(CSR_ID);
@@ -821,6 +821,10 @@
     logic [27:0] keys [2];
     outcome_t    outcome;
     int          set;
+    int          tid;
+    logic [39:0] victim;
+    logic [3:0]  victim_domain;
+    logic [1:0]  result;
     bring_up();
     exact = 1;
 
@@ -870,6 +874,51 @@
     end
 
     filter_model_cases();
+
+    // a snoop of a victim around its removing write never misses
+    // The filter model takes the update at its completion, a few cycles ahead
+    // of the block, so the exact snoop check is off across the sweep.
+    f1_snoops       = 0;
+    snoop_model_off = 1;
+    /* verilator unroll_disable */
+    for (int offset = -6; offset <= 10; offset++) begin
+      set = 8'h80 + offset;
+      /* verilator unroll_disable */
+      for (int i = 0; i < SF_WAYS; i++) begin
+        request_until_forwarded(64 + i, OP_RDS, open_line_in_set(set, i), outcome);
+        wait_quiet();
+      end
+      victim        = {filter.ways[set][filter.pointer].tag, 8'(set)};
+      victim_domain = filter.ways[set][filter.pointer].domain;
+      back_invalidate_latency = 1_000_000_000;
+      hold_completion(send_line(68 + (offset & 7), OP_RDS, open_line_in_set(set, SF_WAYS)), tid,
+                      "allocation into a full set");
+      wait_cycles(20);
+      if (offset < 0) begin
+        issue_snoop(SNP_QUERY, victim);
+        wait_cycles(-offset);
+        fabric[tid].due = cycle;
+      end else begin
+        fabric[tid].due = cycle;
+        wait_cycles(offset);
+        issue_snoop(SNP_QUERY, victim);
+      end
+      wait_snoops();
+      result = last_snoop_data[RSP_RESULT_MSB:RSP_RESULT_LSB];
+      if (result == SNR_MISS || result == SNR_UNCORRECTABLE ||
+          last_snoop_data[RSP_DOMAIN_MSB:RSP_DOMAIN_LSB] != victim_domain ||
+          (last_snoop_data[RSP_COUNT_MSB:RSP_COUNT_LSB] == 0 &&
+           (result != SNR_HIT_E || !last_snoop_data[RSP_CONFLICT]))) begin
+        fail($sformatf("snoop of victim %010h at offset %0d from its eviction: result %0d domain %0d count %0d conflict %0d, expected a hit in domain %0d",
+                       victim, offset, result, last_snoop_data[RSP_DOMAIN_MSB:RSP_DOMAIN_LSB],
+                       last_snoop_data[RSP_COUNT_MSB:RSP_COUNT_LSB], last_snoop_data[RSP_CONFLICT], victim_domain));
+      end
+      back_invalidate_latency = TRACKER_ENTRIES;
+      release_back_invalidates();
+      wait_quiet();
+    end
+    f1_snoops       = 1;
+    snoop_model_off = 0;
 
     // a dirty victim's write-back passes a waiting RDS (DR-2)
     dirty_percent = 100;
@@ -1432,6 +1481,13 @@
     end
     reg_write(CSR_ERROR_LOG, 32'h2);
 
+    // device 12 moves, so that a failed move later clears what it kept
+    start_move(12, 13);
+    finish_move(status);
+    if (status[1:0] != MOVE_DONE) begin
+      fail($sformatf("move of device 12 ended with status %08h", status));
+    end
+
     // double error: uncorrectable, never free nor a victim
     second = coherent_line(10, 5);
     reg_write(CSR_INJECT_MASK_LO, 32'h0000_0006);
@@ -1560,6 +1616,8 @@
         fail($sformatf("request held by a failed move: outcome %0d domain %0d", outcome.reason, outcome.domain));
       end
     end
+    expect_outcome(send_line(12, OP_WB, coherent_line(12, 6)), REJ_NO_WRITE,
+                   "WB of a device moved before a failed move, in its previous domain's granule");
 
     // the ring repairs the way
     entry = '{tag: second[39:8], domain: 4'd10, state: SF_STATE_S, count: 3'd1};
@@ -1584,8 +1642,56 @@
     logic [3:0]  opcode;
     logic [27:0] keys [$];
     logic [27:0] key;
+    logic [39:0] line;
+    logic [31:0] status;
+    int          waited;
     outcome_t    outcome;
     bring_up();
+
+    // an RDS stalled at R3 for credit sees the walk's back-invalidate of its line
+    f1_snoops       = 0;
+    request_timeout = 20000;
+    line = open_line_in_set(8'hE0, 0);
+    request_until_forwarded(5, OP_RDO, line, outcome);
+    wait_quiet();
+    credit_hold = 1;
+    wait_cycles(20);
+    /* verilator unroll_disable */
+    for (int i = 0; i < int'(credits_granted - credits_spent); i++) begin
+      void'(send(1, OP_RD, data_address(1)));
+    end
+    wait_cycles(100);
+    key = send_line(6, OP_RDS, line);
+    wait_cycles(40);
+    if (outcomes.exists(key) || credits_granted != credits_spent) begin
+      fail($sformatf("RDS with no credit left the pipeline, %0d credits", credits_granted - credits_spent));
+    end
+    start_move(5, 9);
+
+    // The bench sees the walk's back-invalidate only when it leaves, and the
+    // RDS may be rejected before that, so the line counts as touched meanwhile.
+    line_touched[line] = cycle;
+    retry_window       = 8000;
+    waited = 0;
+    do begin
+      reg_read(CSR_MOVE_STATUS, status);
+      waited++;
+    end while (status[19:8] != SF_SETS && status[1:0] == MOVE_RUNNING && waited < 400);
+    if (status[1:0] != MOVE_RUNNING || status[19:8] != SF_SETS) begin
+      fail($sformatf("walk under a credit stall: MOVE_STATUS %08h", status));
+    end
+    credit_hold = 0;
+    expect_outcome(key, REJ_RETRY, "RDS stalled for credit while the walk back-invalidated its line");
+    retry_window = 160;
+    finish_move(status);
+    if (status[1:0] != MOVE_DONE || status[31:20] != 1) begin
+      fail($sformatf("move of the line's owner under a credit stall: status %08h", status));
+    end
+    wait_quiet();
+    snoop_check(SNP_QUERY, line, SNR_MISS, 0, 0, 0, "line after the walk and the retried RDS");
+    request_timeout = 3000;
+    f1_snoops       = 1;
+
     credit_hold = 1;
     /* verilator unroll_disable */
     for (int i = 0; i < 40; i++) begin
