@@ -83,7 +83,9 @@ routed ones, with no SLVT.
 5. Sign-off from a fresh clone
 ==============================
 
-The last lines of ``make signoff`` in a fresh clone of commit 1ab845f were::
+The run was repeated in a fresh clone of commit e982768, after four more
+bench tests, with the same layout figures and coverage of 99.5% of lines and
+98.8% of branches. The last lines of ``make signoff`` there were::
 
     PASS  mutants      2 of 2 items passed, 553 s
     PASS  goals        2 of 2 items passed, 0 s

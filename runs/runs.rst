@@ -32,6 +32,7 @@ route3             tracker 48        sign-off    +36.7   0    +12.5  0         0
 route5             tracker 48        GDS         +60.9   0    +8.7   0         0    58.8%        flow
 final              7194b3c           sign-off    +77.8   0    +7.6   0         0    58.8%        sign-off
 final_clone        1ab845f           sign-off    +77.8   0    +7.6   0         0    58.8%        sign-off
+final_e982768      e982768           sign-off    +77.8   0    +7.6   0         0    58.8%        sign-off
 =================  ================  ==========  ======  ===  =====  ========  ===  ===========  =================
 
 The RTL took bug fixes between the routed runs, each one rebuilt by the

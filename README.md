@@ -12,7 +12,7 @@ RVT and LVT cells only.
 
 ![Routed layout: table macros on the south edge, snoop-filter ways on the north edge](doc/images/dap_layout.png)
 
-The block is signed off: `make signoff` in a fresh clone of commit 1ab845f,
+The block is signed off: `make signoff` in a fresh clone of commit e982768,
 with an empty build folder, rebuilt it from RTL to GDS and gave
 `SIGNOFF PASS dap: 29 passed` (not applicable: frozen, antenna, rebuilt,
 levels, faults), and every own check passed. The record of that run is
@@ -20,7 +20,7 @@ levels, faults), and every own check passed. The record of that run is
 
 ## Targets and measured results
 
-Every figure below comes from the sign-off run of commit 1ab845f named above,
+Every figure below comes from the sign-off run of commit e982768 named above,
 unless the row names another run.
 
 | Target | Specification | Measured |
@@ -40,7 +40,7 @@ unless the row names another run.
 | RVT share of instances | at least 30% | 95.5% synthesized, 94.4% routed |
 | Instances | about 50,000 | 42,384 synthesized, 54,302 placed cells routed, at TRACKER_ENTRIES = 48 |
 | DRC, LVS | no class beyond a stock block's | 0 markers, LVS 7 of 7 |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.6% branches |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
 | Scan shift through every chain | all 9 chains | pass (own check on the final netlist) |
 | Control outputs known after reset | no X | pass (own four-state check) |
@@ -59,12 +59,10 @@ hidden by any figure above.
   reads 60.3 ps at SS, which no limit judges (the 60 ps limit binds at TT).
 - Two mutants survive: the filter's release-slot constant and the R0
   device-present flag of the ingress.
-- Not tested at the ports: the stalled-write-back case of the pipeline model
-  with an RDS or RDO waiting behind a credit stall, the snoop compare against
-  a back-invalidate allocated at the previous edge, and that a move ending in
-  ERROR keeps no previous domain. The bench accepts a ring overrun count of
-  4 or 5, while the interface now fixes it at the whole frame. The DR-16 check
-  was never seen to fail.
+- The snoop compare against a back-invalidate allocated at the previous edge
+  is tested by a sweep of snoop arrivals around an eviction, since the exact
+  cycle cannot be placed from the ports. The DR-16 check was never seen to
+  fail.
 - The measured move length (1,349 cycles) is about twice the typical figure
   derived in the specification; the difference is not analysed.
 - The move's drain waits for every RD, WR, RDS and RDO entry busy at its start,
