@@ -48,7 +48,7 @@ endef
 
 FORCE:
 
-FLOW_COMMON := flow/stage.tcl flow/settings.tcl constraints/dap_func.sdc $(KIT)/kit.done $(PNR_HOOKS)
+FLOW_COMMON := flow/stage.tcl flow/settings.tcl flow/scan_chains.tcl constraints/dap_func.sdc $(KIT)/kit.done $(PNR_HOOKS)
 
 # ----------------------------------------------------------------------------
 # Library set

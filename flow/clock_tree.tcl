@@ -143,6 +143,13 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# ----------------------------------------------------------------------------
+# Scan chains by clock net
+# ----------------------------------------------------------------------------
+
+set scan_order clock_net
+source flow/scan_chains.tcl
+
 set ::clock_tree_built 1
 read_constraints flow
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -161,7 +161,14 @@ set clock_max_skew    25
 # Corner names of the repair session and their libraries
 set repair_corners    {slow SS fast FF}
 set setup_margin      15
-set hold_margin       15
+
+# Hold is repaired on estimated wires and judged on extracted ones. Over the
+# endpoints within 30 ps after global routing, extraction took up to 6.8 ps
+# from 99.9% of them (hold_margin.py, run hold_buffers), and sign-off's own
+# extraction reads about 1 ps below the flow's, so 8 ps covers all but a few
+# endpoints. Those few lie well above the margin when routed, and the ECO
+# stage mends any that end below zero.
+set hold_margin       8
 
 # Hold padding uses RVT delay cells and buffers alone, which keeps the RVT
 # share of instances up and leakage down.
