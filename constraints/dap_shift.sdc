@@ -14,6 +14,9 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Clock-path slew at every pin of the trees, at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

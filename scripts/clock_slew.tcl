@@ -23,26 +23,19 @@ set sdc    $::env(SDC)
 # Limit
 # ----------------------------------------------------------------------------
 
-# The SDC's own clock-path limit binds at every corner. Without one, the
-# sign-off limit of the clocks check (60 ps for ASAP7) binds at TT alone,
-# where that check reads it, and the other corners are reported.
+# The SDC's clock-path limit binds at every corner and mode. An SDC without
+# one is held to the sign-off clocks limit of 60 ps, at every corner too.
 if {![file readable $sdc]} { fail "missing $sdc" }
 set in [open $sdc r]
 set text [read $in]
 close $in
-set sdc_limit ""
+set limit 60.0
+set source "no set_max_transition -clock_path in $sdc, sign-off clocks limit"
 foreach line [split $text "\n"] {
-    if {[regexp {^\s*set_max_transition\s+(\S+)\s+.*-clock_path} $line -> value]} { set sdc_limit $value }
-}
-set signoff_limit 60.0
-if {$sdc_limit ne ""} {
-    set limit $sdc_limit
-    set binding 1
-    set source "set_max_transition -clock_path in $sdc"
-} else {
-    set limit $signoff_limit
-    set binding [expr {$corner eq "TT"}]
-    set source "no set_max_transition -clock_path in $sdc; sign-off clocks limit, binding at TT"
+    if {[regexp {^\s*set_max_transition\s+(\S+)\s+.*-clock_path} $line -> value]} {
+        set limit $value
+        set source "set_max_transition -clock_path in $sdc"
+    }
 }
 
 source scripts/clock_network.tcl
@@ -77,7 +70,7 @@ puts $out "over the limit: $over"
 foreach row [lrange $rows 0 199] { puts $out $row }
 close $out
 
-set verdict [expr {$binding && $over > 0 ? "FAIL" : "pass"}]
-puts [format "clock_slew: %s %-5s %s %d pins, worst %.1f ps at %s, %d over %.0f ps%s" \
-    $verdict $mode $corner [llength $pins] $worst $worst_pin $over $limit [expr {$binding ? "" : " (reported)"}]]
+set verdict [expr {$over > 0 ? "FAIL" : "pass"}]
+puts [format "clock_slew: %s %-5s %s %d pins, worst %.1f ps at %s, %d over %.0f ps" \
+    $verdict $mode $corner [llength $pins] $worst $worst_pin $over $limit]
 if {$verdict eq "FAIL"} { exit 1 }
