@@ -81,7 +81,7 @@ versions and steps. Everything that names those four tools lives in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `signoff run signoff/dap.toml --only lock,design,bench,mutants` | The test command: lock, design, bench and mutants on the RTL |
+| `signoff run signoff/dap.toml --only lock,design,bench,coverage,mutants` | The test command: lock, design, bench, coverage and mutants on the RTL |
 | `bash .ci/run` | Continuous integration: the test command, the flow through placement with its own checks, equivalence and the early sign-off, and the documents |
 | `make place` | Library set, synthesis, floorplan, power grid, scan, placement and placed timing in both modes |
 | `make ci-flow` | `make place` plus the floorplan and threshold checks, their bad cases, the early sign-off and equivalence |
