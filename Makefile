@@ -28,8 +28,9 @@ include tools/tools.mk
 
 .PHONY: all kit synth docs synth-modules floorplan place ci-flow model signoff early equiv picture \
         check-floorplan check-floorplan-case vt-report vt-report-case clean FORCE route final \
-        final-timing handoff own-checks clock-slew clock-skew scan-check reset-check vt-final own-cases \
-        clock-slew-case clock-skew-case scan-check-case reset-check-case
+        eco final-timing handoff own-checks clock-slew clock-skew scan-check reset-check vt-final own-cases \
+        clock-slew-case clock-skew-case scan-check-case reset-check-case lef-check lef-check-case \
+        sdc-check sdc-check-case port-timing
 .DELETE_ON_ERROR:
 
 all: place
@@ -115,9 +116,11 @@ $(eval $(call stage_rules,clock_tree,8_clock_tree,$(BUILD)/7_detail_place.odb,$(
 $(eval $(call stage_rules,repair_timing,9_repair,$(BUILD)/8_clock_tree.odb,$(PLACE_THREADS)))
 $(eval $(call stage_rules,global_route,10_global_route,$(BUILD)/9_repair.odb,$(PLACE_THREADS)))
 $(eval $(call stage_rules,detail_route,11_detail_route,$(BUILD)/10_global_route.odb,$(PLACE_THREADS)))
-$(eval $(call stage_rules,finish,12_final,$(BUILD)/11_detail_route.odb,$(PLACE_THREADS)))
+$(eval $(call stage_rules,eco,12_eco,$(BUILD)/11_detail_route.odb constraints/dap_shift.sdc,$(THREADS)))
+$(eval $(call stage_rules,finish,12_final,$(BUILD)/12_eco.odb,$(PLACE_THREADS)))
 
 route: $(BUILD)/11_detail_route.odb
+eco: $(BUILD)/12_eco.odb
 final: $(BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -228,15 +231,88 @@ $(REPORTS)/final_timing_shift_%.rpt: $(VIEWS)/$(DESIGN).%.spef constraints/dap_s
 
 final-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).spef $(REPORTS)/final_timing_shift_$(corner).rpt)
 
-handoff: final $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib)
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(HANDOFF)/
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_phys.v \
+                 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib $(HANDOFF)/$(DESIGN).$(corner).spef) \
+                 $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+
+handoff: $(HANDOFF_VIEWS) lef-check lef-check-case sdc-check sdc-check-case port-timing
 	@ls -l $(HANDOFF)
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_phys.v &: $(BUILD)/12_final.odb flow/handoff_abstract.tcl
+	$(call pnr_run,flow/handoff_abstract.tcl,$(LOGS)/handoff_abstract.log,$(THREADS))
 
 # One session a corner, since a session with several gives the fast view the
 # slow clock-to-output.
-# The slow session also writes the abstract and the SDC.
-$(HANDOFF)/$(DESIGN).%.lib: $(VIEWS)/$(DESIGN).%.spef flow/handoff.tcl constraints/dap_func.sdc
+$(HANDOFF)/$(DESIGN).%.lib $(HANDOFF)/$(DESIGN).%.spef: $(VIEWS)/$(DESIGN).%.spef flow/handoff.tcl constraints/dap_func.sdc
 	CORNER=$* $(call pnr_run,flow/handoff.tcl,$(LOGS)/handoff_$*.log,$(THREADS))
+	@grep handoff: $(LOGS)/handoff_$*.log
+
+# Constraints of each mode as the session resolved them, with the figures
+# that the read-back must meet
+$(HANDOFF)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN)_%.counts: $(VIEWS)/$(DESIGN).SS.spef constraints/dap_%.sdc \
+        flow/handoff_sdc.tcl scripts/sdc_counts.tcl
+	MODE=$* $(call pnr_run,flow/handoff_sdc.tcl,$(LOGS)/handoff_sdc_$*.log,$(THREADS))
+	@grep handoff_sdc: $(LOGS)/handoff_sdc_$*.log
+
+.SECONDARY: $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).counts)
+
+# Pins, directions, layers and shapes of the abstract against the DEF
+lef-check: $(HANDOFF)/$(DESIGN).lef $(BUILD)/12_final.odb scripts/check_lef.py
+	$(PYTHON) scripts/check_lef.py $< $(BUILD)/final.def $(DESIGN)
+
+lef-check-case: scripts/check_lef.py
+	@mkdir -p $(LOGS)
+	@echo "lef-check-case: the FAIL lines below are expected"
+	! $(PYTHON) scripts/check_lef.py tests/cases/lef_mismatch.lef tests/cases/lef_mismatch.def $(DESIGN) \
+	    > $(LOGS)/lef_check_case.log
+	@cat $(LOGS)/lef_check_case.log
+	grep -q "rp_req_ready: direction INPUT in the LEF" $(LOGS)/lef_check_case.log
+	grep -q "rp_req_valid: DEF shape" $(LOGS)/lef_check_case.log
+	grep -q "snp_req_valid is in the DEF only" $(LOGS)/lef_check_case.log
+	grep -q "M3 carries metal in the DEF and has no obstruction" $(LOGS)/lef_check_case.log
+	! $(PYTHON) scripts/check_lef.py tests/cases/missing.lef tests/cases/lef_mismatch.def $(DESIGN)
+
+# Each written SDC is read in a fresh session on the hand-off netlist and
+# must give the clocks, timed ports and slacks of the session that wrote it.
+# A constraint that matches nothing is only a warning when it is read.
+sdc-check: $(foreach mode,$(MODES),$(REPORTS)/sdc_check_$(mode).pass)
+
+$(REPORTS)/sdc_check_%.pass: $(HANDOFF)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN)_%.counts $(HANDOFF)/$(DESIGN).v \
+        $(HANDOFF)/$(DESIGN).SS.spef scripts/check_sdc.tcl scripts/sdc_counts.tcl
+	SDC=$< COUNTS=$(VIEWS)/$(DESIGN)_$*.counts NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN).SS.spef \
+	    $(call pnr_run,scripts/check_sdc.tcl,$(LOGS)/sdc_check_$*.log,$(THREADS))
+	@! grep -E 'STA-0(363|366|471)|not found' $(LOGS)/sdc_check_$*.log
+	@grep check_sdc: $(LOGS)/sdc_check_$*.log
+	@touch $@
+
+SDC_CASE_VIEWS := COUNTS=$(VIEWS)/$(DESIGN)_func.counts NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN).SS.spef
+
+sdc-check-case: $(VIEWS)/$(DESIGN)_func.counts $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).SS.spef scripts/check_sdc.tcl
+	@echo "sdc-check-case: the FAIL lines below are expected"
+	! SDC=tests/cases/sdc_sourced.sdc $(SDC_CASE_VIEWS) $(call pnr_run,scripts/check_sdc.tcl,$(LOGS)/sdc_check_sourced.log,1)
+	grep "FAIL.*sources another file" $(LOGS)/sdc_check_sourced.log
+	! SDC=tests/cases/sdc_partial.sdc $(SDC_CASE_VIEWS) $(call pnr_run,scripts/check_sdc.tcl,$(LOGS)/sdc_check_partial.log,1)
+	grep "FAIL.*outputs 0, written session" $(LOGS)/sdc_check_partial.log
+	! SDC=tests/cases/missing.sdc $(SDC_CASE_VIEWS) $(call pnr_run,scripts/check_sdc.tcl,$(LOGS)/sdc_check_missing.log,1)
+	grep "FAIL missing SDC" $(LOGS)/sdc_check_missing.log
+
+# Port timing of the Liberty views beside the budgets, for the integration notes
+port-timing: $(REPORTS)/port_timing.rst
+
+$(REPORTS)/port_timing.rst: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib) \
+        $(HANDOFF)/$(DESIGN)_func.sdc scripts/port_timing.py
+	$(PYTHON) scripts/port_timing.py $(HANDOFF)/$(DESIGN)_func.sdc \
+	    $(foreach corner,$(VIEW_CORNERS),$(corner) $(HANDOFF)/$(DESIGN).$(corner).lib) > $@.part
+	@mv $@.part $@
+	@cat $@
 
 # ----------------------------------------------------------------------------
 # Own checks of the final layout
@@ -294,7 +370,8 @@ vt-final: $(BUILD)/final.gds scripts/vt_report.py
 	$(PYTHON) scripts/vt_report.py $(BUILD)/final.def
 
 # Each own check must reject its bad case and a missing input.
-own-cases: clock-slew-case clock-skew-case scan-check-case reset-check-case vt-report-case
+own-cases: clock-slew-case clock-skew-case scan-check-case reset-check-case vt-report-case lef-check-case \
+           sdc-check-case
 
 clock-slew-case clock-skew-case: $(KIT)/kit.done
 	! MODE=func CORNER=TT SDC=tests/cases/clock_weak.sdc NETLIST=tests/cases/clock_weak.v REPORT=$(BUILD)/$@.txt \

@@ -165,15 +165,148 @@ held at 0.
 Hand-off views
 ==============
 
-``make handoff`` builds the views below from the routed database.
+``make handoff`` builds the views below into ``build/dap/handoff/`` from the
+final database. The ECO stage between detailed routing and fill times the
+routed layout on extracted wires in both modes at SS and FF, and hands it on
+byte for byte when every check is met, as it was for the figures in this
+section. Each view that carries timing is written in a session of its own,
+one corner or one mode at a time, after that session has read the extracted
+parasitics.
 
-==========  ===================================================================
-View        Content
-==========  ===================================================================
-GDS         Full layout with the macros merged
-LEF         Abstract with pins, obstructions and the M9 supply straps
-Liberty     Timing model at the SS, TT and FF corners
-Netlist     Verilog netlist of the routed block with scan chains
-SPEF        Parasitics of the routed block
-SDC         Constraints of the functional and scan shift modes
-==========  ===================================================================
+The views and the way each is made are listed below.
+
+=======  ====================================  ================================================
+View     Files                                 Made by
+=======  ====================================  ================================================
+GDS      ``dap.gds``                           KLayout merge of the final DEF
+LEF      ``dap.lef``                           write_abstract_lef with every used layer blocked
+Liberty  ``dap.SS.lib dap.TT.lib dap.FF.lib``  write_timing_model, one session a corner, from
+                                               the functional SDC without set_driving_cell
+Netlist  ``dap.v``                             write_verilog without taps, decap and fill
+Netlist  ``dap_phys.v``                        write_verilog with every instance
+SPEF     ``dap.SS.spef dap.TT.spef``           Extraction with the platform's RC rules
+         ``dap.FF.spef``
+SDC      ``dap_func.sdc dap_shift.sdc``        write_sdc from a session of each mode
+=======  ====================================  ================================================
+
+Two checks run with every ``make handoff``. ``lef-check``
+(``scripts/check_lef.py``) compares the names, directions, uses, layers and
+shapes of the LEF pins with the pins of the final DEF, the LEF size with the
+die, and the obstructed layers with the metal layers that carry wires or pins
+in the DEF. ``sdc-check`` (``scripts/check_sdc.tcl``) reads each written SDC
+in a fresh session on ``dap.v`` and the SS parasitics. It fails on any
+``source`` line and requires the clocks, the timed inputs and outputs and the
+worst setup and hold slack of the session that wrote the file. Each check
+rejects its bad cases in ``tests/cases/``.
+
+The results of the hand-off run are given below.
+
+==========  ==============================================================
+Check       Result
+==========  ==============================================================
+lef-check   512 pins and 531 shapes equal, obstructions on M1 to M9
+sdc-check   func: 2 clocks, 238 inputs, 250 outputs, setup +60.9 ps,
+            hold +26.4 ps, the same as written
+            shift: 2 clocks, 238 inputs, 250 outputs, setup +7,231.2 ps,
+            hold +26.4 ps, the same as written
+==========  ==============================================================
+
+The 238 timed inputs are every input but the two clocks, scan_en and
+test_mode, which are held by case analysis, and the 18 reserved bits of the
+completion and snoop request words, which no register reads.
+
+Limits of the views
+-------------------
+
+The fakeram macros have no layout, so they stay black boxes in the GDS, and
+the chip merges their own GDS.
+
+The LEF obstructs every layer from M1 to M9 across the whole die, so no chip
+wire can cross the block. The obstructions also cover the pin shapes on the
+same layers, the M9 supply straps included. A router at the top that reads an
+obstruction over a pin as a blockage needs the pin shapes cut out of it. The
+pins carry no antenna data, so the top's antenna check does not see the gate
+area behind the block's inputs.
+
+The Liberty views describe the functional mode only. They leave out the
+clock crossing exceptions, which name a clock with ``-to`` and constrain
+paths inside the block alone. The setup and hold arcs carry the block's 5%
+OCV derate and the 10% derate of the fakeram cells, but no clock
+uncertainty. The clock-to-output and clock tree arcs carry no derate, so the
+top must apply its own to them. A trial model of this build written with
+both derates at 1.0 had the same clock-to-output tables, and setup and hold
+figures about 20 ps lower at SS.
+
+The fakeram macros have typical views only. No port path starts or ends at a
+macro pin at any corner (the hand-off sessions count 0 and 0), so the port
+arcs do not rest on them. The figures of the model that cover internal paths,
+such as the minimum period of each clock, do, with their 10% derate.
+
+The platform's RC rules have a single corner, so the three SPEF files carry
+the same parasitics, and only the libraries differ between corners.
+
+Each SDC states its port budgets as delays from the clock pin of one register
+(``-reference_pin``), the one nearest the mean clock arrival at SS on the
+extracted tree. The project SDC chooses that register anew in every session
+that reads it, from the corners that the session has loaded, whereas the
+written file keeps the choice of the SS session at every corner.
+
+Port timing
+-----------
+
+The three tables below are generated by ``scripts/port_timing.py`` (``make
+port-timing``) from the three Liberty views and the written ``dap_func.sdc``,
+whose ``-max`` port delays are the budgets of the specification. The figures
+come from ``make handoff`` in a build of commit 7d423c3 whose routed layout
+gave SIGNOFF PASS (setup +77.8 ps, hold +7.6 ps), and which the ECO stage
+passed through unchanged. They are in ps
+from the clock edge at the block's clock port, with 20 ps of transition at
+the clock and data pins and 4 fF outside each output. Setup and hold are the
+worst over the ports of the group.
+
+The input table gives the setup and hold of each input group beside its
+budget.
+
+=========================  =========  ========  ========  ========  =======  =======  =======
+Inputs                     Budget ps  Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+=========================  =========  ========  ========  ========  =======  =======  =======
+Root-port request          560        -2        -17       -23       244      173      136
+Fabric credit, completion  500        -37       -46       -46       211      154      126
+Snoop request              810        -29       -40       -40       232      167      129
+Ring in                    2000       569       365       250       59       49       41
+Scan in, chains 0 to 7     500        -31       -41       -44       197      147      122
+Scan in, chain 8           2000       81        47        26        13       12       12
+=========================  =========  ========  ========  ========  =======  =======  =======
+
+The output table gives the largest (late) and smallest (early)
+clock-to-output delay of each output group beside its budget.
+
+=======================  =========  =======  =======  =======  ========  ========  ========
+Outputs                  Budget ps  Late SS  Late TT  Late FF  Early SS  Early TT  Early FF
+=======================  =========  =======  =======  =======  ========  ========  ========
+Root-port ready, reject  560        583      399      295      459       322       244
+Fabric request           500        773      519      377      529       367       274
+Snoop ready, response    810        540      373      278      447       315       239
+Ring out                 2000       476      316      225      321       223       166
+Scan out, chains 0 to 7  500        608      420      314      483       331       246
+Scan out, chain 8        2000       431      290      209      406       278       203
+=======================  =========  =======  =======  =======  ========  ========  ========
+
+The clock table gives the range of insertion delay from each clock port to
+the registers.
+
+========  ===============  ===============  ===============
+Clock     Insertion SS ps  Insertion TT ps  Insertion FF ps
+========  ===============  ===============  ===============
+clk       282 to 341       205 to 246       158 to 193
+ring_clk  137 to 159       100 to 114       78 to 88
+========  ===============  ===============  ===============
+
+An input meets setup when it arrives at the port no later than the period
+less its setup figure and the top's setup uncertainty, and meets hold when it
+changes no earlier than its hold figure plus the hold uncertainty. The
+budgets count from the mean clock arrival at the port registers, which lies
+within the insertion range of the clock table. The root-port request at SS,
+for example, may arrive up to 1,212 ps (1,250 + 2 - 40) after the clock edge
+at the port. Its budget ends 560 ps after the mean register arrival, which
+lies between 282 and 341 ps, so at most 901 ps after that edge.

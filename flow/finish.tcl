@@ -5,7 +5,7 @@
 
 source flow/stage.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/11_detail_route.odb flow both
+open_stage $build_dir/12_eco.odb flow both
 
 set reports $build_dir/reports
 file mkdir $reports

@@ -194,3 +194,13 @@ foreach vt {R L} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
 }
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Repair aims on extracted wires, smaller than the flow's. This extraction
+# read hold about 1 ps above sign-off's at FF and setup about 17 ps below it
+# at SS on the layout of commit e982768.
+set eco_setup_margin  5
+set eco_hold_margin   5

@@ -33,7 +33,14 @@ route5             tracker 48        GDS         +60.9   0    +8.7   0         0
 final              7194b3c           sign-off    +77.8   0    +7.6   0         0    58.8%        sign-off
 final_clone        1ab845f           sign-off    +77.8   0    +7.6   0         0    58.8%        sign-off
 final_e982768      e982768           sign-off    +77.8   0    +7.6   0         0    58.8%        sign-off
+eco_pass           7d423c3           ECO         +61.1   0    +8.6   —         —    58.8%        flow
+eco_trial          7d423c3           ECO         +6.8    0    +5.0   —         0    59.0%        flow
 =================  ================  ==========  ======  ===  =====  ========  ===  ===========  =================
+
+The ECO runs start from the routed layout of the sign-off build. eco_pass is
+the stage in ``make final``, which found nothing to mend and passed the
+layout through. eco_trial repaired a scratch copy against tightened
+constraints, so its slack is not comparable with the other rows.
 
 The RTL took bug fixes between the routed runs, each one rebuilt by the
 content stamps from synthesis on, so slack moves from run to run by more
@@ -52,3 +59,4 @@ The runs that decided something have records of their own:
 - ``route3_signoff.rst``: first whole sign-off run.
 - ``route5_macro_leaf.rst``: macro clock buffers beside true leaf buffers.
 - ``final_signoff.rst``: sign-off run of the block from a clean build.
+- ``eco_trial.rst``: repair path of the ECO stage on a scratch copy.

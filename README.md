@@ -67,7 +67,11 @@ hidden by any figure above.
   derived in the specification; the difference is not analysed.
 - The move's drain waits for every RD, WR, RDS and RDO entry busy at its start,
   of any device, so a fabric that holds one completion holds the move.
-- No ECO stage is built, since the routed design had no violation to mend.
+- The ECO stage has repaired only a scratch copy of the routed layout against
+  tightened constraints (run record eco_trial). On the signed-off layout it
+  finds nothing to mend and passes the database through unchanged.
+- The Liberty views' clock-to-output arcs carry no OCV derate, while their
+  setup and hold arcs do (integration notes, Hand-off views).
 
 ## Tools
 
@@ -86,7 +90,8 @@ versions and steps. Everything that names those four tools lives in `tools/`.
 | `make place` | Library set, synthesis, floorplan, power grid, scan, placement and placed timing in both modes |
 | `make ci-flow` | `make place` plus the floorplan and threshold checks, their bad cases, the early sign-off and equivalence |
 | `make signoff` | Rebuilds to GDS, runs the sign-off command and the own checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/dap/handoff/` |
+| `make final` | Layout through detailed routing, the ECO stage, fill and the GDS |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC per mode in `build/dap/handoff/`, with the LEF and SDC checks and the port timing table |
 | `make model` | The protocol models (outside CI) |
 | `make docs` | Builds every document |
 
@@ -102,7 +107,7 @@ Results go to `build/`, which a checkout may link to a cache folder.
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | Set-up and one script per layout stage, settings by stage |
 | `tools/` | Tool-specific recipes, hooks, synthesis script and tool notes |
-| `scripts/` | Own checks: floorplan, threshold mix, clock slew and skew, scan shift, reset |
+| `scripts/` | Own checks: floorplan, threshold mix, clock slew and skew, scan shift, reset, hand-off LEF and SDC; port timing table |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, review table, integration notes |
 | `runs/` | Table of runs, a record of each run that decided something, recorded figures |
