@@ -29,7 +29,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $hold_dont_use
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}[tool_options repair_hold]
 unset_dont_use $hold_dont_use
 set_dont_use $dont_use
 detailed_placement

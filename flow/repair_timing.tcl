@@ -13,7 +13,7 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Hold padding in RVT cells only
 set_dont_use $hold_dont_use
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}[tool_options repair_hold]
 unset_dont_use $hold_dont_use
 set_dont_use $dont_use
 
