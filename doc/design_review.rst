@@ -12,9 +12,11 @@ The plan was reviewed before design work by reading concrete cases through
 it against the requirements, the budgets and the design's own hazards. The
 first review found DR-1 to DR-22, and a second review of the revised plan
 found R2-1 to R2-6. The protocol models then found four more, M-1 to M-4,
-which are described in the specification, section 17. Every finding below
-held and is fixed in the specification, except DR-18, which needed no
-change.
+which are described in the specification, section 17. The resize of the
+tracker from 48 to 80 entries changed the architecture, and a review of the
+changed specification against the requirements found RV-1 to RV-8. Every
+finding below held and is fixed in the specification, except DR-18, RV-1,
+RV-3, RV-4 and RV-5, whose reasons are given.
 
 The last column names the testbench run, the protocol model or the check
 that covers the case. The testbench runs are workload, snoop_latency,
@@ -114,9 +116,10 @@ DR-16  An eviction's back-invalidate could       Minor     A line enters the fil
 DR-17  A move to the device's own domain         Minor     Such a move is done at once and walks     Bench run move.
        flushed the whole domain.                           nothing.
 
-DR-18  Setting TRACKER_ENTRIES from the cell     Minor     None. The parameter stays within 48 to    Run record of the cell counts
-       count looked like logic added to reach a            80, and each entry lengthens the round    at 48, 56 and 64 entries in
-       size.                                               trip covered at full rate.                runs/ (place_tracker).
+DR-18  Setting TRACKER_ENTRIES from the cell     Minor     None. The parameter stays within 48 to    Run records of the cell counts
+       count looked like logic added to reach a            80, and each entry lengthens the round    at 48, 56 and 64 entries
+       size.                                               trip covered at full rate.                (place_tracker) and at 64, 72
+                                                                                                     and 80 (synth_tracker).
 
 DR-19  M6 and M8 both run east-west, so no via   Minor     M7 straps join them, with cut pitches     Power grid and static IR
        joined them.                                        that the rules accept.                    checks of sign-off: pass,
@@ -196,4 +199,46 @@ M-4    A WB that stalled at R3 lost the compare  Serious   A request that stalls
        ahead, was forwarded without                        before, and also compares with every
        skip_update, and its release freed the              back-invalidate allocated while it
        new sharer's line.                                  waits.
+
+RV-1   The block's size was counted on the       Minor     None. The size is the count of the        Run records synth_tracker and
+       synthesized netlist, while the earlier              standard cells that carry the function,   hold_buffers. README instance
+       plan counted the clock tree, hold                   and implementation cells are reported     row.
+       buffers and repair too, by which 48                 beside it. The synthesized count at 80
+       entries came nearest 50,000.                        is 50,584.
+
+RV-2   After the walk, device c of the old       Serious   Step 5 takes a snapshot of the old        Bench run move, a stream of
+       domain takes lines with RDO and device d            domain's busy back-invalidates when the   cross-domain RDS during the
+       of another domain reads them with RDS               walk ends and waits only for those. A     wait. Message model run
+       once in 80 cycles. Each RDS sends a                 later one serves a line that the held     message_move.
+       back-invalidate to the old domain, busy             device cannot have.
+       for 84 cycles, so step 5 never ends and
+       the moving device stays held.
+
+RV-3   The plan did not say that a walk read     Minor     None in the design, which issues a walk   Tracker and filter assertions
+       needs four free back-invalidate entries             read only with four unreserved entries    on free entries in every bench
+       beyond those reserved, so victims of                free and within the walk's 12. The rule   run.
+       other requests seemed able to leave the             is now stated in the specification,
+       walk short at S3.                                   section 7.
+
+RV-4   At R = 80 each update queue place is      Minor     None in the design. Full rate with any    Specification, section 16.1
+       held about 89 cycles, so 16 places carry            mix holds for the request entries only,   and 16.10. Bench run workload,
+       one coherent request in 5.6 of each                 and the queue limit of 16 in R + 9 is     one in eight of each kind.
+       kind. A mix with one WB in four stalls              stated as a condition of full rate.
+       at R3 and runs at about 720 lookups per
+       1,000 cycles.
+
+RV-5   With opcodes drawn at random, 16 or more  Minor     None. The workload issues exactly one     Bench run workload, 1,000
+       EVC and WB fall in an 88-cycle window in            RDS or RDO and one EVC or WB in each      lookups per 1,000 cycles.
+       7.8% of windows at R = 80, and the                  group of eight requests, as the
+       workload would lose rate.                           specification states.
+
+RV-6   The move-length and hold-buffer figures   Minor     Recomputed at R = B = 80 against a        Bench run move, which prints
+       assumed R = B = 48.                                 traced move.                              each move's phases.
+
+RV-7   Outline, power and scan figures were      Minor     Restated from the routed build at 80      Floorplan check in CI. Sign-
+       those of the 48-entry build.                        entries.                                  off run of the release.
+
+RV-8   The review table and the RTL freeze       Minor     DR-18 names the new runs, and the freeze  Specification, section 18.
+       predated the resize.                                is declared again with the resize and
+                                                           the step 5 fix.
 =====  ========================================  ========  ========================================  ==============================

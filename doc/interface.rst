@@ -107,7 +107,7 @@ Fabric request and back-invalidate
 
 A forwarded request carries its own header on fab_req_hdr, the requester's
 domain on fab_req_domain and its request entry (0 to REQ_ENTRIES - 1, 0 to
-52 with 48 tracker entries) on fab_req_tid. A WB or EVC of the last moved
+84 with 80 tracker entries) on fab_req_tid. A WB or EVC of the last moved
 device that only its previous domain permits carries that previous domain
 (section 9.6). A back-invalidate carries the
 header below, the old domain of the line on fab_req_domain, and 112 + k for
@@ -260,7 +260,7 @@ Rule  Condition                                                                O
 5     RDS or RDO whose line is busy (section 9.1)                              RETRY
 6     RDS or RDO with no allocation place free                                 RETRY
 7     RD, WR, RDS or RDO with no request entry free. They count as full at     RETRY
-      51 entries held by them (REQ_ENTRIES - 2)
+      83 entries held by them (REQ_ENTRIES - 2)
 8     EVC or WB with no request entry or no release place free                 Stall, decide again
 9     No credit, or a back-invalidate takes the egress in this cycle           Stall, decide again
 10    Otherwise                                                                Forward
@@ -375,7 +375,7 @@ are cleared by core reset only.
 =======  =================  ======  ===========  ===========================================
 Address  Name               Access  Reset        Fields
 =======  =================  ======  ===========  ===========================================
-0x00     ID                 RO      0xDA01_0030  [31:16] 0xDA01, [7:0] TRACKER_ENTRIES
+0x00     ID                 RO      0xDA01_0050  [31:16] 0xDA01, [7:0] TRACKER_ENTRIES
 0x01     CONTROL            RW      0            [0] enable
 0x02     MOVE               WO      0            [7:0] bus, [12:8] device, [19:16] new
                                                  domain. A write starts a move.
@@ -402,7 +402,7 @@ Address  Name               Access  Reset        Fields
 
 Bits not listed read as 0. A read of MOVE returns 0, and a write to a
 read-only register changes nothing and is answered ERROR. The ID reset value
-is given for 48 tracker entries.
+is given for 80 tracker entries.
 
 MOVE_STATUS.state is 0 idle, 1 running, 2 done and 3 error. It keeps done or
 error until the next move starts, which clears the walk counts.
@@ -619,7 +619,7 @@ Completion and allocation of one tracker entry
 An entry freed at a C1 edge is offered for allocation from the next cycle,
 so it is allocated again at the following edge at the earliest.
 Completions may arrive in any order, one a cycle. A
-completion whose tracker ID is not busy, including IDs 53 to 111, is
+completion whose tracker ID is not busy, including IDs 85 to 111, is
 ignored and counted in CNT_DROPPED. A completion with the error bit set
 frees its entry without an update.
 

@@ -32,10 +32,10 @@ package ``dap_pkg``.
 =====================  =====  =================================================
 Parameter              Value  Meaning
 =====================  =====  =================================================
-TRACKER_ENTRIES        48     Port round trip, in cycles, covered at full rate
+TRACKER_ENTRIES        80     Port round trip, in cycles, covered at full rate
                               (48 to 80, set from the first synthesis,
                               section 16.11)
-REQ_ENTRIES            53     Request entries, TRACKER_ENTRIES + 5
+REQ_ENTRIES            85     Request entries, TRACKER_ENTRIES + 5
 WBEVC_RESERVE          2      Request entries that only WB and EVC may take
 BI_ENTRIES             16     Back-invalidate entries
 WALK_BI_LIMIT          12     Back-invalidate entries the flush walk may hold
@@ -196,7 +196,7 @@ flush walk's entries. RDS, RDO, EVC, WB and back-invalidate entries are
 coherent.
 
 A forwarded request takes the lowest free request entry. RD, WR, RDS and RDO
-may hold at most REQ_ENTRIES - 2 entries (TRACKER_ENTRIES + 3, 51) between
+may hold at most REQ_ENTRIES - 2 entries (TRACKER_ENTRIES + 3, 83) between
 them, and WB and EVC may take any. The last two entries are therefore always
 left to WB and EVC, which wait for them at R3 when the tracker is full.
 
@@ -245,8 +245,9 @@ f. A ring access to a way.
 g. The head of the release queue.
 h. The head of the allocation queue, only if a back-invalidate entry can be
    reserved for it.
-i. A walk read, only if the walk then holds at most WALK_BI_LIMIT - 4
-   back-invalidate entries, four being reserved for the set it reads.
+i. A walk read, only if four back-invalidate entries are free beyond those
+   already reserved, and the walk then holds at most WALK_BI_LIMIT
+   entries with the four that it reserves for the set it reads.
 j. Nothing.
 
 An earned update slot is spent like (g) and (h), so the release queue goes
@@ -348,8 +349,13 @@ phase (interface, section 6):
    every valid way of the old domain, each with a back-invalidate, holding
    at most 12 back-invalidate entries. An uncorrectable way stops the move
    with status error and goes to step 8 with the table entry unchanged.
-5. Wait until no back-invalidate entry of the old domain is busy, whoever
-   sent it.
+5. Wait for the back-invalidates of the old domain. At the end of the walk
+   a snapshot is taken of every busy back-invalidate entry of the old
+   domain, whoever sent it, and the move waits until each of them has
+   retired. A later back-invalidate of that domain serves a line that
+   another device took after the walk, which the moving device cannot hold,
+   since its requests have been held from step 2. A steady stream of such
+   back-invalidates therefore cannot hold the move.
 6. Wait until the skid buffer and R0 to R3 hold no request of the device of
    any opcode.
 7. Rewrite the device's table entry by a read-modify-write, holding the
@@ -548,8 +554,10 @@ e + 2 + R, and the entry is offered again for the allocation at edge
 e + 3 + R. One request a cycle therefore needs R + 3 entries.
 
 RD, WR, RDS and RDO may hold REQ_ENTRIES - 2 entries, so REQ_ENTRIES =
-TRACKER_ENTRIES + 5 gives them TRACKER_ENTRIES + 3 (51) and sustains full
-rate for R up to TRACKER_ENTRIES (48) with any mix of opcodes. The other two
+TRACKER_ENTRIES + 5 gives them TRACKER_ENTRIES + 3 (83) and sustains full
+rate for R up to TRACKER_ENTRIES (80) with any mix of opcodes, as far as
+request entries go. The update queues bound the coherent requests further
+(Queue depths, below). The other two
 entries are kept for WB and EVC, which therefore always find an entry unless
 WB and EVC themselves fill the tracker.
 
@@ -557,13 +565,13 @@ Tracker IDs
 -----------
 
 fab_req_tid has 7 bits. Request entries use IDs 0 to REQ_ENTRIES - 1, which
-is 0 to 52, and at most 0 to 84 for TRACKER_ENTRIES = 80. Back-invalidate
+is 0 to 84 at TRACKER_ENTRIES = 80, the largest size accepted. Back-invalidate
 entry k uses 112 + k, so the two ranges never meet for any TRACKER_ENTRIES
 up to 107.
 
 A back-invalidate entry is held for B + 4 cycles (allocation, send, the
-round trip B at the ports, C0 and C1), so at B = 48 the sixteen entries
-carry one back-invalidate every 3.25 cycles. The walk may hold 12, which
+round trip B at the ports, C0 and C1), so at B = 80 the sixteen entries
+carry one back-invalidate every 5.25 cycles. The walk may hold 12, which
 leaves 4 for victims and domain changes while it runs.
 
 Queue depths
@@ -571,8 +579,8 @@ Queue depths
 
 An update place is held from the R3 edge through the round trip and the
 entry's release (R + 3), the wait for a slot, the read-modify-write through
-S3 and the write, about R + 9 cycles in all. At R = 48 each queue's 16
-places carry its requests at up to one in 3.6, RDS and RDO in the
+S3 and the write, about R + 9 cycles in all. At R = 80 each queue's 16
+places carry its requests at up to one in 5.6, RDS and RDO in the
 allocation queue and EVC and WB in the release queue. Beyond that share an
 RDS or RDO is rejected with reason retry and an EVC or WB stalls at R3.
 Under a snoop every cycle the update queues drain one update in eight slots,
@@ -612,36 +620,62 @@ Move length
 -----------
 
 The length of a move is set by its steps (section 10). R is the request and
-B the back-invalidate round trip at the ports, both 48 cycles in the
+B the back-invalidate round trip at the ports, both 80 cycles in the
 figures below. The worst case has a snoop every cycle, 16 queued
 allocations, and every way of the filter in the old domain. The typical case
 is the workload of section 16.10 (one snoop in four, one coherent request in
-four, about 16 lines of the old domain).
+four, about 16 lines of the old domain). The table gives the bound of each
+step and its length in the two cases.
 
-===============================  ======================  ===========  ==========
+===============================  ======================  ===========  ===========
 Step                             Bound                   Worst        Typical
-===============================  ======================  ===========  ==========
-1 Read the entry                 3                       3            3
-2 Pipeline drain                 6 plus credit stalls    6            6
-3 Tracker drain                  R + 3                   51           51
-4 Wait for queued allocations    8 per update, plus      180          10
+===============================  ======================  ===========  ===========
+1 Read the entry                 4                       4            4
+2 Pipeline drain                 6 plus credit stalls    6            2
+3 Tracker drain                  R + 3                   83           83
+4 Wait for queued allocations    8 per update, plus      212          2
                                  B + 4 for an entry
-4 Walk, slot bound               4 x 256 at one slot     1,024        about 512
-                                 in four
-4 Walk, back-invalidate bound    12 per B + 4 cycles     4,472        104
-5, 6 Back-invalidates, drain     B + 4 + 6               58           58
-7 Rewrite                        3                       3            3
-Total                                                    about 4,800  about 640
-===============================  ======================  ===========  ==========
+4 Walk, slot bound               8 x 256 under a snoop   2,048        1,024
+                                 every cycle, 4 x 256
+                                 in the workload
+4 Walk, back-invalidate bound    12 per B + 4 cycles     7,224        168
+5, 6 Back-invalidates, drain     B + 4 + 6               90           25
+7 Rewrite                        5                       5            5
+Total                                                    about 7,600  about 1,140
+===============================  ======================  ===========  ===========
 
-The walk takes the longer of its two bounds. In the worst case that is 86
-rounds of 12 back-invalidates at 52 cycles for all 1,024 ways. In the
-typical case it is the slot bound, with the walk winning about one slot in
-two. The tracker drain waits for every general entry busy at its start, so
-it takes about one round trip even when the moving device has nothing in
-flight. A move thus takes at most about 6.0 us at 800 MHz with these round
-trips, and about 0.8 us typically. A longer B stretches the worst case in
-proportion.
+The table port takes four cycles to read the entry (the grant, the macro
+read, the capture of the row and the done register) and five to rewrite it
+(the grant, the read, the modify, the write and the done register).
+
+The walk takes the longer of its two bounds. It earns one slot in four, but
+an earned slot waits four slots before it may take a snoop's, and no second
+slot is earned while one waits. Under a snoop every cycle the walk therefore
+reads one set in about eight cycles. In the worst case the back-invalidate
+bound is still the longer, 86 rounds of 12 back-invalidates at 84 cycles for
+all 1,024 ways. In the workload the snoops take one slot in four, and the
+update of each coherent request takes two, its read and its write, which is
+another two in four. The walk is left about one slot in four, and its slot
+bound of four cycles a set sets the typical move. Retried requests and
+skipped updates leave it a few more.
+
+With about 16 lines of the old domain, the last of them lies on average
+about 15 sets before the end of the walk. Its back-invalidate is sent some
+60 cycles before the walk ends and completes about 24 cycles after it,
+which sets steps 5 and 6. The tracker drain waits for every general entry
+busy at its start, so it takes one round trip even when the moving device
+has nothing in flight. A move thus takes at most about 9.5 us at 800 MHz
+with these round trips, and about 1.4 us typically. A longer B stretches
+the worst case in proportion.
+
+The bench run move prints the phases of every move from its MOVE_STATUS
+polls, which are 64 cycles apart, so each phase edge is known to within 32
+cycles. In that run (seed 1) the move under the workload took 1,056
+cycles by its polls. The tracker drain showed in one poll, the walk took
+960 cycles at 3.7 cycles a set, and no poll saw the other phases. The
+derived 1,140 cycles are 8% longer, because the walk found the slots that
+retried requests and skipped updates left free, and the last line of the
+old domain lay more than 84 cycles before the end of the walk.
 
 Reset length
 ------------
@@ -681,10 +715,13 @@ Hold buffer
 
 In the workload each of 64 devices sends about one request in 64 cycles.
 Eight headers hold the moving device's requests for about 512 cycles,
-which covers the drains and most of a typical walk. A worst-case move of
-about 4,800 cycles would need about 75 headers, some 9,600 flops, nearly as
-many as the rest of the block's registers. Requests beyond the eighth are
-rejected with reason retry and counted, and the other devices are not held.
+which covers the read, the drains and about the first 420 cycles of the
+walk, a little under half of a typical move of about 1,140 cycles. The
+device's later requests, about 10 in a typical move, are rejected with
+reason retry and counted, and the other devices are not held. Holding a
+whole typical move would take about 18 headers, and a worst-case move of
+about 7,600 cycles about 120 headers, some 15,000 flops, more than the rest
+of the block's registers.
 
 SEC-DED code
 ------------
@@ -744,8 +781,9 @@ takes the egress, the fabric withholds a credit, or the ring or the move
 engine takes the table port costs one request cycle at the root port, once
 the skid buffer has filled. At full offered load the forward rate is
 therefore 1,000 per 1,000 cycles minus the back-invalidates sent in them,
-and full rate holds in a window without these events and with R up to
-TRACKER_ENTRIES (section 16.1).
+and full rate holds in a window without these events, with R up to
+TRACKER_ENTRIES (section 16.1) and with RDS and RDO, and EVC and WB, each at
+most one request in (R + 9) / 16, which is one in 5.6 at R = 80.
 
 The workload that measures the rate offers a request every cycle from 64
 devices on 4 buses. Of every 8 requests, 3 are RD, 3 WR, 1 RDS or RDO and 1
@@ -762,21 +800,30 @@ with no victims.
 Tracker size
 ------------
 
-TRACKER_ENTRIES was set from the first synthesis, to come nearest 50,000
-instances once the clock tree and about 3,500 hold buffers are added. The
-counts at three sizes are given below, with placement before the clock
-tree and hold repair.
+The block's size is counted on the synthesized netlist, as the standard
+cells that carry its function. Taps, fill, clock-tree cells and the buffers
+of timing repair are implementation cells, reported beside that count and
+not in it. The tracker was synthesized at three sizes with the settings of
+the flow, and the table below gives the standard cells of each netlist
+(runs, tracker size by synthesis).
 
-===============  ===============  ==========================
-TRACKER_ENTRIES  Synthesis cells  Placement logic instances
-===============  ===============  ==========================
-48               42,157           47,869
-56               44,742           50,350
-64               46,157           51,993
-===============  ===============  ==========================
+===============  =====================  =====================
+TRACKER_ENTRIES  Synthesized cells      Difference to 50,000
+===============  =====================  =====================
+64               46,305                 -3,695
+72               48,363                 -1,637
+80               50,584                 +584
+===============  =====================  =====================
 
-With the clock tree and hold buffers added, 48 comes nearest 50,000. The
-round trip covered at full rate is then 48 cycles, and REQ_ENTRIES is 53.
+Each step of eight entries costs about 2,100 cells, most of them entry
+registers and the line comparators. TRACKER_ENTRIES is set to 80, the size
+nearest 50,000 and the top of the accepted range. The round trip covered at
+full rate is then 80 cycles, REQ_ENTRIES is 85 and the request IDs run from
+0 to 84. At placement, with scan flops, clock gates, OCV and uncertainty, the
+worst setup slack at SS was +85.5 ps, into a filter way's write data, and
+the R3 allocation hit behind the wider tracker compare had +87.6 ps (runs,
+placement at 80 entries). The compare therefore needs no change to the
+pipeline.
 
 Protocol model results
 ======================

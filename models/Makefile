@@ -11,6 +11,10 @@ LIMIT   ?= 290
 # The generated verifier ignores --threads at run time, so the thread
 # count is fixed here, when the C is generated.
 RUMURFLAGS = --threads 4 --deadlock-detection stuck
+
+# A broken variant can hold several faults, and with threads the first one
+# found varies from run to run, so these run on one thread.
+BROKENFLAGS = --threads 1 --deadlock-detection stuck
 CFLAGS     = -O2 -mcx16
 LDLIBS     = -lpthread
 
@@ -82,7 +86,7 @@ endef
 define expect_error
 	@mkdir -p $(BUILD)
 	sed $(3) $(2) > $(BUILD)/$(1).m
-	$(RUMUR) $(RUMURFLAGS) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	$(RUMUR) $(BROKENFLAGS) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
 	$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c $(LDLIBS)
 	@timeout $(LIMIT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1; \
 	  status=$$?; grep -A2 'error trace for' $(BUILD)/$(1).log | tail -n 1; \

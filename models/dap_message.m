@@ -91,6 +91,7 @@ type
     line   : Line;
     domain : Domain;
     walk   : boolean;
+    wait   : boolean;
     stage  : BiStage;
   end;
 
@@ -250,6 +251,7 @@ begin
       bis[b].line := l;
       bis[b].domain := d;
       bis[b].walk := w;
+      bis[b].wait := false;
       bis[b].stage := BI_UNSENT;
       done := true;
     endif;
@@ -918,12 +920,15 @@ begin
       freeWay(w);
     endif;
   endfor;
+  for b : BiId do
+    if bis[b].busy then bis[b].wait := bis[b].domain = moveOld; endif;
+  endfor;
   movePhase := MOVE_WAIT_BI;
 end;
 
 rule "move BIs done"
   movePhase = MOVE_WAIT_BI
-  & !(exists b : BiId do bis[b].busy & bis[b].domain = moveOld endexists)
+  & !(exists b : BiId do bis[b].busy & bis[b].wait endexists)
 ==>
 begin
   movePhase := MOVE_WAIT_PIPE;

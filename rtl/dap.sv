@@ -117,7 +117,8 @@ module dap
   logic                    drain_start;
   logic                    drain_busy;
   logic [DOMAIN_WIDTH-1:0] drain_domain;
-  logic                    bi_domain_busy;
+  logic                    bi_wait_start;
+  logic                    bi_wait_busy;
   logic                    walk_start;
   logic [DOMAIN_WIDTH-1:0] walk_domain;
   logic                    moved_valid;
@@ -365,7 +366,8 @@ module dap
     .drain_start           (drain_start),
     .drain_busy            (drain_busy),
     .drain_domain          (drain_domain),
-    .bi_domain_busy        (bi_domain_busy),
+    .bi_wait_start         (bi_wait_start),
+    .bi_wait_busy          (bi_wait_busy),
     .event_cpl_unexpected  (event_cpl_unexpected)
   );
 
@@ -421,7 +423,8 @@ module dap
     .drain_start           (drain_start),
     .drain_busy            (drain_busy),
     .drain_domain          (drain_domain),
-    .bi_domain_busy        (bi_domain_busy),
+    .bi_wait_start         (bi_wait_start),
+    .bi_wait_busy          (bi_wait_busy),
     .walk_start            (walk_start),
     .walk_domain           (walk_domain),
     .walk_done             (walk_done),

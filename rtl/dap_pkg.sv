@@ -13,7 +13,7 @@ package dap_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
 
-  localparam int TRACKER_ENTRIES     = 48;
+  localparam int TRACKER_ENTRIES     = 80;
   localparam int REQ_ENTRIES         = TRACKER_ENTRIES + 5;
   localparam int BI_ENTRIES          = 16;
   localparam int BI_TID_BASE         = 112;

@@ -45,7 +45,8 @@ module dap_reassign
   output logic                    drain_start,
   input  logic                    drain_busy,
   output logic [DOMAIN_WIDTH-1:0] drain_domain,
-  input  logic                    bi_domain_busy,
+  output logic                    bi_wait_start,
+  input  logic                    bi_wait_busy,
 
   // Snoop side
   output logic                    walk_start,
@@ -81,6 +82,7 @@ module dap_reassign
   logic                    hold_q;
   logic                    drain_start_q;
   logic                    walk_start_q;
+  logic                    bi_wait_start_q;
   logic [1:0]              result_q;
   logic [1:0]              result_next;
   logic [8:0]              sets_q;
@@ -134,7 +136,7 @@ module dap_reassign
         end
       end
       MOVE_STEP_BI_WAIT: begin
-        if (!bi_domain_busy) begin
+        if (!bi_wait_start_q && !bi_wait_busy) begin
           step_next = MOVE_STEP_PIPE_ALL;
         end
       end
@@ -159,17 +161,19 @@ module dap_reassign
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      step_q        <= MOVE_STEP_IDLE;
-      result_q      <= MOVE_IDLE;
-      hold_q        <= 1'b0;
-      drain_start_q <= 1'b0;
-      walk_start_q  <= 1'b0;
+      step_q          <= MOVE_STEP_IDLE;
+      result_q        <= MOVE_IDLE;
+      hold_q          <= 1'b0;
+      drain_start_q   <= 1'b0;
+      walk_start_q    <= 1'b0;
+      bi_wait_start_q <= 1'b0;
     end else begin
-      step_q        <= step_next;
-      result_q      <= result_next;
-      hold_q        <= (hold_q || (read_done && !same_domain)) && !finish;
-      drain_start_q <= step_q == MOVE_STEP_PIPE && pipe_clear;
-      walk_start_q  <= step_q == MOVE_STEP_DRAIN && step_next == MOVE_STEP_WALK;
+      step_q          <= step_next;
+      result_q        <= result_next;
+      hold_q          <= (hold_q || (read_done && !same_domain)) && !finish;
+      drain_start_q   <= step_q == MOVE_STEP_PIPE && pipe_clear;
+      walk_start_q    <= step_q == MOVE_STEP_DRAIN && step_next == MOVE_STEP_WALK;
+      bi_wait_start_q <= step_q == MOVE_STEP_WALK && step_next == MOVE_STEP_BI_WAIT;
     end
   end
 
@@ -323,6 +327,7 @@ module dap_reassign
   assign drain_start  = drain_start_q;
   assign drain_domain = old_domain_q;
   assign walk_start   = walk_start_q;
+  assign bi_wait_start = bi_wait_start_q;
   assign walk_domain  = old_domain_q;
 
   // ---------------------------------------------------------------------------

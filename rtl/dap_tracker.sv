@@ -72,7 +72,8 @@ module dap_tracker
   input  logic                    drain_start,
   output logic                    drain_busy,
   input  logic [DOMAIN_WIDTH-1:0] drain_domain,
-  output logic                    bi_domain_busy,
+  input  logic                    bi_wait_start,
+  output logic                    bi_wait_busy,
 
   // Counters
   output logic                    event_cpl_unexpected
@@ -597,7 +598,22 @@ module dap_tracker
     assign bi_domain_match[entry] = bi_busy_q[entry] && bi_domain[entry] == drain_domain;
   end
 
-  assign bi_domain_busy = |bi_domain_match;
+  // The wait after the walk covers the old domain's back-invalidates busy
+  // when it starts. Later ones serve lines that other devices of that domain
+  // took after the walk, and a steady stream of them would hold the move.
+  logic [BI_ENTRIES-1:0] bi_wait_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      bi_wait_q <= '0;
+    end else if (bi_wait_start) begin
+      bi_wait_q <= bi_domain_match & ~bi_freeing;
+    end else begin
+      bi_wait_q <= bi_wait_q & ~bi_freeing;
+    end
+  end
+
+  assign bi_wait_busy = |bi_wait_q;
 
   // ---------------------------------------------------------------------------
   // Checks
