@@ -19,7 +19,8 @@ module dap_tb;
   //   filter          DR-1 (overfilled set), DR-2 (dirty victim), DR-16; sticky sharer count;
   //                   snoop of a victim, two RDS back to back, a burst into one set
   //   move            DR-2, DR-4, DR-13, DR-17; mover's write-back at an R3 stall; queued allocation;
-  //                   snoop during the walk, write-back on the link, MOVE_STATUS phases
+  //                   snoop during the walk, write-back on the link, MOVE_STATUS phases; an idle
+  //                   device's move past another device's credit stall
   //   snoop_storm     DR-11; no update lost under a snoop every cycle
   //   errors          DR-8; an allocation dropped in a set of uncorrectable ways
   //   stalls          DR-6
@@ -638,6 +639,13 @@ module dap_tb;
   logic [3:0]  move_old;
   logic [3:0]  move_new;
   longint      move_end;
+  longint      move_sent;
+  longint      move_length;
+  int          move_count;
+  int          move_bis;
+  longint      move_first_bi;
+  longint      move_last_bi;
+  longint      move_last_bi_done;
 
   bit          workload_on;
   int          workload_devices;
@@ -658,8 +666,7 @@ module dap_tb;
   longint      count_bis;
   longint      resident_sum;
   longint      resident_samples;
-  longint      move_window_start;
-  longint      move_window_end;
+  bit          move_window_open;
   longint      move_window_other;
   longint      move_window_retries;
   int          max_request_entries;
@@ -674,6 +681,20 @@ module dap_tb;
   logic [1:0]  last_snoop_result;
   logic [31:0] last_snoop_data;
   outcome_t    owed_outcome [logic [39:0]];
+
+  typedef struct {
+    longint      at;
+    logic [31:0] status;
+  } move_poll_t;
+
+  typedef struct {
+    longint at;
+    bit     retry;
+    bit     other;
+  } move_outcome_t;
+
+  move_poll_t    move_polls [$];
+  move_outcome_t move_outcomes [$];
 
   // ===========================================================================
   // Scoreboard: judging outcomes
@@ -863,12 +884,8 @@ module dap_tb;
         window_lookups++;
       end
     end
-    if (cycle >= move_window_start && cycle < move_window_end && move_window_end > 0) begin
-      if (reason == REJ_RETRY) begin
-        move_window_retries++;
-      end else if (request.device != move_device) begin
-        move_window_other++;
-      end
+    if (move_window_open) begin
+      move_outcomes.push_back('{at: cycle, retry: reason == REJ_RETRY, other: request.device != move_device});
     end
   endfunction
 
@@ -1134,6 +1151,11 @@ module dap_tb;
     csr.back_invalidates++;
     if (from_walk) begin
       count_walk_bis++;
+      if (move_bis == 0) begin
+        move_first_bi = cycle;
+      end
+      move_last_bi = cycle;
+      move_bis++;
     end else begin
       count_victims++;
     end
@@ -1186,6 +1208,9 @@ module dap_tb;
       release_in_flight--;
       release_recent.push_back(cycle);
       close_release(line, fabric[tid].accepted);
+    end
+    if (fabric[tid].back_invalidate && fabric[tid].walk && move_active) begin
+      move_last_bi_done = cycle + 1;
     end
     if (fabric[tid].back_invalidate || fabric[tid].error) begin
       return;
@@ -1850,6 +1875,8 @@ module dap_tb;
   logic [3:0]    ring_result_status [int];
   logic [127:0]  ring_result_data [int];
   bit            ring_result_answered [int];
+  longint        ring_result_sent [int];
+  longint        ring_last_sent;
 
   task automatic ring_command(input logic [2:0] command, input logic [3:0] table_select, input logic [7:0] address,
                               input logic [127:0] data, output logic [3:0] status, output logic [127:0] read_data,
@@ -1867,12 +1894,14 @@ module dap_tb;
     ring_issued++;
     ticket = ring_issued;
     wait (ring_completed >= ticket);
-    status    = ring_result_status[ticket];
-    read_data = ring_result_data[ticket];
-    answered  = ring_result_answered[ticket];
+    status         = ring_result_status[ticket];
+    read_data      = ring_result_data[ticket];
+    answered       = ring_result_answered[ticket];
+    ring_last_sent = ring_result_sent[ticket];
     ring_result_status.delete(ticket);
     ring_result_data.delete(ticket);
     ring_result_answered.delete(ticket);
+    ring_result_sent.delete(ticket);
   endtask
 
   initial begin : ring_master
@@ -1883,6 +1912,7 @@ module dap_tb;
     logic [127:0]  read_data;
     bit            answered;
     int            waited;
+    longint        sent;
     ring_issued    = 0;
     ring_completed = 0;
     forever begin
@@ -1911,6 +1941,7 @@ module dap_tb;
       @(negedge ring_clk);
       ring_in_valid = 0;
       ring_in_data  = '0;
+      sent          = cycle;
       waited = 0;
       while (!answered && waited < request.timeout && !ring_abort) begin
         @(posedge ring_clk);
@@ -1950,6 +1981,7 @@ module dap_tb;
       ring_result_status[ring_completed + 1]   = status;
       ring_result_data[ring_completed + 1]     = read_data;
       ring_result_answered[ring_completed + 1] = answered;
+      ring_result_sent[ring_completed + 1]     = sent;
       ring_completed++;
     end
   end
@@ -1963,6 +1995,10 @@ module dap_tb;
       enable_changing = 1;
     end
     ring_command(RCMD_REG_WRITE, 0, address, {96'h0, value}, status, read_data, answered);
+    if (address == CSR_MOVE && answered && status == RSTAT_OK) begin
+      move_sent = ring_last_sent;
+      move_polls.delete();
+    end
     if (!answered) begin
       fail($sformatf("no ring answer to a write of register %02h", address));
     end else if (status != expect_status) begin
@@ -1985,6 +2021,9 @@ module dap_tb;
     bit           answered;
     ring_command(RCMD_REG_READ, 0, address, '0, status, read_data, answered);
     value = read_data[31:0];
+    if (address == CSR_MOVE_STATUS && answered && status == RSTAT_OK && move_active) begin
+      move_polls.push_back('{at: ring_last_sent, status: value});
+    end
     if (!answered) begin
       fail($sformatf("no ring answer to a read of register %02h", address));
     end else if (status != expect_status) begin
@@ -2314,13 +2353,87 @@ module dap_tb;
     end
   endfunction
 
+  // Phases of a move from its MOVE_STATUS polls. A phase edge lies between
+  // two polls and is placed at their midpoint, so it is known to half the
+  // widest gap. The MOVE write stands as the first poll, in phase 1. Every
+  // stamp is the end of a command frame, which the core takes a fixed few
+  // cycles later, so differences between stamps hold to a cycle.
+  function automatic void report_move(logic [31:0] status);
+    string  names [8];
+    longint at [$];
+    int     phase [$];
+    longint widest;
+    int     ended;
+    names = '{"none", "read entry", "device pipeline", "tracker drain", "walk", "back-invalidates",
+              "device requests", "rewrite"};
+    at.push_back(move_sent);
+    phase.push_back(1);
+    foreach (move_polls[i]) begin
+      at.push_back(move_polls[i].at);
+      phase.push_back((move_polls[i].status[1:0] == MOVE_RUNNING) ? int'(move_polls[i].status[6:4]) : 8);
+    end
+    widest = 0;
+    ended  = -1;
+    /* verilator unroll_disable */
+    for (int i = 1; i < at.size(); i++) begin
+      if (at[i] - at[i - 1] > widest) begin
+        widest = at[i] - at[i - 1];
+      end
+      if (phase[i] == 8 && ended < 0) begin
+        ended = i;
+      end
+    end
+    move_end    = (ended > 0) ? (at[ended - 1] + at[ended]) / 2 : cycle;
+    move_length = move_end - move_sent;
+    move_count++;
+    $display("move %0d of device %0d (domain %0d to %0d): status %08h at cycle %0d, %0d cycles, edges within %0d cycles",
+             move_count, move_device, move_old, move_new, status, move_end, move_length, (widest + 1) / 2);
+
+    /* verilator unroll_disable */
+    for (int step = 1; step < 8; step++) begin
+      int     first;
+      int     last;
+      longint start;
+      longint finish;
+      string  extra;
+      first = -1;
+      last  = -1;
+      /* verilator unroll_disable */
+      for (int i = 1; i < at.size(); i++) begin
+        if (phase[i] == step) begin
+          first = (first < 0) ? i : first;
+          last  = i;
+        end
+      end
+      if (first < 0) begin
+        $display("move %0d phase %0d %s: not seen", move_count, step, names[step]);
+        continue;
+      end
+      start  = (step == 1) ? at[0] : (at[first - 1] + at[first]) / 2;
+      finish = (last + 1 < at.size()) ? (at[last] + at[last + 1]) / 2 : at[last];
+      extra  = "";
+      if (step == 4 && last > first && move_polls[last - 1].status[19:8] != move_polls[first - 1].status[19:8]) begin
+        extra = $sformatf(", %0.1f cycles a set", real'(at[last] - at[first]) /
+                          real'(move_polls[last - 1].status[19:8] - move_polls[first - 1].status[19:8]));
+      end
+      $display("move %0d phase %0d %s: from %0d to %0d, %0d cycles%s", move_count, step, names[step], start, finish,
+               finish - start, extra);
+    end
+    if (move_bis > 0) begin
+      $display("move %0d back-invalidates of the old domain: %0d, first sent at %0d, last sent at %0d, last completed at %0d",
+               move_count, move_bis, move_first_bi, move_last_bi, move_last_bi_done);
+    end
+  endfunction
+
   // Move of a device; returns the final MOVE_STATUS
   task automatic start_move(input int device, input logic [3:0] domain);
     last_moved_device = -1;
-    move_device = device;
-    move_old    = domain_of_device(device);
-    move_new    = domain;
-    move_active = 1;
+    move_device       = device;
+    move_old          = domain_of_device(device);
+    move_new          = domain;
+    move_bis          = 0;
+    move_last_bi_done = 0;
+    move_active       = 1;
     reg_write(CSR_MOVE, {12'h0, domain, 3'b0, device_number[device], device_bus[device]});
   endtask
 
@@ -2344,6 +2457,7 @@ module dap_tb;
         break;
       end
     end while (status[1:0] == MOVE_RUNNING);
+    report_move(status);
     if (status[1:0] == MOVE_DONE) begin
       last_moved_device   = move_device;
       last_moved_previous = move_old;

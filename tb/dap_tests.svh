@@ -1123,9 +1123,9 @@
     logic [27:0]  keys [$];
     outcome_t     outcome;
     longint       bis_before;
-    longint       started;
     int           retries;
     int           held;
+    int           waited;
     bring_up();
     watch_phases = 1;
     move_model_cases();
@@ -1226,6 +1226,38 @@
     keys.delete();
     wait_quiet();
 
+    // another device's requests wait at R0 behind a credit stall, and the
+    // move of an idle device passes phase 2 at once
+    credit_hold = 1;
+    wait_cycles(20);
+    /* verilator unroll_disable */
+    for (int i = 0; i < int'(credits_granted - credits_spent) + 8; i++) begin
+      keys.push_back(send(1, OP_RD, data_address(1)));
+    end
+    wait_cycles(40);
+    start_move(24, 10);
+    waited = 0;
+    do begin
+      reg_read(CSR_MOVE_STATUS, status);
+      waited++;
+    end while (status[1:0] == MOVE_RUNNING && status[6:4] == 2 && waited < 20);
+    if (status[1:0] == MOVE_RUNNING && status[6:4] == 2) begin
+      fail($sformatf("move of an idle device held by another device's requests at R0: MOVE_STATUS %08h", status));
+    end
+    credit_hold = 0;
+    finish_move(status);
+    if (status[1:0] != MOVE_DONE) begin
+      fail($sformatf("move of an idle device during a credit stall: status %08h", status));
+    end
+    foreach (keys[i]) begin
+      wait_outcome(keys[i], outcome);
+      if (outcome.reason != OUTCOME_FORWARD) begin
+        fail($sformatf("request held behind the credit stall: outcome %0d", outcome.reason));
+      end
+    end
+    keys.delete();
+    wait_quiet();
+
     // the mover's write-back, stalled for a credit, is judged in the old domain
     dirty_percent = 100;
     line = coherent_line(4, 9);
@@ -1310,23 +1342,30 @@
     window_start = cycle + 2000;
     window_end   = window_start + 2000;
     wait (cycle >= window_end);
-    move_window_start = cycle;
-    move_window_end   = cycle + 1000000;
-    started           = cycle;
+    move_outcomes.delete();
+    move_window_open = 1;
     start_move(7, 13);
     finish_move(status);
-    move_window_end = cycle;
+    move_window_open = 0;
     if (status[1:0] != MOVE_DONE) begin
       fail($sformatf("move under the workload: status %08h", status));
     end
+
+    // outcomes between the MOVE write and the end of the move
+    move_window_other   = 0;
+    move_window_retries = 0;
+    foreach (move_outcomes[i]) begin
+      if (move_outcomes[i].at >= move_sent && move_outcomes[i].at < move_end) begin
+        move_window_retries += move_outcomes[i].retry;
+        move_window_other   += !move_outcomes[i].retry && move_outcomes[i].other;
+      end
+    end
     $display("move: before it, %0d lookups per kcycle; during its %0d cycles, others %0d per kcycle, %0d retries",
-             window_lookups * 1000 / 2000, move_window_end - move_window_start,
-             move_window_other * 1000 / (move_window_end - move_window_start), move_window_retries);
-    $display("FIGURE move_cycles %0d", move_window_end - move_window_start);
-    $display("FIGURE move_other_lookups_per_kcycle %0d",
-             move_window_other * 1000 / (move_window_end - move_window_start));
+             window_lookups * 1000 / 2000, move_length, move_window_other * 1000 / move_length, move_window_retries);
+    $display("FIGURE move_cycles %0d", move_length);
+    $display("FIGURE move_other_lookups_per_kcycle %0d", move_window_other * 1000 / move_length);
     $display("FIGURE move_retries %0d", move_window_retries);
-    if (move_window_other * 1000 / (move_window_end - move_window_start) < 850) begin
+    if (move_window_other * 1000 / move_length < 850) begin
       fail("the move held up the other devices");
     end
     if (!phases_seen[4]) begin
@@ -1348,8 +1387,6 @@
     logic [31:0] status;
     longint      started;
     longint      forwarded_before;
-    longint      move_started;
-    longint      move_cycles;
     int          rate;
     bring_up();
     coherent_only            = 1;
@@ -1361,10 +1398,8 @@
     started                  = cycle;
     forwarded_before         = count_forwarded;
     wait_cycles(3000);
-    move_started = cycle;
     start_move(9, 2);
     finish_move(status, 40000);
-    move_cycles = cycle - move_started;
     if (status[1:0] != MOVE_DONE) begin
       fail($sformatf("move during a snoop every cycle: status %08h", status));
     end
@@ -1374,7 +1409,7 @@
     rate = int'((count_forwarded - forwarded_before) * 1000 / (cycle - started));
     audit();
     $display("storm: %0d coherent requests forwarded per kcycle, %0d retries, %0d snoops answered, move of %0d cycles",
-             rate, count_rejected[REJ_RETRY], csr.snoops, move_cycles);
+             rate, count_rejected[REJ_RETRY], csr.snoops, move_length);
 
     // Updates earn one slot in eight, so coherent requests keep about that rate
     if (rate < 100) begin
