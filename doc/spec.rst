@@ -433,17 +433,30 @@ Filter macros, 16.72 by 42 um      4           702.2       2,809
 Total of the estimate                                      14,138
 Core at 54%, estimate                                      26,200
 Core, 2:1, estimate                                        229 by 114 um
-Core as built, 48 entries                                  223.8 by 110.2
-                                                           um, 2.03:1,
-                                                           54.1%
 =================================  ==========  ==========  ==============
 
-The core as built comes from the floorplan of the final build at
-TRACKER_ENTRIES = 48 (runs, final run). The floorplan script rounds the core
-height to whole steps of 2.16 um (8 rows), so that a macro flush with the
-north edge keeps its pins on the M4 tracks, and the width to steps of
-0.432 um. The clock tree, 5,044 hold buffers and repair brought the routed
-design to 54,302 placed cells and a utilization of 58.8%.
+The outline was derived again at TRACKER_ENTRIES = 80 from the synthesized
+netlist (RTL freeze, section 18), by the floorplan script of the flow. The
+table below gives the derived outline.
+
+=================================  ==================================
+Item                               Value
+=================================  ==================================
+Standard cells, flops as scan      50,491 cells, 11,523 of them flops,
+twins                              7,421.8 um2
+Macros                             7, 7,022.4 um2
+Core                               229.392 by 116.640 um, 26,756.3
+                                   um2, 1.97:1
+Die                                233.712 by 120.960 um, 28,269.8
+                                   um2
+Utilization at the floorplan       54.0%
+=================================  ==================================
+
+The floorplan script rounds the core height to whole steps of 2.16 um
+(8 rows), so that a macro flush with the north edge keeps its pins on the
+M4 tracks, and the width to steps of 0.432 um. The core margin is 2.16 um
+on every side. The routed figures, with the clock tree, the hold buffers and
+repair, are given in the README beside the run that made them.
 
 The figure below shows the arrangement of the core.
 
@@ -905,7 +918,13 @@ compare keep the two from being pending together, which both models check.
 RTL freeze
 ==========
 
-The RTL was frozen at commit 7194b3c, after the first pass through routing
-and the whole sign-off run. A later change to the RTL needs a reason from a
-sign-off report, a review finding or a failing test, named in its commit
-message.
+The RTL is frozen at commit 4811baa. It was first frozen at commit 7194b3c,
+after the first pass through routing and the whole sign-off run. Two
+changes followed, both in commit 4811baa. TRACKER_ENTRIES went from 48 to
+80, because the block's size is counted on the synthesized netlist and 80
+comes nearest 50,000 cells there (Tracker size, section 16). Step 5 of a
+move waits only for the back-invalidates busy when the walk ends, after
+review finding RV-2 showed that the old rule could hold a move for ever.
+The outline was derived again from the resized netlist (Floorplan, section
+13). A later change to the RTL needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit message.

@@ -35,12 +35,23 @@ final_clone        1ab845f           sign-off    +77.8   0    +7.6   0         0
 final_e982768      e982768           sign-off    +77.8   0    +7.6   0         0    58.8%        sign-off
 eco_pass           7d423c3           ECO         +61.1   0    +8.6   —         —    58.8%        flow
 eco_trial          7d423c3           ECO         +6.8    0    +5.0   —         0    59.0%        flow
+synth_tracker      tracker 64-80     synthesis   —       —    —      —         —    —            flow
+place_te80         tracker 80        placement   +85.5   0    +19.6  —         —    54.0%        flow
+route_te80_base    tracker 80        GDS         +109.6  0    +6.8   1         0    59%          flow
+route_te80_chains  tracker 80        GDS         +64.5   0    +7.9   1         0    58%          flow
+route_te80_margin  tracker 80        sign-off    +141.3  0    +3.5   —         0    58%          sign-off
+route_te80_missed  4811baa           ECO, GDS    +54.4   0    +5.0   1         0    58%          flow
 =================  ================  ==========  ======  ===  =====  ========  ===  ===========  =================
 
 The ECO runs start from the routed layout of the sign-off build. eco_pass is
 the stage in ``make final``, which found nothing to mend and passed the
 layout through. eco_trial repaired a scratch copy against tightened
 constraints, so its slack is not comparable with the other rows.
+
+The runs at 80 tracker entries go with the run records synth_tracker and
+hold_buffers. Their overflow is what global routing left on one gcell edge
+after its extra passes, which detailed routing resolved. route_te80_margin
+was judged by the timing and layout groups of the sign-off command alone.
 
 The RTL took bug fixes between the routed runs, each one rebuilt by the
 content stamps from synthesis on, so slack moves from run to run by more
@@ -60,3 +71,6 @@ The runs that decided something have records of their own:
 - ``route5_macro_leaf.rst``: macro clock buffers beside true leaf buffers.
 - ``final_signoff.rst``: sign-off run of the block from a clean build.
 - ``eco_trial.rst``: repair path of the ECO stage on a scratch copy.
+- ``synth_tracker.rst``: tracker size set from the synthesized cell count,
+  and placement at 80 entries.
+- ``hold_buffers.rst``: hold buffers by path class, cut at their cause.

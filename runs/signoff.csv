@@ -1,21 +1,21 @@
 name,figure,value
 dap,bench_lookups_per_kcycle,1000
-dap,bench_move_cycles,1349
-dap,bench_move_other_lookups_per_kcycle,920
-dap,bench_move_retries,59
+dap,bench_move_cycles,1056
+dap,bench_move_other_lookups_per_kcycle,921
+dap,bench_move_retries,67
 dap,bench_retries_per_kcycle,0
 dap,bench_snoop_latency_cycles,5
 dap,bench_victims,0
-dap,cell_area_um2,7369.61
-dap,core_area_um2,24651.2
-dap,die_area_um2,26112.4
+dap,cell_area_um2,8373.25
+dap,core_area_um2,26756.3
+dap,die_area_um2,28269.8
 dap,excepted_endpoints,1128
 dap,exceptions,20
-dap,hold_slack_ns,0.007643
+dap,hold_slack_ns,0.00213
 dap,max_delays_ns,16.25
 dap,period_ns,1.25
-dap,power_mw,57.4367
-dap,setup_slack_ns,0.077792
-dap,synth_cells,42384
-dap,timed_endpoints,42946
-dap,wire_length_um,427458
+dap,power_mw,58.9209
+dap,setup_slack_ns,0.05873
+dap,synth_cells,50491
+dap,timed_endpoints,49820
+dap,wire_length_um,522208
