@@ -30,7 +30,7 @@ include tools/tools.mk
         check-floorplan check-floorplan-case vt-report vt-report-case clean FORCE route final \
         eco final-timing handoff own-checks clock-slew clock-skew scan-check reset-check vt-final own-cases \
         clock-slew-case clock-skew-case scan-check-case reset-check-case lef-check lef-check-case \
-        sdc-check sdc-check-case port-timing
+        sdc-check sdc-check-case port-timing vt-split vt-split-case readme-picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -158,6 +158,11 @@ picture: $(REPORTS)/place.png $(REPORTS)/final.png
 $(REPORTS)/final.png: $(BUILD)/12_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def PNG=$@ \
 	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
+
+# The README's small picture of the routed layout, committed with this rule
+readme-picture: $(BUILD)/12_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def PNG=doc/images/dap_layout.png RESOLUTION=0.37 \
+	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_readme.log 2>&1
 
 $(REPORTS)/place.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/7_detail_place.def PNG=$@ \
@@ -321,7 +326,7 @@ $(REPORTS)/port_timing.rst: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN
 SIM_DIR := $(BUILD)/sim
 SIM_MACROS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 
-own-checks: clock-slew clock-skew scan-check reset-check vt-final own-cases
+own-checks: clock-slew clock-skew scan-check reset-check vt-final vt-split own-cases
 
 # Slew at every clock network pin, each mode and corner
 clock-slew: $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_slew_$(mode)_$(corner).txt))
@@ -371,7 +376,7 @@ vt-final: $(BUILD)/final.gds scripts/vt_report.py
 
 # Each own check must reject its bad case and a missing input.
 own-cases: clock-slew-case clock-skew-case scan-check-case reset-check-case vt-report-case lef-check-case \
-           sdc-check-case
+           sdc-check-case vt-split-case
 
 clock-slew-case clock-skew-case: $(KIT)/kit.done
 	! MODE=func CORNER=TT SDC=tests/cases/clock_weak.sdc NETLIST=tests/cases/clock_weak.v REPORT=$(BUILD)/$@.txt \
@@ -394,6 +399,49 @@ reset-check-case: $(SIM_DIR)/cells.v
 	! $(call sim_run,$(SIM_DIR)/reset_case/files.f,reset_tb,1,$(LOGS)/reset_check_case.log)
 	grep "RESET FAIL" $(LOGS)/reset_check_case.log
 	! $(PYTHON) scripts/reset_check.py tests/cases/missing.v $(SIM_DIR)/reset_case
+
+# ----------------------------------------------------------------------------
+# Threshold report
+# ----------------------------------------------------------------------------
+
+# The sign-off run leaves its per-instance power of the slow corner here.
+SIGNOFF_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
+VT_RUN        ?= the build in $(BUILD)
+VT_LEFS       := $(foreach lef,asap7sc7p5t_RVT asap7sc7p5t_LVT fakeram_256x128 fakeram_256x64,--lef $(KIT)/lef/$(lef).lef)
+
+# Leakage and worst path of every cell of the routed database, one corner
+$(REPORTS)/vt_cells_%.tsv: $(VIEWS)/$(DESIGN).%.spef scripts/vt_cells.tcl
+	@mkdir -p $(LOGS) $(REPORTS)
+	ODB=$(BUILD)/12_final.odb SPEF=$< CORNER=$* REPORT=$@ \
+	    $(call pnr_run,scripts/vt_cells.tcl,$(LOGS)/vt_cells_$*.log,$(THREADS))
+	@grep vt_cells: $(LOGS)/vt_cells_$*.log
+
+# Tables of the Vt report, from every netlist, the routed DEF and database,
+# and the sign-off power at SS
+vt-split: $(REPORTS)/vt_split.rst
+
+$(REPORTS)/vt_split.rst: $(REPORTS)/vt_cells_SS.tsv $(REPORTS)/vt_cells_TT.tsv scripts/vt_split.py
+	$(PYTHON) scripts/vt_split.py $(VT_LEFS) --run "$(VT_RUN)" \
+	    --netlist synthesized=$(BUILD)/synth/$(DESIGN).v --netlist placed=$(BUILD)/7_detail_place.v \
+	    --netlist routed=$(BUILD)/final.v --def "routed DEF=$(BUILD)/final.def" \
+	    --cells SS=$(REPORTS)/vt_cells_SS.tsv --cells TT=$(REPORTS)/vt_cells_TT.tsv \
+	    --power SS=$(SIGNOFF_POWER) --paths SS --out $@
+	@cat $@
+
+vt-split-case: $(REPORTS)/vt_cells_SS.tsv scripts/vt_split.py
+	@mkdir -p $(LOGS)
+	@echo "vt-split-case: the FAIL lines below are expected"
+	! $(PYTHON) scripts/vt_split.py $(VT_LEFS) --netlist synthesized=tests/cases/vt_split_garbled.v \
+	    --cells SS=$(REPORTS)/vt_cells_SS.tsv --out $(BUILD)/vt_split_case.rst > $(LOGS)/vt_split_case.log
+	@cat $(LOGS)/vt_split_case.log
+	grep -q "FAIL.*vt_split_garbled.v line 9: unparsed statement" $(LOGS)/vt_split_case.log
+	! $(PYTHON) scripts/vt_split.py $(VT_LEFS) --netlist synthesized=tests/cases/missing.v \
+	    --cells SS=$(REPORTS)/vt_cells_SS.tsv --out $(BUILD)/vt_split_case.rst > $(LOGS)/vt_split_missing.log
+	@cat $(LOGS)/vt_split_missing.log
+	grep -q "FAIL  missing tests/cases/missing.v" $(LOGS)/vt_split_missing.log
+	! ODB=tests/cases/missing.odb SPEF=$(VIEWS)/$(DESIGN).SS.spef CORNER=SS REPORT=$(BUILD)/vt_cells_case.tsv \
+	    $(call pnr_run,scripts/vt_cells.tcl,$(LOGS)/vt_cells_missing.log,1)
+	grep -q "vt_cells: FAIL missing tests/cases/missing.odb" $(LOGS)/vt_cells_missing.log
 
 clean:
 	rm -rf $(BUILD) $(STAMPS)
