@@ -165,7 +165,7 @@ set setup_margin      15
 # Hold is repaired on estimated wires and judged on extracted ones. Over the
 # endpoints within 30 ps after global routing, extraction took up to 6.8 ps
 # from 99.9% of them (hold_margin.py, run hold_buffers), and sign-off's own
-# extraction reads about 1 ps below the flow's, so 8 ps covers all but a few
+# extraction read 1.1 ps below the flow's, so 8 ps covers all but a few
 # endpoints. Those few lie well above the margin when routed, and the ECO
 # stage mends any that end below zero.
 set hold_margin       8
@@ -200,7 +200,7 @@ foreach vt {R L} {
 # ----------------------------------------------------------------------------
 
 # Repair aims on extracted wires, smaller than the flow's. This extraction
-# read hold about 1 ps above sign-off's at FF and setup about 17 ps below it
-# at SS on the layout of commit e982768.
+# read hold 1 to 3 ps above sign-off's at FF, on the layouts of commits
+# e982768 and 7867fc3, and setup about 17 ps below it at SS on the first.
 set eco_setup_margin  5
 set eco_hold_margin   5

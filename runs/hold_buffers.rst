@@ -107,7 +107,10 @@ Hold at FF                        +6.8      +7.9      +4.1      +5.0
 Routed logic instances            62,647    --        58,555    58,871
 ================================  ========  ========  ========  ========
 
-Slack is in ps. In route_te80_missed the ECO stage found one hold end at
+Slack is in ps. Sign-off judged the layout of route_te80_missed, rebuilt
+unchanged in a fresh clone of commit 7867fc3, at +58.7 ps of setup (SS) and
++2.1 ps of hold (FF), 2.9 ps below the flow's own hold figure. In
+route_te80_missed the ECO stage found one hold end at
 -1.7 ps (FF) and one slew pin 2.7 ps over its limit on the extracted wires,
 and mended both with seven HB1xp67 buffers and one resized cell, 15 nets
 rerouted (its hold figure is after the ECO). The other runs had no ECO stage.
