@@ -683,10 +683,10 @@ the worst case in proportion.
 
 The bench run move prints the phases of every move from its MOVE_STATUS
 polls, which are 64 cycles apart, so each phase edge is known to within 32
-cycles. In that run (seed 1) the move under the workload took 1,056
+cycles. In that run (seed 1) the move under the workload took 1,120
 cycles by its polls. The tracker drain showed in one poll, the walk took
-960 cycles at 3.7 cycles a set, and no poll saw the other phases. The
-derived 1,140 cycles are 8% longer, because the walk found the slots that
+1,024 cycles at 3.9 cycles a set, and no poll saw the other phases. The
+derived 1,140 cycles are 2% longer, because the walk found a few slots that
 retried requests and skipped updates left free, and the last line of the
 old domain lay more than 84 cycles before the end of the walk.
 

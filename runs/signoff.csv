@@ -1,8 +1,8 @@
 name,figure,value
 dap,bench_lookups_per_kcycle,1000
-dap,bench_move_cycles,1056
-dap,bench_move_other_lookups_per_kcycle,921
-dap,bench_move_retries,67
+dap,bench_move_cycles,1120
+dap,bench_move_other_lookups_per_kcycle,908
+dap,bench_move_retries,80
 dap,bench_retries_per_kcycle,0
 dap,bench_snoop_latency_cycles,5
 dap,bench_victims,0

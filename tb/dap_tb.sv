@@ -20,7 +20,8 @@ module dap_tb;
   //                   snoop of a victim, two RDS back to back, a burst into one set
   //   move            DR-2, DR-4, DR-13, DR-17; mover's write-back at an R3 stall; queued allocation;
   //                   snoop during the walk, write-back on the link, MOVE_STATUS phases; an idle
-  //                   device's move past another device's credit stall
+  //                   device's move past another device's credit stall; RV-2, a move under a
+  //                   stream of the old domain's back-invalidates after the walk
   //   snoop_storm     DR-11; no update lost under a snoop every cycle
   //   errors          DR-8; an allocation dropped in a set of uncorrectable ways
   //   stalls          DR-6

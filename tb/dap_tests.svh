@@ -1116,6 +1116,272 @@
     f1_snoops = 1;
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Back-invalidates of the old domain after the walk
+  // ---------------------------------------------------------------------------
+
+  localparam int STREAM_MOVER  = 40;
+  localparam int STREAM_OWNER  = 56;
+  localparam int STREAM_READER = 31;
+  localparam int STREAM_PERIOD = 40;
+  localparam int STREAM_AFTER  = 400;
+
+  // Shared with the stream's processes, which see no later write to a local
+  // of the task that forked them.
+  bit          stream_on;
+  bit          stream_reading;
+  bit          stream_watching;
+  logic [3:0]  stream_domain;
+  int          stream_bis;
+  logic [39:0] stream_lines [$];
+  bit          stream_line [logic [39:0]];
+  logic [27:0] stream_owner_keys [$];
+  logic [27:0] stream_reader_keys [$];
+  longint      stream_idle [$];
+
+  function automatic bit domain_bi_open(logic [3:0] domain);
+    /* verilator unroll_disable */
+    for (int tid = BI_TID_BASE; tid < FABRIC_IDS; tid++) begin
+      if (fabric[tid].valid && fabric[tid].back_invalidate && !fabric[tid].completed && fabric[tid].domain == domain) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Device 40 of domain 8 moves to domain 1. Device 56 of domain 8 takes a new
+  // line by RDO every 40 cycles, and device 31 of domain 15 reads each one by
+  // RDS once the RDO's update is written. Each RDS then sends a back-invalidate
+  // to domain 8, so two are busy most of the time. Ten lines of domain 8 in sets
+  // 80h to 82h, whose back-invalidates are held, stop the walk at set 83h until
+  // the stream runs. The stream's lines lie in sets 0 to 3Fh, which the walk has
+  // passed, so none of them is walked.
+  task automatic move_bi_stream();
+    logic [31:0]  status;
+    logic [31:0]  running_status;
+    logic [39:0]  stoppers [$];
+    logic [27:0]  keys [$];
+    logic [27:0]  held_keys [$];
+    outcome_t     outcome;
+    logic [3:0]   reader_domain;
+    longint       walk_seen;
+    longint       after_walk;
+    longint       last_running;
+    int           saved_dirty;
+    int           waited;
+    int           bound;
+    int           gaps;
+    saved_dirty   = dirty_percent;
+    dirty_percent = 0;
+    reader_domain = domain_of_device(STREAM_READER);
+
+    // lines of the old domain that will stop the walk
+    /* verilator unroll_disable */
+    for (int i = 0; i < 10; i++) begin
+      stoppers.push_back(open_line_in_set(8'h80 + i / 4, 16'h400 + i));
+      keys.push_back(send_line(STREAM_OWNER, OP_RDS, stoppers[i]));
+    end
+    foreach (keys[i]) begin
+      wait_outcome(keys[i], outcome);
+      if (outcome.reason == REJ_RETRY) begin
+        request_until_forwarded(STREAM_OWNER, OP_RDS, stoppers[i], outcome);
+      end
+      if (outcome.reason != OUTCOME_FORWARD) begin
+        fail($sformatf("RDS of a line to stop the walk: outcome %0d", outcome.reason));
+      end
+    end
+    keys.delete();
+    wait_quiet();
+
+    // walk stopped at set 83h by its ten held back-invalidates
+    back_invalidate_latency = 1_000_000_000;
+    start_move(STREAM_MOVER, 1);
+    stream_domain = move_old;
+    waited        = 0;
+    do begin
+      reg_read(CSR_MOVE_STATUS, status);
+      waited++;
+    end while (status[1:0] == MOVE_RUNNING && (status[6:4] < 4 || status[19:8] < 12'h083) && waited < 40);
+    reg_read(CSR_MOVE_STATUS, status);
+    back_invalidate_latency = TRACKER_ENTRIES;
+    if (status[1:0] != MOVE_RUNNING || status[6:4] != 4 || status[19:8] != 12'h083 ||
+        status[31:20] != stoppers.size()) begin
+      fail($sformatf("walk held by %0d back-invalidates: MOVE_STATUS %08h, expected the walk at set 83h",
+                     stoppers.size(), status));
+    end
+
+    // the stream, and the old domain's busy back-invalidates cycle by cycle
+    stream_on       = 1;
+    stream_reading  = 1;
+    stream_watching = 1;
+    stream_bis      = 0;
+    fork
+      begin
+        while (stream_on) begin
+          stream_lines.push_back(open_line_in_set(stream_lines.size() % 64, 16'h500 + stream_lines.size()));
+          stream_line[stream_lines[stream_lines.size() - 1]] = 1;
+          stream_owner_keys.push_back(send_line(STREAM_OWNER, OP_RDO, stream_lines[stream_lines.size() - 1]));
+          wait_cycles(STREAM_PERIOD);
+        end
+      end
+      begin
+        outcome_t granted;
+        int       next;
+        next = 0;
+        while (stream_on || next < stream_owner_keys.size()) begin
+          if (next >= stream_owner_keys.size()) begin
+            @(posedge clk);
+            continue;
+          end
+          wait_outcome(stream_owner_keys[next], granted);
+          if (granted.reason == OUTCOME_FORWARD) begin
+            while (fabric[granted.tid].sampled == granted.at && !fabric[granted.tid].completed) begin
+              @(posedge clk);
+            end
+            wait_cycles(24);
+            stream_reader_keys.push_back(send_line(STREAM_READER, OP_RDS, stream_lines[next]));
+          end
+          next++;
+        end
+        stream_reading = 0;
+      end
+      begin
+        longint seen [BI_ENTRIES];
+        seen = '{default: -1};
+        while (stream_watching) begin
+          @(posedge clk);
+          if (!domain_bi_open(stream_domain)) begin
+            stream_idle.push_back(cycle);
+          end
+          /* verilator unroll_disable */
+          for (int k = 0; k < BI_ENTRIES; k++) begin
+            int tid;
+            tid = BI_TID_BASE + k;
+            if (fabric[tid].valid && fabric[tid].back_invalidate && fabric[tid].sampled != seen[k]) begin
+              seen[k] = fabric[tid].sampled;
+              if (fabric[tid].domain == stream_domain && stream_line.exists(fabric[tid].line)) begin
+                stream_bis++;
+              end
+            end
+          end
+        end
+      end
+    join_none
+
+    // release the walk once the stream's back-invalidates run
+    waited = 0;
+    while (stream_bis < 2 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    /* verilator unroll_disable */
+    for (int tid = BI_TID_BASE; tid < FABRIC_IDS; tid++) begin
+      if (fabric[tid].valid && !fabric[tid].completed && fabric[tid].due > cycle + 1_000_000) begin
+        fabric[tid].due = cycle + 1;
+      end
+    end
+
+    // the last poll in the walk and the first after it
+    walk_seen  = -1;
+    after_walk = -1;
+    waited     = 0;
+    do begin
+      reg_read(CSR_MOVE_STATUS, status);
+      waited++;
+      if (status[1:0] == MOVE_RUNNING && status[6:4] == 4) begin
+        walk_seen = ring_last_sent;
+      end else begin
+        after_walk = ring_last_sent;
+      end
+    end while (after_walk < 0 && waited < 40);
+    last_running   = (status[1:0] == MOVE_RUNNING) ? after_walk : walk_seen;
+    running_status = status;
+
+    // the mover's requests wait in the hold buffer
+    /* verilator unroll_disable */
+    for (int i = 0; i < HOLD_DEPTH; i++) begin
+      held_keys.push_back(send(STREAM_MOVER, OP_RD, special_address(LANE_OPEN)));
+    end
+
+    // polls while the stream keeps going
+    while (status[1:0] == MOVE_RUNNING && cycle < after_walk + STREAM_AFTER) begin
+      reg_read(CSR_MOVE_STATUS, status);
+      if (status[1:0] == MOVE_RUNNING) begin
+        last_running   = ring_last_sent;
+        running_status = status;
+      end
+    end
+    while (cycle < after_walk + STREAM_AFTER) begin
+      @(posedge clk);
+    end
+    stream_on = 0;
+    while (stream_reading) begin
+      @(posedge clk);
+    end
+    finish_move(status);
+    if (status[1:0] != MOVE_DONE || status[31:20] != stoppers.size()) begin
+      fail($sformatf("move during a stream of back-invalidates: status %08h, expected done with %0d from the walk",
+                     status, stoppers.size()));
+    end
+
+    // Steps 5 to 7 take at most B + 4, 6 and 5 cycles. The margin of 8 covers
+    // the snapshot register, the release and a completion that waits a few
+    // cycles behind others at the fabric.
+    bound = back_invalidate_latency + 4 + 6 + 5 + 8;
+    $display("stream: walk ended between cycles %0d and %0d, move last seen running at %0d, %0d cycles later (bound %0d)",
+             walk_seen, after_walk, last_running, last_running - after_walk, bound);
+    if (last_running - after_walk > bound) begin
+      fail($sformatf("move still running %0d cycles after the walk, MOVE_STATUS %08h, under a stream of back-invalidates of domain %0d",
+                     last_running - after_walk, running_status, stream_domain));
+    end
+
+    // every request of the stream and of the mover as predicted
+    foreach (stream_owner_keys[i]) begin
+      wait_outcome(stream_owner_keys[i], outcome);
+      if (outcome.reason != OUTCOME_FORWARD || outcome.domain != stream_domain) begin
+        fail($sformatf("RDO %0d of the stream: outcome %0d domain %0d, expected a forward in %0d", i,
+                       outcome.reason, outcome.domain, stream_domain));
+      end
+    end
+    foreach (stream_reader_keys[i]) begin
+      wait_outcome(stream_reader_keys[i], outcome);
+      if (outcome.reason != OUTCOME_FORWARD || outcome.domain != reader_domain) begin
+        fail($sformatf("RDS %0d of the stream: outcome %0d domain %0d, expected a forward in %0d", i,
+                       outcome.reason, outcome.domain, reader_domain));
+      end
+    end
+    foreach (held_keys[i]) begin
+      wait_outcome(held_keys[i], outcome);
+      if (outcome.reason != OUTCOME_FORWARD || outcome.domain != 1) begin
+        fail($sformatf("held request %0d of the mover: outcome %0d domain %0d, expected a forward in 1", i,
+                       outcome.reason, outcome.domain));
+      end
+    end
+    wait_quiet();
+    stream_watching = 0;
+
+    // one back-invalidate for each RDS, and never a gap in the stream
+    gaps = 0;
+    foreach (stream_idle[i]) begin
+      if (stream_idle[i] >= walk_seen && stream_idle[i] < after_walk + STREAM_AFTER) begin
+        gaps++;
+      end
+    end
+    $display("stream: %0d RDO, %0d RDS, %0d back-invalidates of domain %0d, %0d cycles without one from %0d to %0d",
+             stream_owner_keys.size(), stream_reader_keys.size(), stream_bis, stream_domain, gaps, walk_seen,
+             after_walk + STREAM_AFTER);
+    if (stream_reader_keys.size() != stream_owner_keys.size() || stream_bis != stream_reader_keys.size()) begin
+      fail($sformatf("stream of %0d RDO and %0d RDS sent %0d back-invalidates to domain %0d", stream_owner_keys.size(),
+                     stream_reader_keys.size(), stream_bis, stream_domain));
+    end
+    if (gaps > 0) begin
+      fail($sformatf("the stream left %0d cycles without a busy back-invalidate of domain %0d", gaps, stream_domain));
+    end
+    snoop_check(SNP_QUERY, stream_lines[0], SNR_HIT_S, reader_domain, 1, 0, "line of the stream");
+    snoop_check(SNP_QUERY, stoppers[0], SNR_MISS, 0, 0, 0, "walked line of the old domain");
+    dirty_percent = saved_dirty;
+  endtask
+
   task automatic test_move();
     logic [31:0]  status;
     logic [127:0] row;
@@ -1334,6 +1600,9 @@
     end
     wait_quiet();
     snoop_expect(SNP_QUERY, line, SNR_MISS, "mover's flushed line");
+
+    // a stream of back-invalidates of the old domain after the walk
+    move_bi_stream();
 
     // a move under the workload (DR-4)
     snoop_mode   = SNOOP_QUARTER;
