@@ -41,6 +41,8 @@ route_te80_base    tracker 80        GDS         +109.6  0    +6.8   1         0
 route_te80_chains  tracker 80        GDS         +64.5   0    +7.9   1         0    58%          flow
 route_te80_margin  tracker 80        sign-off    +141.3  0    +3.5   —         0    58%          sign-off
 route_te80_missed  4811baa           ECO, GDS    +54.4   0    +5.0   1         0    58%          flow
+record_80          7867fc3           sign-off    +58.7   0    +2.1   1         0    57.5%        sign-off
+release            7f4f0eb           sign-off    +58.7   0    +2.1   1         0    57.5%        sign-off
 =================  ================  ==========  ======  ===  =====  ========  ===  ===========  =================
 
 The ECO runs start from the routed layout of the sign-off build. eco_pass is
@@ -52,6 +54,8 @@ The runs at 80 tracker entries go with the run records synth_tracker and
 hold_buffers. Their overflow is what global routing left on one gcell edge
 after its extra passes, which detailed routing resolved. route_te80_margin
 was judged by the timing and layout groups of the sign-off command alone.
+record_80 is the run with ``--record`` in a fresh clone, and release the
+release run, which rebuilt the same layout.
 
 The RTL took bug fixes between the routed runs, each one rebuilt by the
 content stamps from synthesis on, so slack moves from run to run by more
@@ -74,3 +78,5 @@ The runs that decided something have records of their own:
 - ``synth_tracker.rst``: tracker size set from the synthesized cell count,
   and placement at 80 entries.
 - ``hold_buffers.rst``: hold buffers by path class, cut at their cause.
+- ``release.rst``: release 1.0, sign-off and release run from a fresh clone,
+  with the ECO stage's repair of the routed residue.

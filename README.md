@@ -3,75 +3,112 @@
 `dap` splits the root ports and memory of a partitioned server I/O hub among up
 to 16 domains. Each root-port request is looked up in a device table and a
 domain address map, forwarded to the coherent fabric tagged with its domain,
-and held in a conflict tracker until its completion returns. Failing requests
-get a 32-bit reject. A 4-way, 256-set snoop filter answers the home agent's
-snoops, a move engine reassigns one device to another domain while traffic
-runs, and a 32-bit register ring on its own clock loads the tables. The block
-is one flat level in ASAP7 at an 800 MHz core clock, with seven SRAM macros and
-RVT and LVT cells only.
+and held in an 80-entry conflict tracker until its completion returns.
+Failing requests get a 32-bit reject. A 4-way, 256-set snoop filter answers
+the home agent's snoops, a move engine reassigns one device to another domain
+while traffic runs, and a 32-bit register ring on its own clock loads the
+tables. The block is one flat level in ASAP7 at an 800 MHz core clock, with
+seven SRAM macros and RVT and LVT cells only.
 
 ![Routed layout: table macros on the south edge, snoop-filter ways on the north edge](doc/images/dap_layout.png)
 
-The block is signed off: `make signoff` in a fresh clone of commit e982768,
-with an empty build folder, rebuilt it from RTL to GDS and gave
-`SIGNOFF PASS dap: 29 passed` (not applicable: frozen, antenna, rebuilt,
-levels, faults), and every own check passed. The record of that run is
-`runs/final_signoff.rst`. The RTL is frozen at commit 7194b3c.
+This is release 1.0 (`doc/release.rst`). The block is signed off: in a fresh
+clone of commit 7f4f0eb with an empty build folder, `make signoff`
+rebuilt it from RTL to GDS with the ECO stage in and gave `SIGNOFF PASS dap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
+every own check passed, `signoff run signoff/dap.toml --release` gave
+`SIGNOFF PASS dap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and `make handoff` built every view. The record of that run
+is `runs/release.rst`. The RTL is frozen at commit 4811baa. Nothing is
+pending in `signoff/pending`.
 
 ## Targets and measured results
 
-Every figure below comes from the sign-off run of commit e982768 named above,
-unless the row names another run.
+Every figure below comes from the release run of commit 7f4f0eb,
+unless the row names another source.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Lookups per 1,000 cycles, workload | at least 1,000 | 1,000 (0 retries, 0 victims) |
 | Snoop response latency, uncontended | at most 6 cycles | 5 |
-| Setup, every mode and corner | 800 MHz core, 200 MHz ring, 100 MHz shift | worst +77.8 ps (func, SS) |
-| Hold, every mode and corner | met, also at FF | worst +7.6 ps (FF, into a fakeram: estimate) |
+| Setup, every mode and corner | 800 MHz core, 200 MHz ring, 100 MHz shift | worst +58.7 ps (func, SS, snoop input) |
+| Hold, every mode and corner | met, also at FF | worst +2.1 ps (FF, into the device table's write data: estimate) |
 | Uncertainty, OCV | 40 ps setup, 8 ps hold, 5% | as specified in both SDC files |
 | Port budgets | snoop 810, root port 560, fabric 500, ring 2,000 ps | met (sdc, slack checks) |
-| Port registers against the mean clock arrival | within 30 ps | 15.3 ps (clk, SS) |
-| Clock-pin slew at TT | at most 60 ps | 45.9 ps (own check), 25.8 ps at register pins (sign-off) |
-| Static IR drop per rail at SS | at most 3% | 2.38% VSS, 1.72% VDD |
-| Outline | 2:1 at 54% starting utilization | 223.8 x 110.2 um core, 54.1% at the floorplan, 58.8% routed |
+| Port registers against the mean clock arrival | within 30 ps | 14.4 ps (clk, SS) |
+| Clock-path slew, every pin of the trees | at most 60 ps at every corner and mode | 58.5 ps at SS, 44.1 ps at TT (own check); 29.5 ps at register pins at TT (sign-off) |
+| Static IR drop per rail at SS | at most 3% | 2.23% VDD, 1.71% VSS |
+| Outline | 2:1 at 54% starting utilization | 229.4 x 116.6 um core, 54.0% at the floorplan, 57.5% routed |
 | Layers | signals M1 to M7, M8 and M9 power | met (routing check, floorplan check) |
-| SLVT instances | none | 0 in the netlists and the routed DEF |
-| RVT share of instances | at least 30% | 95.5% synthesized, 94.4% routed |
-| Instances | about 50,000 | 42,384 synthesized, 54,302 placed cells routed, at TRACKER_ENTRIES = 48 |
-| DRC, LVS | no class beyond a stock block's | 0 markers, LVS 7 of 7 |
+| SLVT instances | none | 0 in every netlist and the routed database |
+| RVT share of instances | at least 30% | 94.6% synthesized, 95.6% routed |
+| Instances | about 50,000 | 50,491 synthesized standard cells at TRACKER_ENTRIES = 80 |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS 7 of 7 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 |
 | Scan shift through every chain | all 9 chains | pass (own check on the final netlist) |
 | Control outputs known after reset | no X | pass (own four-state check) |
-| Protocol models | pass, each under five minutes | pass (`make model`, `models/README.rst`) |
+| Protocol models | pass, each under five minutes | pass (`make model`, run of commit 4811baa) |
 
 Flat timing across a hierarchy does not apply, because the block is flat.
+Power at SS on the workload is 58.9 mW, 50.2 mW of it in the macros.
+
+The size of the block is the synthesized count. The cells that the layout adds
+are implementation cells, counted beside it in the table below (release run,
+routed database).
+
+| Cells | Count |
+|---|---|
+| Synthesized standard cells | 50,491 (11,523 flops), and 7 macros |
+| Routed logic instances | 58,871 |
+| Hold buffers among them | 554 (7 of them from the ECO stage) |
+| Clock tree buffers and clock gate copies | 1,286 |
+| Repair buffers and resized logic (placement, repair, routing) | 6,635 |
+| Port buffers | 488 |
+| Taps, fill and decaps | 83,459 |
+
+## Closed and open
+
+Closed in this release: the tracker at 80 entries from the synthesized count,
+the hold buffers cut at their cause (from 4,667 to 554 at 80 entries, run
+record hold_buffers), the clock-path slew limit in both SDC files and the own
+check that fails at any corner, the ECO stage, the hand-off views with their
+checks, the threshold voltage report, the move-length analysis, and a review of
+the resized specification (RV-1 to RV-8 in the review table). Open are the
+weaknesses below. No target is missed.
 
 ## Known weaknesses
 
-These were found by probes, by the tests' authors or by reasoning, and are not
-hidden by any figure above.
+These were found by probes, by the tests' authors, by review or by reasoning,
+and are not hidden by any figure above.
 
 - The fakeram macros have typical timing views only, so slacks that end at a
-  macro (the worst hold path) are estimates with a 10% derate.
-- The SDC sets no `set_max_transition -clock_path`. One clock buffer input
-  reads 60.3 ps at SS, which no limit judges (the 60 ps limit binds at TT).
-- Two mutants survive: the filter's release-slot constant and the R0
-  device-present flag of the ingress.
-- The snoop compare against a back-invalidate allocated at the previous edge
-  is tested by a sweep of snoop arrivals around an eviction, since the exact
-  cycle cannot be placed from the ports. The DR-16 check was never seen to
-  fail.
-- The measured move length (1,349 cycles) is about twice the typical figure
-  derived in the specification; the difference is not analysed.
-- The move's drain waits for every RD, WR, RDS and RDO entry busy at its start,
-  of any device, so a fabric that holds one completion holds the move.
-- The ECO stage has repaired only a scratch copy of the routed layout against
-  tightened constraints (run record eco_trial). On the signed-off layout it
-  finds nothing to mend and passes the database through unchanged.
+  macro (the worst hold path, +2.1 ps) are estimates with a 10% derate, and
+  macro power, leakage and IR drop are estimates.
+- Hold at FF is thin: the sign-off extraction reads about 3 ps below the
+  flow's own, and the ECO stage repairs to 5 ps on the flow's extraction.
+- Clock-path slew at SS reaches 58.5 ps at a macro clock buffer's input, 1.5 ps
+  under the limit.
+- One mutant survives, the filter's release-slot constant
+  (`dap_snoop_filter.sv:642`). A dump of every output of every bench run was
+  identical with and without it, so it is taken to be equivalent, but no proof
+  finished.
 - The Liberty views' clock-to-output arcs carry no OCV derate, while their
   setup and hold arcs do (integration notes, Hand-off views).
+- Eight hold-buffer headers cover a little under half of a typical move of
+  about 1,100 cycles, so about ten of the moving device's requests per move
+  are retried. The bench's move phases are seen through 64-cycle polls.
+- Under a snoop every cycle the walk wins about one slot in eight, not four,
+  because an earned slot waits four slots and no second one is earned meanwhile.
+- The move's drain waits for every RD, WR, RDS and RDO entry busy at its start,
+  of any device, so a fabric that holds one completion holds the move.
+- The RTL's assertions are enabled by a register without reset, so a random
+  start with some simulator seeds turns them on before reset; the bench's
+  random-start run uses a seed that passes.
+- 144 registers and 4 hold buffers end up LVT, where the specification plans
+  RVT for registers and hold padding (threshold voltage report).
+- The snoop compare against a back-invalidate allocated at the previous edge
+  is tested by a sweep of snoop arrivals around an eviction. The DR-16 check
+  was never seen to fail.
+- The protocol models are cut down (`models/README.rst`).
 
 ## Tools
 
@@ -92,6 +129,7 @@ versions and steps. Everything that names those four tools lives in `tools/`.
 | `make signoff` | Rebuilds to GDS, runs the sign-off command and the own checks |
 | `make final` | Layout through detailed routing, the ECO stage, fill and the GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC per mode in `build/dap/handoff/`, with the LEF and SDC checks and the port timing table |
+| `make vt-split` | Tables of the threshold voltage report from the netlists, the routed layout and the sign-off power |
 | `make model` | The protocol models (outside CI) |
 | `make docs` | Builds every document |
 
@@ -107,8 +145,8 @@ Results go to `build/`, which a checkout may link to a cache folder.
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | Set-up and one script per layout stage, settings by stage |
 | `tools/` | Tool-specific recipes, hooks, synthesis script and tool notes |
-| `scripts/` | Own checks: floorplan, threshold mix, clock slew and skew, scan shift, reset, hand-off LEF and SDC; port timing table |
+| `scripts/` | Own checks: floorplan, threshold mix, clock slew and skew, scan shift, reset, hand-off LEF and SDC; port timing table and threshold voltage report tables |
 | `signoff/` | Sign-off configuration and the locked limits |
-| `doc/` | Specification, interface, review table, integration notes |
+| `doc/` | Specification, interface, review table, integration notes, threshold voltage report |
 | `runs/` | Table of runs, a record of each run that decided something, recorded figures |
 | `tests/cases/` | Bad inputs that each own check must reject |
