@@ -52,9 +52,9 @@ DR-3   The round trip was counted inside the     Serious   The round trip is cou
 
 DR-4   A moving device filled the hold buffer    Serious   Requests beyond the hold buffer are       Bench run move, under the
        in a few hundred cycles, and its next               rejected RETRY and counted, the walk      workload. The other devices
-       request blocked the in-order ingress of             holds at most 12 back-invalidate          ran at 912 lookups per kcycle
-       all 16 domains for the whole walk.                  entries, and the move's length is         during the move, with 61
-                                                           derived.                                  retries.
+       request blocked the in-order ingress of             holds at most 12 back-invalidate          ran at 908 lookups per kcycle
+       all 16 domains for the whole walk.                  entries, and the move's length is         during the move, with 80
+                                                           derived.                                  retries, at 80 entries.
 
 DR-5   Device a held X in S, device b of the     Serious   Rules F1 and F2, updates applied at       Message model, two devices of
        same domain sent RDO X, and the entry               completion, and a sharer count that       one domain. Bench run

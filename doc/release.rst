@@ -78,6 +78,6 @@ weaknesses below, which the README also lists.
 - The move's drain waits for every busy RD, WR, RDS and RDO entry of any
   device.
 - The RTL's assertions are enabled by a register without reset.
-- 144 registers and 4 hold buffers are LVT, where the specification plans
-  RVT (threshold voltage report).
+- The tree builder's 788 copies of clock gates are LVT and give most of the
+  LVT leakage (threshold voltage report). Copies in RVT were not tried.
 - The protocol models are cut down (dap protocol models, section 5).

@@ -504,15 +504,19 @@ Clocking, scan and threshold voltage
 clk enters at the centre of the south edge. Every group of registers that
 loads on an enable sits behind a clock gate, whose enable includes the
 synchronous reset so that reset reaches gated registers. A gate drives about
-8 flops at ICGx1, or a stronger gate drives a buffered subtree, so that
-clock-pin slew stays under 60 ps at the typical corner. The SRAM clock pins
-hang on the register tree. Registers at ports must sit within 30 ps of the
-mean clock arrival.
+8 flops at ICGx1, or a stronger gate drives a buffered subtree. Both SDC
+files limit the slew of every clock network pin to 60 ps at every corner
+(set_max_transition -clock_path), and the tree is built to it at SS. The
+SRAM clock pins hang on the register tree. Registers at ports must sit
+within 30 ps of the mean clock arrival.
 
 Full scan uses SDFH flops, which have only a QN output. There are 8 chains on
 clk (scan_in[7:0], scan_out[7:0]) and one on ring_clk (scan_in[8],
-scan_out[8]), each stitched by location after the first placement. No chain
-mixes clocks, and no chain ends on a synchronizer's first stage. In shift
+scan_out[8]), each stitched by location after the first placement and
+stitched again once the clock tree is built, so that a chain passes through
+the flops of one clock net at a time and its shift paths see no skew between
+leaf nets. No chain mixes clocks, and no chain ends on a synchronizer's
+first stage. In shift
 both clocks run at 100 MHz and scan_en drives the test enable of every
 clock gate. The reset synchronizers have no test-mode bypass. test_mode
 holds the macros' chip enable and write enable low, so that capture never
@@ -520,8 +524,11 @@ writes the tables or the filter.
 
 The library set is built from the kit's RVT and LVT views only, so no SLVT
 or SRAM-threshold cell can be chosen, and a don't-use list bars them again.
-Registers, clock buffers and hold buffers are RVT, and LVT serves the
-critical paths. RVT cells make up at least 30% of instances.
+Clock buffers are RVT, and hold padding is inserted in RVT cells. Synthesis
+and timing repair choose LVT where timing needs it, a later repair may
+resize a hold buffer into LVT, and the tree builder may copy a clock gate in
+LVT. RVT cells make up at least 30% of instances. The threshold voltage
+report gives the counts of each kind and where LVT is used.
 
 Power grid and IR budget
 ========================

@@ -184,12 +184,11 @@ Most LVT cells do not sit on critical paths. The 788 LVT clock gates are
 and their enable slack is at least 111.1 ps. The 156 LVT cells of
 ``u_ring_node`` lie on ring clock paths with at least 1,065 ps of slack.
 
-The routed build does not keep every rule of the specification, section
-Clocking, scan and threshold voltage, which has registers, clock buffers
-and hold buffers on RVT. The clock buffers are all RVT. However, 144
-registers are LVT, 125 of them in ``u_ring_cdc``, and so are four hold
-buffers (BUFx2) on the write data of the table macros. The hold repair
-cannot choose LVT buffers, so those four were changed by a later step.
+The clock buffers are all RVT, as the specification, section Clocking, scan
+and threshold voltage, requires. 144 registers are LVT, 125 of them in
+``u_ring_cdc``, and so are four hold buffers (BUFx2) on the write data of
+the table macros. The hold repair cannot choose LVT buffers, so those four
+were resized by a later repair, one of them by the ECO stage's slew repair.
 
 Leakage
 =======

@@ -103,8 +103,9 @@ and are not hidden by any figure above.
 - The RTL's assertions are enabled by a register without reset, so a random
   start with some simulator seeds turns them on before reset; the bench's
   random-start run uses a seed that passes.
-- 144 registers and 4 hold buffers end up LVT, where the specification plans
-  RVT for registers and hold padding (threshold voltage report).
+- The tree builder's 788 copies of clock gates are LVT and give 31.8 of the
+  44.9 uW of LVT leakage at SS (threshold voltage report). Copies in RVT were
+  not tried.
 - The snoop compare against a back-invalidate allocated at the previous edge
   is tested by a sweep of snoop arrivals around an eviction. The DR-16 check
   was never seen to fail.
