@@ -131,6 +131,7 @@ versions and steps. Everything that names those four tools lives in `tools/`.
 | `make final` | Layout through detailed routing, the ECO stage, fill and the GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC per mode in `build/dap/handoff/`, with the LEF and SDC checks and the port timing table |
 | `make vt-split` | Tables of the threshold voltage report from the netlists, the routed layout and the sign-off power |
+| `make readme-picture` | Redraws `doc/images/dap_layout.png` from the final DEF |
 | `make model` | The protocol models (outside CI) |
 | `make docs` | Builds every document |
 
