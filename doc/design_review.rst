@@ -123,14 +123,15 @@ DR-18  Setting TRACKER_ENTRIES from the cell     Minor     None. The parameter s
 
 DR-19  M6 and M8 both run east-west, so no via   Minor     M7 straps join them, with cut pitches     Power grid and static IR
        joined them.                                        that the rules accept.                    checks of sign-off: pass,
-                                                                                                     2.38% on VSS.
+                                                                                                     2.23% on VDD.
 
 DR-20  SLVT was kept out only by don't-use       Minor     The library set holds RVT and LVT views   Vt report in CI, on the
        lists, which the platform overwrites.               only.                                     synthesized netlist and the
                                                                                                      placed DEF.
 
 DR-21  One ICGx1 cannot drive a 45-flop tracker  Minor     About 8 flops per gate, or a stronger     Clock-slew check on the final
-       entry within the clock-slew limit.                  gate with a buffered subtree.             layout: 45.9 ps at TT.
+       entry within the clock-slew limit.                  gate with a buffered subtree.             layout: 44.1 ps at TT, 58.5 ps
+                                                                                                     at SS.
 
 DR-22  The core-size arithmetic was wrong,       Minor     The core is sized from the synthesized    Floorplan check in CI.
        although the outline held.                          area with scan flops, and the routed

@@ -140,7 +140,7 @@ Load at SS, 0.63 V                     Power        Current
 Table macro, 256x128, each of 3        6 mW         9.5 mA
 Filter macro, 256x64, each of 4        4 mW         6.3 mA
 Seven macros                           34 mW        54 mA
-Whole block, workload activity         57.4 mW      91 mA
+Whole block, workload activity         58.9 mW      94 mA
 =====================================  ===========  ================
 
 The block's share of the static IR-drop limit is 3% (19 mV) on each rail,

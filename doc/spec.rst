@@ -556,9 +556,9 @@ arrays between the upper straps use cut pitches that the rules accept
 The static drop budget is 3% of 0.63 V, 19 mV, on each rail at the slow
 corner, measured from the block's M9 pins. At that corner each 256x128 macro
 takes 6 mW (9.5 mA) and each 256x64 macro 4 mW (6.3 mA), 34 mW for the
-seven. With the workload run's activity the whole block takes 57.4 mW at SS,
-50.1 mW of it in the macros, and the static drop is 2.38% on VSS and 1.72%
-on VDD in the signed-off layout.
+seven. With the workload run's activity the whole block takes 58.9 mW at SS,
+50.2 mW of it in the macros, and the static drop is 2.23% on VDD and 1.71%
+on VSS in the layout of the release run.
 
 Derivations
 ===========
