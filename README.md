@@ -88,9 +88,10 @@ and are not hidden by any figure above.
 - Clock-path slew at SS reaches 58.5 ps at a macro clock buffer's input, 1.5 ps
   under the limit.
 - One mutant survives, the filter's release-slot constant
-  (`dap_snoop_filter.sv:642`). A dump of every output of every bench run was
-  identical with and without it, so it is taken to be equivalent, but no proof
-  finished.
+  (`dap_snoop_filter.sv:642`), which marks a snoop's slot as a release. Every
+  reader of that flag is gated by an update slot, and a dump of every output
+  of every bench run was identical with and without it, so it is taken to be
+  equivalent, but no proof finished.
 - The Liberty views' clock-to-output arcs carry no OCV derate, while their
   setup and hold arcs do (integration notes, Hand-off views).
 - Eight hold-buffer headers cover a little under half of a typical move of
