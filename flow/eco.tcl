@@ -64,7 +64,8 @@ proc check_figures {} {
     foreach scene $scenes {
         set object [sta::find_scene $scene]
         foreach side {max min} {
-            set ends [find_timing_paths -path_delay $side -scenes $object -slack_max 0 \
+            set aim [expr {$side eq "min" ? $::eco_hold_margin : 0}]
+            set ends [find_timing_paths -path_delay $side -scenes $object -slack_max $aim \
                           -group_path_count 1000000 -endpoint_path_count 1]
             set names [lsort -unique [lmap end $ends { get_full_name [$end pin] }]]
             dict set figures $scene $side [list \
@@ -147,7 +148,8 @@ proc write_report {verdict before after changes} {
     puts $out "ECO of $source into $build_dir/$target.odb"
     puts $out "Result: $verdict"
     puts $out ""
-    puts $out "Checks in ps (capacitance in fF), with the ends or pins that fail"
+    puts $out "Checks in ps (capacitance in fF), with the pins that fail and the ends under"
+    puts $out "0 ps of setup or $::eco_hold_margin ps of hold"
     set head [format "  %-18s" check]
     set sets [expr {[dict size $after] ? {before after} : {read}}]
     foreach name $sets { append head [format " %9s %9s %6s" "worst" "total" "fail"] }

@@ -199,8 +199,11 @@ foreach vt {R L} {
 # ECO
 # ----------------------------------------------------------------------------
 
-# Repair aims on extracted wires, smaller than the flow's. This extraction
-# read hold 1 to 3 ps above sign-off's at FF, on the layouts of commits
-# e982768 and 7867fc3, and setup about 17 ps below it at SS on the first.
+# Repair aims on extracted wires. Every hold end under the hold aim is
+# padded to it, not only those below zero. This extraction read hold up to
+# 3.5 ps above sign-off's at the table macros' write data (commit 7867fc3),
+# and the chip's flat timing can read hold inside the block a few ps worse
+# than the block alone, so 8 ps leaves about 5 ps at sign-off for the chip.
+# Setup read about 17 ps below sign-off's (commit e982768).
 set eco_setup_margin  5
-set eco_hold_margin   5
+set eco_hold_margin   8
