@@ -10,7 +10,7 @@ Release
 
 Release 1.0 is the block ``dap`` at 80 tracker entries, as it is handed to
 chip integration. Its figures come from the release run of commit
-7f4f0eb: ``make signoff`` in a fresh clone with an empty build
+2c311e3: ``make signoff`` in a fresh clone with an empty build
 folder, then ``signoff run signoff/dap.toml --release`` and ``make handoff``
 in the same clone. The run record is ``runs/release.rst``. The RTL is frozen
 at commit 4811baa.
@@ -63,11 +63,11 @@ Open items
 Nothing is pending in ``signoff/pending``. The release leaves open the
 weaknesses below, which the README also lists.
 
-- The fakeram macros have typical views only, so the worst hold path (+2.1 ps
+- The fakeram macros have typical views only, so the worst hold path (+4.9 ps
   at FF, into a table macro's write data), macro power and IR drop are
   estimates.
-- Hold at FF and clock-path slew at SS (58.5 ps at a macro clock buffer's
-  input, against 60 ps) have little margin.
+- Clock-path slew at SS (58.5 ps at a macro clock buffer's input, against
+  60 ps) has little margin.
 - One mutant survives, the filter's release-slot constant. It left every
   output of every bench run unchanged, and no proof of its equivalence
   finished.

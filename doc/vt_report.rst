@@ -41,8 +41,9 @@ master.
 SLVT instances
 ==============
 
-No netlist of the sign-off run of commit 7867fc3, holds an SLVT or SRAM-threshold instance, and neither do its routed DEF
-and routed database, as the table shows. The counts include fill, taps and
+No netlist of the release run of commit 2c311e3 holds an SLVT or
+SRAM-threshold instance, and neither do its routed DEF and routed database,
+as the table shows. The counts include fill, taps and
 decaps. The routed database is read in the timing session of section 4.
 
 ============================  ==============  ====  ==============
@@ -50,25 +51,25 @@ Source                        Standard cells  SLVT  SRAM threshold
 ============================  ==============  ====  ==============
 synthesized                           50,491     0               0
 placed                                60,949     0               0
-routed                               142,330     0               0
-routed DEF                           142,330     0               0
-routed database (SS session)         142,330     0               0
+routed                               142,369     0               0
+routed DEF                           142,369     0               0
+routed database (SS session)         142,369     0               0
 ============================  ==============  ====  ==============
 
 RVT and LVT shares
 ==================
 
-The logic instances of the sign-off run of commit 7867fc3, divide as follows. RVT is at least 93.9% at every stage, against the
-floor of 30%.
+The logic instances of the release run of commit 2c311e3 divide as follows.
+RVT is at least 93.9% at every stage, against the floor of 30%.
 
 ============================  ===========  ======  =====  =====  =====  =====
 Source                        Logic cells  RVT     LVT    RVT %  LVT %  Floor
 ============================  ===========  ======  =====  =====  =====  =====
 synthesized                        50,491  47,777  2,714   94.6    5.4    met
 placed                             56,918  53,466  3,452   93.9    6.1    met
-routed                             58,871  56,260  2,611   95.6    4.4    met
-routed DEF                         58,871  56,260  2,611   95.6    4.4    met
-routed database (SS session)       58,871  56,260  2,611   95.6    4.4    met
+routed                             58,900  56,289  2,611   95.6    4.4    met
+routed DEF                         58,900  56,289  2,611   95.6    4.4    met
+routed database (SS session)       58,900  56,289  2,611   95.6    4.4    met
 ============================  ===========  ======  =====  =====  =====  =====
 
 By cell area the same build gives the shares below, in um2. After synthesis
@@ -81,9 +82,9 @@ Source                        Logic area  RVT area  LVT area  RVT %  LVT %
 ============================  ==========  ========  ========  =====  =====
 synthesized                      6,581.8   6,371.6     210.2   96.8    3.2
 placed                           7,913.4   7,593.8     319.7   96.0    4.0
-routed                           8,373.3   7,948.1     425.2   94.9    5.1
-routed DEF                       8,373.3   7,948.1     425.2   94.9    5.1
-routed database (SS session)     8,373.3   7,948.1     425.2   94.9    5.1
+routed                           8,375.0   7,949.8     425.2   94.9    5.1
+routed DEF                       8,375.0   7,949.8     425.2   94.9    5.1
+routed database (SS session)     8,375.0   7,949.8     425.2   94.9    5.1
 ============================  ==========  ========  ========  =====  =====
 
 The LVT cells of each netlist of that build are of the kinds below.
@@ -105,9 +106,9 @@ routed database (SS session)        144          788      170        324  1,185 
 Use of LVT cells
 ================
 
-A timing session reads the routed database of the sign-off run of commit
-7867fc3, with its extracted parasitics at SS, in the
-functional mode with propagated clocks. Its worst setup slack is 54.4 ps.
+A timing session reads the routed database of the release run of commit
+2c311e3, with its extracted parasitics at SS, in the functional mode with
+propagated clocks. Its worst setup slack is 54.4 ps.
 For every logic cell it takes the least setup slack over the pins off the
 clock network, and for every LVT cell it finds the start and end of the
 worst path through that pin.
@@ -129,7 +130,7 @@ port paths, critical             1      0.0       0.1            0.0            
 port paths, other              136      5.2       8.4            0.5            0           162.7
 clock gates                    788     30.2     233.3           31.8            0           111.1
 clock buffers and inverters      0      0.0       0.0            0.0            0               -
-hold padding                     4      0.2       0.3            0.0            4           816.8
+hold padding                     4      0.2       0.3            0.0            4           824.0
 tie cells                       11      0.4       0.5            0.0            0               -
 untimed in functional mode       0      0.0       0.0            0.0            0               -
 all LVT logic                2,611    100.0     425.2           44.9          167            54.4
@@ -144,8 +145,8 @@ Slack ps       RVT     LVT    LVT %
 =============  ======  =====  =====
 below 125         176    133   43.0
 125 to 250     14,685  1,167    7.4
-250 to 500     27,069    977    3.5
-500 and above  12,623    323    2.5
+250 to 500     27,074    977    3.5
+500 and above  12,647    323    2.5
 untimed         1,707     11    0.6
 =============  ======  =====  =====
 
@@ -164,7 +165,7 @@ u_lookup             287           18          0    269         0           133.
 u_reassign           234            2          0    232        82           104.9
 u_csr                167           27          0    140         0           131.7
 u_ring_node          156           18          0    138         0         1,065.0
-u_ring_cdc           155           20        125     10         0           172.0
+u_ring_cdc           155           20        125     10         0           171.9
 u_egress              81            0          3     78         0           182.6
 u_snoop_port          75           14          1     60         1            54.4
 u_ingress             37           20          0     17         0           175.5
@@ -197,17 +198,17 @@ Leakage is summed by threshold from three sources. The sign-off column is
 the per-instance power of the sign-off power run on the same layout, which
 read the SS libraries and the SS parasitics with the activity of the
 workload run. The own columns come from the timing sessions at SS and
-TT on the routed database of the sign-off run of commit 7867fc3, with the default activity of the session. The table gives
-cells and leakage in uW.
+TT on the routed database of the release run of commit 2c311e3, with the
+default activity of the session. The table gives cells and leakage in uW.
 
 ==================  =================  ==============  ============  =========  ============  =========
 Cells               SS sign-off cells  SS sign-off uW  SS own cells  SS own uW  TT own cells  TT own uW
 ==================  =================  ==============  ============  =========  ============  =========
-RVT logic                      56,260            83.9        56,260       80.5        56,260        5.9
+RVT logic                      56,289            84.0        56,289       80.5        56,289        5.9
 LVT logic                       2,611            45.7         2,611       44.9         2,611        4.5
-fill, taps, decaps             83,459             0.0        83,459        0.0        83,459        0.0
+fill, taps, decaps             83,469             0.0        83,469        0.0        83,469        0.0
 SRAM macros                         7           902.3             7      902.3             7      902.3
-total                         142,337         1,032.0       142,337    1,027.7       142,337      912.7
+total                         142,376         1,032.0       142,376    1,027.7       142,376      912.7
 ==================  =================  ==============  ============  =========  ============  =========
 
 On average an LVT cell leaks 9 to 16 times as much as an RVT cell, as the
@@ -236,7 +237,7 @@ and TT on the routed database for the leakage and worst path of every cell.
 The worst slack of 54.4 ps is printed by that session. The paths named in
 section 4 were read by hand from its cell report. ``make signoff`` runs
 ``make vt-split`` among the project's own checks, so the release run
-regenerated the tables on a layout identical to that of commit 7867fc3.
+regenerated them.
 
 The steps run for this report are listed below.
 

@@ -109,7 +109,10 @@ Routed logic instances            62,647    --        58,555    58,871
 
 Slack is in ps. Sign-off judged the layout of route_te80_missed, rebuilt
 unchanged in a fresh clone of commit 7867fc3, at +58.7 ps of setup (SS) and
-+2.1 ps of hold (FF), 2.9 ps below the flow's own hold figure. In
++2.1 ps of hold (FF), 2.9 ps below the flow's own hold figure. The ECO stage
+then got a hold aim of 8 ps on its extraction, which padded 27 more ends
+with 36 buffers and left +4.9 ps at sign-off in the release run (run record
+release), with 583 hold buffers in all. In
 route_te80_missed the ECO stage found one hold end at
 -1.7 ps (FF) and one slew pin 2.7 ps over its limit on the extracted wires,
 and mended both with seven HB1xp67 buffers and one resized cell, 15 nets

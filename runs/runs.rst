@@ -41,8 +41,9 @@ route_te80_base    tracker 80        GDS         +109.6  0    +6.8   1         0
 route_te80_chains  tracker 80        GDS         +64.5   0    +7.9   1         0    58%          flow
 route_te80_margin  tracker 80        sign-off    +141.3  0    +3.5   —         0    58%          sign-off
 route_te80_missed  4811baa           ECO, GDS    +54.4   0    +5.0   1         0    58%          flow
-record_80          7867fc3           sign-off    +58.7   0    +2.1   1         0    57.5%        sign-off
-release            7f4f0eb           sign-off    +58.7   0    +2.1   1         0    57.5%        sign-off
+record_80          7867fc3           sign-off    +58.7   0    +2.1   1         0    58.0%        sign-off
+release_first      7f4f0eb           sign-off    +58.7   0    +2.1   1         0    58.0%        sign-off
+release            2c311e3           sign-off    +57.3   0    +4.9   1         0    58.0%        sign-off
 =================  ================  ==========  ======  ===  =====  ========  ===  ===========  =================
 
 The ECO runs start from the routed layout of the sign-off build. eco_pass is
@@ -54,8 +55,9 @@ The runs at 80 tracker entries go with the run records synth_tracker and
 hold_buffers. Their overflow is what global routing left on one gcell edge
 after its extra passes, which detailed routing resolved. route_te80_margin
 was judged by the timing and layout groups of the sign-off command alone.
-record_80 is the run with ``--record`` in a fresh clone, and release the
-release run, which rebuilt the same layout.
+record_80 is the run with ``--record`` in a fresh clone and release_first
+the first release run, which rebuilt the same layout. release is the
+release run after the ECO stage was given its 8 ps hold aim.
 
 The RTL took bug fixes between the routed runs, each one rebuilt by the
 content stamps from synthesis on, so slack moves from run to run by more

@@ -13,7 +13,7 @@ seven SRAM macros and RVT and LVT cells only.
 ![Routed layout: table macros on the south edge, snoop-filter ways on the north edge](doc/images/dap_layout.png)
 
 This is release 1.0 (`doc/release.rst`). The block is signed off: in a fresh
-clone of commit 7f4f0eb with an empty build folder, `make signoff`
+clone of commit 2c311e3 with an empty build folder, `make signoff`
 rebuilt it from RTL to GDS with the ECO stage in and gave `SIGNOFF PASS dap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
 every own check passed, `signoff run signoff/dap.toml --release` gave
 `SIGNOFF PASS dap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and `make handoff` built every view. The record of that run
@@ -22,27 +22,27 @@ pending in `signoff/pending`.
 
 ## Targets and measured results
 
-Every figure below comes from the release run of commit 7f4f0eb,
+Every figure below comes from the release run of commit 2c311e3,
 unless the row names another source.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Lookups per 1,000 cycles, workload | at least 1,000 | 1,000 (0 retries, 0 victims) |
 | Snoop response latency, uncontended | at most 6 cycles | 5 |
-| Setup, every mode and corner | 800 MHz core, 200 MHz ring, 100 MHz shift | worst +58.7 ps (func, SS, snoop input) |
-| Hold, every mode and corner | met, also at FF | worst +2.1 ps (FF, into the device table's write data: estimate) |
+| Setup, every mode and corner | 800 MHz core, 200 MHz ring, 100 MHz shift | worst +57.3 ps (func, SS, snoop input) |
+| Hold, every mode and corner | met, also at FF | worst +4.9 ps (FF, into the read-mask table's write data: estimate) |
 | Uncertainty, OCV | 40 ps setup, 8 ps hold, 5% | as specified in both SDC files |
 | Port budgets | snoop 810, root port 560, fabric 500, ring 2,000 ps | met (sdc, slack checks) |
 | Port registers against the mean clock arrival | within 30 ps | 14.4 ps (clk, SS) |
 | Clock-path slew, every pin of the trees | at most 60 ps at every corner and mode | 58.5 ps at SS, 44.1 ps at TT (own check); 29.5 ps at register pins at TT (sign-off) |
 | Static IR drop per rail at SS | at most 3% | 2.23% VDD, 1.71% VSS |
-| Outline | 2:1 at 54% starting utilization | 229.4 x 116.6 um core, 54.0% at the floorplan, 57.5% routed |
+| Outline | 2:1 at 54% starting utilization | 229.4 x 116.6 um core, 54.0% at the floorplan, 58.0% routed |
 | Layers | signals M1 to M7, M8 and M9 power | met (routing check, floorplan check) |
 | SLVT instances | none | 0 in every netlist and the routed database |
 | RVT share of instances | at least 30% | 94.6% synthesized, 95.6% routed |
 | Instances | about 50,000 | 50,491 synthesized standard cells at TRACKER_ENTRIES = 80 |
 | DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS 7 of 7 |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches |
+| Coverage | 90% of lines and branches | 99.5% lines, 99.0% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 |
 | Scan shift through every chain | all 9 chains | pass (own check on the final netlist) |
 | Control outputs known after reset | no X | pass (own four-state check) |
@@ -58,18 +58,19 @@ routed database).
 | Cells | Count |
 |---|---|
 | Synthesized standard cells | 50,491 (11,523 flops), and 7 macros |
-| Routed logic instances | 58,871 |
-| Hold buffers among them | 554 (7 of them from the ECO stage) |
+| Routed logic instances | 58,900 |
+| Hold buffers among them | 583 (36 of them from the ECO stage) |
 | Clock tree buffers and clock gate copies | 1,286 |
 | Repair buffers and resized logic (placement, repair, routing) | 6,635 |
 | Port buffers | 488 |
-| Taps, fill and decaps | 83,459 |
+| Taps, fill and decaps | 83,469 |
 
 ## Closed and open
 
 Closed in this release: the tracker at 80 entries from the synthesized count,
-the hold buffers cut at their cause (from 4,667 to 554 at 80 entries, run
-record hold_buffers), the clock-path slew limit in both SDC files and the own
+the hold buffers cut at their cause (from 4,667 to 547 in the flow at 80
+entries, run record hold_buffers, and 36 that the ECO stage adds to keep 8 ps
+in hand), the clock-path slew limit in both SDC files and the own
 check that fails at any corner, the ECO stage, the hand-off views with their
 checks, the threshold voltage report, the move-length analysis, and a review of
 the resized specification (RV-1 to RV-8 in the review table). Open are the
@@ -81,10 +82,11 @@ These were found by probes, by the tests' authors, by review or by reasoning,
 and are not hidden by any figure above.
 
 - The fakeram macros have typical timing views only, so slacks that end at a
-  macro (the worst hold path, +2.1 ps) are estimates with a 10% derate, and
+  macro (the worst hold path, +4.9 ps) are estimates with a 10% derate, and
   macro power, leakage and IR drop are estimates.
-- Hold at FF is thin: the sign-off extraction reads about 3 ps below the
-  flow's own, and the ECO stage repairs to 5 ps on the flow's extraction.
+- Sign-off's extraction reads hold up to 3.5 ps below the flow's own. The ECO
+  stage pads every hold end under 8 ps on the flow's extraction, which left
+  +4.9 ps at sign-off for the chip's flat timing.
 - Clock-path slew at SS reaches 58.5 ps at a macro clock buffer's input, 1.5 ps
   under the limit.
 - One mutant survives, the filter's release-slot constant
