@@ -447,6 +447,47 @@ clean:
 	rm -rf $(BUILD) $(STAMPS)
 
 # ----------------------------------------------------------------------------
+# Release 1.1: patched sources and their synthesis
+# ----------------------------------------------------------------------------
+
+# The released RTL and testbench stay as they are. Release 1.1 applies the
+# patches in eco/ to a copy of both, and its layout starts from the routed
+# database of release 1.0.
+ECO         := build/eco
+ECO_SRC     := $(ECO)/src
+ECO_BUILD   := $(ECO)/$(DESIGN)
+ECO_STAMPS  := $(ECO)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-sources eco-synth
+
+eco-sources: $(ECO_SRC)/patched
+
+$(ECO_STAMPS)/sources.sha: $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv) $(ECO_PATCHES) FORCE
+	$(hash_inputs)
+
+$(ECO_SRC)/patched: $(ECO_STAMPS)/sources.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_RTL): $(ECO_SRC)/patched ;
+
+eco-synth: $(ECO_BUILD)/synth/$(DESIGN).v
+
+$(ECO_STAMPS)/synth.sha: $(ECO_RTL) tools/synth.tcl flow/settings.tcl constraints/dap_func.sdc $(KIT)/kit.done FORCE
+	$(hash_inputs)
+
+$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_STAMPS)/synth.sha
+	@mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
+	printf '%s\n' $(ECO_RTL) > $(ECO_BUILD)/synth/files.f
+	$(call synth_run,$(ECO_BUILD)/synth/files.f,$(ECO_BUILD)/synth,$(ECO_BUILD)/logs/synth.log)
+
+# ----------------------------------------------------------------------------
 # Documents
 # ----------------------------------------------------------------------------
 

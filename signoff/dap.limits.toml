@@ -108,3 +108,9 @@ min    = 1000
 [[goal]]
 figure = "bench_snoop_latency_cycles"
 max    = 6
+
+# Outline at RTL freeze: 2:1 core at 54% starting utilization, with its
+# 2.16 um margin (233.712 by 120.960 um die)
+[[goal]]
+figure = "die_area_um2"
+max    = 28270

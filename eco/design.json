@@ -1,0 +1,99 @@
+{
+  "top": "dap",
+  "files": [
+    "build/eco/src/rtl/dap_pkg.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/sync_2ff.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/sram_256x128.sv",
+    "build/eco/src/rtl/sram_256x64.sv",
+    "build/eco/src/rtl/secded_encode.sv",
+    "build/eco/src/rtl/secded_decode.sv",
+    "build/eco/src/rtl/dap_ingress.sv",
+    "build/eco/src/rtl/dap_lookup.sv",
+    "build/eco/src/rtl/dap_tracker.sv",
+    "build/eco/src/rtl/dap_egress.sv",
+    "build/eco/src/rtl/dap_reassign.sv",
+    "build/eco/src/rtl/dap_snoop_port.sv",
+    "build/eco/src/rtl/dap_snoop_filter_queue.sv",
+    "build/eco/src/rtl/dap_snoop_filter_write_queue.sv",
+    "build/eco/src/rtl/dap_snoop_filter.sv",
+    "build/eco/src/rtl/dap_csr.sv",
+    "build/eco/src/rtl/dap_ring_node.sv",
+    "build/eco/src/rtl/dap_ring_cdc.sv",
+    "build/eco/src/rtl/dap.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dap_tb",
+    "files": [
+      "build/eco/src/tb/dap_model.sv",
+      "build/eco/src/tb/dap_tb.sv"
+    ],
+    "inc": [
+      "build/eco/src/tb"
+    ],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=snoop_latency",
+      "+test=permissions",
+      "+test=conflicts",
+      "+test=filter",
+      "+test=move",
+      "+test=snoop_storm",
+      "+test=errors",
+      "+test=stalls",
+      "+test=resets",
+      "+test=resets +seed=2 +verilator+rand+reset+2",
+      "+test=ring_resets"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco/src/tb/dap_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/dap_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
