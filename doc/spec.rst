@@ -238,7 +238,11 @@ b. A write, when the write queue is full.
 c. An earned slot that is due. The flush walk earns one slot in four while
    it runs, and the update queues earn one in eight while either holds an
    update. An earned slot is spent on the next slot that no snoop needs, or
-   is taken from a snoop once it has waited four slots.
+   is taken from a snoop once it has waited four slots. The walk goes on
+   earning while its earned slot waits and keeps up to two, so under a
+   snoop every cycle it takes one slot in four. Release 1.0 earned no
+   second walk slot while one waited, which left the walk one slot in eight
+   there.
 d. A waiting snoop.
 e. A pending write.
 f. A ring access to a way.
@@ -487,7 +491,8 @@ taller than the core, the two clusters must stand apart in x. With the
 2.16 um keep-out, back-to-back macros stand 4.32 um apart. The west cluster
 then takes 86.5 um from the west core edge and the east cluster 116.2 um
 from the east core edge, so the core must be at least 217.7 um wide to keep
-a 15 um channel between them. The core as built is 223.8 um wide.
+a 15 um channel between them. The core as built is 229.392 um wide, which
+leaves a channel of about 26.7 um.
 
 The header band above the tables carries the request from west to east on
 M4 and M6. Signals may cross the macros on M5 to M7, since the fakeram
@@ -655,9 +660,7 @@ Step                             Bound                   Worst        Typical
 3 Tracker drain                  R + 3                   83           83
 4 Wait for queued allocations    8 per update, plus      212          2
                                  B + 4 for an entry
-4 Walk, slot bound               8 x 256 under a snoop   2,048        1,024
-                                 every cycle, 4 x 256
-                                 in the workload
+4 Walk, slot bound               4 x 256                 1,024        1,024
 4 Walk, back-invalidate bound    12 per B + 4 cycles     7,224        168
 5, 6 Back-invalidates, drain     B + 4 + 6               90           25
 7 Rewrite                        5                       5            5
@@ -668,15 +671,15 @@ The table port takes four cycles to read the entry (the grant, the macro
 read, the capture of the row and the done register) and five to rewrite it
 (the grant, the read, the modify, the write and the done register).
 
-The walk takes the longer of its two bounds. It earns one slot in four, but
-an earned slot waits four slots before it may take a snoop's, and no second
-slot is earned while one waits. Under a snoop every cycle the walk therefore
-reads one set in about eight cycles. In the worst case the back-invalidate
-bound is still the longer, 86 rounds of 12 back-invalidates at 84 cycles for
-all 1,024 ways. In the workload the snoops take one slot in four, and the
-update of each coherent request takes two, its read and its write, which is
-another two in four. The walk is left about one slot in four, and its slot
-bound of four cycles a set sets the typical move. Retried requests and
+The walk takes the longer of its two bounds. It earns one slot in four and
+keeps earning while an earned slot waits for a snoop's, so under a snoop
+every cycle it reads one set in four cycles, 1,024 cycles for the 256 sets
+(2,048 in release 1.0). In the worst case the back-invalidate bound is the
+longer, 86 rounds of 12 back-invalidates at 84 cycles for all 1,024 ways.
+In the workload the snoops take one slot in four, and the update of each
+coherent request takes two, its read and its write, which is another two
+in four. The walk is left about one slot in four, and its slot bound of
+four cycles a set sets the typical move. Retried requests and
 skipped updates leave it a few more.
 
 With about 16 lines of the old domain, the last of them lies on average
@@ -686,7 +689,10 @@ which sets steps 5 and 6. The tracker drain waits for every general entry
 busy at its start, so it takes one round trip even when the moving device
 has nothing in flight. A move thus takes at most about 9.5 us at 800 MHz
 with these round trips, and about 1.4 us typically. A longer B stretches
-the worst case in proportion.
+the worst case in proportion. A move under a snoop every cycle with about
+16 lines of the old domain is set by the slot bound, and with the other
+steps as in the typical case it takes about 1,140 cycles, as long as a
+typical move. The same count gives about 2,150 cycles in release 1.0.
 
 The bench run move prints the phases of every move from its MOVE_STATUS
 polls, which are 64 cycles apart, so each phase edge is known to within 32
@@ -741,7 +747,11 @@ device's later requests, about 10 in a typical move, are rejected with
 reason retry and counted, and the other devices are not held. Holding a
 whole typical move would take about 18 headers, and a worst-case move of
 about 7,600 cycles about 120 headers, some 15,000 flops, more than the rest
-of the block's registers.
+of the block's registers. A move under a snoop every cycle with few lines
+of the old domain is as long as a typical one (Move length, above), so the
+same figures hold for it. In release 1.0 such a move retried about 26 of
+the device's requests and would have needed about 34 headers to hold
+whole.
 
 SEC-DED code
 ------------
@@ -935,3 +945,8 @@ review finding RV-2 showed that the old rule could hold a move for ever.
 The outline was derived again from the resized netlist (Floorplan, section
 13). A later change to the RTL needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit message.
+
+Release 1.1 leaves that RTL as it is and changes a patched copy. The walk
+keeps earning slots while one waits (section 7), and the assertion enables
+start low, so that a random start cannot turn them on before the first
+reset.

@@ -71,7 +71,7 @@
       "+test=errors",
       "+test=stalls",
       "+test=resets",
-      "+test=resets +seed=2 +verilator+rand+reset+2",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ring_resets"
     ]
   },
