@@ -71,7 +71,11 @@ endef
 # Simulation
 # ----------------------------------------------------------------------------
 
-# $(1) file list, $(2) top, $(3) seed, $(4) log
+# The first error ends the run, so a bench that judges in its final block
+# can report a failed assertion as its cause.
+SIM_FIRST_ERROR := --stop-after-errors 1
+
+# $(1) file list, $(2) top, $(3) seed, $(4) log, $(5) more options
 define sim_run
-	$(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	$(SIM) sim -f $(1) --top $(2) --seed $(3) $(5) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
