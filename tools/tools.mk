@@ -41,9 +41,6 @@ endef
 # layout drives from the chains, and a copy of the netlist loses them too.
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder with its inputs one level below.
-# The checker's verdict on designs that differ
-EQUIV_NOT_EQUAL := Verdict: NOT-EQUIVALENT
-
 # $(1) work folder, $(2) RTL file list, $(3) netlist, $(4) synthesis stages, $(5) log
 define equiv_run
 	rm -rf $(1) && mkdir -p $(1)/in
