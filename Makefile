@@ -499,3 +499,23 @@ docs:
 	    $(PYTHON) -m docutils --halt=2 --report=2 $$file build/doc/$$(basename $$file .rst).html || exit 1; \
 	done
 	@echo "docs: $(words $(filter %.rst,$(DOCS))) documents built"
+# ----------------------------------------------------------------------------
+# Surviving mutant of the snoop filter
+# ----------------------------------------------------------------------------
+
+MUTANT_OUT  := build/mutant_proof
+MUTANT_LIBS := $(KIT)/lib/SS/asap7sc7p5t_SEQ_RVT_SS.lib $(KIT)/lib/SS/fakeram_256x64.lib
+MUTANT_RUN  := $(PYTHON) scripts/mutant_proof.py --threads $(THREADS) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) $(RTL_FILES)
+
+.PHONY: mutant-proof mutant-proof-case
+
+# The snoop slot's release constant inverted, proved equivalent by induction
+mutant-proof: $(KIT)/kit.done scripts/mutant_proof.py $(RTL_FILES)
+	$(MUTANT_RUN) --mutant snoop --out $(MUTANT_OUT)/snoop
+
+# The release slot's constant inverted must break the invariant, and a
+# proof that ends without an answer must not pass for that break.
+mutant-proof-case: $(KIT)/kit.done scripts/mutant_proof.py $(RTL_FILES)
+	@echo "mutant-proof-case: the NOT PROVED line below is expected"
+	$(MUTANT_RUN) --mutant release --out $(MUTANT_OUT)/release; test $$? -eq 1
+	grep -q "check fails: agree.s1_release" $(MUTANT_OUT)/release/verdict.txt
