@@ -243,3 +243,126 @@ RV-8   The review table and the RTL freeze       Minor     DR-18 names the new r
        predated the resize.                                is declared again with the resize and
                                                            the step 5 fix.
 =====  ========================================  ========  ========================================  ==============================
+
+Review of release 1.1
+=====================
+
+Release 1.1 changes the snoop filter's slot arbitration so that the flush
+walk takes one slot in four under a snoop every cycle (specification,
+section 7). The first patch let the walk's age run past four while its
+slot waited. A review of that patch against the requirements and the
+specification then read the changed rule through cases and tried to break
+it with probe runs of the testbench, a monitor of the arbiter, and a bench
+of the filter alone with random inputs. The probes stayed outside the
+project, except the filter bench, which became ``tests/filter`` (make
+filter-harness). The review found RV-9 to RV-20 below. RV-9, RV-13, RV-16
+and RV-17 are fixed in the patch of release 1.1, RV-10 goes with RV-9, and
+RV-15 and RV-18 stay open with their reasons.
+
+The review proposed four registers of past snoop grants as the test of
+contention. The patch uses the slot kinds already held in S1 and S2, which
+record the snoop grants of the two cycles before, so that the change adds
+no register to the routed database. A 4-bit walk age (RV-15) was not
+taken for the same reason.
+
+=====  ========================================  ========  ========================================  ==============================
+Case   Failing case                              Severity  Fix, or reason for none                   Covered by
+=====  ========================================  ========  ========================================  ==============================
+RV-9   A lone snoop loses two slots and is       Serious   An earned slot takes a snoop's slot only  Filter bench (make
+       answered after 7 cycles. The walk holds             while a snoop stands in S1 or S2. A lone  filter-harness): 0 of 25,103
+       an earned slot while it waits for                   snoop can then lose only a forced write,  lone snoops after 6 cycles,
+       back-invalidate room, and releases take             and two forced writes never follow each   while the released filter
+       the idle slots before the snoop. As the             other. Assertion a_lone_snoop checks the  fails it with 8 at cycle 7
+       snoop reaches S0 a back-invalidate                  rule in every bench run.                  (filter-harness-case).
+       entry frees, the walk takes its slot,                                                         Assertion a_lone_snoop in
+       and a full write queue takes the next.                                                        every bench run.
+       Release 1.0 has the same case (5 of
+       35,657 lone snoops in the review's
+       filter bench).
+
+RV-10  After each grant the walk stays due       Minor     Removed with RV-9, since a lone snoop's   Filter bench, lone snoops at
+       against snoops, so while back-                      slot can no longer be taken by an earned  6 cycles: 222 of 25,103, and
+       invalidates hold it, lone snoops lost               slot.                                     445 of 25,226 on the released
+       their slot more often (29 of 337 at 6                                                         filter.
+       cycles during a probe walk, 9 of 339 in
+       release 1.0).
+
+RV-11  Tried: the worst latency of a snoop that  None      None needed, since the requirement        Bench run snoop_storm.
+       meets contention, with the walk at one              bounds only a snoop without contention.
+       slot in four. A head snoop lost at most
+       two slots in a row, an earned slot and
+       then a forced write, so a snoop behind
+       three others is answered by cycle 16.
+       The storm run's largest was 14 cycles
+       (13 in release 1.0).
+
+RV-12  Tried: overflow and loss at the snoop     None      None needed. Ready, not depth, sets the   Bench run snoop_storm,
+       queue while the walk takes more slots.              rate.                                     assertion a_no_overflow in
+       The snoops' share during a walk under a                                                       every run.
+       snoop every cycle fell from 613 to 504
+       slots in 1,000, ready fell as it should,
+       and every accepted snoop was answered
+       in order.
+
+RV-13  During a walk under a snoop every cycle   Minor     An update granted in the cycle that it    Bench run snoop_storm, its
+       the updates took 112 slots in 1,000,                earns keeps the new slot. The review's    floor of 100 coherent
+       against 123 in release 1.0, because a               probe gave 124 with that change.          forwards in 1,000 cycles.
+       grant in the cycle that earns the next
+       slot dropped that slot.
+
+RV-14  Tried: the back-invalidate reservations   None      None needed. The reservation is           Bench runs move and
+       with walk sets twice as often. The walk             recounted every cycle from S1, S2 and     snoop_storm.
+       held at most 11 of its 12 entries, and              the last edge.
+       a_bi_room and the tracker's count checks
+       held in every run.
+
+RV-15  The walk's age saturates at 7, so a walk  Minor     Open. A 4-bit age keeps up to four owed   Review probe of the storm run
+       held three slots past due (an update                slots (248 in the same probe), but adds   only. The bench figure
+       slot, then snoop_lost, then a forced                a register to the routed database.        walk_slots_per_kslot, with
+       write) drops its next earned slot. In                                                         snoops alone, reads 250.
+       the storm run with updates the walk took
+       243 slots in 1,000.
+
+RV-16  The configuration of release 1.1 set the  Serious   The bench patch adds a phase to the       Sign-off goals check of
+       goal bench_walk_slots_per_kslot, and no             snoop_storm run that counts the snoops    release 1.1.
+       bench run printed the figure.                       refused inside the walk (run record
+                                                           walk_share).
+
+RV-17  The specification still described         Minor     The slot list, the snoop bound and the    Documents of release 1.1.
+       release 1.0, and its snoop bound                    move length are restated for the rule of
+       derived edge 5 from a rule that held in             release 1.1, and the README and release
+       neither release.                                    note name the closed weaknesses.
+
+RV-18  Under a snoop every cycle a ring read of  Minor     Open. Release 1.0 behaves the same. A     None yet.
+       a filter way was not answered in 8,000              ring access gets only a slot that no
+       cycles in either release, and was                   snoop, earned slot or pending write
+       answered once the snoops stopped.                   needs.
+
+RV-19  Tried: a core reset with an owed walk     None      None needed.                              Bench runs resets, errors,
+       slot, a walk that ends or stops on an                                                         move and snoop_storm.
+       uncorrectable way with an age of 4 or
+       more, and the initialization walk. The
+       walk's token and age clear once the walk
+       leaves RUN, and core reset clears every
+       arbiter register.
+
+RV-20  Tried: the assertion enables that now     None      None needed.                              Bench run resets from a random
+       start low. A random start no longer                                                           start, simulator seed 3.
+       turns the checks on before the first
+       reset.
+=====  ========================================  ========  ========================================  ==============================
+
+The review's measurements compare release 1.0 with the first patch of
+release 1.1, which had neither the test of contention nor the kept update
+slot. The final patch was measured by the filter bench and the bench runs
+named above, not by these probes.
+
+===================================================  ===========  ===========
+Measure (review probes)                              Release 1.0  First patch
+===================================================  ===========  ===========
+Walk slots in 1,000, storm run with updates          116          243
+Walk slots in 1,000, snoops alone                    124          248
+Update slots in 1,000 during the walk, storm run     123          112
+Largest snoop latency in the storm run, cycles       13           14
+Lone snoops with two lost slots, filter bench        5 of 35,657  13 of 35,531
+===================================================  ===========  ===========

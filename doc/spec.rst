@@ -238,11 +238,13 @@ b. A write, when the write queue is full.
 c. An earned slot that is due. The flush walk earns one slot in four while
    it runs, and the update queues earn one in eight while either holds an
    update. An earned slot is spent on the next slot that no snoop needs, or
-   is taken from a snoop once it has waited four slots. The walk goes on
-   earning while its earned slot waits and keeps up to two, so under a
-   snoop every cycle it takes one slot in four. Release 1.0 earned no
+   is taken from a snoop once it has waited four slots, while snoops
+   contend (a snoop in S1 or S2) and the snoop has lost no slot yet. The
+   walk goes on earning while its earned slot waits and keeps up to two, so
+   under a snoop every cycle it takes one slot in four. An update granted
+   in the cycle that it earns keeps the new slot. Release 1.0 earned no
    second walk slot while one waited, which left the walk one slot in eight
-   there.
+   there, and let an earned slot take a lone snoop's slot.
 d. A waiting snoop.
 e. A pending write.
 f. A ring access to a way.
@@ -635,11 +637,16 @@ Edge  Event
 5     Home agent samples the response
 ====  =========================================================================
 
-An earned slot can take a snoop's slot only after four slots of waiting,
-and the write queue fills only while snoops hold the slots, so a snoop with
-no contention is answered at edge 5. The sixth cycle is the margin for one
-lost slot. A pending update never delays a snoop, because a read takes the
-pending word by bypass.
+An earned slot can take a snoop's slot only while a snoop stands in S1 or
+S2, so it never takes the slot of a snoop with no contention. Such a snoop
+can lose its first slot only to a forced write, when the write queue is
+full, and two forced writes never follow each other, because a write slot
+leaves S1 empty. A snoop with no contention is therefore answered at edge
+5, or at edge 6 after a forced write, within the bound of 6. A pending
+update never delays a snoop, because a read takes the pending word by
+bypass. In release 1.0 a walk that waited for back-invalidate room could
+take such a snoop's slot as room opened, and a forced write the next, which
+answered it at edge 7, a case that the stand-alone filter bench shows.
 
 Move length
 -----------
