@@ -30,7 +30,7 @@ include tools/tools.mk
         check-floorplan check-floorplan-case vt-report vt-report-case clean FORCE route final \
         eco final-timing handoff own-checks clock-slew clock-skew scan-check reset-check vt-final own-cases \
         clock-slew-case clock-skew-case scan-check-case reset-check-case lef-check lef-check-case \
-        sdc-check sdc-check-case port-timing vt-split vt-split-case readme-picture
+        sdc-check sdc-check-case port-timing vt-split vt-split-case readme-picture views
 .DELETE_ON_ERROR:
 
 all: place
@@ -208,13 +208,16 @@ ci-flow: place check-floorplan vt-report check-floorplan-case vt-report-case ear
 model:
 	$(MAKE) -C models
 
-# The whole sign-off run of the final layout, then the project's own checks.
+# The whole sign-off run of release 1.0 and of the ECO of release 1.1, each
+# followed by the project's own checks.
 # Every step runs even where one before it fails, and the target fails if
 # any did.
-signoff: final
+signoff: final eco-final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -244,7 +247,12 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(
                  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib $(HANDOFF)/$(DESIGN).$(corner).spef) \
                  $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 
-handoff: $(HANDOFF_VIEWS) lef-check lef-check-case sdc-check sdc-check-case port-timing
+# The hand-off is built from the ECO's database, in its work folder.
+# views builds them from the database of this folder's build.
+handoff: $(ECO_BUILD)/final.gds $(ECO_WORK)/ready
+	$(MAKE) -C $(ECO_WORK) $(ECO_KEEP) views
+
+views: $(HANDOFF_VIEWS) lef-check lef-check-case sdc-check sdc-check-case port-timing
 	@ls -l $(HANDOFF)
 
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
@@ -460,7 +468,14 @@ ECO_STAMPS  := $(ECO)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-sources eco-synth test
+
+# The test command: the sources of release 1.0 in full, then the patched
+# sources of release 1.1 through their lock, design and bench
+test:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-sources
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench
 
 eco-sources: $(ECO_SRC)/patched
 
@@ -486,6 +501,126 @@ $(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_STAMPS)/synth.sha
 	@mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
 	printf '%s\n' $(ECO_RTL) > $(ECO_BUILD)/synth/files.f
 	$(call synth_run,$(ECO_BUILD)/synth/files.f,$(ECO_BUILD)/synth,$(ECO_BUILD)/logs/synth.log)
+
+# ----------------------------------------------------------------------------
+# Snoop filter alone
+# ----------------------------------------------------------------------------
+
+# The bench times every lone snoop at the filter's ports. The released filter
+# must fail it, because there a walk slot can take a lone snoop's slot and a
+# forced write the next.
+FILTER_SIM   := $(SIM_DIR)/filter
+FILTER_FILES := dap_pkg.sv clock_gate.sv sram_256x64.sv secded_encode.sv secded_decode.sv \
+                dap_snoop_filter_queue.sv dap_snoop_filter_write_queue.sv dap_snoop_filter.sv
+
+.PHONY: filter-harness filter-harness-case
+
+filter-harness: $(ECO_SRC)/patched $(SIM_DIR)/cells.v tests/filter/filter_tb.sv
+	@mkdir -p $(FILTER_SIM)/eco
+	printf '%s\n' $(SIM_DIR)/cells.v $(ECO_SRC)/tb/models/fakeram_256x64.sv \
+	    $(addprefix $(ECO_SRC)/rtl/,$(FILTER_FILES)) tests/filter/filter_tb.sv > $(FILTER_SIM)/eco/files.f
+	$(call sim_run,$(FILTER_SIM)/eco/files.f,filter_tb,1,$(FILTER_SIM)/eco/sim.log,$(SIM_FIRST_ERROR))
+	@grep "filter_tb:" $(FILTER_SIM)/eco/sim.log
+	@grep "^FILTER PASS" $(FILTER_SIM)/eco/sim.log
+
+filter-harness-case: $(SIM_DIR)/cells.v tests/filter/filter_tb.sv
+	@mkdir -p $(FILTER_SIM)/release
+	@echo "filter-harness-case: the FAIL lines below are expected"
+	printf '%s\n' $(SIM_DIR)/cells.v tb/models/fakeram_256x64.sv \
+	    $(addprefix rtl/,$(FILTER_FILES)) tests/filter/filter_tb.sv > $(FILTER_SIM)/release/files.f
+	! $(call sim_run,$(FILTER_SIM)/release/files.f,filter_tb,1,$(FILTER_SIM)/release/sim.log,$(SIM_FIRST_ERROR))
+	@grep -E "filter_tb:|FILTER" $(FILTER_SIM)/release/sim.log
+	grep -q "lone snoop .* answered after 7 cycles" $(FILTER_SIM)/release/sim.log
+	grep -q "FILTER FAIL: [1-9][0-9]* lone snoops answered after 6 cycles, 0 other errors" $(FILTER_SIM)/release/sim.log
+
+# ----------------------------------------------------------------------------
+# Release 1.1: functional ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# The patch is worked out against the release's routed netlist and applied
+# to its routed database. The release's own timing ECO and finish stages
+# then run unchanged in a work folder whose build/dap is the ECO's.
+ECO_WORK    := $(ECO)/work
+ECO_LINKS   := flow constraints tools scripts tests tb rtl models doc Makefile design.json
+ECO_KEEP    := -o build/dap/12_final.odb -o build/dap/final.gds -o build/kit/kit.done
+ECO_LIBERTY := $(KIT)/lib/TT
+
+.PHONY: eco-patch eco-route eco-final eco-own-checks eco-vt eco-frozen eco-frozen-check eco-frozen-case
+
+eco-patch: $(ECO_BUILD)/patch/patch.tcl
+
+$(ECO_BUILD)/patch/patch.tcl: $(BUILD)/final.gds $(ECO_BUILD)/synth/$(DESIGN).v scripts/eco_patch.py eco/registers.txt
+	@mkdir -p $(ECO_BUILD)/patch $(ECO_BUILD)/logs
+	$(PYTHON) scripts/eco_patch.py --liberty $(ECO_LIBERTY) --routed $(BUILD)/final.v \
+	    --synth $(ECO_BUILD)/synth/$(DESIGN).v --seeds eco/registers.txt \
+	    --tcl $@.part --report $(ECO_BUILD)/patch/patch.txt --netlist $(ECO_BUILD)/patch/patched.v \
+	    > $(ECO_BUILD)/logs/eco_patch.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco_patch.log; exit 1; }
+	@grep eco_patch: $(ECO_BUILD)/logs/eco_patch.log
+	@mv $@.part $@
+
+$(ECO_STAMPS)/function.sha: flow/eco_function.tcl $(FLOW_COMMON) $(ECO_BUILD)/patch/patch.tcl $(BUILD)/12_final.odb FORCE
+	$(hash_inputs)
+
+eco-route: $(ECO_BUILD)/11_detail_route.odb
+
+$(ECO_BUILD)/11_detail_route.odb: $(ECO_STAMPS)/function.sha
+	RELEASE_ODB=$(BUILD)/12_final.odb PATCH_TCL=$(ECO_BUILD)/patch/patch.tcl ECO_BUILD=$(ECO_BUILD) \
+	    $(call pnr_run,flow/eco_function.tcl,$(ECO_BUILD)/logs/eco_function.log,$(PLACE_THREADS))
+	@grep eco_function: $(ECO_BUILD)/logs/eco_function.log
+
+$(ECO_WORK)/ready: Makefile
+	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK)/build/stamps
+	for link in $(ECO_LINKS); do ln -s $(CURDIR)/$$link $(ECO_WORK)/$$link; done
+	ln -s $(abspath $(KIT)) $(ECO_WORK)/build/kit
+	ln -s $(abspath $(ECO_BUILD)) $(ECO_WORK)/build/$(DESIGN)
+	touch $@
+
+$(ECO_STAMPS)/eco.sha: flow/eco.tcl $(FLOW_COMMON) $(ECO_BUILD)/11_detail_route.odb constraints/dap_shift.sdc FORCE
+	$(hash_inputs)
+
+$(ECO_BUILD)/12_eco.odb: $(ECO_STAMPS)/eco.sha $(ECO_WORK)/ready
+	cd $(ECO_WORK) && $(call pnr_run,flow/eco.tcl,$(abspath $(ECO_BUILD))/logs/eco.log,$(THREADS))
+	@cat $(ECO_BUILD)/reports/eco.rpt | head -30
+
+$(ECO_STAMPS)/finish.sha: flow/finish.tcl $(FLOW_COMMON) $(ECO_BUILD)/12_eco.odb FORCE
+	$(hash_inputs)
+
+$(ECO_BUILD)/12_final.odb: $(ECO_STAMPS)/finish.sha $(ECO_WORK)/ready
+	cd $(ECO_WORK) && $(call pnr_run,flow/finish.tcl,$(abspath $(ECO_BUILD))/logs/finish.log,$(PLACE_THREADS))
+
+eco-final: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/12_final.odb flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --def $(ECO_BUILD)/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    $(foreach lef,$(GDS_LEFS),--lef $(abspath $(lef))) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	    --black-box fakeram_256x128 --black-box fakeram_256x64 --out $@ > $(ECO_BUILD)/logs/merge_gds.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/merge_gds.log; exit 1; }
+
+# The release cells that the ECO removed or moved, for the frozen check
+ECO_FROZEN     := signoff/dap_eco.frozen.toml
+FROZEN_REPORTS := --patch $(ECO_BUILD)/patch/patch.txt --function $(ECO_BUILD)/reports/eco_function.rpt \
+                  --eco $(ECO_BUILD)/reports/eco.rpt
+
+eco-frozen: $(ECO_BUILD)/final.gds scripts/frozen_except.py
+	$(PYTHON) scripts/frozen_except.py $(FROZEN_REPORTS) --out $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_BUILD)/final.gds scripts/frozen_except.py
+	$(PYTHON) scripts/frozen_except.py $(FROZEN_REPORTS) --check $(ECO_FROZEN)
+
+eco-frozen-case: $(ECO_BUILD)/final.gds scripts/frozen_except.py
+	@echo "eco-frozen-case: the FAIL lines below are expected"
+	! $(PYTHON) scripts/frozen_except.py $(FROZEN_REPORTS) --check tests/cases/frozen_stale.toml
+	! $(PYTHON) scripts/frozen_except.py $(FROZEN_REPORTS:patch.txt=missing.txt) --check $(ECO_FROZEN)
+
+# The own checks of the final layout, run on the ECO's database in the work
+# folder. The cases of the checks are the release's and run there.
+eco-own-checks: $(ECO_BUILD)/final.gds $(ECO_WORK)/ready eco-frozen-check eco-frozen-case
+	$(MAKE) -C $(ECO_WORK) $(ECO_KEEP) -k clock-slew clock-skew scan-check reset-check eco-vt
+
+eco-vt:
+	$(PYTHON) scripts/vt_report.py $(BUILD)/synth/$(DESIGN).v
+	$(PYTHON) scripts/vt_report.py $(BUILD)/final.v
+	$(PYTHON) scripts/vt_report.py $(BUILD)/final.def
 
 # ----------------------------------------------------------------------------
 # Documents

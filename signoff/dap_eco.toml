@@ -3,7 +3,7 @@
 # Sign-off configuration of release 1.1, the functional ECO
 # ----------------------------------------------------------------------------
 
-include = "signoff/dap.limits.toml"
+include = ["signoff/dap.limits.toml", "signoff/dap_eco.frozen.toml"]
 design  = "eco/design.json"
 
 [files]
@@ -140,6 +140,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis and hold their functional values with scan_en low"
+
+# ----------------------------------------------------------------------------
+# Frozen against release 1.0
+# ----------------------------------------------------------------------------
+
+# The ECO starts from the routed database of release 1.0. Its ports, pins,
+# outline, clock tree and the places of its cells stay, since the change
+# adds no register. The release cells that the ECO removed or moved are the
+# exceptions, listed in signoff/dap_eco.frozen.toml from the ECO's reports.
+[frozen]
+start  = "build/dap/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "functional ECO of the filter's slot arbiter on the routed database of release 1.0"
 
 # ----------------------------------------------------------------------------
 # Goals of release 1.1
