@@ -19,3 +19,24 @@ dap,setup_slack_ns,0.05728
 dap,synth_cells,50491
 dap,timed_endpoints,49820
 dap,wire_length_um,522291
+dap_eco,bench_lookups_per_kcycle,1000
+dap_eco,bench_move_cycles,1056
+dap_eco,bench_move_other_lookups_per_kcycle,905
+dap_eco,bench_move_retries,68
+dap_eco,bench_retries_per_kcycle,0
+dap_eco,bench_snoop_latency_cycles,5
+dap_eco,bench_victims,0
+dap_eco,bench_walk_slots_per_kslot,250
+dap_eco,cell_area_um2,8443.38
+dap_eco,core_area_um2,26756.3
+dap_eco,die_area_um2,28269.8
+dap_eco,excepted_endpoints,1128
+dap_eco,exceptions,20
+dap_eco,hold_slack_ns,0.005615
+dap_eco,max_delays_ns,16.25
+dap_eco,period_ns,1.25
+dap_eco,power_mw,59.0707
+dap_eco,setup_slack_ns,0.068515
+dap_eco,synth_cells,50372
+dap_eco,timed_endpoints,49820
+dap_eco,wire_length_um,567361
