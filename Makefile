@@ -247,11 +247,8 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(
                  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib $(HANDOFF)/$(DESIGN).$(corner).spef) \
                  $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 
-# The hand-off is built from the ECO's database, in its work folder.
-# views builds them from the database of this folder's build.
-handoff: $(ECO_BUILD)/final.gds $(ECO_WORK)/ready
-	$(MAKE) -C $(ECO_WORK) $(ECO_KEEP) views
-
+# views builds the hand-off of this folder's build, and handoff that of the
+# ECO (release 1.1 section).
 views: $(HANDOFF_VIEWS) lef-check lef-check-case sdc-check sdc-check-case port-timing
 	@ls -l $(HANDOFF)
 
@@ -617,6 +614,10 @@ eco-frozen-case: $(ECO_BUILD)/final.gds scripts/frozen_except.py
 eco-own-checks: $(ECO_BUILD)/final.gds $(ECO_WORK)/ready eco-frozen-check eco-frozen-case
 	$(MAKE) -C $(ECO_WORK) $(ECO_KEEP) -k clock-slew clock-skew scan-check reset-check eco-vt
 
+# The hand-off is built from the ECO's database, in its work folder.
+handoff: $(ECO_BUILD)/final.gds $(ECO_WORK)/ready
+	$(MAKE) -C $(ECO_WORK) $(ECO_KEEP) views
+
 eco-vt:
 	$(PYTHON) scripts/vt_report.py $(BUILD)/synth/$(DESIGN).v
 	$(PYTHON) scripts/vt_report.py $(BUILD)/final.v
@@ -642,11 +643,16 @@ MUTANT_OUT  := build/mutant_proof
 MUTANT_LIBS := $(KIT)/lib/SS/asap7sc7p5t_SEQ_RVT_SS.lib $(KIT)/lib/SS/fakeram_256x64.lib
 MUTANT_RUN  := $(PYTHON) scripts/mutant_proof.py --threads $(THREADS) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) $(RTL_FILES)
 
-.PHONY: mutant-proof mutant-proof-case
+.PHONY: mutant-proof mutant-proof-eco mutant-proof-case
 
 # The snoop slot's release constant inverted, proved equivalent by induction
 mutant-proof: $(KIT)/kit.done scripts/mutant_proof.py $(RTL_FILES)
 	$(MUTANT_RUN) --mutant snoop --out $(MUTANT_OUT)/snoop
+
+# The same mutant in the patched filter of release 1.1
+mutant-proof-eco: $(KIT)/kit.done scripts/mutant_proof.py $(ECO_RTL)
+	$(PYTHON) scripts/mutant_proof.py --threads $(THREADS) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) $(ECO_RTL) \
+	    --mutant snoop --out $(MUTANT_OUT)/snoop_eco
 
 # The release slot's constant inverted must break the invariant, and a
 # proof that ends without an answer must not pass for that break.

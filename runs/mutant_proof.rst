@@ -105,6 +105,12 @@ Target                      Verdict                             Wall time  Prove
 Five earlier runs of ``make mutant-proof`` took 33 s to 47 s, 10.2 s to
 19.6 s of it in the prover.
 
+The sign-off mutant run of release 1.1 draws the same mutant in the patched
+filter, where the statement stands at line 659. ``make mutant-proof-eco``
+runs the same proof on the patched sources, and it passed in 39 s (14.8 s
+in the prover, 22,222 x bits as inputs), so the mutant is equivalent in
+both releases.
+
 4. Bad case
 ===========
 
@@ -153,8 +159,8 @@ small change to the step, which added one output.
 6. Not covered
 ==============
 
-- The proof covers the RTL of ``dap_snoop_filter`` and this one mutant. No
-  netlist was compared.
+- The proof covers the RTL of ``dap_snoop_filter`` of both releases and this
+  one mutant. No netlist was compared.
 - Both copies start in one and the same state. Two copies that power up
   differently are not compared, and neither is a filter macro whose two
   copies return different data for the same pin history.

@@ -175,15 +175,21 @@ constant (``dap_snoop_filter.sv:654`` in the patched copy), the survivor of
 release 1.0 moved by the patch's lines, whose every reader is gated by an
 update slot.
 
+The patch was then extended by the contention rule and the kept update slot
+(design review, RV-9 and RV-13). The sign-off run of release 1.1 on that
+patch, in the working build of commit 3c83bbc, read
+bench_walk_slots_per_kslot = 250 again, and its gate-level simulation,
+which appends its own ``+verilator+seed+N`` after the run's arguments, ran
+its three random starts as before. The survivor was later proved
+equivalent (run record mutant_proof).
+
 7. Not checked
 ==============
 
-The goals check, gate-level simulation, synthesis, layout and timing of
-release 1.1 were not run, so the changed arbiter's timing is unknown. The
-walk's share was measured only with QUERY snoops and an empty filter. The
+The goals check, gate-level simulation, synthesis, layout and timing were
+not part of these runs (run record eco_function has them). The walk's
+share was measured only with QUERY snoops and an empty filter. The
 move lengths that the specification derives for a snoop every cycle with
 lines to flush were not measured, apart from the storm move above. The
 seed table was run on the scratch benches, and only seed 3 through the
-sign-off command. Gate-level simulation adds random starts of its own, and
-whether the later ``+verilator+seed+3`` overrides them there was not
-checked. No proof was run on the surviving mutant.
+sign-off command.
