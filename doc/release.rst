@@ -1,12 +1,99 @@
-===================================================
-dap device-assignment partitioner: release 1.0
-===================================================
+=====================================================
+dap device-assignment partitioner: release notes
+=====================================================
 
 .. sectnum::
    :suffix: .
 
-Release
-=======
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO of release 1.0. It changes the snoop
+filter's slot arbitration so that the flush walk takes one slot in four
+under a snoop every cycle, as the requirements state. Release 1.0 gave it
+one slot in eight there, because an earned slot waited four slots and no
+second one was earned meanwhile. A review of the new rule found that a lone
+snoop could be answered after 7 cycles, in release 1.0 as well, so an
+earned slot now takes a snoop's slot only while snoops contend. The same
+patch starts the RTL's assertion enables low, so that a random start no
+longer turns them on before reset.
+
+The RTL and testbench of release 1.0 stay frozen at commit 4811baa. The
+change is the patch in ``eco/``, and the layout is the routed database of
+release 1.0 with the gate-level change applied, placed, routed and repaired
+(run record eco_function). ``make`` still rebuilds release 1.0.
+
+Change
+------
+
+The table lists what release 1.1 changes.
+
+==================================  ==========================================================
+Part                                Change
+==================================  ==========================================================
+Slot arbiter                        The walk's age runs past four while its slot waits, an
+                                    earned slot takes a snoop's only with a snoop in S1 or S2,
+                                    and an update granted as it earns keeps the new slot
+Assertion enables                   Start low (simulation only)
+Testbench                           FIGURE walk_slots_per_kslot in the snoop_storm run, the
+                                    random-start run on simulator seed 3
+Filter bench                        ``tests/filter``, every lone snoop timed at the filter's ports
+Layout                              1,443 gates added and 1,590 removed by the patch, 882 cells
+                                    from the repair of the new logic, 3 hold buffers from the
+                                    ECO stage, no release cell moved
+Mutant 30                           Proved equivalent (run record mutant_proof)
+==================================  ==========================================================
+
+Sign-off
+--------
+
+The release run of commit 250a267 gave the verdicts below (run record
+release_1_1). It rebuilt release 1.0 with the figures of its own release run.
+
+=================================================  ==========================================
+Step                                               Result
+=================================================  ==========================================
+``make signoff``, release 1.1                      SIGNOFF PASS dap_eco: 30 passed; not
+                                                   applicable: antenna, rebuilt, levels,
+                                                   faults
+``make signoff``, release 1.0                      SIGNOFF PASS dap: 28 passed; the lock
+                                                   check not applicable in that clone
+``make signoff``, own checks                       every own check passed on both releases
+``signoff run signoff/dap_eco.toml --release``     SIGNOFF PASS dap_eco: 30 passed; not
+                                                   applicable: antenna, rebuilt, levels,
+                                                   faults
+``signoff run signoff/dap.toml --release``         SIGNOFF PASS dap: 29 passed
+``make handoff``                                   every view of release 1.1 built,
+                                                   lef-check and sdc-check passed
+=================================================  ==========================================
+
+The main figures of release 1.1 are setup +68.5 ps, hold +5.6 ps (FF, into
+a table macro's write data, an estimate), walk 250 slots in 1,000 under a
+snoop every cycle, 1,000 lookups per 1,000 cycles, snoop latency 5 cycles,
+59.1 mW and 2.23% IR drop. The frozen check kept ports, pins, pin order,
+outline, clock tree and the place of every release cell but the 1,590
+removed gates, and counted 2,328 cells added, 1 resized, 0 moved and 7,196
+nets rerouted.
+
+Open items
+----------
+
+Nothing is pending in ``signoff/pending``. Release 1.1 closes the walk's
+share, the assertion enable and the surviving mutant of release 1.0, and
+leaves open the items below, which the README also lists.
+
+- The walk's age saturates at 7, so with updates competing under a snoop
+  every cycle the walk took 243 slots in 1,000 in a review probe (RV-15).
+- A ring read of a filter way waits for a gap in the snoops, which a snoop
+  every cycle never leaves (RV-18).
+- Two hold ends at FF stay under the ECO stage's 8 ps aim.
+- The weaknesses of release 1.0 below that the change does not touch.
+
+Release 1.0
+===========
+
+Build and verdicts
+------------------
 
 Release 1.0 is the block ``dap`` at 80 tracker entries, as it is handed to
 chip integration. Its figures come from the release run of commit
@@ -27,7 +114,7 @@ Step                                               Result
 =================================================  ==========================================
 
 Contents
-========
+--------
 
 The release contains everything from which make rebuilds the routed
 database, the GDS and the hand-off views. The table lists its parts.
@@ -58,7 +145,7 @@ The hand-off views are built by ``make handoff`` into ``build/dap/handoff/``
 and are not committed. The integration notes list them with their limits.
 
 Open items
-==========
+----------
 
 Nothing is pending in ``signoff/pending``. The release leaves open the
 weaknesses below, which the README also lists.

@@ -44,6 +44,11 @@ route_te80_missed  4811baa           ECO, GDS    +54.4   0    +5.0   1         0
 record_80          7867fc3           sign-off    +58.7   0    +2.1   1         0    58.0%        sign-off
 release_first      7f4f0eb           sign-off    +58.7   0    +2.1   1         0    58.0%        sign-off
 release            2c311e3           sign-off    +57.3   0    +4.9   1         0    58.0%        sign-off
+eco11_unbuffered   1.1 patch         ECO, GDS    -550.1  —    +7.7   —         0    —            flow
+eco11_place        1.1 patch         ECO, GDS    -29.3   —    +8.2   —         0    —            flow
+eco11_groute       1.1 patch         sign-off    +66.7   0    +8.4   —         0    —            flow
+eco11_cec          3c83bbc           sign-off    +68.5   0    +5.6   —         0    58.2%        sign-off
+release_1_1        250a267           sign-off    +68.5   0    +5.6   —         0    58.2%        sign-off
 =================  ================  ==========  ======  ===  =====  ========  ===  ===========  =================
 
 The ECO runs start from the routed layout of the sign-off build. eco_pass is
@@ -58,6 +63,15 @@ was judged by the timing and layout groups of the sign-off command alone.
 record_80 is the run with ``--record`` in a fresh clone and release_first
 the first release run, which rebuilt the same layout. release is the
 release run after the ECO stage was given its 8 ps hold aim.
+
+The eco11 runs and release_1_1 go with the run record eco_function. They
+start from the routed database of release 1.0 and apply the functional
+patch of release 1.1, the first three with earlier forms of the patch
+script and of the RTL patch, which had no contention rule. Their slack is
+the flow's own after the ECO stage. eco11_groute met timing but failed the
+sign-off equivalence check, and eco11_cec is the first patch proved equal,
+in the working build. release_1_1 is the release run of release 1.1 in a
+fresh clone.
 
 The RTL took bug fixes between the routed runs, each one rebuilt by the
 content stamps from synthesis on, so slack moves from run to run by more
@@ -82,3 +96,10 @@ The runs that decided something have records of their own:
 - ``hold_buffers.rst``: hold buffers by path class, cut at their cause.
 - ``release.rst``: release 1.0, sign-off and release run from a fresh clone,
   with the ECO stage's repair of the routed residue.
+- ``walk_share.rst``: the walk's share of filter slots under a snoop every
+  cycle on the released and the patched RTL, and the random-start seeds.
+- ``mutant_proof.rst``: mutant 30 of the filter proved equivalent.
+- ``eco_function.rst``: the functional ECO of release 1.1 on the routed
+  database of release 1.0, with its trials.
+- ``release_1_1.rst``: release 1.1, sign-off and release runs of both
+  configurations from a fresh clone.
