@@ -708,7 +708,11 @@ cycles by its polls. The tracker drain showed in one poll, the walk took
 1,024 cycles at 3.9 cycles a set, and no poll saw the other phases. The
 derived 1,140 cycles are 2% longer, because the walk found a few slots that
 retried requests and skipped updates left free, and the last line of the
-old domain lay more than 84 cycles before the end of the walk.
+old domain lay more than 84 cycles before the end of the walk. Release 1.1
+took 1,056 cycles in the same run: the walk took 896 cycles at 3.6 cycles a
+set and the back-invalidates showed in one poll. The shorter walk is taken
+to come from the slots that the walk now keeps while another waits, which
+was not traced slot by slot (run record release_1_1).
 
 Reset length
 ------------
