@@ -468,11 +468,12 @@ ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 .PHONY: eco-sources eco-synth test
 
 # The test command: the sources of release 1.0 in full, then the patched
-# sources of release 1.1 through their lock, design and bench
+# sources of releases 1.1 and 1.2 through their lock, design and bench
 test:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-sources
+	$(MAKE) eco-sources eco2-sources
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench
+	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench
 
 eco-sources: $(ECO_SRC)/patched
 
@@ -498,6 +499,47 @@ $(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_STAMPS)/synth.sha
 	@mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
 	printf '%s\n' $(ECO_RTL) > $(ECO_BUILD)/synth/files.f
 	$(call synth_run,$(ECO_BUILD)/synth/files.f,$(ECO_BUILD)/synth,$(ECO_BUILD)/logs/synth.log)
+
+# ----------------------------------------------------------------------------
+# Release 1.2: patched sources and their synthesis
+# ----------------------------------------------------------------------------
+
+# Release 1.2 applies its own patches in eco2/ after those of release 1.1,
+# to a copy of the released sources. Its layout starts from the routed
+# database of release 1.1.
+ECO2         := build/eco2
+ECO2_SRC     := $(ECO2)/src
+ECO2_BUILD   := $(ECO2)/$(DESIGN)
+ECO2_STAMPS  := $(ECO2)/stamps
+ECO2_PATCHES := $(sort $(wildcard eco2/*.patch))
+ECO2_RTL     := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco2-sources eco2-synth
+
+eco2-sources: $(ECO2_SRC)/patched
+
+$(ECO2_STAMPS)/sources.sha: $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv) $(ECO_PATCHES) $(ECO2_PATCHES) FORCE
+	$(hash_inputs)
+
+$(ECO2_SRC)/patched: $(ECO2_STAMPS)/sources.sha
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r rtl tb $(ECO2_SRC)/
+	for patch in $(ECO_PATCHES) $(ECO2_PATCHES); do \
+	    patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO2_RTL): $(ECO2_SRC)/patched ;
+
+eco2-synth: $(ECO2_BUILD)/synth/$(DESIGN).v
+
+$(ECO2_STAMPS)/synth.sha: $(ECO2_RTL) tools/synth.tcl flow/settings.tcl constraints/dap_func.sdc $(KIT)/kit.done FORCE
+	$(hash_inputs)
+
+$(ECO2_BUILD)/synth/$(DESIGN).v: $(ECO2_STAMPS)/synth.sha
+	@mkdir -p $(ECO2_BUILD)/synth $(ECO2_BUILD)/logs
+	printf '%s\n' $(ECO2_RTL) > $(ECO2_BUILD)/synth/files.f
+	$(call synth_run,$(ECO2_BUILD)/synth/files.f,$(ECO2_BUILD)/synth,$(ECO2_BUILD)/logs/synth.log)
 
 # ----------------------------------------------------------------------------
 # Snoop filter alone
