@@ -545,32 +545,66 @@ $(ECO2_BUILD)/synth/$(DESIGN).v: $(ECO2_STAMPS)/synth.sha
 # Snoop filter alone
 # ----------------------------------------------------------------------------
 
-# The bench times every lone snoop at the filter's ports. The released filter
-# must fail it, because there a walk slot can take a lone snoop's slot and a
-# forced write the next.
-FILTER_SIM   := $(SIM_DIR)/filter
-FILTER_FILES := dap_pkg.sv clock_gate.sv sram_256x64.sv secded_encode.sv secded_decode.sv \
-                dap_snoop_filter_queue.sv dap_snoop_filter_write_queue.sv dap_snoop_filter.sv
+# The bench times every lone snoop at the filter's ports, and follows ring
+# accesses, updates, walks and core resets through its phases. Release 1.2
+# must pass every usual phase. Release 1.1 leaves out the phases with a
+# snoop every cycle, in which its ring accesses wait without bound. Release
+# 1.0 must fail, because there a walk slot can take a lone snoop's slot and
+# a forced write the next.
+FILTER_SIM    := $(SIM_DIR)/filter
+FILTER_FILES  := dap_pkg.sv clock_gate.sv sram_256x64.sv secded_encode.sv secded_decode.sv \
+                 dap_snoop_filter_queue.sv dap_snoop_filter_write_queue.sv dap_snoop_filter.sv
+FILTER_PHASES ?= mixed,storm_updates,walk_room,invalidate,ring_set,reset
+FILTER_SEED   ?= 1
+WALK_SLOT     := $(FILTER_SIM)/walk_slot
 
-.PHONY: filter-harness filter-harness-case
+# Releases 1.0 and 1.1 keep their arbiter's counts under other names, which
+# the bench reads when a header defines its macros.
+# $(1) run folder, $(2) sources with rtl/ and tb/, $(3) macros
+define filter_files
+	@mkdir -p $(1)
+	printf '%s\n' $(foreach macro,$(3),'`define $(macro)') > $(1)/arbiter.svh
+	printf '%s\n' $(1)/arbiter.svh $(SIM_DIR)/cells.v $(2)/tb/models/fakeram_256x64.sv \
+	    $(addprefix $(2)/rtl/,$(FILTER_FILES)) tests/filter/filter_tb.sv > $(1)/files.f
+endef
 
-filter-harness: $(ECO_SRC)/patched $(SIM_DIR)/cells.v tests/filter/filter_tb.sv
-	@mkdir -p $(FILTER_SIM)/eco
-	printf '%s\n' $(SIM_DIR)/cells.v $(ECO_SRC)/tb/models/fakeram_256x64.sv \
-	    $(addprefix $(ECO_SRC)/rtl/,$(FILTER_FILES)) tests/filter/filter_tb.sv > $(FILTER_SIM)/eco/files.f
-	$(call sim_run,$(FILTER_SIM)/eco/files.f,filter_tb,1,$(FILTER_SIM)/eco/sim.log,$(SIM_FIRST_ERROR))
+.PHONY: filter-harness filter-harness-eco filter-harness-case walk-slot-case
+
+filter-harness: $(ECO2_SRC)/patched $(SIM_DIR)/cells.v tests/filter/filter_tb.sv
+	$(call filter_files,$(FILTER_SIM)/eco2,$(ECO2_SRC))
+	$(call sim_run,$(FILTER_SIM)/eco2/files.f,filter_tb,$(FILTER_SEED),$(FILTER_SIM)/eco2/sim.log,$(SIM_FIRST_ERROR) \
+	    +phases=$(FILTER_PHASES))
+	@grep "filter_tb:" $(FILTER_SIM)/eco2/sim.log
+	@grep "^FILTER PASS" $(FILTER_SIM)/eco2/sim.log
+
+filter-harness-eco: $(ECO_SRC)/patched $(SIM_DIR)/cells.v tests/filter/filter_tb.sv
+	$(call filter_files,$(FILTER_SIM)/eco,$(ECO_SRC),FILTER_TOKENS FILTER_WALK_AGE_SLOT)
+	$(call sim_run,$(FILTER_SIM)/eco/files.f,filter_tb,1,$(FILTER_SIM)/eco/sim.log,$(SIM_FIRST_ERROR) \
+	    +phases=mixed$(comma)walk_room$(comma)invalidate$(comma)ring_set)
 	@grep "filter_tb:" $(FILTER_SIM)/eco/sim.log
 	@grep "^FILTER PASS" $(FILTER_SIM)/eco/sim.log
 
 filter-harness-case: $(SIM_DIR)/cells.v tests/filter/filter_tb.sv
-	@mkdir -p $(FILTER_SIM)/release
 	@echo "filter-harness-case: the FAIL lines below are expected"
-	printf '%s\n' $(SIM_DIR)/cells.v tb/models/fakeram_256x64.sv \
-	    $(addprefix rtl/,$(FILTER_FILES)) tests/filter/filter_tb.sv > $(FILTER_SIM)/release/files.f
-	! $(call sim_run,$(FILTER_SIM)/release/files.f,filter_tb,1,$(FILTER_SIM)/release/sim.log,$(SIM_FIRST_ERROR))
+	$(call filter_files,$(FILTER_SIM)/release,.,FILTER_TOKENS)
+	! $(call sim_run,$(FILTER_SIM)/release/files.f,filter_tb,1,$(FILTER_SIM)/release/sim.log,$(SIM_FIRST_ERROR) \
+	    +phases=mixed$(comma)walk_room)
 	@grep -E "filter_tb:|FILTER" $(FILTER_SIM)/release/sim.log
 	grep -q "lone snoop .* answered after 7 cycles" $(FILTER_SIM)/release/sim.log
 	grep -q "FILTER FAIL: [1-9][0-9]* lone snoops answered after 6 cycles, 0 other errors" $(FILTER_SIM)/release/sim.log
+
+# Release 1.1 with a count of earned walk slots kept apart from its arbiter.
+# Under a snoop every cycle with updates the arbiter drops an earned slot,
+# and the assertion must fire.
+walk-slot-case: $(ECO_SRC)/patched $(SIM_DIR)/cells.v tests/filter/filter_tb.sv tests/cases/walk_slot_shadow.patch
+	@echo "walk-slot-case: the failed assertion below is expected"
+	rm -rf $(WALK_SLOT)/src && mkdir -p $(WALK_SLOT)/src
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(WALK_SLOT)/src/
+	patch -d $(WALK_SLOT)/src -p1 --no-backup-if-mismatch --quiet < tests/cases/walk_slot_shadow.patch
+	$(call filter_files,$(WALK_SLOT),$(WALK_SLOT)/src,FILTER_TOKENS FILTER_WALK_AGE_SLOT)
+	! $(call sim_run,$(WALK_SLOT)/files.f,filter_tb,1,$(WALK_SLOT)/sim.log,$(SIM_FIRST_ERROR) +phases=storm_updates)
+	@grep -E "filter_tb:|FILTER" $(WALK_SLOT)/sim.log
+	grep "a_walk_slot" $(WALK_SLOT)/sim.log
 
 # ----------------------------------------------------------------------------
 # Release 1.1: functional ECO on the routed database

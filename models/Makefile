@@ -33,6 +33,10 @@ MESSAGE_THREE  = -e 's/^  DEVICES  *: 2;/  DEVICES         : 3;/' \
                  -e 's/^  EXTERNAL  *: true;/  EXTERNAL        : false;/' \
                  -e 's/^  DEVICE1_DOMAIN  *: 1;/  DEVICE1_DOMAIN  : 0;/'
 PIPELINE       = -e ''
+PIPELINE_RING  = -e 's/^  LINES  *: 2;/  LINES           : 1;/' \
+                 -e 's/^  ALLOC_DEPTH  *: 1;/  ALLOC_DEPTH     : 2;/' \
+                 -e 's/^  RELEASE_DEPTH  *: 1;/  RELEASE_DEPTH   : 2;/' \
+                 -e 's/^  RING  *: false;/  RING            : true;/'
 
 # Variants with one rule broken, which must fail
 PLAN_MOVE  = $(MESSAGE_MOVE) \
@@ -50,10 +54,14 @@ BROKEN_ORDER   = -e 's/^  EVC_ORDER  *: true;/  EVC_ORDER       : false;/'
 PLAN_STALL = -e 's/^  KEEP_AHEAD  *: true;/  KEEP_AHEAD      : false;/' \
                  -e 's/^  CHECK_OVERLAP  *: true;/  CHECK_OVERLAP   : false;/'
 PLAN_OVERLAP = -e 's/^  KEEP_AHEAD  *: true;/  KEEP_AHEAD      : false;/'
+PLAN_RING    = $(PIPELINE_RING) \
+                 -e 's/^  RING_HOLD  *: true;/  RING_HOLD       : false;/'
+BROKEN_RING  = $(PIPELINE_RING) \
+                 -e 's/^  RING_CONFLICT  *: true;/  RING_CONFLICT   : false;/'
 
-RUNS   = message_move message_one_domain message_three pipeline
+RUNS   = message_move message_one_domain message_three pipeline pipeline_ring
 BROKEN = plan_move plan_three broken_sticky broken_bypass broken_ahead \
-         broken_order plan_stall plan_overlap
+         broken_order plan_stall plan_overlap plan_ring broken_ring
 
 .PHONY: all model broken clean $(RUNS) $(BROKEN)
 
@@ -110,6 +118,9 @@ message_three:
 pipeline:
 	$(call verify,$@,dap_pipeline.m,$(PIPELINE))
 
+pipeline_ring:
+	$(call verify,$@,dap_pipeline.m,$(PIPELINE_RING))
+
 plan_move:
 	$(call expect_error,$@,dap_message.m,$(PLAN_MOVE),single owner)
 
@@ -133,6 +144,12 @@ plan_stall:
 
 plan_overlap:
 	$(call expect_error,$@,dap_pipeline.m,$(PLAN_OVERLAP),no allocation and release of one line pending together)
+
+plan_ring:
+	$(call expect_error,$@,dap_pipeline.m,$(PLAN_RING),ring access granted within its bound)
+
+broken_ring:
+	$(call expect_error,$@,dap_pipeline.m,$(BROKEN_RING),ring read in slot order)
 
 clean:
 	rm -f $(addprefix $(BUILD)/,$(addsuffix .m,$(RUNS) $(BROKEN)) \

@@ -16,12 +16,17 @@ const
   RELEASE_DEPTH   : 1;
   COUNT_MAX       : 2;
   SHARERS_MAX     : 2;
+  RING_DUE        : 4;
+  RING_WAIT_BOUND : 7;
   BYPASS          : true;   -- config
   STICKY          : true;   -- config
   ONE_AHEAD       : true;   -- config
   EVC_ORDER       : true;   -- config
   KEEP_AHEAD      : true;   -- config
   CHECK_OVERLAP   : true;   -- config
+  RING            : false;  -- config
+  RING_HOLD       : true;   -- config
+  RING_CONFLICT   : true;   -- config
 
 type
   Line       : 0 .. LINES - 1;
@@ -39,7 +44,7 @@ type
 
   Opcode     : enum { RDS, RDO, EVC, WB };
   Request    : enum { NO_REQUEST, REQ_RDS, REQ_RDO, REQ_EVC, REQ_WB };
-  OpKind     : enum { OP_NONE, OP_SNOOP, OP_ALLOC, OP_RELEASE };
+  OpKind     : enum { OP_NONE, OP_SNOOP, OP_ALLOC, OP_RELEASE, OP_RING };
   Queue      : enum { Q_NONE, Q_ALLOC, Q_RELEASE };
 
   Word : record
@@ -97,6 +102,8 @@ var
   s2            : Stage;
   s3            : Stage;
   snoopWaiting  : boolean;
+  ringWaiting   : boolean;
+  ringWaited    : 0 .. RING_WAIT_BOUND + 1;
   allocQueue    : array [AllocIndex] of Update;
   allocCount    : AllocCount;
   allocReserved : AllocCount;
@@ -185,6 +192,12 @@ begin
   return n;
 end;
 
+function sameWord(a : Word; b : Word) : boolean;
+begin
+  return a.valid = b.valid
+         & (!a.valid | a.line = b.line & a.exclusive = b.exclusive & a.count = b.count);
+end;
+
 procedure applyWrite(var w : Ways; x : WriteEntry);
 begin
   for k : Way do
@@ -203,12 +216,13 @@ end;
 -- One clock edge
 -- =====================================================================
 
--- Inputs of the cycle: a request into R2, a completion, a BI completion
--- and a snoop into S0.  Everything else follows the stated priorities.
+-- Inputs of the cycle: a request into R2, a completion, a BI completion,
+-- a snoop into S0 and a ring access.  Everything else follows the stated
+-- priorities.
 -- An RDO or a BI invalidates the other holders, who answer only after
 -- their own EVC or WB of the line has completed.
 ruleset req : Request; rl : Line; cpl : 0 .. REQ_ENTRIES; bicpl : 0 .. BI_ENTRIES;
-        snoop : boolean do
+        snoop : boolean; ring : boolean do
 rule "clock edge"
   -- legal stimulus only
   (req != REQ_RDS | !owner[rl] & sharers[rl] < SHARERS_MAX)
@@ -221,6 +235,7 @@ rule "clock edge"
   & (bicpl = BI_ENTRIES | bis[bicpl].busy & !newBiValid[bicpl]
      & !(EVC_ORDER & giveUpInFlight(bis[bicpl].line)))
   & (!snoop | !snoopWaiting)
+  & (!ring | RING & !ringWaiting & s2.kind != OP_RING & s3.kind != OP_RING)
 ==>
 var
   data       : Ways;
@@ -248,6 +263,9 @@ var
   r2alloc    : boolean;
   newBiHit   : boolean;
   generals   : 0 .. REQ_ENTRIES;
+  ringDue    : boolean;
+  ringConflict : boolean;
+  view       : Ways;
 begin
   -- R2 match, combinational in this cycle
   if r2.valid then
@@ -293,6 +311,14 @@ begin
                 | exists b : BiId do newBiValid[b] & bis[b].line = SNOOP_LINE endexists;
     assert hit | conflict | !held(SNOOP_LINE)
       "snoop answers MISS without conflict while a device holds the line";
+
+  elsif s3.kind = OP_RING then
+    view := sram;
+    for i : WqIndex do
+      if i < wqCount then applyWrite(view, wq[i]); endif;
+    endfor;
+    assert forall k : Way do sameWord(view[k], s3.data[k]) endforall
+      "ring read in slot order";
 
   elsif s3.kind = OP_ALLOC | s3.kind = OP_RELEASE then
     if s3.kind = OP_ALLOC then
@@ -374,20 +400,34 @@ begin
 
   -- Slot choice.  Snoops go first and arrive in any cycle, so the earned
   -- slot adds no order of snoop and update reads that is not reached.
+  -- Every operation of the model is on its one set, which is also the set
+  -- of the ring access, so a due ring access holds them all.
+  ringConflict := RING_CONFLICT
+                  & (s2.kind != OP_NONE | s3.kind != OP_NONE | wqCount > 0);
+  ringDue := RING_HOLD & ringWaiting & ringWaited >= RING_DUE;
   if wqCount = WQ_DEPTH then
     slot := OP_NONE;
     doWrite := true;
+  elsif ringDue then
+    doWrite := wqCount > 0;
+    slot := OP_NONE;
+    if !doWrite & !ringConflict then
+      slot := OP_RING;
+    endif;
   elsif snoopWaiting then
     doWrite := false;
     slot := OP_SNOOP;
   elsif wqCount > 0 then
     doWrite := true;
     slot := OP_NONE;
+  elsif ringWaiting & !ringConflict then
+    doWrite := false;
+    slot := OP_RING;
   else
     doWrite := false;
     slot := OP_NONE;
   endif;
-  if !doWrite & slot = OP_NONE then
+  if !doWrite & slot = OP_NONE & !ringDue then
     if exists i : RelIndex do i < releaseCount & !releaseQueue[i].issued endexists then
       slot := OP_RELEASE;
     elsif (exists i : AllocIndex do i < allocCount & !allocQueue[i].issued endexists)
@@ -403,8 +443,14 @@ begin
     next2.data := sram;
     next2.conflict := false;
   endif;
+  if ringWaiting & slot != OP_RING & ringWaited <= RING_WAIT_BOUND then
+    ringWaited := ringWaited + 1;
+  endif;
   if slot = OP_SNOOP then
     snoopWaiting := false;
+  elsif slot = OP_RING then
+    ringWaiting := false;
+    ringWaited := 0;
   elsif slot = OP_RELEASE then
     done := false;
     for i : RelIndex do
@@ -427,9 +473,10 @@ begin
   -- the edge: write performed, its update retires
   if doWrite then
     applyWrite(sram, wq[0]);
+    -- a ring read is raw and takes no bypass
     if BYPASS then
-      if s2.kind != OP_NONE then applyWrite(s2.data, wq[0]); endif;
-      if s3.kind != OP_NONE then applyWrite(s3.data, wq[0]); endif;
+      if s2.kind != OP_NONE & s2.kind != OP_RING then applyWrite(s2.data, wq[0]); endif;
+      if s3.kind != OP_NONE & s3.kind != OP_RING then applyWrite(s3.data, wq[0]); endif;
     endif;
     if wq[0].queue = Q_ALLOC then
       assert allocQueue[0].applied "allocation written before it was decided";
@@ -629,6 +676,12 @@ begin
   if snoop then
     snoopWaiting := true;
   endif;
+
+  -- ring access from the ring node
+  if ring then
+    ringWaiting := true;
+    ringWaited := 0;
+  endif;
 end;
 endruleset;
 
@@ -647,6 +700,8 @@ begin
   undefine s3;
   s3.kind := OP_NONE;
   snoopWaiting := false;
+  ringWaiting := false;
+  ringWaited := 0;
   undefine allocQueue;
   allocCount := 0;
   allocReserved := 0;
@@ -704,7 +759,12 @@ invariant "no allocation and release of one line pending together"
   !CHECK_OVERLAP
   | forall l : Line do !(allocPending(l) & releasePending(l)) endforall;
 
+-- The count saturates one above the bound, so a starved ring access
+-- fails here rather than running on.
+invariant "ring access granted within its bound"
+  ringWaited <= RING_WAIT_BOUND;
+
 liveness "pipeline drains"
-  wqCount = 0 & allocCount = 0 & releaseCount = 0
+  wqCount = 0 & allocCount = 0 & releaseCount = 0 & !ringWaiting
   & forall e : ReqId do !entries[e].busy endforall
   & forall b : BiId do !bis[b].busy endforall;

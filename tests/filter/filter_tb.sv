@@ -1,19 +1,44 @@
 // =============================================================================
 // filter_tb.sv
-// Snoop filter alone under random legal traffic
+// Snoop filter alone under random and directed traffic
 // =============================================================================
 
 `timescale 1ns/1ps
+
+// Arbiter internals behind the figures. Releases 1.0 and 1.1 keep one token
+// for each requester, and release 1.1 a second walk slot in the walk's age.
+`ifdef FILTER_TOKENS
+`ifdef FILTER_WALK_AGE_SLOT
+`define FILTER_WALK_OWED (3'(u_filter.walk_token) + 3'(u_filter.walk_age[2]))
+`else
+`define FILTER_WALK_OWED (3'(u_filter.walk_token))
+`endif
+`define FILTER_UPDATE_OWED (3'(u_filter.update_token))
+`define FILTER_SNOOP_HELD  (1'b0)
+`else
+`define FILTER_WALK_OWED   (u_filter.walk_owed)
+`define FILTER_UPDATE_OWED (u_filter.update_owed)
+`define FILTER_SNOOP_HELD  (u_filter.snoop_held)
+`endif
 
 module filter_tb;
 
   import dap_pkg::*;
 
-  localparam int          RUN_CYCLES    = 400000;
+  localparam int          PHASES        = 7;
+  localparam int          PHASES_USUAL  = 6;
   localparam int          DRAIN_CYCLES  = 2000;
+  localparam int          STALL_LIMIT   = 1000;
   localparam int          LATENCY_LIMIT = 6;
   localparam int          REPORT_LIMIT  = 10;
+  localparam int          RESET_CYCLES  = 32;
+  localparam int          FOCUS_CYCLES  = 2048;
   localparam logic [3:0]  OLD_DOMAIN    = 4'd9;
+  localparam int          TRAFFIC_TAGS  = 24;
+  localparam int          HOT_TAGS      = 4;
+  localparam int          HOT_SETS      = 8;
+  localparam int          RING_TAG_BASE = 64;
+  localparam int          RING_TAGS     = 16;
 
   // ===========================================================================
   // Clock, reset and the filter
@@ -50,10 +75,18 @@ module filter_tb;
   logic [3:0]              walk_domain;
   logic                    walk_busy;
   logic                    walk_done;
+  logic                    walk_error;
   logic                    sf_req_valid;
+  logic                    sf_req_write;
   logic [1:0]              sf_req_way;
   logic [7:0]              sf_req_row;
+  logic [56:0]             sf_req_word;
+  logic [63:0]             sf_req_data;
   logic                    sf_req_taken;
+  logic                    sf_rsp_valid;
+  logic [63:0]             sf_rsp_data;
+  logic                    event_corrected;
+  logic                    event_uncorrectable;
 
   dap_snoop_filter u_filter (
     .clk                     (clk),
@@ -96,27 +129,216 @@ module filter_tb;
     .walk_domain             (walk_domain),
     .walk_busy               (walk_busy),
     .walk_done               (walk_done),
-    .walk_error              (),
+    .walk_error              (walk_error),
     .walk_step               (),
     .sf_req_valid            (sf_req_valid),
-    .sf_req_write            (1'b0),
+    .sf_req_write            (sf_req_write),
     .sf_req_way              (sf_req_way),
     .sf_req_row              (sf_req_row),
-    .sf_req_data             (64'd0),
+    .sf_req_data             (sf_req_data),
     .sf_req_taken            (sf_req_taken),
-    .sf_rsp_valid            (),
-    .sf_rsp_data             (),
+    .sf_rsp_valid            (sf_rsp_valid),
+    .sf_rsp_data             (sf_rsp_data),
     .inject_arm              (1'b0),
     .inject_mask             (64'd0),
     .inject_done             (),
-    .event_corrected         (),
-    .event_uncorrectable     (),
+    .event_corrected         (event_corrected),
+    .event_uncorrectable     (event_uncorrectable),
     .event_alloc_dropped     (),
     .error_log_valid         (),
     .error_log_uncorrectable (),
     .error_log_set           (),
     .error_log_way           ()
   );
+
+  // Ring writes carry clean codewords, so every word read stays clean
+  logic ring_single;
+  logic ring_double;
+
+  secded_encode u_ring_encode (
+    .data     (sf_req_word),
+    .codeword (sf_req_data)
+  );
+
+  secded_decode u_ring_decode (
+    .codeword     (sf_rsp_data),
+    .data         (),
+    .single_error (ring_single),
+    .double_error (ring_double)
+  );
+
+  // ===========================================================================
+  // Phases
+  // ===========================================================================
+
+  typedef enum int {LINES_WIDE, LINES_HOT, LINES_FOCUS} lines_t;
+
+  typedef struct {
+    string  name;
+    int     cycles;
+    bit     snoop_every_cycle;
+    int     snoop_quiet;        // percent a cycle
+    int     snoop_burst;        // percent a cycle
+    int     burst_start;        // per mille a cycle
+    int     burst_length;       // cycles
+    lines_t snoop_lines;
+    int     snoop_ring_tags;    // percent
+    int     hot_share;          // percent of snoop and update lines
+    int     invalidate_share;   // percent
+    int     alloc_rate;         // percent a cycle
+    int     release_rate;       // percent a cycle
+    int     update_delay;       // cycles
+    lines_t update_lines;
+    int     walk_rate;          // percent a cycle
+    int     walk_old_share;     // percent
+    int     ring_rate;          // percent a cycle
+    int     ring_back_to_back;  // percent
+    int     ring_write_share;   // percent
+    int     ring_old_share;     // percent
+    lines_t ring_rows;
+    int     bi_hold;            // cycles
+    int     bi_hold_span;       // cycles
+    int     bi_stall_rate;      // per mille a cycle
+    int     bi_stall_span;      // cycles
+    int     reset_spacing;      // cycles, 0 for no resets
+  } phase_t;
+
+  string phase_names [PHASES] = '{"mixed", "storm_updates", "walk_room", "invalidate", "ring_set", "reset",
+                                  "storm_rings"};
+
+  function automatic phase_t phase_setup(int index);
+    phase_t setup;
+
+    // Random traffic, the base of every phase
+    setup.name              = phase_names[index];
+    setup.cycles            = 900000;
+    setup.snoop_every_cycle = 0;
+    setup.snoop_quiet       = 10;
+    setup.snoop_burst       = 70;
+    setup.burst_start       = 4;
+    setup.burst_length      = 32;
+    setup.snoop_lines       = LINES_WIDE;
+    setup.snoop_ring_tags   = 5;
+    setup.hot_share         = 0;
+    setup.invalidate_share  = 0;
+    setup.alloc_rate        = 20;
+    setup.release_rate      = 20;
+    setup.update_delay      = 40;
+    setup.update_lines      = LINES_WIDE;
+    setup.walk_rate         = 5;
+    setup.walk_old_share    = 50;
+    setup.ring_rate         = 3;
+    setup.ring_back_to_back = 20;
+    setup.ring_write_share  = 50;
+    setup.ring_old_share    = 30;
+    setup.ring_rows         = LINES_WIDE;
+    setup.bi_hold           = 20;
+    setup.bi_hold_span      = 100;
+    setup.bi_stall_rate     = 0;
+    setup.bi_stall_span     = 0;
+    setup.reset_spacing     = 0;
+
+    case (setup.name)
+      // Releases arrive below the update share. The release queue goes
+      // first, and a faster stream would take every update slot.
+      "storm_updates": begin
+        setup.cycles            = 450000;
+        setup.snoop_every_cycle = 1;
+        setup.hot_share         = 50;
+        setup.invalidate_share  = 30;
+        setup.alloc_rate        = 60;
+        setup.release_rate      = 8;
+        setup.update_delay      = 10;
+        setup.walk_rate         = 100;
+        setup.ring_rate         = 50;
+        setup.ring_back_to_back = 70;
+      end
+      "walk_room": begin
+        setup.cycles            = 600000;
+        setup.snoop_quiet       = 15;
+        setup.snoop_burst       = 60;
+        setup.burst_start       = 2;
+        setup.burst_length      = 16;
+        setup.snoop_ring_tags   = 25;
+        setup.alloc_rate        = 10;
+        setup.release_rate      = 10;
+        setup.walk_rate         = 100;
+        setup.walk_old_share    = 100;
+        setup.ring_rate         = 20;
+        setup.ring_back_to_back = 30;
+        setup.ring_write_share  = 90;
+        setup.ring_old_share    = 80;
+        setup.bi_hold           = 8;
+        setup.bi_hold_span      = 60;
+        setup.bi_stall_rate     = 20;
+        setup.bi_stall_span     = 100;
+      end
+      "invalidate": begin
+        setup.cycles            = 600000;
+        setup.snoop_quiet       = 25;
+        setup.snoop_burst       = 80;
+        setup.burst_start       = 20;
+        setup.burst_length      = 8;
+        setup.snoop_lines       = LINES_HOT;
+        setup.invalidate_share  = 80;
+        setup.alloc_rate        = 40;
+        setup.release_rate      = 20;
+        setup.update_delay      = 8;
+        setup.update_lines      = LINES_HOT;
+        setup.walk_rate         = 20;
+        setup.ring_rows         = LINES_HOT;
+      end
+      "ring_set": begin
+        setup.cycles            = 600000;
+        setup.snoop_quiet       = 15;
+        setup.burst_start       = 5;
+        setup.burst_length      = 24;
+        setup.snoop_lines       = LINES_FOCUS;
+        setup.snoop_ring_tags   = 25;
+        setup.invalidate_share  = 30;
+        setup.update_delay      = 20;
+        setup.update_lines      = LINES_FOCUS;
+        setup.walk_rate         = 50;
+        setup.ring_rate         = 50;
+        setup.ring_back_to_back = 60;
+        setup.ring_rows         = LINES_FOCUS;
+      end
+      // Earned and ring slots beyond what the snoops leave. Run only when
+      // named, since update_owed reaches its limit here.
+      "storm_rings": begin
+        setup.cycles            = 50000;
+        setup.snoop_every_cycle = 1;
+        setup.hot_share         = 100;
+        setup.invalidate_share  = 100;
+        setup.alloc_rate        = 60;
+        setup.release_rate      = 8;
+        setup.update_delay      = 10;
+        setup.walk_rate         = 100;
+        setup.walk_old_share    = 100;
+        setup.ring_rate         = 100;
+        setup.ring_back_to_back = 100;
+        setup.ring_write_share  = 100;
+        setup.ring_old_share    = 100;
+        setup.bi_hold           = 12;
+        setup.bi_hold_span      = 8;
+      end
+      "reset": begin
+        setup.cycles            = 600000;
+        setup.snoop_every_cycle = 1;
+        setup.hot_share         = 50;
+        setup.invalidate_share  = 30;
+        setup.alloc_rate        = 40;
+        setup.release_rate      = 8;
+        setup.update_delay      = 10;
+        setup.walk_rate         = 100;
+        setup.ring_rate         = 100;
+        setup.ring_back_to_back = 0;
+        setup.reset_spacing     = 3000;
+      end
+      default: ;
+    endcase
+    return setup;
+  endfunction
 
   // ===========================================================================
   // State of the surroundings
@@ -128,6 +350,7 @@ module filter_tb;
     logic [LINE_WIDTH-1:0] line;
     longint                accepted;
     bit                    lone;
+    bit                    held;
   } snoop_t;
 
   typedef struct {
@@ -139,10 +362,24 @@ module filter_tb;
     logic [LINE_WIDTH-1:0] line;
   } update_t;
 
+  typedef enum int {RING_IDLE, RING_REQUEST, RING_ANSWER} ring_state_t;
+
+  phase_t      setup;
+  int          phase;
+  bit          selected [PHASES];
+  bit          ring_in_init;
   longint      edge_count;
   bit          running;
   bit          completed;
   int          errors;
+  int          late_reports;
+
+  // Core reset, driven from the negative edge
+  int          reset_left;
+  int          reset_edges;
+  bit          reset_seen;
+  bit          fresh;
+  longint      reset_arm_edge;
 
   // Snoops in the port queue, then between their slot and response
   snoop_t      port [$];
@@ -150,33 +387,113 @@ module filter_tb;
   logic [11:0] next_id;
   logic [3:0]  take_history;
   int          burst_left;
+  int          snoop_wait;
+  logic [7:0]  focus_set;
 
   // Back-invalidate entries, as the tracker holds them
   bit          bi_busy [BI_ENTRIES];
   bit          bi_walk [BI_ENTRIES];
   longint      bi_until [BI_ENTRIES];
+  int          bi_stall_left;
 
   update_t     updates [$];
 
-  // Figures
-  longint      snoops;
-  longint      lone_snoops;
-  longint      lone_late;
-  longint      lone_worst;
-  longint      worst;
-  longint      lone_by_latency [LATENCY_LIMIT+2];
+  // Ring access, held until taken as the ring crossing holds it
+  ring_state_t ring_state;
+  longint      ring_start;
+  longint      ring_answer_edge;
+  bit          ring_next_now;
+  int          ring_reset_after;
+
+  // Figures by phase
+  longint      cycles [PHASES];
+  longint      snoops [PHASES];
+  longint      lone_snoops [PHASES];
+  longint      lone_late [PHASES];
+  longint      lone_worst [PHASES];
+  longint      lone_by_latency [PHASES][LATENCY_LIMIT+2];
+  longint      held_snoops [PHASES];
+  longint      held_worst [PHASES];
+  longint      worst [PHASES];
+  longint      rings [PHASES];
+  longint      ring_worst [PHASES];
+  longint      walk_owed_worst [PHASES];
+  longint      update_owed_worst [PHASES];
+  longint      forced_writes [PHASES];
+  longint      walk_ready_cycles [PHASES];
+  longint      walk_slots [PHASES];
+  longint      update_slots [PHASES];
+  longint      room_waits [PHASES];
+  longint      resets [PHASES];
+  bit          room_last;
 
   function automatic int below(int bound);
     return (bound <= 1) ? 0 : int'($urandom % unsigned'(bound));
   endfunction
 
-  // Few tags and every set, so lines hit and sets fill
-  function automatic logic [LINE_WIDTH-1:0] random_line();
+  function automatic longint larger(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Few tags, so lines hit and sets fill
+  function automatic logic [LINE_WIDTH-1:0] pick_line(lines_t lines, int hot_share, int ring_tags);
     logic [LINE_WIDTH-1:0] line;
     line       = '0;
-    line[39:8] = 32'(below(24));
+    line[39:8] = 32'(below(TRAFFIC_TAGS));
     line[7:0]  = 8'(below(SF_SETS));
+    if (lines == LINES_HOT || below(100) < hot_share) begin
+      line[39:8] = 32'(below(HOT_TAGS));
+      line[7:0]  = 8'(below(HOT_SETS));
+    end
+    if (lines == LINES_FOCUS) begin
+      line[7:0] = focus_set;
+    end
+    if (below(100) < ring_tags) begin
+      line[39:8] = 32'(RING_TAG_BASE + below(RING_TAGS));
+    end
     return line;
+  endfunction
+
+  // Ring entries take tags of their own, one set of four for each way, so
+  // no two ways of a set ever hold the same tag.
+  function automatic logic [56:0] ring_entry(logic [1:0] way, bit old);
+    logic [56:0] word;
+    word = '0;
+    if (below(4) != 0) begin
+      word[SFW_TAG_MSB:SFW_TAG_LSB]       = 32'(RING_TAG_BASE + 4 * below(RING_TAGS / 4) + int'(way));
+      word[SFW_DOMAIN_MSB:SFW_DOMAIN_LSB] = old ? OLD_DOMAIN : 4'(below(DOMAINS));
+      word[SFW_STATE_MSB:SFW_STATE_LSB]   = below(2) ? SF_STATE_S : SF_STATE_E;
+      word[SFW_COUNT_MSB:SFW_COUNT_LSB]   = 3'd1;
+      if (word[SFW_STATE_MSB:SFW_STATE_LSB] == SF_STATE_S) begin
+        word[SFW_COUNT_MSB:SFW_COUNT_LSB] = 3'(1 + below(3));
+      end
+    end
+    return word;
+  endfunction
+
+  function automatic void report_error(string message);
+    errors++;
+    if (errors <= REPORT_LIMIT) begin
+      $display("filter_tb: %s at edge %0d, phase %s", message, edge_count, phase_names[phase]);
+    end
+  endfunction
+
+  // Models of the partners restart with the core
+  function automatic void clear_models();
+    port.delete();
+    flight.delete();
+    updates.delete();
+    foreach (bi_busy[i]) begin
+      bi_busy[i]  = 0;
+      bi_walk[i]  = 0;
+      bi_until[i] = 0;
+    end
+    bi_stall_left = 0;
+    take_history  = '0;
+    burst_left    = 0;
+    snoop_wait    = 0;
+    ring_state    = RING_IDLE;
+    ring_next_now = 0;
   endfunction
 
   // ===========================================================================
@@ -184,26 +501,78 @@ module filter_tb;
   // ===========================================================================
 
   initial begin
-    edge_count   = 0;
-    running      = 0;
-    completed    = 0;
-    errors       = 0;
-    next_id      = '0;
-    take_history = '0;
-    burst_left   = 0;
-    snoops       = 0;
-    lone_snoops  = 0;
-    lone_late    = 0;
-    lone_worst   = 0;
-    worst        = 0;
-    foreach (lone_by_latency[i]) lone_by_latency[i] = 0;
-    foreach (bi_busy[i]) begin
-      bi_busy[i]  = 0;
-      bi_walk[i]  = 0;
-      bi_until[i] = 0;
+    string list;
+
+    edge_count       = 0;
+    running          = 0;
+    completed        = 0;
+    errors           = 0;
+    late_reports     = 0;
+    phase            = 0;
+    next_id          = '0;
+    focus_set        = '0;
+    reset_edges      = 0;
+    reset_seen       = 0;
+    fresh            = 0;
+    reset_arm_edge   = 0;
+    room_last        = 0;
+    ring_start       = 0;
+    ring_reset_after = 0;
+    ring_answer_edge = 0;
+    clear_models();
+    for (int p = 0; p < PHASES; p++) begin
+      cycles[p]            = 0;
+      snoops[p]            = 0;
+      lone_snoops[p]       = 0;
+      lone_late[p]         = 0;
+      lone_worst[p]        = 0;
+      held_snoops[p]       = 0;
+      held_worst[p]        = 0;
+      worst[p]             = 0;
+      rings[p]             = 0;
+      ring_worst[p]        = 0;
+      walk_owed_worst[p]   = 0;
+      update_owed_worst[p] = 0;
+      forced_writes[p]     = 0;
+      walk_ready_cycles[p] = 0;
+      walk_slots[p]        = 0;
+      update_slots[p]      = 0;
+      room_waits[p]        = 0;
+      resets[p]            = 0;
+      for (int i = 0; i < LATENCY_LIMIT + 2; i++) lone_by_latency[p][i] = 0;
     end
 
+    // Phases to run, the usual ones unless +phases=NAME,NAME is given
+    if ($value$plusargs("phases=%s", list)) begin
+      string name;
+      name = "";
+      list = {list, ","};
+      for (int i = 0; i < list.len(); i++) begin
+        if (list[i] == ",") begin
+          bit known;
+          known = 0;
+          for (int p = 0; p < PHASES; p++) begin
+            if (phase_names[p] == name) begin
+              selected[p] = 1;
+              known       = 1;
+            end
+          end
+          if (!known) begin
+            report_error($sformatf("unknown phase '%s'", name));
+          end
+          name = "";
+        end else begin
+          name = {name, string'(list[i])};
+        end
+      end
+    end else begin
+      for (int p = 0; p < PHASES_USUAL; p++) selected[p] = 1;
+    end
+    ring_in_init = $test$plusargs("ring_in_init");
+
+    setup              = phase_setup(0);
     core_reset         = 1'b1;
+    reset_left         = RESET_CYCLES;
     snoop_valid        = 1'b0;
     snoop_id           = '0;
     snoop_type         = '0;
@@ -221,31 +590,85 @@ module filter_tb;
     walk_start         = 1'b0;
     walk_domain        = OLD_DOMAIN;
     sf_req_valid       = 1'b0;
+    sf_req_write       = 1'b0;
     sf_req_way         = '0;
     sf_req_row         = '0;
+    sf_req_word        = '0;
 
-    repeat (5) @(negedge clk);
-    core_reset = 1'b0;
+    wait (reset_left == 0);
     wait (init_done === 1'b1);
     @(negedge clk);
-    running = 1;
-    repeat (RUN_CYCLES) @(negedge clk);
 
-    running = 0;
-    for (int cycle = 0; cycle < DRAIN_CYCLES && (port.size() + flight.size()) > 0; cycle++) begin
-      @(negedge clk);
+    for (int p = 0; p < PHASES; p++) begin
+      if (selected[p]) begin
+        phase   = p;
+        setup   = phase_setup(p);
+        running = 1;
+        repeat (setup.cycles) @(negedge clk);
+
+        // Drain the snoops and the ring access of the phase
+        running = 0;
+        for (int cycle = 0; cycle < DRAIN_CYCLES && (port.size() + flight.size() > 0
+             || ring_state != RING_IDLE || reset_left > 0 || init_done !== 1'b1); cycle++) begin
+          @(negedge clk);
+        end
+        if (port.size() + flight.size() > 0 || ring_state != RING_IDLE) begin
+          report_error($sformatf("%0d snoops and %0d ring accesses open after the drain", port.size() + flight.size(),
+                          ring_state != RING_IDLE));
+        end
+        check_goal();
+      end
     end
-    if ((port.size() + flight.size()) > 0) begin
-      $display("filter_tb: %0d snoops unanswered after the drain", port.size() + flight.size());
-      errors++;
-    end
+
     completed = 1;
     $finish;
   end
 
+  // Each directed phase must reach the case that it is there for.
+  task automatic check_goal();
+    case (setup.name)
+      "storm_updates": begin
+        if (walk_slots[phase] == 0 || update_slots[phase] == 0 || rings[phase] == 0) begin
+          report_error("storm without walk, update or ring slots");
+        end
+      end
+      "walk_room": begin
+        if (room_waits[phase] == 0) begin
+          report_error("walk never waited for back-invalidate room");
+        end
+      end
+      "invalidate": begin
+        if (forced_writes[phase] == 0) begin
+          report_error("no forced write");
+        end
+      end
+`ifndef FILTER_TOKENS
+      "ring_set": begin
+        if (held_snoops[phase] == 0) begin
+          report_error("no lone snoop held by a due ring access");
+        end
+      end
+`endif
+      "reset": begin
+        if (resets[phase] == 0) begin
+          report_error("no core reset inside a waiting ring access");
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
   // The run ends here if the filter stops answering.
   initial begin
-    #((RUN_CYCLES + DRAIN_CYCLES + 2 * SF_SETS) * 2.5);
+    longint total;
+    total = 0;
+    #1;
+    for (int p = 0; p < PHASES; p++) begin
+      phase_t planned;
+      planned = phase_setup(p);
+      if (selected[p]) total += planned.cycles + DRAIN_CYCLES;
+    end
+    #((total + 4 * SF_SETS) * 2.5);
     $display("filter_tb: watchdog at edge %0d", edge_count);
     $finish;
   end
@@ -260,48 +683,123 @@ module filter_tb;
   // takes 5 cycles and each slot that it loses adds one.
   always @(posedge clk) begin
     edge_count++;
-    if (!core_reset && init_done) begin
+
+    // No port takes or answers while the filter is in reset or initializing
+    if (reset_seen && ((core_reset && reset_edges > 0) || (!core_reset && init_done !== 1'b1))) begin
+      if (snoop_take !== 1'b0 || rsp_valid !== 1'b0 || sf_req_taken !== 1'b0 || sf_rsp_valid !== 1'b0
+          || bi_alloc_valid !== 4'd0) begin
+        report_error("port active in reset or initialization");
+      end
+    end
+    reset_edges = core_reset ? reset_edges + 1 : 0;
+    if (core_reset) reset_seen = 1;
+
+    if (!core_reset && init_done === 1'b1) begin
+      cycles[phase]++;
+
+      // Arbiter figures
+      walk_owed_worst[phase]   = larger(walk_owed_worst[phase], `FILTER_WALK_OWED);
+      update_owed_worst[phase] = larger(update_owed_worst[phase], `FILTER_UPDATE_OWED);
+      if (u_filter.write_full && u_filter.grant_write) forced_writes[phase]++;
+      if (u_filter.grant_release || u_filter.grant_alloc) update_slots[phase]++;
+      if (u_filter.walk_ready) walk_ready_cycles[phase]++;
+      if (u_filter.grant_walk) walk_slots[phase]++;
+      if (u_filter.walk_state == 2'd2 && room_last && !u_filter.bi_room_walk) room_waits[phase]++;
+      room_last = u_filter.bi_room_walk;
+      if (event_corrected || event_uncorrectable || walk_error) begin
+        report_error("error event on clean words");
+      end
+
+      // A snoop held at the head by a due ring access of its set
+      if (port.size() > 0 && `FILTER_SNOOP_HELD) begin
+        port[0].held = 1;
+      end
 
       // Slots and responses
       take_history = {take_history[2:0], snoop_take};
       if (snoop_take) begin
         flight.push_back(port.pop_front());
       end
+      snoop_wait = (port.size() > 0 && !snoop_take) ? snoop_wait + 1 : 0;
+      if (snoop_wait == STALL_LIMIT) begin
+        report_error($sformatf("snoop waiting for %0d cycles", STALL_LIMIT));
+      end
 
       if (rsp_valid) begin
         if (flight.size() == 0) begin
-          $display("filter_tb: response with no snoop in flight at edge %0d", edge_count);
-          errors++;
+          report_error("response with no snoop in flight");
         end else begin
           snoop_t answered;
           longint latency;
           answered = flight.pop_front();
           latency  = edge_count + 1 - answered.accepted;
           if (rsp_data[31:20] !== answered.id) begin
-            $display("filter_tb: response of snoop %0d at edge %0d, expected snoop %0d", rsp_data[31:20],
-                     edge_count, answered.id);
-            errors++;
+            report_error($sformatf("response of snoop %0d, expected snoop %0d", rsp_data[31:20], answered.id));
           end
-          snoops++;
-          if (latency > worst) worst = latency;
-          if (answered.lone) begin
-            lone_snoops++;
-            lone_by_latency[latency > LATENCY_LIMIT + 1 ? LATENCY_LIMIT + 1 : latency]++;
-            if (latency > lone_worst) lone_worst = latency;
+          snoops[phase]++;
+          worst[phase] = larger(worst[phase], latency);
+          if (answered.lone && answered.held) begin
+            held_snoops[phase]++;
+            held_worst[phase] = larger(held_worst[phase], latency);
+          end else if (answered.lone) begin
+            lone_snoops[phase]++;
+            lone_by_latency[phase][latency > LATENCY_LIMIT + 1 ? LATENCY_LIMIT + 1 : latency]++;
+            lone_worst[phase] = larger(lone_worst[phase], latency);
             if (latency > LATENCY_LIMIT) begin
-              lone_late++;
-              if (lone_late <= REPORT_LIMIT) begin
-                $display("filter_tb: lone snoop %0d loaded at edge %0d answered after %0d cycles", answered.id,
-                         answered.accepted, latency);
-              end
+              lone_late[phase]++;
+              late_reports++;
+            end
+            if (latency > LATENCY_LIMIT && late_reports <= REPORT_LIMIT) begin
+              $display("filter_tb: lone snoop %0d loaded at edge %0d answered after %0d cycles", answered.id,
+                       answered.accepted, latency);
             end
           end
         end
       end
 
+      // Ring access. Its wait runs from the first edge that samples
+      // sf_req_valid to the edge at which sf_req_taken rises, and an access
+      // taken in its first cycle waits one.
+      if (sf_req_taken && ring_state != RING_REQUEST) begin
+        report_error("ring access taken with none waiting");
+      end
+      if (sf_rsp_valid && ring_state != RING_ANSWER) begin
+        report_error("ring answer with no access taken");
+      end
+      case (ring_state)
+        RING_REQUEST: begin
+          if (ring_start < 0) begin
+            ring_start = edge_count;
+          end
+          if (sf_req_taken) begin
+            rings[phase]++;
+            ring_worst[phase] = larger(ring_worst[phase], edge_count - ring_start);
+            ring_state        = RING_ANSWER;
+            ring_answer_edge  = edge_count + 1;
+          end else if (edge_count - ring_start == STALL_LIMIT) begin
+            report_error($sformatf("ring access waiting for %0d cycles", STALL_LIMIT));
+          end
+        end
+        RING_ANSWER: begin
+          if (sf_rsp_valid) begin
+            if (!sf_req_write && (ring_single || ring_double)) begin
+              report_error("ring read of an unclean word");
+            end
+            ring_state    = RING_IDLE;
+            ring_next_now = below(100) < setup.ring_back_to_back;
+          end else if (edge_count >= ring_answer_edge) begin
+            report_error("ring access taken and not answered");
+            ring_state = RING_IDLE;
+          end
+        end
+        default: ;
+      endcase
+
       // Back-invalidate entries. Every allocation needs a free entry, and one
-      // entry completes in a cycle without allocations.
+      // entry completes in a cycle without allocations, unless completions
+      // are stalled.
       if (bi_alloc_valid != 4'd0) begin
+        int walk_entries;
         for (int way = 0; way < SF_WAYS; way++) begin
           if (bi_alloc_valid[way]) begin
             int entry;
@@ -310,15 +808,23 @@ module filter_tb;
               if (!bi_busy[i] && entry < 0) entry = i;
             end
             if (entry < 0) begin
-              $display("filter_tb: back-invalidate with no free entry at edge %0d", edge_count);
-              errors++;
+              report_error("back-invalidate with no free entry");
             end else begin
               bi_busy[entry]  = 1;
               bi_walk[entry]  = bi_alloc_walk;
-              bi_until[entry] = edge_count + 20 + below(100);
+              bi_until[entry] = edge_count + setup.bi_hold + below(setup.bi_hold_span);
             end
           end
         end
+        walk_entries = 0;
+        foreach (bi_walk[i]) walk_entries += bi_walk[i];
+        if (walk_entries > WALK_BI_LIMIT) begin
+          report_error($sformatf("walk holds %0d back-invalidate entries", walk_entries));
+        end
+      end else if (bi_stall_left > 0) begin
+        bi_stall_left--;
+      end else if (below(1000) < setup.bi_stall_rate) begin
+        bi_stall_left = below(setup.bi_stall_span);
       end else begin
         for (int i = 0; i < BI_ENTRIES; i++) begin
           if (bi_busy[i] && bi_until[i] <= edge_count) begin
@@ -336,8 +842,25 @@ module filter_tb;
   // ===========================================================================
 
   always @(negedge clk) begin
-    int free_entries;
-    int walk_entries;
+    int  free_entries;
+    int  walk_entries;
+    bit  active;
+
+    // Core reset inside a waiting ring access
+    if (running && setup.reset_spacing > 0 && reset_left == 0 && edge_count >= reset_arm_edge
+        && ring_state == RING_REQUEST && ring_start >= 0 && !sf_req_taken
+        && edge_count - ring_start >= ring_reset_after) begin
+      resets[phase]++;
+      reset_left     = RESET_CYCLES + below(9);
+      reset_arm_edge = edge_count + reset_left + SF_SETS + below(setup.reset_spacing);
+      clear_models();
+      fresh = 1;
+    end
+    core_reset = reset_left > 0;
+    if (reset_left > 0) begin
+      reset_left--;
+    end
+    active = !core_reset && init_done === 1'b1;
 
     // Tracker counts
     free_entries = 0;
@@ -354,22 +877,29 @@ module filter_tb;
     update_valid       = 1'b0;
     walk_start         = 1'b0;
 
-    if (running) begin
+    if (running && active && (edge_count % FOCUS_CYCLES) == 0) begin
+      focus_set = 8'(below(SF_SETS));
+    end
+
+    if (running && active) begin
 
       // Snoops: bursts now and then, and single snoops in the quiet between.
       // A snoop is lone when the queue is empty and no snoop took a slot in
       // the last four cycles.
-      if (burst_left == 0 && below(1000) < 4) begin
-        burst_left = 4 + below(28);
+      bit arrive;
+      if (burst_left == 0 && below(1000) < setup.burst_start) begin
+        burst_left = 4 + below(setup.burst_length - 3);
       end
-      if (port.size() < SNOOP_QUEUE_DEPTH
-          && (burst_left > 0 ? below(100) < 70 : below(100) < 10)) begin
+      arrive = setup.snoop_every_cycle || fresh
+            || (burst_left > 0 ? below(100) < setup.snoop_burst : below(100) < setup.snoop_quiet);
+      if (port.size() < SNOOP_QUEUE_DEPTH && arrive) begin
         snoop_t arriving;
         arriving.id       = next_id;
-        arriving.kind     = 2'(below(3));
-        arriving.line     = random_line();
+        arriving.kind     = below(100) < setup.invalidate_share ? SNP_INVALIDATE : 2'(below(3));
+        arriving.line     = pick_line(setup.snoop_lines, setup.hot_share, setup.snoop_ring_tags);
         arriving.accepted = edge_count;
         arriving.lone     = port.size() == 0 && take_history == 4'd0;
+        arriving.held     = 0;
         next_id++;
         port.push_back(arriving);
       end
@@ -377,29 +907,39 @@ module filter_tb;
         burst_left--;
       end
 
-      // Update places and completed updates
-      if (alloc_place_free && below(100) < 20) begin
+      // Update places
+      if (alloc_place_free && (fresh || below(100) < setup.alloc_rate)) begin
         update_t update;
         place_take_alloc  = 1'b1;
-        update.due        = edge_count + 1 + below(40);
+        update.due        = edge_count + 1 + below(setup.update_delay);
         update.release_op = 0;
         update.drop       = below(20) == 0;
         update.opcode     = below(2) ? OP_RDO : OP_RDS;
         update.domain     = below(3) == 0 ? OLD_DOMAIN : 4'(below(DOMAINS));
-        update.line       = random_line();
+        update.line       = pick_line(setup.update_lines, setup.hot_share, 0);
         updates.push_back(update);
       end
-      if (release_place_free && below(100) < 20) begin
+      if (release_place_free && (fresh || below(100) < setup.release_rate)) begin
         update_t update;
         place_take_release = 1'b1;
-        update.due         = edge_count + 1 + below(40);
+        update.due         = edge_count + 1 + below(setup.update_delay);
         update.release_op  = 1;
         update.drop        = below(20) == 0;
         update.opcode      = below(2) ? OP_WB : OP_EVC;
         update.domain      = 4'(below(DOMAINS));
-        update.line        = random_line();
+        update.line        = pick_line(setup.update_lines, setup.hot_share, 0);
         updates.push_back(update);
       end
+
+      // Walks, half of them over the domain that most lines carry
+      if (!walk_busy && !walk_done && below(100) < setup.walk_rate) begin
+        walk_start  = 1'b1;
+        walk_domain = below(100) < setup.walk_old_share ? OLD_DOMAIN : 4'(below(DOMAINS));
+      end
+    end
+
+    // Completed updates, one a cycle
+    if (active) begin
       foreach (updates[i]) begin
         if (updates[i].due <= edge_count) begin
           update_valid   = 1'b1;
@@ -412,21 +952,28 @@ module filter_tb;
           break;
         end
       end
+    end
 
-      // Walks, half of them over the domain that most lines carry
-      if (!walk_busy && !walk_done && below(100) < 5) begin
-        walk_start  = 1'b1;
-        walk_domain = below(2) ? OLD_DOMAIN : 4'(below(DOMAINS));
-      end
-
-      // Ring reads, held until taken
-      if (sf_req_taken) begin
-        sf_req_valid = 1'b0;
-      end else if (!sf_req_valid && below(100) < 2) begin
-        sf_req_valid = 1'b1;
-        sf_req_way   = 2'(below(SF_WAYS));
-        sf_req_row   = 8'(below(SF_SETS));
-      end
+    // Ring accesses, one at a time. The crossing may bring one while the
+    // filter initializes, which +ring_in_init tries.
+    if (running && !core_reset && (active || ring_in_init) && ring_state == RING_IDLE && setup.ring_rate > 0
+        && (fresh || ring_next_now || below(100) < setup.ring_rate)) begin
+      logic [1:0] way;
+      bit         write;
+      way              = 2'(below(SF_WAYS));
+      write            = below(100) < setup.ring_write_share;
+      ring_state       = RING_REQUEST;
+      ring_start       = -1;
+      ring_next_now    = 0;
+      ring_reset_after = 1 + below(6);
+      sf_req_way       = way;
+      sf_req_write     = write;
+      sf_req_row       = pick_line(setup.ring_rows, 0, 0) & 40'hff;
+      sf_req_word      = write ? ring_entry(way, below(100) < setup.ring_old_share) : '0;
+    end
+    sf_req_valid = ring_state == RING_REQUEST;
+    if (active) begin
+      fresh = 0;
     end
 
     snoop_valid = port.size() > 0;
@@ -441,15 +988,77 @@ module filter_tb;
   // Result
   // ===========================================================================
 
+  function automatic string padded(string text, int width);
+    while (text.len() < width) text = {text, " "};
+    return text;
+  endfunction
+
+  function automatic int top_phase(longint values [PHASES]);
+    int top;
+    top = -1;
+    for (int p = 0; p < PHASES; p++) begin
+      if (selected[p] && (top < 0 || values[p] > values[top])) top = p;
+    end
+    return (top < 0) ? 0 : top;
+  endfunction
+
   // The result is written here, so that a run cut short by the watchdog or
   // by a failed assertion reports FAIL too.
   final begin
+    longint all_snoops;
+    longint all_lone;
+    longint all_late;
+    longint all_held;
+    longint all_worst;
+    longint by_latency [LATENCY_LIMIT+2];
+    int     top;
+
+    all_snoops = 0;
+    all_lone   = 0;
+    all_late   = 0;
+    all_held   = 0;
+    all_worst  = 0;
+    foreach (by_latency[i]) by_latency[i] = 0;
+
+    $display("filter_tb: %s %7s %7s %6s %5s %5s %5s %5s %6s %5s %5s %6s %7s %6s %6s %6s",
+             padded("phase", 14), "cycles", "snoops", "lone", "late", "worst", "held", "worst", "rings", "wait",
+             "walk", "update", "forced", "walk/k", "rooms", "resets");
+    for (int p = 0; p < PHASES; p++) begin
+      if (selected[p]) begin
+        $display("filter_tb: %s %7d %7d %6d %5d %5d %5d %5d %6d %5d %5d %6d %7d %6d %6d %6d",
+                 padded(phase_names[p], 14), cycles[p], snoops[p], lone_snoops[p], lone_late[p], lone_worst[p],
+                 held_snoops[p], held_worst[p], rings[p], ring_worst[p], walk_owed_worst[p],
+                 update_owed_worst[p], forced_writes[p],
+                 walk_ready_cycles[p] == 0 ? 0 : walk_slots[p] * 1000 / walk_ready_cycles[p],
+                 room_waits[p], resets[p]);
+        all_snoops += snoops[p];
+        all_lone   += lone_snoops[p];
+        all_late   += lone_late[p];
+        all_held   += held_snoops[p];
+        all_worst   = larger(all_worst, worst[p]);
+        foreach (by_latency[i]) by_latency[i] += lone_by_latency[p][i];
+      end
+    end
+
+    // Largest figures and their phases
+    top = top_phase(lone_worst);
     $display("filter_tb: %0d snoops, %0d lone; lone latency 5:%0d 6:%0d over 6:%0d; worst lone %0d, worst %0d",
-             snoops, lone_snoops, lone_by_latency[5], lone_by_latency[6], lone_late, lone_worst, worst);
+             all_snoops, all_lone, by_latency[5], by_latency[6], all_late, lone_worst[top], all_worst);
+    $display("filter_tb: lone snoop latency, not held  %3d cycles (%s)", lone_worst[top], phase_names[top]);
+    top = top_phase(held_worst);
+    $display("filter_tb: lone snoop latency, held      %3d cycles, %0d snoops (%s)", held_worst[top], all_held,
+             phase_names[top]);
+    top = top_phase(ring_worst);
+    $display("filter_tb: ring wait                     %3d cycles (%s)", ring_worst[top], phase_names[top]);
+    top = top_phase(walk_owed_worst);
+    $display("filter_tb: walk_owed                     %3d (%s)", walk_owed_worst[top], phase_names[top]);
+    top = top_phase(update_owed_worst);
+    $display("filter_tb: update_owed                   %3d (%s)", update_owed_worst[top], phase_names[top]);
+
     if (!completed) begin
       $error("FILTER FAIL: run stopped at edge %0d", edge_count);
-    end else if (lone_late > 0 || errors > 0 || lone_snoops == 0) begin
-      $error("FILTER FAIL: %0d lone snoops answered after %0d cycles, %0d other errors", lone_late,
+    end else if (all_late > 0 || errors > 0 || all_lone == 0) begin
+      $error("FILTER FAIL: %0d lone snoops answered after %0d cycles, %0d other errors", all_late,
              LATENCY_LIMIT, errors);
     end else begin
       $display("FILTER PASS");
