@@ -542,21 +542,55 @@ $(ECO2_BUILD)/synth/$(DESIGN).v: $(ECO2_STAMPS)/synth.sha
 	$(call synth_run,$(ECO2_BUILD)/synth/files.f,$(ECO2_BUILD)/synth,$(ECO2_BUILD)/logs/synth.log)
 
 # ----------------------------------------------------------------------------
+# Release 1.2 testbench on the RTL of release 1.1
+# ----------------------------------------------------------------------------
+
+# The snoop_storm run of the release 1.2 testbench must fail on the RTL of
+# release 1.1, where the walk drops earned slots while the updates compete
+# and a ring access to a filter way waits until the snoops stop. The run
+# goes on past each failed check, so its last line shows that the ring
+# stayed in step.
+ECO2_CASE     := $(ECO2)/bench_case
+ECO2_CASE_SRC := $(ECO2_CASE)/src
+ECO2_CASE_SIM := $(ECO2_CASE)/sim
+
+.PHONY: eco2-bench-case
+
+eco2-bench-case: $(SIM_DIR)/cells.v $(ECO_PATCHES) eco2/tb.patch
+	rm -rf $(ECO2_CASE) && mkdir -p $(ECO2_CASE_SRC) $(ECO2_CASE_SIM)
+	cp -r rtl tb $(ECO2_CASE_SRC)/
+	for patch in $(ECO_PATCHES) eco2/tb.patch; do \
+	    patch -d $(ECO2_CASE_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	printf '%s\n' $(SIM_DIR)/cells.v $(addprefix $(ECO2_CASE_SRC)/,$(SIM_MACROS) $(RTL_FILES)) \
+	    $(ECO2_CASE_SRC)/tb/dap_model.sv $(ECO2_CASE_SRC)/tb/dap_tb.sv > $(ECO2_CASE_SIM)/files.f
+	@echo "eco2-bench-case: the FAIL lines below are expected"
+	! $(call sim_run,$(ECO2_CASE_SIM)/files.f,dap_tb,1,$(ECO2_CASE_SIM)/sim.log,+test=snoop_storm)
+	@grep -E "^FIGURE|^CHECK FAILED|^BENCH FAIL \(" $(ECO2_CASE_SIM)/sim.log
+	grep -qE "^FIGURE walk_slots_per_kslot_updates 2(3[5-9]|4[0-9])$$" $(ECO2_CASE_SIM)/sim.log
+	grep -q "^FIGURE ring_filter_wait_cycles 2000$$" $(ECO2_CASE_SIM)/sim.log
+	grep -q "ring access to a filter way not answered within 2000 cycles" $(ECO2_CASE_SIM)/sim.log
+	grep -q "the walk took 2[34][0-9] slots per 1,000 with both update queues busy" $(ECO2_CASE_SIM)/sim.log
+	tail -5 $(ECO2_CASE_SIM)/sim.log | grep -q "^BENCH FAIL ([0-9]* failed checks)"
+
+# ----------------------------------------------------------------------------
 # Snoop filter alone
 # ----------------------------------------------------------------------------
 
 # The bench times every lone snoop at the filter's ports, and follows ring
 # accesses, updates, walks and core resets through its phases. Release 1.2
 # must pass every usual phase. Release 1.1 leaves out the phases with a
-# snoop every cycle, in which its ring accesses wait without bound. Release
-# 1.0 must fail, because there a walk slot can take a lone snoop's slot and
-# a forced write the next.
+# snoop every cycle, in which its ring accesses wait without bound, and the
+# victim stream, under which its walk never ends. Release 1.0 must fail,
+# because there a walk slot can take a lone snoop's slot and a forced write
+# the next.
 FILTER_SIM    := $(SIM_DIR)/filter
 FILTER_FILES  := dap_pkg.sv clock_gate.sv sram_256x64.sv secded_encode.sv secded_decode.sv \
                  dap_snoop_filter_queue.sv dap_snoop_filter_write_queue.sv dap_snoop_filter.sv
-FILTER_PHASES ?= mixed,storm_updates,walk_room,invalidate,ring_set,reset
+FILTER_PHASES ?= mixed,storm_updates,walk_room,invalidate,ring_set,reset,victim_walk
 FILTER_SEED   ?= 1
 WALK_SLOT     := $(FILTER_SIM)/walk_slot
+VICTIM_WALK   := $(FILTER_SIM)/victim_walk
 
 # Releases 1.0 and 1.1 keep their arbiter's counts under other names, which
 # the bench reads when a header defines its macros.
@@ -568,7 +602,7 @@ define filter_files
 	    $(addprefix $(2)/rtl/,$(FILTER_FILES)) tests/filter/filter_tb.sv > $(1)/files.f
 endef
 
-.PHONY: filter-harness filter-harness-eco filter-harness-case walk-slot-case
+.PHONY: filter-harness filter-harness-eco filter-harness-case walk-slot-case victim-walk-case
 
 filter-harness: $(ECO2_SRC)/patched $(SIM_DIR)/cells.v tests/filter/filter_tb.sv
 	$(call filter_files,$(FILTER_SIM)/eco2,$(ECO2_SRC))
@@ -605,6 +639,17 @@ walk-slot-case: $(ECO_SRC)/patched $(SIM_DIR)/cells.v tests/filter/filter_tb.sv 
 	! $(call sim_run,$(WALK_SLOT)/files.f,filter_tb,1,$(WALK_SLOT)/sim.log,$(SIM_FIRST_ERROR) +phases=storm_updates)
 	@grep -E "filter_tb:|FILTER" $(WALK_SLOT)/sim.log
 	grep "a_walk_slot" $(WALK_SLOT)/sim.log
+
+# Release 1.1 under the victim stream. Its allocations keep the
+# back-invalidate entries that the walk needs, so the first walk reads no
+# set and runs past the bound of 7,224 cycles.
+victim-walk-case: $(ECO_SRC)/patched $(SIM_DIR)/cells.v tests/filter/filter_tb.sv
+	@echo "victim-walk-case: the FAIL lines below are expected"
+	$(call filter_files,$(VICTIM_WALK),$(ECO_SRC),FILTER_TOKENS FILTER_WALK_AGE_SLOT)
+	! $(call sim_run,$(VICTIM_WALK)/files.f,filter_tb,1,$(VICTIM_WALK)/sim.log,$(SIM_FIRST_ERROR) +phases=victim_walk)
+	@grep -E "filter_tb:|FILTER" $(VICTIM_WALK)/sim.log
+	grep -q "walk started at edge [0-9]* still running after 7826 cycles" $(VICTIM_WALK)/sim.log
+	grep -q "FILTER FAIL: 0 lone snoops answered after 6 cycles, [1-9][0-9]* other errors" $(VICTIM_WALK)/sim.log
 
 # ----------------------------------------------------------------------------
 # Release 1.1: functional ECO on the routed database

@@ -25,14 +25,22 @@ module filter_tb;
 
   import dap_pkg::*;
 
-  localparam int          PHASES        = 7;
-  localparam int          PHASES_USUAL  = 6;
+  localparam int          PHASES        = 8;
+  localparam int          PHASES_USUAL  = 7;
   localparam int          DRAIN_CYCLES  = 2000;
   localparam int          STALL_LIMIT   = 1000;
   localparam int          LATENCY_LIMIT = 6;
   localparam int          REPORT_LIMIT  = 10;
   localparam int          RESET_CYCLES  = 32;
   localparam int          FOCUS_CYCLES  = 2048;
+
+  // A held snoop waits at most 13 slots for the due ring access, then its
+  // own 5 cycles. The walk's bound is 86 rounds of 12 back-invalidates at
+  // 91 cycles. The update queues earn one slot in eight, 125 in 1,000.
+  localparam int          HELD_LIMIT    = 18;
+  localparam int          WALK_BI_BOUND = 7826;
+  localparam int          UPDATE_SHARE  = 120;
+
   localparam logic [3:0]  OLD_DOMAIN    = 4'd9;
   localparam int          TRAFFIC_TAGS  = 24;
   localparam int          HOT_TAGS      = 4;
@@ -185,12 +193,15 @@ module filter_tb;
     int     snoop_ring_tags;    // percent
     int     hot_share;          // percent of snoop and update lines
     int     invalidate_share;   // percent
+    int     fill_cycles;        // cycles of old-domain allocations first
     int     alloc_rate;         // percent a cycle
+    int     alloc_old_share;    // percent, -1 for one in three
     int     release_rate;       // percent a cycle
     int     update_delay;       // cycles
     lines_t update_lines;
     int     walk_rate;          // percent a cycle
     int     walk_old_share;     // percent
+    int     walk_limit;         // cycles, 0 for none
     int     ring_rate;          // percent a cycle
     int     ring_back_to_back;  // percent
     int     ring_write_share;   // percent
@@ -204,13 +215,13 @@ module filter_tb;
   } phase_t;
 
   string phase_names [PHASES] = '{"mixed", "storm_updates", "walk_room", "invalidate", "ring_set", "reset",
-                                  "storm_rings"};
+                                  "victim_walk", "storm_rings"};
 
-  function automatic phase_t phase_setup(int index);
+  function automatic phase_t phase_setup(string name);
     phase_t setup;
 
     // Random traffic, the base of every phase
-    setup.name              = phase_names[index];
+    setup.name              = name;
     setup.cycles            = 900000;
     setup.snoop_every_cycle = 0;
     setup.snoop_quiet       = 10;
@@ -221,12 +232,15 @@ module filter_tb;
     setup.snoop_ring_tags   = 5;
     setup.hot_share         = 0;
     setup.invalidate_share  = 0;
+    setup.fill_cycles       = 0;
     setup.alloc_rate        = 20;
+    setup.alloc_old_share   = -1;
     setup.release_rate      = 20;
     setup.update_delay      = 40;
     setup.update_lines      = LINES_WIDE;
     setup.walk_rate         = 5;
     setup.walk_old_share    = 50;
+    setup.walk_limit        = 0;
     setup.ring_rate         = 3;
     setup.ring_back_to_back = 20;
     setup.ring_write_share  = 50;
@@ -302,6 +316,36 @@ module filter_tb;
         setup.ring_rate         = 50;
         setup.ring_back_to_back = 60;
         setup.ring_rows         = LINES_FOCUS;
+      end
+      // Victims of other domains' allocations, at the allocation queue's
+      // limit, hold back-invalidate entries while old-domain walks run. The
+      // round trips are 80 cycles, as in the walk's back-invalidate bound,
+      // and the fill first gives nearly every way to the old domain.
+      "victim_walk": begin
+        setup.cycles            = 200000;
+        setup.fill_cycles       = 30000;
+        setup.snoop_quiet       = 5;
+        setup.burst_start       = 0;
+        setup.alloc_rate        = 100;
+        setup.alloc_old_share   = 0;
+        setup.release_rate      = 0;
+        setup.update_delay      = 80;
+        setup.walk_rate         = 100;
+        setup.walk_old_share    = 100;
+        setup.walk_limit        = WALK_BI_BOUND;
+        setup.ring_rate         = 0;
+        setup.bi_hold           = 84;
+        setup.bi_hold_span      = 1;
+      end
+      "fill": begin
+        setup.snoop_quiet       = 0;
+        setup.burst_start       = 0;
+        setup.alloc_rate        = 100;
+        setup.alloc_old_share   = 100;
+        setup.release_rate      = 0;
+        setup.update_delay      = 4;
+        setup.walk_rate         = 0;
+        setup.ring_rate         = 0;
       end
       // Earned and ring slots beyond what the snoops leave. Run only when
       // named, since update_owed reaches its limit here.
@@ -396,6 +440,12 @@ module filter_tb;
   longint      bi_until [BI_ENTRIES];
   int          bi_stall_left;
 
+  // Walk, from the edge that samples walk_start to walk_done
+  bit          walk_open;
+  bit          walk_late;
+  longint      walk_begin;
+  longint      walk_bound;
+
   update_t     updates [$];
 
   // Ring access, held until taken as the ring crossing holds it
@@ -423,6 +473,8 @@ module filter_tb;
   longint      walk_ready_cycles [PHASES];
   longint      walk_slots [PHASES];
   longint      update_slots [PHASES];
+  longint      walk_worst [PHASES];
+  longint      walk_victims [PHASES];
   longint      room_waits [PHASES];
   longint      resets [PHASES];
   bit          room_last;
@@ -433,6 +485,16 @@ module filter_tb;
 
   function automatic longint larger(longint a, longint b);
     return (a > b) ? a : b;
+  endfunction
+
+  function automatic longint per_thousand(longint count, longint total);
+    return (total == 0) ? 0 : count * 1000 / total;
+  endfunction
+
+  function automatic logic [3:0] other_domain();
+    logic [3:0] domain;
+    domain = 4'(below(DOMAINS - 1));
+    return (domain == OLD_DOMAIN) ? 4'(DOMAINS - 1) : domain;
   endfunction
 
   // Few tags, so lines hit and sets fill
@@ -489,6 +551,7 @@ module filter_tb;
       bi_until[i] = 0;
     end
     bi_stall_left = 0;
+    walk_open     = 0;
     take_history  = '0;
     burst_left    = 0;
     snoop_wait    = 0;
@@ -519,6 +582,9 @@ module filter_tb;
     ring_start       = 0;
     ring_reset_after = 0;
     ring_answer_edge = 0;
+    walk_late        = 0;
+    walk_begin       = 0;
+    walk_bound       = 0;
     clear_models();
     for (int p = 0; p < PHASES; p++) begin
       cycles[p]            = 0;
@@ -537,6 +603,8 @@ module filter_tb;
       walk_ready_cycles[p] = 0;
       walk_slots[p]        = 0;
       update_slots[p]      = 0;
+      walk_worst[p]        = 0;
+      walk_victims[p]      = 0;
       room_waits[p]        = 0;
       resets[p]            = 0;
       for (int i = 0; i < LATENCY_LIMIT + 2; i++) lone_by_latency[p][i] = 0;
@@ -570,7 +638,7 @@ module filter_tb;
     end
     ring_in_init = $test$plusargs("ring_in_init");
 
-    setup              = phase_setup(0);
+    setup              = phase_setup(phase_names[0]);
     core_reset         = 1'b1;
     reset_left         = RESET_CYCLES;
     snoop_valid        = 1'b0;
@@ -601,9 +669,17 @@ module filter_tb;
 
     for (int p = 0; p < PHASES; p++) begin
       if (selected[p]) begin
-        phase   = p;
-        setup   = phase_setup(p);
-        running = 1;
+        phase      = p;
+        setup      = phase_setup(phase_names[p]);
+        walk_bound = 0;
+        running    = 1;
+        if (setup.fill_cycles > 0) begin
+          phase_t stream;
+          stream = setup;
+          setup  = phase_setup("fill");
+          repeat (stream.fill_cycles) @(negedge clk);
+          setup  = stream;
+        end
         repeat (setup.cycles) @(negedge clk);
 
         // Drain the snoops and the ring access of the phase
@@ -631,6 +707,10 @@ module filter_tb;
         if (walk_slots[phase] == 0 || update_slots[phase] == 0 || rings[phase] == 0) begin
           report_error("storm without walk, update or ring slots");
         end
+        if (per_thousand(update_slots[phase], cycles[phase]) < UPDATE_SHARE) begin
+          report_error($sformatf("update queues took %0d slots in 1,000 cycles, below %0d",
+                                 per_thousand(update_slots[phase], cycles[phase]), UPDATE_SHARE));
+        end
       end
       "walk_room": begin
         if (room_waits[phase] == 0) begin
@@ -654,6 +734,11 @@ module filter_tb;
           report_error("no core reset inside a waiting ring access");
         end
       end
+      "victim_walk": begin
+        if (walk_victims[phase] == 0) begin
+          report_error("no victim back-invalidate while a walk ran");
+        end
+      end
       default: ;
     endcase
   endtask
@@ -665,8 +750,8 @@ module filter_tb;
     #1;
     for (int p = 0; p < PHASES; p++) begin
       phase_t planned;
-      planned = phase_setup(p);
-      if (selected[p]) total += planned.cycles + DRAIN_CYCLES;
+      planned = phase_setup(phase_names[p]);
+      if (selected[p]) total += planned.fill_cycles + planned.cycles + DRAIN_CYCLES;
     end
     #((total + 4 * SF_SETS) * 2.5);
     $display("filter_tb: watchdog at edge %0d", edge_count);
@@ -706,6 +791,26 @@ module filter_tb;
       if (u_filter.grant_walk) walk_slots[phase]++;
       if (u_filter.walk_state == 2'd2 && room_last && !u_filter.bi_room_walk) room_waits[phase]++;
       room_last = u_filter.bi_room_walk;
+
+      // Walk length. Only a walk that starts in a phase with a limit is
+      // judged, because other phases hold back-invalidates longer.
+      if (walk_done) begin
+        walk_open = 0;
+      end
+      if (walk_start && !walk_open) begin
+        walk_open  = 1;
+        walk_late  = 0;
+        walk_begin = edge_count;
+        walk_bound = setup.walk_limit;
+      end
+      if (walk_open) begin
+        walk_worst[phase] = larger(walk_worst[phase], edge_count - walk_begin);
+        if (walk_bound > 0 && !walk_late && edge_count - walk_begin > walk_bound) begin
+          walk_late = 1;
+          report_error($sformatf("walk started at edge %0d still running after %0d cycles", walk_begin,
+                                 walk_bound));
+        end
+      end
       if (event_corrected || event_uncorrectable || walk_error) begin
         report_error("error event on clean words");
       end
@@ -741,6 +846,10 @@ module filter_tb;
           if (answered.lone && answered.held) begin
             held_snoops[phase]++;
             held_worst[phase] = larger(held_worst[phase], latency);
+            if (latency > HELD_LIMIT) begin
+              report_error($sformatf("lone snoop %0d held by a due ring access answered after %0d cycles",
+                                     answered.id, latency));
+            end
           end else if (answered.lone) begin
             lone_snoops[phase]++;
             lone_by_latency[phase][latency > LATENCY_LIMIT + 1 ? LATENCY_LIMIT + 1 : latency]++;
@@ -813,6 +922,7 @@ module filter_tb;
               bi_busy[entry]  = 1;
               bi_walk[entry]  = bi_alloc_walk;
               bi_until[entry] = edge_count + setup.bi_hold + below(setup.bi_hold_span);
+              if (u_filter.walk_state == 2'd2 && !bi_alloc_walk) walk_victims[phase]++;
             end
           end
         end
@@ -915,7 +1025,11 @@ module filter_tb;
         update.release_op = 0;
         update.drop       = below(20) == 0;
         update.opcode     = below(2) ? OP_RDO : OP_RDS;
-        update.domain     = below(3) == 0 ? OLD_DOMAIN : 4'(below(DOMAINS));
+        if (setup.alloc_old_share < 0) begin
+          update.domain = below(3) == 0 ? OLD_DOMAIN : 4'(below(DOMAINS));
+        end else begin
+          update.domain = below(100) < setup.alloc_old_share ? OLD_DOMAIN : other_domain();
+        end
         update.line       = pick_line(setup.update_lines, setup.hot_share, 0);
         updates.push_back(update);
       end
@@ -1020,17 +1134,16 @@ module filter_tb;
     all_worst  = 0;
     foreach (by_latency[i]) by_latency[i] = 0;
 
-    $display("filter_tb: %s %7s %7s %6s %5s %5s %5s %5s %6s %5s %5s %6s %7s %6s %6s %6s",
+    $display("filter_tb: %s %7s %7s %6s %5s %5s %5s %5s %6s %5s %5s %6s %7s %6s %6s %5s %6s",
              padded("phase", 14), "cycles", "snoops", "lone", "late", "worst", "held", "worst", "rings", "wait",
-             "walk", "update", "forced", "walk/k", "rooms", "resets");
+             "walk", "update", "forced", "walk/k", "rooms", "upd/k", "resets");
     for (int p = 0; p < PHASES; p++) begin
       if (selected[p]) begin
-        $display("filter_tb: %s %7d %7d %6d %5d %5d %5d %5d %6d %5d %5d %6d %7d %6d %6d %6d",
+        $display("filter_tb: %s %7d %7d %6d %5d %5d %5d %5d %6d %5d %5d %6d %7d %6d %6d %5d %6d",
                  padded(phase_names[p], 14), cycles[p], snoops[p], lone_snoops[p], lone_late[p], lone_worst[p],
                  held_snoops[p], held_worst[p], rings[p], ring_worst[p], walk_owed_worst[p],
-                 update_owed_worst[p], forced_writes[p],
-                 walk_ready_cycles[p] == 0 ? 0 : walk_slots[p] * 1000 / walk_ready_cycles[p],
-                 room_waits[p], resets[p]);
+                 update_owed_worst[p], forced_writes[p], per_thousand(walk_slots[p], walk_ready_cycles[p]),
+                 room_waits[p], per_thousand(update_slots[p], cycles[p]), resets[p]);
         all_snoops += snoops[p];
         all_lone   += lone_snoops[p];
         all_late   += lone_late[p];
@@ -1054,6 +1167,8 @@ module filter_tb;
     $display("filter_tb: walk_owed                     %3d (%s)", walk_owed_worst[top], phase_names[top]);
     top = top_phase(update_owed_worst);
     $display("filter_tb: update_owed                   %3d (%s)", update_owed_worst[top], phase_names[top]);
+    top = top_phase(walk_worst);
+    $display("filter_tb: longest walk                 %4d cycles (%s)", walk_worst[top], phase_names[top]);
 
     if (!completed) begin
       $error("FILTER FAIL: run stopped at edge %0d", edge_count);
