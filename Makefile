@@ -208,16 +208,18 @@ ci-flow: place check-floorplan vt-report check-floorplan-case vt-report-case ear
 model:
 	$(MAKE) -C models
 
-# The whole sign-off run of release 1.0 and of the ECO of release 1.1, each
-# followed by the project's own checks.
+# The whole sign-off run of release 1.0 and of the ECOs of releases 1.1 and
+# 1.2, each followed by the project's own checks.
 # Every step runs even where one before it fails, and the target fails if
 # any did.
-signoff: final eco-final
+signoff: final eco-final eco2-final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco2.toml || status=1; \
+	$(MAKE) -k eco2-own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -686,7 +688,7 @@ $(ECO_BUILD)/11_detail_route.odb: $(ECO_STAMPS)/function.sha
 	    $(call pnr_run,flow/eco_function.tcl,$(ECO_BUILD)/logs/eco_function.log,$(PLACE_THREADS))
 	@grep eco_function: $(ECO_BUILD)/logs/eco_function.log
 
-$(ECO_WORK)/ready: Makefile
+$(ECO_WORK)/ready:
 	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK)/build/stamps
 	for link in $(ECO_LINKS); do ln -s $(CURDIR)/$$link $(ECO_WORK)/$$link; done
 	ln -s $(abspath $(KIT)) $(ECO_WORK)/build/kit
@@ -696,14 +698,14 @@ $(ECO_WORK)/ready: Makefile
 $(ECO_STAMPS)/eco.sha: flow/eco.tcl $(FLOW_COMMON) $(ECO_BUILD)/11_detail_route.odb constraints/dap_shift.sdc FORCE
 	$(hash_inputs)
 
-$(ECO_BUILD)/12_eco.odb: $(ECO_STAMPS)/eco.sha $(ECO_WORK)/ready
+$(ECO_BUILD)/12_eco.odb: $(ECO_STAMPS)/eco.sha | $(ECO_WORK)/ready
 	cd $(ECO_WORK) && $(call pnr_run,flow/eco.tcl,$(abspath $(ECO_BUILD))/logs/eco.log,$(THREADS))
 	@cat $(ECO_BUILD)/reports/eco.rpt | head -30
 
 $(ECO_STAMPS)/finish.sha: flow/finish.tcl $(FLOW_COMMON) $(ECO_BUILD)/12_eco.odb FORCE
 	$(hash_inputs)
 
-$(ECO_BUILD)/12_final.odb: $(ECO_STAMPS)/finish.sha $(ECO_WORK)/ready
+$(ECO_BUILD)/12_final.odb: $(ECO_STAMPS)/finish.sha | $(ECO_WORK)/ready
 	cd $(ECO_WORK) && $(call pnr_run,flow/finish.tcl,$(abspath $(ECO_BUILD))/logs/finish.log,$(PLACE_THREADS))
 
 eco-final: $(ECO_BUILD)/final.gds
@@ -732,17 +734,128 @@ eco-frozen-case: $(ECO_BUILD)/final.gds scripts/frozen_except.py
 
 # The own checks of the final layout, run on the ECO's database in the work
 # folder. The cases of the checks are the release's and run there.
-eco-own-checks: $(ECO_BUILD)/final.gds $(ECO_WORK)/ready eco-frozen-check eco-frozen-case
+eco-own-checks: $(ECO_BUILD)/final.gds eco-frozen-check eco-frozen-case | $(ECO_WORK)/ready
 	$(MAKE) -C $(ECO_WORK) $(ECO_KEEP) -k clock-slew clock-skew scan-check reset-check eco-vt
 
-# The hand-off is built from the ECO's database, in its work folder.
-handoff: $(ECO_BUILD)/final.gds $(ECO_WORK)/ready
-	$(MAKE) -C $(ECO_WORK) $(ECO_KEEP) views
+# The hand-off is built from the database of release 1.2, in its work folder.
+handoff: $(ECO2_BUILD)/final.gds | $(ECO2_WORK)/ready
+	$(MAKE) -C $(ECO2_WORK) $(ECO_KEEP) views
 
 eco-vt:
 	$(PYTHON) scripts/vt_report.py $(BUILD)/synth/$(DESIGN).v
 	$(PYTHON) scripts/vt_report.py $(BUILD)/final.v
 	$(PYTHON) scripts/vt_report.py $(BUILD)/final.def
+
+# ----------------------------------------------------------------------------
+# Release 1.2: functional ECO on the routed database of release 1.1
+# ----------------------------------------------------------------------------
+
+# Two reference syntheses keep the nets of eco2/points.txt, of the RTL of
+# release 1.1 and of 1.2. The patch moves the loads of those nets in the
+# routed netlist of 1.1 to their new logic, builds what still differs from
+# the synthesis of 1.2, and adds the new registers. The release's timing ECO
+# and finish stages then run unchanged in a work folder whose build/dap is
+# the ECO's.
+ECO2_POINTS := eco2/points.txt
+ECO2_WORK   := $(ECO2)/work
+ECO2_FROZEN := signoff/dap_eco2.frozen.toml
+
+.PHONY: eco2-reference eco2-patch eco2-route eco2-final eco2-own-checks eco2-frozen eco2-frozen-check \
+        eco2-frozen-case
+
+eco2-reference: $(ECO2)/reference/last/$(DESIGN).v $(ECO2)/reference/new/$(DESIGN).v
+
+$(ECO2_STAMPS)/reference_last.sha: $(ECO_RTL) $(ECO2_POINTS) scripts/keep_points.py tools/synth.tcl flow/settings.tcl \
+        constraints/dap_func.sdc $(KIT)/kit.done FORCE
+	$(hash_inputs)
+
+$(ECO2_STAMPS)/reference_new.sha: $(ECO2_RTL) $(ECO2_POINTS) scripts/keep_points.py tools/synth.tcl flow/settings.tcl \
+        constraints/dap_func.sdc $(KIT)/kit.done FORCE
+	$(hash_inputs)
+
+# $(1) last or new, $(2) its sources
+define reference_rules
+$(ECO2)/reference/$(1)/$(DESIGN).v: $(ECO2_STAMPS)/reference_$(1).sha
+	rm -rf $(ECO2)/reference/$(1) && mkdir -p $(ECO2)/reference/$(1)/rtl
+	$(PYTHON) scripts/keep_points.py --points $(ECO2_POINTS) --out $(ECO2)/reference/$(1)/rtl $(2)
+	printf '%s\n' $$(addprefix $(ECO2)/reference/$(1)/rtl/,$$(notdir $(2))) > $(ECO2)/reference/$(1)/files.f
+	$$(call synth_run,$(ECO2)/reference/$(1)/files.f,$(ECO2)/reference/$(1),$(ECO2)/reference/$(1)/synth.log)
+endef
+
+$(eval $(call reference_rules,last,$(ECO_RTL)))
+$(eval $(call reference_rules,new,$(ECO2_RTL)))
+
+eco2-patch: $(ECO2_BUILD)/patch/patch.tcl
+
+$(ECO2_BUILD)/patch/patch.tcl: $(ECO_BUILD)/final.gds $(ECO2_BUILD)/synth/$(DESIGN).v $(ECO2)/reference/last/$(DESIGN).v \
+        $(ECO2)/reference/new/$(DESIGN).v $(ECO2_POINTS) scripts/eco_points.py scripts/eco_patch.py
+	@mkdir -p $(ECO2_BUILD)/patch $(ECO2_BUILD)/logs
+	$(PYTHON) scripts/eco_points.py --liberty $(ECO_LIBERTY) --routed $(ECO_BUILD)/final.v \
+	    --synth $(ECO2_BUILD)/synth/$(DESIGN).v --old-reference $(ECO2)/reference/last/$(DESIGN).v \
+	    --new-reference $(ECO2)/reference/new/$(DESIGN).v --points $(ECO2_POINTS) --work $(ECO2_BUILD)/patch/work \
+	    --tcl $@.part --report $(ECO2_BUILD)/patch/patch.txt --netlist $(ECO2_BUILD)/patch/patched.v \
+	    > $(ECO2_BUILD)/logs/eco_points.log 2>&1 || { tail -20 $(ECO2_BUILD)/logs/eco_points.log; exit 1; }
+	@grep "eco_points: [0-9]* points" $(ECO2_BUILD)/logs/eco_points.log
+	@mv $@.part $@
+
+$(ECO2_STAMPS)/function.sha: flow/eco2_function.tcl $(FLOW_COMMON) $(ECO2_BUILD)/patch/patch.tcl $(ECO_BUILD)/12_final.odb FORCE
+	$(hash_inputs)
+
+eco2-route: $(ECO2_BUILD)/11_detail_route.odb
+
+$(ECO2_BUILD)/11_detail_route.odb: $(ECO2_STAMPS)/function.sha
+	RELEASE_ODB=$(ECO_BUILD)/12_final.odb PATCH_TCL=$(ECO2_BUILD)/patch/patch.tcl ECO_BUILD=$(ECO2_BUILD) \
+	    $(call pnr_run,flow/eco2_function.tcl,$(ECO2_BUILD)/logs/eco_function.log,$(PLACE_THREADS))
+	@grep eco_function: $(ECO2_BUILD)/logs/eco_function.log
+
+$(ECO2_WORK)/ready:
+	rm -rf $(ECO2_WORK) && mkdir -p $(ECO2_WORK)/build/stamps
+	for link in $(ECO_LINKS); do ln -s $(CURDIR)/$$link $(ECO2_WORK)/$$link; done
+	ln -s $(abspath $(KIT)) $(ECO2_WORK)/build/kit
+	ln -s $(abspath $(ECO2_BUILD)) $(ECO2_WORK)/build/$(DESIGN)
+	touch $@
+
+$(ECO2_STAMPS)/eco.sha: flow/eco.tcl $(FLOW_COMMON) $(ECO2_BUILD)/11_detail_route.odb constraints/dap_shift.sdc FORCE
+	$(hash_inputs)
+
+$(ECO2_BUILD)/12_eco.odb: $(ECO2_STAMPS)/eco.sha | $(ECO2_WORK)/ready
+	cd $(ECO2_WORK) && $(call pnr_run,flow/eco.tcl,$(abspath $(ECO2_BUILD))/logs/eco.log,$(THREADS))
+	@cat $(ECO2_BUILD)/reports/eco.rpt | head -30
+
+$(ECO2_STAMPS)/finish.sha: flow/finish.tcl $(FLOW_COMMON) $(ECO2_BUILD)/12_eco.odb FORCE
+	$(hash_inputs)
+
+$(ECO2_BUILD)/12_final.odb: $(ECO2_STAMPS)/finish.sha | $(ECO2_WORK)/ready
+	cd $(ECO2_WORK) && $(call pnr_run,flow/finish.tcl,$(abspath $(ECO2_BUILD))/logs/finish.log,$(PLACE_THREADS))
+
+eco2-final: $(ECO2_BUILD)/final.gds
+
+$(ECO2_BUILD)/final.gds: $(ECO2_BUILD)/12_final.odb flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --def $(ECO2_BUILD)/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    $(foreach lef,$(GDS_LEFS),--lef $(abspath $(lef))) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	    --black-box fakeram_256x128 --black-box fakeram_256x64 --out $@ > $(ECO2_BUILD)/logs/merge_gds.log 2>&1 \
+	    || { tail -20 $(ECO2_BUILD)/logs/merge_gds.log; exit 1; }
+
+# Release 1.1 cells that the ECO removed or moved, and the new registers,
+# for the frozen check
+FROZEN2_REPORTS := --patch $(ECO2_BUILD)/patch/patch.txt --function $(ECO2_BUILD)/reports/eco_function.rpt \
+                   --eco $(ECO2_BUILD)/reports/eco.rpt --release 1.2
+
+eco2-frozen: $(ECO2_BUILD)/final.gds scripts/frozen_except.py
+	$(PYTHON) scripts/frozen_except.py $(FROZEN2_REPORTS) --out $(ECO2_FROZEN)
+
+eco2-frozen-check: $(ECO2_BUILD)/final.gds scripts/frozen_except.py
+	$(PYTHON) scripts/frozen_except.py $(FROZEN2_REPORTS) --check $(ECO2_FROZEN)
+
+eco2-frozen-case: $(ECO2_BUILD)/final.gds scripts/frozen_except.py
+	@echo "eco2-frozen-case: the FAIL lines below are expected"
+	! $(PYTHON) scripts/frozen_except.py $(FROZEN2_REPORTS) --check $(ECO_FROZEN)
+	! $(PYTHON) scripts/frozen_except.py $(FROZEN2_REPORTS:patch.txt=missing.txt) --check $(ECO2_FROZEN)
+
+# The own checks of the final layout, run on the ECO's database in its work
+# folder
+eco2-own-checks: $(ECO2_BUILD)/final.gds eco2-frozen-check eco2-frozen-case | $(ECO2_WORK)/ready
+	$(MAKE) -C $(ECO2_WORK) $(ECO_KEEP) -k clock-slew clock-skew scan-check reset-check eco-vt
 
 # ----------------------------------------------------------------------------
 # Documents

@@ -1,0 +1,408 @@
+# ----------------------------------------------------------------------------
+# eco2_function.tcl
+# Functional patch with new registers, release 1.2
+# ----------------------------------------------------------------------------
+
+source flow/stage.tcl
+set ::clock_tree_built 1
+set started [clock milliseconds]
+
+set source  $::env(RELEASE_ODB)
+set patch   $::env(PATCH_TCL)
+set target  $::env(ECO_BUILD)
+set reports $target/reports
+file mkdir $reports
+
+foreach file [list $source $patch] {
+    if {![file readable $file]} {
+        puts stderr "eco_function: missing $file"
+        exit 1
+    }
+}
+
+open_stage $source flow both
+set_routing_layers -clock [join $clock_layers -]
+source $patch
+
+# ----------------------------------------------------------------------------
+# Layout before the patch
+# ----------------------------------------------------------------------------
+
+# Fill goes, and comes back in the finish stage around the new cells.
+remove_fillers
+
+set place_before {}
+foreach inst [[block] getInsts] {
+    dict set place_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Netlist change
+# ----------------------------------------------------------------------------
+
+set touched {}
+
+proc patch_net {name} {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+        if {![string match eco2_net_* $name]} {
+            puts stderr "eco_function: net $name is not in the database"
+            exit 1
+        }
+        set net [odb::dbNet_create [block] $name]
+    }
+    dict set ::touched $name 1
+    return $net
+}
+
+set db [ord::get_db]
+foreach cell $eco_cells {
+    lassign $cell name master_name pins
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        puts stderr "eco_function: no cell $master_name"
+        exit 1
+    }
+    set inst [odb::dbInst_create [block] $master $name]
+    foreach {pin net_name} $pins {
+        if {[string match "1'b*" $net_name]} {
+            puts stderr "eco_function: constant on $name/$pin"
+            exit 1
+        }
+        [$inst findITerm $pin] connect [patch_net $net_name]
+    }
+}
+
+# New registers are the scan twins of the synthesis's flops. Clock, scan
+# enable and scan input are joined once they are placed.
+set flop_insts {}
+foreach flop $eco_flops {
+    lassign $flop name master_name pins twins
+    if {![dict exists $scan_map $master_name]} {
+        puts stderr "eco_function: no scan twin of $master_name"
+        exit 1
+    }
+    set master [$db findMaster [dict get $scan_map $master_name]]
+    set inst [odb::dbInst_create [block] $master $name]
+    foreach {pin net_name} $pins {
+        if {$pin eq "CLK"} continue
+        [$inst findITerm $pin] connect [patch_net $net_name]
+    }
+    lappend flop_insts [list $inst $twins]
+}
+
+set reconnected {}
+foreach item $eco_reconnect {
+    lassign $item inst_name pin net_name
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        puts stderr "eco_function: no instance $inst_name"
+        exit 1
+    }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} { dict set touched [$old getName] 1 }
+    $iterm disconnect
+    $iterm connect [patch_net $net_name]
+    lappend reconnected "$inst_name/$pin [expr {$old eq "NULL" ? "-" : [$old getName]}] -> $net_name"
+}
+
+# Removed gates leave their nets, which go too once nothing is on them.
+set removed {}
+foreach item $eco_removed {
+    lassign $item inst_name master_name
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        puts stderr "eco_function: no instance $inst_name"
+        exit 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+    odb::dbInst_destroy $inst
+    lappend removed "$inst_name $master_name"
+}
+
+set nets_removed {}
+foreach name [dict keys $touched] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        lappend nets_removed $name
+        dict unset touched $name
+        odb::dbNet_destroy $net
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the middle of the placed cells on its nets, in
+# rounds, so that a chain of new cells follows the cells it joins.
+proc placed_neighbours {inst} {
+    set points {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst} continue
+            if {[$neighbour getPlacementStatus] eq "NONE"} continue
+            lappend points [$neighbour getLocation]
+        }
+    }
+    return $points
+}
+
+set new_insts [lmap cell $eco_cells { [block] findInst [lindex $cell 0] }]
+foreach item $flop_insts { lappend new_insts [lindex $item 0] }
+set waiting $new_insts
+for {set round 0} {$round < 20 && [llength $waiting]} {incr round} {
+    set still {}
+    foreach inst $waiting {
+        set points [placed_neighbours $inst]
+        if {![llength $points]} {
+            lappend still $inst
+            continue
+        }
+        set x 0
+        set y 0
+        foreach point $points {
+            incr x [lindex $point 0]
+            incr y [lindex $point 1]
+        }
+        $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+        $inst setPlacementStatus PLACED
+    }
+    set waiting $still
+}
+if {[llength $waiting]} {
+    puts stderr "eco_function: [llength $waiting] new cells have no placed neighbour"
+    exit 1
+}
+
+# Every cell of the release is locked, so that only the new ones find sites.
+proc lock_release {} {
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {![dict exists $::place_before [$inst getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    return $locked
+}
+
+set locked [lock_release]
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# ----------------------------------------------------------------------------
+# Clock and scan of the new registers
+# ----------------------------------------------------------------------------
+
+# Each new register takes the clock leaf of the nearest release register
+# that the RTL clocks alike, and follows it in its scan chain, so that the
+# shift path between them stays on one leaf net.
+# The scan input that a flop's output reaches, through the hold buffers of
+# its scan path, or the input of the scan-out port's buffer.
+proc scan_successor {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+            set inst [$iterm getInst]
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach bterm [[$output getNet] getBTerms] {
+                    if {[string match scan_out* [$bterm getName]]} { return $iterm }
+                }
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return NULL
+}
+
+set flops_joined {}
+foreach item $flop_insts {
+    lassign $item inst twins
+    lassign [$inst getLocation] x y
+    set nearest NULL
+    set best 0
+    foreach twin_name $twins {
+        set twin [[block] findInst $twin_name]
+        if {$twin eq "NULL"} continue
+        lassign [$twin getLocation] tx ty
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$nearest eq "NULL" || $distance < $best} {
+            set nearest $twin
+            set best $distance
+        }
+    }
+    if {$nearest eq "NULL"} {
+        puts stderr "eco_function: no release register beside [$inst getName]"
+        exit 1
+    }
+    set leaf [[$nearest findITerm CLK] getNet]
+    set enable [[$nearest findITerm SE] getNet]
+    set next [scan_successor [[$nearest findITerm QN] getNet]]
+    if {$next eq "NULL"} {
+        puts stderr "eco_function: [$nearest getName] has no scan successor"
+        exit 1
+    }
+    set previous [$next getNet]
+    [$inst findITerm CLK] connect $leaf
+    [$inst findITerm SE] connect $enable
+    [$inst findITerm SI] connect $previous
+    $next disconnect
+    $next connect [[$inst findITerm QN] getNet]
+    foreach net [list $leaf $enable $previous [[$inst findITerm QN] getNet]] { dict set touched [$net getName] 1 }
+    lappend flops_joined [format "%s clock %s after %s (%.1f um away), before %s" [$inst getName] [$leaf getName] \
+        [$nearest getName] [um $best] "[[$next getInst] getName]/[[$next getMTerm] getName]"]
+}
+
+# ----------------------------------------------------------------------------
+# Repair of the new logic
+# ----------------------------------------------------------------------------
+
+# The new gates come from synthesis without buffers. Design rules and setup
+# are repaired on placement estimates and again on the global routes, with
+# the release's cells held, so that repair sizes only new cells and adds
+# buffers. A first trial lost about 105 ps on the new paths from placement
+# estimates to extracted wires, so repair aims at 60 ps of setup.
+set function_setup_margin 60
+
+proc repair_new {} {
+    set held {}
+    foreach inst [[block] getInsts] {
+        if {![dict exists $::place_before [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+
+    # Locked through the repair too, since legalizing a resized cell may
+    # otherwise push its neighbours aside.
+    set locked [lock_release]
+    repair_design
+    repair_timing -setup -setup_margin $::function_setup_margin {*}[tool_options eco_setup]
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach inst $held { $inst setDoNotTouch 0 }
+}
+
+# Nets of new cells lose their wires, so that the router takes them again.
+proc clear_new_wires {} {
+    foreach inst [[block] getInsts] {
+        if {[dict exists $::place_before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched [$net getName] 1 }
+        }
+    }
+    foreach name [dict keys $::touched] {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+
+estimate_parasitics -placement
+repair_new
+clear_new_wires
+global_route -end_incremental -congestion_report_file $reports/congestion_function.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_new
+clear_new_wires
+global_route -end_incremental -congestion_report_file $reports/congestion_function_repair.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+set moved {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $place_before $name]} continue
+    set now [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    if {$now ne [dict get $place_before $name]} { lappend moved "$name [dict get $place_before $name] -> $now" }
+}
+set added_insts {}
+foreach inst [[block] getInsts] {
+    if {![dict exists $place_before [$inst getName]]} { lappend added_insts $inst }
+}
+set patch_removed {}
+foreach item $eco_removed { dict set patch_removed [lindex $item 0] 1 }
+set repair_removed {}
+foreach name [dict keys $place_before] {
+    if {[dict exists $patch_removed $name]} continue
+    if {[[block] findInst $name] eq "NULL"} { lappend repair_removed $name }
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing of the touched nets
+# ----------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $reports/function_drc.rpt \
+    -droute_end_iter $route_iterations \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] \
+    -verbose 1
+
+set antenna_violations [check_antennas]
+
+set in [open $reports/function_drc.rpt r]
+set text [read $in]
+close $in
+set drc_markers [regexp -all -line {^\s*violation type} $text]
+if {[string trim $text] ne "" && !$drc_markers} {
+    puts stderr "eco_function: no marker read from $reports/function_drc.rpt"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Database and report
+# ----------------------------------------------------------------------------
+
+write_db  $target/11_detail_route.odb
+write_def $target/11_detail_route.def
+
+set out [open $reports/eco_function.rpt w]
+puts $out "Functional patch of $source into $target/11_detail_route.odb"
+puts $out "Patch $patch"
+puts $out ""
+puts $out [format "  %-28s %6d" "Cells added" [llength $eco_cells]]
+puts $out [format "  %-28s %6d" "Registers added" [llength $eco_flops]]
+puts $out [format "  %-28s %6d" "Cells added by repair" [expr {[llength $added_insts] - [llength $eco_cells] - [llength $eco_flops]}]]
+puts $out [format "  %-28s %6d" "Pins reconnected" [llength $reconnected]]
+puts $out [format "  %-28s %6d" "Cells removed" [llength $removed]]
+puts $out [format "  %-28s %6d" "Release cells removed by repair" [llength $repair_removed]]
+puts $out [format "  %-28s %6d" "Nets removed" [llength $nets_removed]]
+puts $out [format "  %-28s %6d" "Release cells moved" [llength $moved]]
+puts $out [format "  %-28s %6d" "Nets rerouted" [dict size $touched]]
+puts $out [format "  %-28s %6d" "Routing markers" $drc_markers]
+puts $out [format "  %-28s %6d" "Antenna violations" $antenna_violations]
+foreach {label items} [list "Cells added" [lmap cell $eco_cells { lrange $cell 0 1 }] \
+                           "Registers added" $flops_joined \
+                           "Pins reconnected" $reconnected "Cells removed" $removed \
+                           "Release cells removed by repair" $repair_removed \
+                           "Release cells moved" $moved "Nets rerouted" [lsort [dict keys $touched]]] {
+    puts $out ""
+    puts $out $label
+    foreach item $items { puts $out "  $item" }
+}
+puts $out ""
+puts $out [format "Run time %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
+close $out
+puts "eco_function: [llength $eco_cells] cells added, [llength $removed] removed,\
+      [dict size $touched] nets rerouted, $drc_markers routing markers"
