@@ -894,3 +894,37 @@ mutant-proof-case: $(KIT)/kit.done scripts/mutant_proof.py $(RTL_FILES)
 	@echo "mutant-proof-case: the NOT PROVED line below is expected"
 	$(MUTANT_RUN) --mutant release --out $(MUTANT_OUT)/release; test $$? -eq 1
 	grep -q "check fails: agree.s1_release" $(MUTANT_OUT)/release/verdict.txt
+
+# ----------------------------------------------------------------------------
+# Slot arbiter of release 1.2
+# ----------------------------------------------------------------------------
+
+ARBITER_OUT     := build/arbiter_proof
+ARBITER_HARNESS := tests/filter/arbiter_harness.sv
+ARBITER_RUN     := $(PYTHON) scripts/arbiter_proof.py --threads $(THREADS) --harness $(ARBITER_HARNESS) \
+                   $(foreach lib,$(MUTANT_LIBS),--lib $(lib))
+ARBITER_ECO2    := $(addprefix $(ECO2_SRC)/rtl/,$(FILTER_FILES))
+ARBITER_ECO     := $(addprefix $(ECO_SRC)/rtl/,$(FILTER_FILES))
+
+.PHONY: arbiter-proof arbiter-proof-case
+
+# Each bound is proved and the next smaller one refuted. The walk is checked
+# again with walks that start only after initialization, which the move
+# engine does not guarantee.
+arbiter-proof: $(KIT)/kit.done $(ECO2_SRC)/patched scripts/arbiter_proof.py $(ARBITER_HARNESS)
+	@status=0; \
+	$(ARBITER_RUN) --bound ring=14 --bound walk=6 --bound update=6 --lone \
+	    --out $(ARBITER_OUT)/eco2 $(ARBITER_ECO2) || status=1; \
+	$(ARBITER_RUN) --bound walk=6 --walk-after-init \
+	    --out $(ARBITER_OUT)/eco2_walk_after_init $(ARBITER_ECO2) || status=1; \
+	exit $$status
+
+# Release 1.1 has no due ring access, so reads of its set keep a ring access
+# waiting past the bound of release 1.2. A bound one below the proved one
+# must fail on release 1.2 itself.
+arbiter-proof-case: $(KIT)/kit.done $(ECO_SRC)/patched $(ECO2_SRC)/patched scripts/arbiter_proof.py $(ARBITER_HARNESS)
+	@echo "arbiter-proof-case: the NOT PROVED lines below are expected"
+	$(ARBITER_RUN) --bound ring=14 --out $(ARBITER_OUT)/eco_ring $(ARBITER_ECO); test $$? -eq 1
+	grep -q "NOT PROVED ring wait in cycles <= 14, it fails" $(ARBITER_OUT)/eco_ring/verdict.txt
+	$(ARBITER_RUN) --bound ring=13 --out $(ARBITER_OUT)/eco2_ring_short $(ARBITER_ECO2); test $$? -eq 1
+	grep -q "NOT PROVED ring wait in cycles <= 13, it fails" $(ARBITER_OUT)/eco2_ring_short/verdict.txt

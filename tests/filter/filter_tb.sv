@@ -34,10 +34,10 @@ module filter_tb;
   localparam int          RESET_CYCLES  = 32;
   localparam int          FOCUS_CYCLES  = 2048;
 
-  // A held snoop waits at most 13 slots for the due ring access, then its
+  // A held snoop waits at most 10 slots for the due ring access, then its
   // own 5 cycles. The walk's bound is 86 rounds of 12 back-invalidates at
   // 91 cycles. The update queues earn one slot in eight, 125 in 1,000.
-  localparam int          HELD_LIMIT    = 18;
+  localparam int          HELD_LIMIT    = 15;
   localparam int          WALK_BI_BOUND = 7826;
   localparam int          UPDATE_SHARE  = 120;
 
