@@ -839,7 +839,7 @@ $(ECO2_BUILD)/final.gds: $(ECO2_BUILD)/12_final.odb flow/merge_gds.py
 # Release 1.1 cells that the ECO removed or moved, and the new registers,
 # for the frozen check
 FROZEN2_REPORTS := --patch $(ECO2_BUILD)/patch/patch.txt --function $(ECO2_BUILD)/reports/eco_function.rpt \
-                   --eco $(ECO2_BUILD)/reports/eco.rpt --release 1.2
+                   --eco $(ECO2_BUILD)/reports/eco.rpt --release 1.2 --start $(ECO_BUILD)/final.def
 
 eco2-frozen: $(ECO2_BUILD)/final.gds scripts/frozen_except.py
 	$(PYTHON) scripts/frozen_except.py $(FROZEN2_REPORTS) --out $(ECO2_FROZEN)

@@ -57,7 +57,87 @@ proc patch_net {name} {
     return $net
 }
 
+# The scan input that a flop's output reaches, through the hold buffers of
+# its scan path, or the input of the scan-out port's buffer.
+proc scan_successor {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+            set inst [$iterm getInst]
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach bterm [[$output getNet] getBTerms] {
+                    if {[string match scan_out* [$bterm getName]]} { return $iterm }
+                }
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return NULL
+}
+
 set db [ord::get_db]
+
+# Registers that the patch removes leave their scan chains, which are joined
+# around them at their removal. Their places in the chains are found first,
+# since the patch moves the loads of their outputs. A chain may pass through
+# a gate of the release's earlier patch, so the search goes through any cell.
+proc chain_successor {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} continue
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach bterm [[$output getNet] getBTerms] {
+                    if {[string match scan_out* [$bterm getName]]} { return $iterm }
+                }
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return NULL
+}
+
+# The chain's input is kept as the nets back through its buffers and
+# inverters to the register before, since the patch may remove a buffer
+# whose other loads it replaces.
+proc chain_sources {net} {
+    set names {}
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+        lappend names [$net getName]
+        if {[llength [$net getBTerms]]} break
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} break
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return $names
+}
+
+set chain_places {}
+foreach item $eco_removed {
+    set inst [[block] findInst [lindex $item 0]]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set next [chain_successor [[$inst findITerm QN] getNet]]
+    set chain_in [[$inst findITerm SI] getNet]
+    if {$next eq "NULL" || $chain_in eq "NULL"} {
+        puts stderr "eco_function: removed register [$inst getName] has no place in a scan chain"
+        exit 1
+    }
+    dict set chain_places [$inst getName] [list $next [chain_sources $chain_in]]
+}
 foreach cell $eco_cells {
     lassign $cell name master_name pins
     set master [$db findMaster $master_name]
@@ -85,7 +165,10 @@ foreach flop $eco_flops {
         exit 1
     }
     set master [$db findMaster [dict get $scan_map $master_name]]
-    set inst [odb::dbInst_create [block] $master $name]
+
+    # Brackets in a register's name are escaped in the database, as the
+    # netlist reader stores the release's registers.
+    set inst [odb::dbInst_create [block] $master [string map {[ \\[ ] \\]} $name]]
     foreach {pin net_name} $pins {
         if {$pin eq "CLK"} continue
         [$inst findITerm $pin] connect [patch_net $net_name]
@@ -111,6 +194,7 @@ foreach item $eco_reconnect {
 
 # Removed gates leave their nets, which go too once nothing is on them.
 set removed {}
+set bypassed {}
 foreach item $eco_removed {
     lassign $item inst_name master_name
     set inst [[block] findInst $inst_name]
@@ -118,12 +202,40 @@ foreach item $eco_removed {
         puts stderr "eco_function: no instance $inst_name"
         exit 1
     }
+
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
     }
     odb::dbInst_destroy $inst
     lappend removed "$inst_name $master_name"
+}
+
+# Chains joined around the removed registers, on the first net of each
+# chain's input that still has a driver
+dict for {inst_name place} $chain_places {
+    lassign $place next sources
+    set chain_in NULL
+    foreach name $sources {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} continue
+        set driven [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driven 1 }
+        }
+        if {$driven} {
+            set chain_in $net
+            break
+        }
+    }
+    if {$chain_in eq "NULL"} {
+        puts stderr "eco_function: the scan chain of $inst_name lost its input"
+        exit 1
+    }
+    $next disconnect
+    $next connect $chain_in
+    dict set touched [$chain_in getName] 1
+    lappend bypassed "$inst_name: [[$next getInst] getName]/[[$next getMTerm] getName] now on [$chain_in getName]"
 }
 
 set nets_removed {}
@@ -190,11 +302,34 @@ proc lock_release {} {
     set locked {}
     foreach inst [[block] getInsts] {
         if {![dict exists $::place_before [$inst getName]]} continue
+        if {[dict exists $::movable [$inst getName]]} continue
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
     return $locked
+}
+
+# The S2 clock gate's leaf buffers read 63.5 ps at SS against the limit of
+# 60 ps once the ECO's wires ran beside its gated clock (run record
+# eco2_function), so the gate takes the next size and a site of its own. The
+# size after it left routing faults beside its new site.
+set movable {}
+set resized {}
+foreach {name master_name} {u_snoop_filter.u_cg_s2.u_icg ICGx5_ASAP7_75t_L} {
+    set inst [[block] findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        puts stderr "eco_function: no $name or $master_name"
+        exit 1
+    }
+    lappend resized "$name [[$inst getMaster] getName] -> $master_name"
+    $inst swapMaster $master
+    dict set movable $name 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
 }
 
 set locked [lock_release]
@@ -208,54 +343,34 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 # Each new register takes the clock leaf of the nearest release register
 # that the RTL clocks alike, and follows it in its scan chain, so that the
 # shift path between them stays on one leaf net.
-# The scan input that a flop's output reaches, through the hold buffers of
-# its scan path, or the input of the scan-out port's buffer.
-proc scan_successor {net} {
-    set nets [list $net]
-    for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
-        foreach iterm [[lindex $nets $index] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
-            set inst [$iterm getInst]
-            foreach output [$inst getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                foreach bterm [[$output getNet] getBTerms] {
-                    if {[string match scan_out* [$bterm getName]]} { return $iterm }
-                }
-                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { lappend nets [$output getNet] }
-            }
-        }
-    }
-    return NULL
-}
-
 set flops_joined {}
 foreach item $flop_insts {
     lassign $item inst twins
     lassign [$inst getLocation] x y
-    set nearest NULL
-    set best 0
+    set candidates {}
     foreach twin_name $twins {
         set twin [[block] findInst $twin_name]
         if {$twin eq "NULL"} continue
         lassign [$twin getLocation] tx ty
-        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-        if {$nearest eq "NULL" || $distance < $best} {
+        lappend candidates [list [expr {abs($tx - $x) + abs($ty - $y)}] $twin]
+    }
+
+    # The nearest register whose scan output reaches a scan input
+    set nearest NULL
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate best twin
+        set next [scan_successor [[$twin findITerm QN] getNet]]
+        if {$next ne "NULL"} {
             set nearest $twin
-            set best $distance
+            break
         }
     }
     if {$nearest eq "NULL"} {
-        puts stderr "eco_function: no release register beside [$inst getName]"
+        puts stderr "eco_function: no release register beside [$inst getName] has a scan successor"
         exit 1
     }
     set leaf [[$nearest findITerm CLK] getNet]
     set enable [[$nearest findITerm SE] getNet]
-    set next [scan_successor [[$nearest findITerm QN] getNet]]
-    if {$next eq "NULL"} {
-        puts stderr "eco_function: [$nearest getName] has no scan successor"
-        exit 1
-    }
     set previous [$next getNet]
     [$inst findITerm CLK] connect $leaf
     [$inst findITerm SE] connect $enable
@@ -324,6 +439,22 @@ repair_new
 clear_new_wires
 global_route -end_incremental -congestion_report_file $reports/congestion_function_repair.rpt
 
+# Repair sizes no register, so a register that starts a new path still
+# failing takes its LVT twin, which has the same footprint.
+estimate_parasitics -global_routing
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0] {
+    set pin [get_property $path startpoint]
+    if {[catch {get_property [get_property $pin instance] full_name} name]} continue
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} continue
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(SDFHx\d)_ASAP7_75t_R$} $master_name -> size]} continue
+    set twin [$db findMaster ${size}_ASAP7_75t_L]
+    if {$twin eq "NULL"} continue
+    lappend resized "[$inst getName] $master_name -> [$twin getName]"
+    $inst swapMaster $twin
+}
+
 check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -359,7 +490,47 @@ detailed_route \
     -top_routing_layer [lindex $signal_layers 1] \
     -verbose 1
 
+# Repair held the release's cells, so on the extracted wires the cells of a
+# path within 15 ps of failing take their LVT twins, and their nets are
+# routed again. A first trial ended 0.4 ps short at sign-off's corner
+# without this, on paths through the release's RVT gates.
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+global_route -start_incremental
+set swapped_nets {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 15] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[catch {get_property [get_property $pin instance] full_name} name]} continue
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} continue
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_R$} $master_name -> base]} continue
+        set twin [$db findMaster ${base}_ASAP7_75t_L]
+        if {$twin eq "NULL"} continue
+        lappend resized "[$inst getName] $master_name -> [$twin getName]"
+        $inst swapMaster $twin
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set swapped_nets [$net getName] 1 }
+        }
+    }
+}
+foreach name [dict keys $swapped_nets] {
+    set net [[block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    dict set touched $name 1
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_function_swap.rpt
+detailed_route \
+    -output_drc $reports/function_drc.rpt \
+    -droute_end_iter $route_iterations \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] \
+    -verbose 1
+
 set antenna_violations [check_antennas]
+
 
 set in [open $reports/function_drc.rpt r]
 set text [read $in]
@@ -389,11 +560,14 @@ puts $out [format "  %-28s %6d" "Cells removed" [llength $removed]]
 puts $out [format "  %-28s %6d" "Release cells removed by repair" [llength $repair_removed]]
 puts $out [format "  %-28s %6d" "Nets removed" [llength $nets_removed]]
 puts $out [format "  %-28s %6d" "Release cells moved" [llength $moved]]
+puts $out [format "  %-28s %6d" "Cells resized" [llength $resized]]
 puts $out [format "  %-28s %6d" "Nets rerouted" [dict size $touched]]
 puts $out [format "  %-28s %6d" "Routing markers" $drc_markers]
 puts $out [format "  %-28s %6d" "Antenna violations" $antenna_violations]
 foreach {label items} [list "Cells added" [lmap cell $eco_cells { lrange $cell 0 1 }] \
                            "Registers added" $flops_joined \
+                           "Scan chains joined around removed registers" $bypassed \
+                           "Cells resized" $resized \
                            "Pins reconnected" $reconnected "Cells removed" $removed \
                            "Release cells removed by repair" $repair_removed \
                            "Release cells moved" $moved "Nets rerouted" [lsort [dict keys $touched]]] {

@@ -465,6 +465,22 @@ def finish(library, routed, patched, builder, reconnect, synth, new_ref, sources
             later.new_cells[instance][1][pin] = target
         else:
             extra.append((instance, pin, target))
+    # The tree builder's copies of a clock gate, which the ends leave out,
+    # take an enable equal to the gate's, on a net of their own. A rebuilt
+    # enable reaches every copy of the gate whose enable equals its old one.
+    routed_values, _ = values_of(routed, sources)
+    copies = {name for name, master in routed.masters.items()
+              if library[master].sequential and master.startswith("ICG") and name not in synth.masters}
+    for instance, pin, target in list(extra):
+        if not routed.masters.get(instance, "").startswith("ICG"):
+            continue
+        old = routed_values[routed.connections[instance][pin]]
+        flat = re.sub(r"\W", "_", instance)
+        for copy in sorted(copies):
+            net = routed.connections[copy].get(pin)
+            if net is not None and copy.endswith("_" + flat) and routed_values.get(net) == old:
+                extra.append((copy, pin, target))
+        log(f"  {instance}/{pin} is rebuilt with its copies of the tree")
     final = routed.copy()
     for cell_name, (master, pins) in later.new_cells.items():
         final.masters[cell_name] = master

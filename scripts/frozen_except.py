@@ -54,6 +54,23 @@ def count(path, label):
     return int(match.group(1))
 
 
+def start_cells(path):
+    """Component names of the start DEF."""
+    names = set()
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                names.add(line.split()[1])
+    if not names:
+        raise ValueError(f"{path}: no components")
+    return names
+
+
 def names(arguments):
     found = {}
 
@@ -67,7 +84,10 @@ def names(arguments):
             raise ValueError(f"{arguments.patch}: unparsed line '{line}'")
         found[parts[1]] = "removed by the patch"
 
-    # Cells that the stages removed or moved: "NAME ..."
+    # Cells of the start that the stages removed or moved: "NAME ..." (the
+    # timing ECO stage also lists the ECO's own new cells, which are no change
+    # against the start)
+    start = start_cells(arguments.start) if arguments.start else None
     for path, labels in ((arguments.function, ("Release cells removed by repair", "Release cells moved")),
                          (arguments.eco, ("Cells removed", "Cells moved"))):
         for label in labels:
@@ -75,7 +95,9 @@ def names(arguments):
             if len(lines) != count(path, label):
                 raise ValueError(f"{path}: '{label}' does not match its count")
             for line in lines:
-                found.setdefault(line.split()[0], label.lower())
+                name = line.split()[0]
+                if start is None or name in start:
+                    found.setdefault(name, label.lower())
 
     # New registers, each a new sink on a leaf of the tree: "NAME clock NET ..."
     if arguments.release != "1.1":
@@ -88,6 +110,18 @@ def names(arguments):
             if len(parts) < 3 or parts[1] != "clock":
                 raise ValueError(f"{arguments.function}: unparsed line '{line}'")
             found[parts[0]] = f"new register, a sink of clock leaf {parts[2]}"
+
+        # Clock gates of the tree that a stage resized: "NAME OLD -> NEW"
+        label = "Cells resized"
+        lines = section(arguments.function, label) if count(arguments.function, label) else []
+        if len(lines) != count(arguments.function, label):
+            raise ValueError(f"{arguments.function}: '{label}' does not match its count")
+        for line in lines:
+            parts = line.split()
+            if len(parts) != 4 or parts[2] != "->":
+                raise ValueError(f"{arguments.function}: unparsed line '{line}'")
+            if parts[1].startswith("ICG"):
+                found[parts[0]] = f"clock gate resized from {parts[1]} to {parts[3]} for clock slew"
     return found
 
 
@@ -98,7 +132,8 @@ def render(found, release):
     else:
         lines = [HEADER_1_2, "[frozen]", "except = ["]
         width = max((len(name) for name in found), default=0) + 3
-        lines += [f'    {(chr(34) + name + chr(34) + ","):{width}s} # {found[name]}' for name in sorted(found)]
+        # Literal strings, since DEF names keep their backslashes
+        lines += [f"    {(chr(39) + name + chr(39) + ','):{width}s} # {found[name]}" for name in sorted(found)]
     lines.append("]")
     return "\n".join(lines) + "\n"
 
@@ -111,6 +146,7 @@ def main():
     parser.add_argument("--out", help="the exceptions to write")
     parser.add_argument("--check", help="committed exceptions that must equal the reports")
     parser.add_argument("--release", default="1.1", choices=["1.1", "1.2"], help="release whose ECO is judged")
+    parser.add_argument("--start", help="DEF of the start, whose cells alone count as changed")
     arguments = parser.parse_args()
 
     try:

@@ -142,29 +142,45 @@ stage  = "layout"
 reason = "scan flops and chains are added after synthesis and hold their functional values with scan_en low"
 
 # ----------------------------------------------------------------------------
-# Frozen against release 1.0
+# Frozen against release 1.1
 # ----------------------------------------------------------------------------
 
-# The ECO starts from the routed database of release 1.0. Its ports, pins,
-# outline, clock tree and the places of its cells stay, since the change
-# adds no register. The release cells that the ECO removed or moved are the
-# exceptions, listed in signoff/dap_eco.frozen.toml from the ECO's reports.
+# The ECO starts from the routed database of release 1.1. Its ports, pins,
+# outline, clock tree and the places of its cells stay. The exceptions are
+# listed in signoff/dap_eco2.frozen.toml from the ECO's reports, each with
+# its reason: the gates that the patch removed, cells that a stage removed
+# or moved, and the new registers, which are new sinks of the clock tree.
 [frozen]
 start  = "build/eco/dap/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO of the filter's slot arbiter on the routed database of release 1.0"
+reason = "functional ECO of the filter's slot arbiter, with ten new registers, on the routed database of release 1.1"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.1
+# Goals of release 1.2
 # ----------------------------------------------------------------------------
 
-# The flush walk takes one slot in four under a snoop every cycle, from the
-# snoop storm run
+# The flush walk takes one slot in four under a snoop every cycle, with the
+# update queues competing and with snoops alone, from the snoop storm run
+[[goal]]
+figure = "bench_walk_slots_per_kslot_updates"
+min    = 250
+
 [[goal]]
 figure = "bench_walk_slots_per_kslot"
 min    = 250
 
-# Throughput and snoop latency of release 1.0
+# The update queues keep one slot in eight in the same run
+[[goal]]
+figure = "bench_update_slots_per_kslot_updates"
+min    = 125
+
+# A ring access to a filter way is answered within the bound of the
+# interface document, section 7, in the same run
+[[goal]]
+figure = "bench_ring_filter_wait_cycles"
+max    = 48
+
+# Throughput and snoop latency of the release
 [[goal]]
 figure = "bench_lookups_per_kcycle"
 min    = 1000
