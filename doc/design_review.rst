@@ -366,3 +366,232 @@ Update slots in 1,000 during the walk, storm run     123          112
 Largest snoop latency in the storm run, cycles       13           14
 Lone snoops with two lost slots, filter bench        5 of 35,657  13 of 35,531
 ===================================================  ===========  ===========
+
+Review of release 1.2
+=====================
+
+Release 1.2 counts the earned walk and update slots, serves the two update
+queues in turn while both are ready, and makes a ring access to a filter
+way due after four slots of waiting (specification, section 7). A review of
+the patch against the requirements read the changed rules through cases and
+tried to break them with probe phases and monitors in a copy of the filter
+bench, and with probe runs of the block testbench. The filter bench runs
+used simulator seeds 1 to 24, 101 to 196, 201 to 248 and 301 to 348. The
+probes stayed outside the project, and four of them became part of it: the
+victim stream of RV-21 as filter phase victim_walk, the limit on held snoops
+of RV-23, the update-share limit of RV-24 and the ring grant assertion of
+RV-28. The review found RV-21 to RV-32 below. RV-21 was a real fault, also
+in release 1.1, and is fixed in the patch of release 1.2. RV-23, RV-24,
+RV-27, RV-28 and RV-32 are answered in the documents, benches and
+assertions, and the other cases held. RV-33 was found afterwards by the
+walk limit of phase victim_walk, RV-34 by the block bench's share
+measurement, and RV-35 and RV-36 by the proof run arbiter-proof, whose
+harness leaves the filter's inputs free apart from the rules of its ports.
+RV-35 is fixed in the patch.
+
+=====  ========================================  ========  ========================================  ==============================
+Case   Failing case                              Severity  Fix, or reason for none                   Covered by
+=====  ========================================  ========  ========================================  ==============================
+RV-21  RDS and RDO of other devices to new       Serious   Fixed in the patch of release 1.2. While  Filter phase victim_walk,
+       lines in full sets, at the allocation               the walk runs, an allocation is ready     which fails a walk longer than
+       queue's limit (one in 5.3 cycles in the             only if the entries that allocations      7,826 cycles (longest 6,830 at
+       filter bench, with round trips of 80),              hold, with its own and those reserved in  seed 1), and make
+       keep about 15 of the 16 back-invalidate             S1, S2 and at the last edge, stay within  victim-walk-case, which fails
+       entries busy with victims. The walk                 the 4 entries that WALK_BI_LIMIT leaves   the filter of release 1.1. No
+       never finds the four free entries of                of BI_ENTRIES (specification, section 7,  block bench run of a move
+       rule (l), so it earns nothing and reads             rule k). It adds no register. During a    under a victim stream was
+       no set. In the filter bench at seed 1,              walk, allocations that need a victim      added.
+       with a fill phase and then the victim               then wait, and more RDS and RDO are
+       stream, the walk starts at edge 30,290              retried.
+       and reads no set in the 200,000 cycles
+       of the phase. Release 1.1 does the same.
+       In the block testbench one victim in 6.5
+       cycles stretched a move's walk to 3,136
+       cycles, 12.3 a set.
+
+RV-22  Tried: the bound of a snoop with no       None      None needed.                              Filter bench (make
+       contention (edge 5, bound 6) with due                                                         filter-harness), assertion
+       ring accesses, earned walk and update                                                         a_lone_snoop in every bench
+       slots, forced writes and core resets. In                                                      run.
+       216 filter bench runs of the usual
+       phases, storm_rings and the probe
+       phases, none of 4,029,203 lone snoops
+       took more than 6 cycles, and 25,103 took
+       6.
+
+RV-23  A lone snoop to the set of a due ring     Minor     The specification counts a due ring       Filter bench, which fails a
+       access waits for that access, the one               access of the snoop's set as contention   held snoop above 15 cycles
+       exception that the specification makes              and derives the bound, at most 10 slots   (worst 10 at seed 1).
+       to the bound. The probes answered such              of the ring access and the snoop's own 5
+       snoops within 11 cycles (seed 21, phase             cycles, 15 in all (section 16).
+       invalidate), but nothing bounds them.
+       The assertion a_lone_snoop exempts a
+       held snoop and the filter bench only
+       prints its latency, so a fault that held
+       it for hundreds of cycles would pass.
+
+RV-24  The specification credits the update      Minor     None in the design, since the share       Filter phase storm_updates
+       queues' share of one slot in eight,                 holds. The filter bench prints update     (124 at seed 1). Bench run
+       under a snoop every cycle that writes               slots per 1,000 cycles and fails phase    snoop_storm, figure update_slo
+       nothing with the walk and ring accesses             storm_updates below 120, and the block    ts_per_kslot_updates.
+       running, to bench run snoop_storm. That             bench measures the share of both queues.
+       run makes no ring access to a filter
+       way, 15% of its snoops invalidate, and
+       it checks coherent forwards (127 in
+       1,000 cycles), not update slots. Probe
+       phases with a query every cycle, the
+       walk, both queues full and ring accesses
+       40 cycles apart gave 124 update slots in
+       1,000, and at least 122 in every 1,000
+       cycles in which an update was ready.
+
+RV-25  Tried: the alternation of the release     None      None needed.                              Filter phases mixed,
+       and allocation queues, and their                                                              storm_updates and walk_room.
+       liveness. While both were ready, earned
+       slots went 28,119 to releases and 28,120
+       to allocations in phase storm_updates
+       (seed 1). The longest wait of an
+       allocation head was 144 cycles
+       (walk_room, which stalls back-invalidate
+       completions) and of a release head 53
+       cycles. A slot that no earned work,
+       snoop, write or ring access needs still
+       serves the release queue first, as
+       stated.
+
+RV-26  Tried: the owed counts at their largest,  None      None needed for the walk at the ring's    Assertion a_walk_slot, filter
+       and whether the walk drops an earned                pace. The counts now stop earning at six  phases storm_updates and
+       slot. walk_owed reached 5 in 3 of 96                (RV-35).                                  storm_rings.
+       runs (seed 195, storm_updates, edge
+       226,655), all with ring accesses a few
+       cycles apart, and 4 with accesses 40
+       cycles apart, the closest that five-word
+       frames and one command on the ring at a
+       time allow. update_owed reached 7 only
+       in storm_rings, whose accesses follow
+       each other at once, and dropped 3 earned
+       update slots in 50,013 cycles (seed 1).
+       With 40 cycles between accesses it
+       stayed at 4 or below in 48 seeds.
+
+RV-27  The specification bounds the owed walk    Minor     The specification derives the figures     Proof run arbiter-proof.
+       slots, the ring access's wait and the               and takes the ring access's 14 cycles     Assertion a_ring_wait (14
+       slots that a due access holds with                  from a proof run that now lands (make     cycles) in every bench run.
+       OWED_WALK, RING_SLOTS and RING_HOLD,                arbiter-proof), with the filter bench's
+       which are still placeholders, and cites             largest figures beside them.
+       a proof run arbiter_proof that the
+       project does not hold. The probes found
+       5 owed walk slots, a ring wait of 14
+       cycles and a due access holding the slot
+       for 9 cycles. The assertion a_ring_wait
+       checks 24 slots.
+
+RV-28  Tried: a ring write and the write queue.  None      Assertion a_ring_alone added: a ring      Assertion a_ring_alone in
+       A monitor checked every ring grant of               grant finds the write queue empty and no  every bench run.
+       the probes: the write queue was empty,              conflict.
+       no operation of the row's set stood in
+       S1 or S2, and only the addressed way was
+       written, with the ring's own word. Phase
+       storm_updates (seed 1) alone granted
+       25,930 ring writes.
+
+RV-29  Tried: a ring access in the cycle that a  None      None needed.                              Filter phases storm_updates
+       walk starts, reads its last set or ends.                                                      and ring_set.
+       Phase storm_updates (seed 1) granted 233
+       ring accesses in such cycles with no
+       fault. A due access to the walk's set
+       holds the walk, which earns nothing
+       meanwhile, and sets 0 and 255 behave as
+       any other.
+
+RV-30  Tried: core reset and ring reset in the   None      None needed. The bench run accepts        Filter phase reset, bench run
+       middle of a waiting ring access. Phase              either the old or the new word, so it     ring_resets.
+       reset put 346 core resets inside waiting            would not see a taken write lost.
+       ring accesses (seed 1), with no port                Checking the new word whenever the
+       active during reset and initialization.             crossing had taken the command would.
+       A probe of bench run ring_resets applied
+       ring_rst_n 2 to 29 ring cycles into a
+       filter write, with queries to the
+       write's own set. The core completed
+       every write that it had taken, 25 of 28
+       wrote the new word, 3 frames were lost
+       before the core took them, and only the
+       answers were dropped.
+
+RV-31  Tried: the snoop queue while the walk,    None      None needed. The requirement bounds only  Bench runs snoop_storm and
+       the updates and the ring take slots. In             a snoop without contention, and ready     ring_resets, assertion
+       the storm phases a head snoop lost at               falls as the queue fills.                 a_no_overflow in every run.
+       most 7 slots in a row and the worst
+       snoop was answered after 23 cycles (seed
+       196, storm_rings), against 14 in the
+       review of release 1.1. Responses stayed
+       in order in every run, and a_no_overflow
+       held in every block testbench run, also
+       in a probe with 50 cycles of held snoops
+       at the ports.
+
+RV-32  Section 7 says that a snoop contends      Minor     Section 16 now uses the arbiter's         Filter bench, whose lone
+       when another snoop stands in S1 or S2,              definition of section 7.                  snoops follow section 16 and
+       and section 16 that it contends when a                                                        fall within the arbiter's.
+       snoop waited ahead of it or took a slot
+       in the four cycles before. The arbiter
+       uses the first, which took 96,088 of
+       200,736 snoop slots in storm_updates
+       (seed 1) as lone although the queue held
+       more snoops.
+
+RV-33  The walk's back-invalidate bound took 84  Minor     The specification derives B + 11 cycles   Filter phase victim_walk, with
+       cycles a round of 12 entries, the                   a round, 7,826 for the walk and about     the limit of 7,826 cycles.
+       entry's B + 4, and gave 7,224 cycles for            8,200 for the worst-case move (section
+       a walk of a filter with every way in the            16).
+       old domain. Such a walk took 7,735
+       cycles in the stand-alone filter bench,
+       because the walk needs four free entries
+       for its next set and that set's
+       back-invalidates leave up to 7 cycles
+       after its read.
+
+RV-34  After a due ring access empties the       Minor     Open. The walk earns only in cycles in    None yet. Bench run
+       write queue, a walk owed two slots reads            which it could take a slot, so that its   snoop_storm keeps its ring
+       two sets back to back, and with one of              count stays bounded while                 accesses out of the share
+       its back-invalidates still busy it meets            back-invalidate room holds it. Ring       window.
+       WALK_BI_LIMIT for a cycle, in which it              accesses are rare at the block's ports,
+       earns nothing. With ring accesses inside            and the walk's share without them is
+       the block bench's share window and                  250.
+       random planted lines the walk took 249
+       slots in 1,000.
+
+RV-35  With the filter's inputs free apart from  Serious   Fixed in the patch of release 1.2. The    Proof run arbiter-proof
+       the rules of its ports, the proof run               walk earns only after initialization,     (counts at most six, six
+       found both counts reaching seven and                and neither count earns while it is owed  reached). Assertion
+       wrapping: a walk started during the                 six, so no earned slot is dropped. In     a_walk_slot in every bench
+       filter's initialization earned while                such traffic the walk or the updates      run.
+       initialization took every slot; a walk              then earn fewer slots, which is stated
+       whose back-invalidate room came and went            in section 16.
+       in step with the slots that it could
+       take; and updates behind a walk owed two
+       slots and a snoop with no contention
+       every four cycles.
+
+RV-36  The updates come after a walk that is     Minor     Open. That traffic is beyond the slot     Proof run arbiter-proof, the
+       owed two slots. With a walk behind and a            budget, and the snoops then take every    trace of the update count.
+       snoop with no contention every four                 third slot by the snoop bound. The
+       cycles, the slots repeat snoop, forced              update queues hold their requests, which
+       write, walk, forced write, and the                  are retried or stall at R3, and drain
+       updates get no slot until the walk ends.            once the walk ends.
+=====  ========================================  ========  ========================================  ==============================
+
+The fix of RV-21 was first tried on a copy of the patched filter. The
+figures below, from the review's probes, compare it with the patch before
+the fix. The fix also passed the usual filter phases and storm_rings at
+seeds 1 to 5, and the twelve runs of the block testbench.
+
+===================================================  ===========  ===========
+Measure (review probes)                              Patch        With fix
+===================================================  ===========  ===========
+Walks finished in 200,000 cycles, victim stream      0            486
+Longest walk, victims one in 8.8 cycles, cycles      7,619        6,893
+Update slots in 1,000 during the victim stream       188          77
+Block walk under a victim stream, R = B = 80         3,136        896
+Block walk under a victim stream, R = B = 160        4,672        1,280
+===================================================  ===========  ===========

@@ -458,6 +458,23 @@ Status  Name        Cause
 3       CORE_RESET  The core is in reset. Nothing is done.
 ======  ==========  ==========================================================
 
+A command is answered after the times below, counted in clk cycles from the
+ring_clk edge that takes the command's last word to the one that takes the
+answer's header, as the testbench measured them (run snoop_storm). The
+ring's own hops come on top. A ring access to a filter
+way takes a filter slot (specification, section 7), which it may have to
+wait for, and the bound below holds under a snoop every cycle with the walk
+and both update queues running. It counts from the end of the filter's
+initialization, which takes 256 cycles after core reset.
+
+======================================  ==========  ====================
+Command                                 Idle        Bound under load
+======================================  ==========  ====================
+REG_READ                                24 cycles   ..
+TABLE_READ, TABLE_WRITE of a filter     28 cycles   48 cycles
+way (tables 4 to 7)
+======================================  ==========  ====================
+
 The ring master must keep at most one command on the ring at a time. A frame
 whose header arrives while the node sends an answer is dropped whole, so that
 nodes further along the ring stay in step, and each of its words counts once

@@ -230,34 +230,57 @@ register. snp_req_ready comes from a register and is low during core reset
 and initialization. The response register S4 also sits at the north edge.
 
 The filter has one slot a cycle. A slot either reads all four way macros of
-one set, or writes any of the ways of one set. Each cycle the slot goes to
-the first of the following that applies.
+one set, or writes any of the ways of one set. A snoop contends when another
+snoop stands in S1 or S2, and meets no contention otherwise. Each cycle the
+slot goes to the first of the following that applies.
 
 a. The initialization walk, after core reset.
 b. A write, when the write queue is full.
-c. An earned slot that is due. The flush walk earns one slot in four while
-   it runs, and the update queues earn one in eight while either holds an
-   update. An earned slot is spent on the next slot that no snoop needs, or
-   is taken from a snoop once it has waited four slots, while snoops
-   contend (a snoop in S1 or S2) and the snoop has lost no slot yet. The
-   walk goes on earning while its earned slot waits and keeps up to two, so
-   under a snoop every cycle it takes one slot in four. An update granted
-   in the cycle that it earns keeps the new slot. Release 1.0 earned no
-   second walk slot while one waited, which left the walk one slot in eight
-   there, and let an earned slot take a lone snoop's slot.
-d. A waiting snoop.
-e. A pending write.
-f. A ring access to a way.
-g. The head of the release queue.
-h. The head of the allocation queue, only if a back-invalidate entry can be
-   reserved for it.
-i. A walk read, only if four back-invalidate entries are free beyond those
+c. A ring access to a way that is due, or a pending write ahead of it,
+   unless the waiting snoop meets no contention.
+d. A walk read, when the walk is owed two or more earned slots, unless the
+   waiting snoop meets no contention.
+e. An update, when the update queues are owed two or more earned slots, on
+   the same condition.
+f. An earned update slot that is due, then an earned walk slot that is due.
+g. A waiting snoop.
+h. A pending write.
+i. A ring access to a way.
+j. The head of the release queue.
+k. The head of the allocation queue, only if a back-invalidate entry can be
+   reserved for it, and while the walk runs only if allocations then hold
+   at most the BI_ENTRIES - WALK_BI_LIMIT entries that the walk leaves.
+l. A walk read, only if four back-invalidate entries are free beyond those
    already reserved, and the walk then holds at most WALK_BI_LIMIT
    entries with the four that it reserves for the set it reads.
-j. Nothing.
+m. Nothing.
 
-An earned update slot is spent like (g) and (h), so the release queue goes
-ahead of an allocation that has no back-invalidate entry.
+The walk earns one slot in four of the cycles in which it could take one,
+that is, after initialization, while it runs, has the back-invalidate room
+of (l) and its set is not held by a due ring access. The update queues earn
+one slot in eight of the cycles in which the head of either could take one.
+Each keeps a count of the earned slots that it has not spent, every slot
+that it is granted spends one, and neither earns while it is owed six
+(section 16), so no earned slot is dropped. The oldest earned slot is due once it has waited four slots. A
+due slot takes the next slot that no snoop needs, or the slot of a snoop
+that contends and has lost no slot yet. An earned update slot serves the
+release queue and the allocation queue in turn while both are ready, so a
+stream of releases cannot hold back the allocations that a move's walk
+waits for.
+
+A ring access to a way waits until no operation in S1 or S2 and no queued
+write holds its set, so it needs no bypass. Once it has waited four slots it
+is due. No other read of its set is then granted, the write queue is
+emptied ahead of it by (c), and it takes the next slot that no snoop without
+contention needs. A snoop of that set waits for it, even one that meets no
+contention.
+
+Release 1.1 kept one earned walk slot and an age that stopped at seven, so a
+walk held off by updates and forced writes could drop an earned slot, and it
+took 243 slots in 1,000 with the update queues competing (review finding
+RV-15). It served the release queue first, and gave a ring access only a
+slot that nothing else needed, so under a snoop every cycle a ring access
+was never answered (RV-18).
 
 The filter pipeline is the same for every read.
 
@@ -623,8 +646,8 @@ falls.
 Snoop bound
 -----------
 
-A snoop meets no contention when no other snoop waits ahead of it or took a
-slot in the four cycles before. Its edges are then the following.
+A snoop meets no contention when no other snoop stands in S1 or S2 (section
+7). Its edges are then the following.
 
 ====  =========================================================================
 Edge  Event
@@ -637,16 +660,81 @@ Edge  Event
 5     Home agent samples the response
 ====  =========================================================================
 
-An earned slot can take a snoop's slot only while a snoop stands in S1 or
-S2, so it never takes the slot of a snoop with no contention. Such a snoop
-can lose its first slot only to a forced write, when the write queue is
-full, and two forced writes never follow each other, because a write slot
-leaves S1 empty. A snoop with no contention is therefore answered at edge
-5, or at edge 6 after a forced write, within the bound of 6. A pending
-update never delays a snoop, because a read takes the pending word by
-bypass. In release 1.0 a walk that waited for back-invalidate room could
-take such a snoop's slot as room opened, and a forced write the next, which
-answered it at edge 7, a case that the stand-alone filter bench shows.
+Earned slots, due ring accesses and the writes ahead of them take a snoop's
+slot only while a snoop stands in S1 or S2, so none of them takes the slot
+of a snoop with no contention. Such a snoop can lose its first slot only to
+a forced write, when the write queue is full, and two forced writes never
+follow each other, because a write slot leaves S1 empty. A snoop with no
+contention is therefore answered at edge 5, or at edge 6 after a forced
+write, within the bound of 6. A pending update never delays a snoop,
+because a read takes the pending word by bypass. In release 1.0 a walk that
+waited for back-invalidate room could take such a snoop's slot as room
+opened, and a forced write the next, which answered it at edge 7, a case
+that the stand-alone filter bench shows.
+
+The one exception is a snoop to the set of a due ring access, which waits
+for that access however little else contends (section 7), and is answered
+within 15 cycles (Ring access bound, below).
+
+Owed slots
+----------
+
+A walk that is owed two or more earned slots is refused a slot only by a
+forced write, a due ring access or the writes ahead of it, a snoop with no
+contention, and back-invalidate room. Forced writes never follow each
+other, and a snoop with no contention is followed by two slots in which
+snoops contend, so while it has room and no ring access is due the walk
+takes at least one slot in every four cycles, as fast as it earns, and its
+count stays at three or below. A due ring access holds the slot for at most
+10 cycles (below), in which the walk earns up to three more. The filter
+bench saw the count reach four, also with ring accesses 40 cycles apart,
+the closest that the ring's frames allow, and five only with ring accesses
+back to back, which the ring cannot send.
+
+Each count is three bits, and neither the walk nor the updates earn a slot
+while they are owed six. A count therefore cannot overflow and no earned
+slot is ever dropped. A walk at six has been refused every slot that it
+could use, by back-invalidate room that comes and goes or by ring accesses
+back to back, and it earns again as it spends. The proof run arbiter-proof
+(make arbiter-proof), which leaves every input of the filter free apart
+from the rules of its ports, shows that both counts can reach six, for the
+walk when back-invalidate entries free and fill in step with the slots
+that it could take, and for the updates when a walk behind and a snoop with
+no contention every four cycles take every other slot. The assertion
+a_walk_slot checks the walk's count against one kept apart from the
+arbiter, so a dropped slot fails the simulation, and it fires on the filter
+of release 1.1 (make walk-slot-case). A walk that the move engine starts
+during the filter's initialization earns nothing until it ends.
+
+The updates come after the walk (d and e), so traffic beyond the slot
+budget, such as a snoop every cycle that writes, a walk that frees a line
+in every set and ring accesses every few cycles, holds them back. The update
+queues keep their share of one slot in eight under a snoop every cycle
+that writes nothing, with the walk running (bench run snoop_storm, filter
+phase storm_updates).
+
+Ring access bound
+-----------------
+
+A ring access to a way that arrives after initialization waits four slots
+before it is due. Reads of its set then leave S1 and S2 within two cycles,
+and no other read of its set is granted. The write queue and the writes
+still to come from S1 and S2 hold at most four writes, and each is granted
+at (c) or as a forced write. Only a snoop with no contention goes ahead of
+these slots, at most one in every three cycles, and each such snoop may add
+one write. The proof run arbiter-proof shows that the access is granted
+within 14 cycles of its arrival, 10 after it is due, and refutes 13 with a
+trace: two snoops of its set take slots before it is due, the second still
+stands in S1 when it becomes due, and then three snoops with no contention,
+whose writes refill the queue, go ahead of it. The assertion a_ring_wait
+checks the 14 cycles in every simulation, and the filter bench saw a
+grant after at most 12. The answer follows two cycles after the grant. A ring access that
+arrives during initialization waits for its end, 256 cycles after core
+reset.
+
+A snoop with no contention whose set a due ring access holds waits for that
+access, at most 10 slots, and is then answered within its own 5 cycles, so
+within 15 cycles. The filter bench fails such a snoop above 15 cycles.
 
 Move length
 -----------
@@ -668,10 +756,10 @@ Step                             Bound                   Worst        Typical
 4 Wait for queued allocations    8 per update, plus      212          2
                                  B + 4 for an entry
 4 Walk, slot bound               4 x 256                 1,024        1,024
-4 Walk, back-invalidate bound    12 per B + 4 cycles     7,224        168
+4 Walk, back-invalidate bound    12 per B + 11 cycles    7,826        182
 5, 6 Back-invalidates, drain     B + 4 + 6               90           25
 7 Rewrite                        5                       5            5
-Total                                                    about 7,600  about 1,140
+Total                                                    about 8,200  about 1,140
 ===============================  ======================  ===========  ===========
 
 The table port takes four cycles to read the entry (the grant, the macro
@@ -682,7 +770,13 @@ The walk takes the longer of its two bounds. It earns one slot in four and
 keeps earning while an earned slot waits for a snoop's, so under a snoop
 every cycle it reads one set in four cycles, 1,024 cycles for the 256 sets
 (2,048 in release 1.0). In the worst case the back-invalidate bound is the
-longer, 86 rounds of 12 back-invalidates at 84 cycles for all 1,024 ways.
+longer, 86 rounds of 12 back-invalidates for all 1,024 ways. A round takes
+B + 11 cycles, 91 in all: an entry is held for B + 4, and the walk needs
+four free entries for its next set, whose back-invalidates leave up to 7
+cycles after its read. Release 1.1 derived 84 cycles a round from the
+entry alone (7,224 cycles in all), and the stand-alone filter bench took
+7,735 cycles to walk a filter with every way in the old domain (review
+finding RV-33).
 In the workload the snoops take one slot in four, and the update of each
 coherent request takes two, its read and its write, which is another two
 in four. The walk is left about one slot in four, and its slot bound of
@@ -694,7 +788,7 @@ about 15 sets before the end of the walk. Its back-invalidate is sent some
 60 cycles before the walk ends and completes about 24 cycles after it,
 which sets steps 5 and 6. The tracker drain waits for every general entry
 busy at its start, so it takes one round trip even when the moving device
-has nothing in flight. A move thus takes at most about 9.5 us at 800 MHz
+has nothing in flight. A move thus takes at most about 10.3 us at 800 MHz
 with these round trips, and about 1.4 us typically. A longer B stretches
 the worst case in proportion. A move under a snoop every cycle with about
 16 lines of the old domain is set by the slot bound, and with the other
@@ -757,7 +851,7 @@ walk, a little under half of a typical move of about 1,140 cycles. The
 device's later requests, about 10 in a typical move, are rejected with
 reason retry and counted, and the other devices are not held. Holding a
 whole typical move would take about 18 headers, and a worst-case move of
-about 7,600 cycles about 120 headers, some 15,000 flops, more than the rest
+about 8,200 cycles about 130 headers, some 16,000 flops, more than the rest
 of the block's registers. A move under a snoop every cycle with few lines
 of the old domain is as long as a typical one (Move length, above), so the
 same figures hold for it. In release 1.0 such a move retried about 26 of
@@ -886,21 +980,28 @@ update is applied once, deadlock, and that every request completes. What
 the models leave out is given in dap protocol models, section 5.
 
 Each run below passes with the protocol as specified here. Times are wall
-clock at 4 threads.
+clock at 4 threads, from the run of the models of release 1.2. The pipeline
+model holds no walk and no earned slot, so the counts of release 1.2 are
+judged by the proof run arbiter-proof (section 16), and pipeline_ring checks
+that a ring read takes effect in slot order and is granted within 7 slots
+of waiting in the model's small configuration.
 
 ==================  ==============================================  ==========  =====
 Run                 Size                                            States      Time
 ==================  ==============================================  ==========  =====
-message_move        2 devices in domains 0 and 1, 1 line, 1 way,    31,665      1 s
+message_move        2 devices in domains 0 and 1, 1 line, 1 way,    31,665      0 s
                     2 request entries, 2 back-invalidate entries,
                     queues of 1, a move to a read-only domain
-message_one_domain  2 devices in one domain, 2 lines, 1 way         4,142,685   143 s
+message_one_domain  2 devices in one domain, 2 lines, 1 way         4,142,685   117 s
                     (victims), no move
-message_three       3 devices in one domain, 1 line, sharer count   19,074      1 s
+message_three       3 devices in one domain, 1 line, sharer count   19,074      0 s
                     saturating at 2
-pipeline            2 request lines, snoops to one line, 1 way,     416,525     65 s
+pipeline            2 request lines, snoops to one line, 1 way,     416,525     78 s
                     2 request entries, 1 back-invalidate entry,
                     write queue of 2, queues of 1
+pipeline_ring       as pipeline, but 1 line, queues of 2, and ring  68,158      6 s
+                    reads of the filter way with the rule of
+                    release 1.2
 ==================  ==============================================  ==========  =====
 
 The models forced the changes below to the protocol as first written. The
@@ -961,3 +1062,10 @@ Release 1.1 leaves that RTL as it is and changes a patched copy. The walk
 keeps earning slots while one waits (section 7), and the assertion enables
 start low, so that a random start cannot turn them on before the first
 reset.
+
+Release 1.2 leaves the RTL and the patch of release 1.1 as they are and
+applies a patch of its own after it. Earned slots are counted, the update
+queues are served in turn, a waiting ring access becomes due, and while the
+walk runs allocations keep to the back-invalidate entries that the walk
+leaves (section 7). The patch adds ten registers to the filter's arbiter
+and removes two.

@@ -49,6 +49,13 @@ eco11_place        1.1 patch         ECO, GDS    -29.3   —    +8.2   —      
 eco11_groute       1.1 patch         sign-off    +66.7   0    +8.4   —         0    —            flow
 eco11_cec          3c83bbc           sign-off    +68.5   0    +5.6   —         0    58.2%        sign-off
 release_1_1        250a267           sign-off    +68.5   0    +5.6   —         0    58.2%        sign-off
+eco12_repair       1.2 patch         ECO, GDS    -2.4    -3   +26.4  —         0    —            flow
+eco12_gate         1.2 patch         ECO, GDS    -0.4    -1   +21.3  —         0    —            flow
+eco12_lvt_pre      1.2 patch         ECO         —       —    —      —         69   —            flow
+eco12_lvt_post     1.2 patch         ECO, GDS    +5.5    0    +21.3  —         0    —            flow
+eco12_gate2        1.2 patch         ECO         —       —    —      —         66   —            flow
+eco12_copies       3e04eec           sign-off    +25.7   0    +5.8   —         0    58.6%        sign-off
+eco12_keep_flops   1.2 patch         ECO, GDS    +4.8    0    +22.2  —         0    —            flow
 =================  ================  ==========  ======  ===  =====  ========  ===  ===========  =================
 
 The ECO runs start from the routed layout of the sign-off build. eco_pass is
@@ -103,3 +110,11 @@ The runs that decided something have records of their own:
   database of release 1.0, with its trials.
 - ``release_1_1.rst``: release 1.1, sign-off and release runs of both
   configurations from a fresh clone.
+- ``slot_shares.rst``: the walk's, the updates' and the ring's figures of
+  release 1.2 on the RTL of releases 1.2 and 1.1.
+- ``arbiter_proof.rst``: bounds of the slot arbiter of release 1.2 proved,
+  and the faults that the first proofs found.
+- ``eco2_function.rst``: the functional ECO of release 1.2 on the routed
+  database of release 1.1, with its trials.
+- ``release_1_2.rst``: release 1.2, sign-off runs of the three
+  configurations in the working build.

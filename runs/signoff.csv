@@ -40,3 +40,27 @@ dap_eco,setup_slack_ns,0.068515
 dap_eco,synth_cells,50372
 dap_eco,timed_endpoints,49820
 dap_eco,wire_length_um,567361
+dap_eco2,bench_lookups_per_kcycle,1000
+dap_eco2,bench_move_cycles,1120
+dap_eco2,bench_move_other_lookups_per_kcycle,911
+dap_eco2,bench_move_retries,68
+dap_eco2,bench_retries_per_kcycle,0
+dap_eco2,bench_ring_filter_wait_cycles,36
+dap_eco2,bench_snoop_latency_cycles,5
+dap_eco2,bench_update_slots_per_kslot_updates,125
+dap_eco2,bench_victims,0
+dap_eco2,bench_walk_slots_per_kslot,250
+dap_eco2,bench_walk_slots_per_kslot_updates,250
+dap_eco2,cell_area_um2,8529.2
+dap_eco2,core_area_um2,26756.3
+dap_eco2,die_area_um2,28269.8
+dap_eco2,excepted_endpoints,1128
+dap_eco2,exceptions,20
+dap_eco2,hold_slack_ns,0.005774
+dap_eco2,max_delays_ns,16.25
+dap_eco2,period_ns,1.25
+dap_eco2,power_mw,59.2693
+dap_eco2,setup_slack_ns,0.02566
+dap_eco2,synth_cells,51209
+dap_eco2,timed_endpoints,49852
+dap_eco2,wire_length_um,592255
