@@ -5,6 +5,92 @@ dap device-assignment partitioner: release notes
 .. sectnum::
    :suffix: .
 
+Release 1.2
+===========
+
+Release 1.2 is a functional ECO of release 1.1. Its own review left two
+functions short of the requirements. With the update queues competing under
+a snoop every cycle, the flush walk dropped earned slots and took 243 slots
+in 1,000, where one in four is required (RV-15), and a ring access to a
+filter way got only a slot that nothing else needed, so under a snoop every
+cycle it was never answered (RV-18). Release 1.2 counts the slots that the
+walk and the update queues earn, so none is dropped, makes a ring access due
+after four slots of waiting and bounds its wait, serves the two update
+queues in turn, and, after a review of the new rules found that a stream of
+victim allocations could hold a walk for ever (RV-21, also in release 1.1),
+keeps four back-invalidate entries free of allocations while the walk runs.
+
+The RTL and testbench of release 1.0 stay frozen at commit 4811baa and the
+patches of release 1.1 stay as released. The change is the patch pair in
+``eco2/``, applied after them, and the layout is the routed database of
+release 1.1 with the gate-level change applied at the slot grants, placed,
+routed and repaired (run record eco2_function). ``make`` still rebuilds
+releases 1.0 and 1.1.
+
+Change
+------
+
+The table lists what release 1.2 changes.
+
+==================================  ==========================================================
+Part                                Change
+==================================  ==========================================================
+Slot arbiter                        Owed walk and update slots counted up to six, two or more
+                                    owed slots take any slot that no lone snoop needs, a ring
+                                    access due after four slots (reads of its set held, the
+                                    write queue emptied), the update queues served in turn,
+                                    walk slots earned only after initialization
+Back-invalidate entries             While the walk runs, allocations hold at most the four
+                                    entries that the walk's limit leaves
+Registers                           walk_owed, update_owed, ring_wait (3 bits each) and
+                                    update_turn added, walk_token and update_token removed
+Assertions (simulation only)        a_walk_slot, a_ring_wait, a_ring_alone; a_lone_snoop
+                                    excepts a snoop held by a due ring access
+Testbench                           snoop_storm gains FIGURE walk_slots_per_kslot_updates,
+                                    update_slots_per_kslot_updates and ring_filter_wait_cycles
+Filter bench                        Ring accesses, both update queues and directed phases,
+                                    among them victim_walk; cases that fail releases 1.0 and
+                                    1.1
+Proof                               Bounds of the arbiter (make arbiter-proof)
+Layout                              1,405 gates and 10 registers added and 1,734 removed by
+                                    the patch, 1,139 cells from the repair of the new logic,
+                                    146 cells in LVT, the S2 clock gate one size up, 5 hold
+                                    buffers from the ECO stage, 4 release cells moved
+==================================  ==========================================================
+
+Sign-off
+--------
+
+The working build of commit 3e04eec gave the verdicts below (run record
+release_1_2). The run from a fresh clone with an empty build folder was not
+made for release 1.2.
+
+=================================================  ==========================================
+Step                                               Result
+=================================================  ==========================================
+``signoff run signoff/dap_eco2.toml --record``     SIGNOFF PASS dap_eco2: 29 passed; not
+                                                   applicable: antenna, rebuilt, levels,
+                                                   faults, record
+``signoff run signoff/dap.toml --release``         SIGNOFF PASS dap: 29 passed
+``signoff run signoff/dap_eco.toml --release``     SIGNOFF PASS dap_eco: 30 passed
+``signoff run signoff/dap_eco2.toml --release``    SIGNOFF PASS dap_eco2: 30 passed
+Own checks of release 1.2                          pass, but the clock-path slew at SS:
+                                                   62.7 ps against 60 (pending)
+``make handoff``                                   not run for release 1.2
+=================================================  ==========================================
+
+Open
+----
+
+The clock-path slew of release 1.2 at SS is over its limit at two pins of
+the clock tree, after four trials, and stands in ``signoff/pending``. The
+walk's share dips to 249 slots in 1,000 when ring accesses fall inside the
+bench's window (RV-34), the updates get no slot under traffic beyond the
+slot budget while a walk is behind (RV-36), and a snoop held by a due ring
+access of its set waits up to 15 cycles. The hand-off views of release 1.2
+and a release run from a fresh clone are not made yet.
+
+
 Release 1.1
 ===========
 

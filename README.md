@@ -31,8 +31,8 @@ Release 1.2 is signed off in the working build, with one own check open. At
 commit 3e04eec, `signoff run signoff/dap_eco2.toml --record` gave
 `SIGNOFF PASS dap_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`
 and wrote its rows to `runs/signoff.csv`, and `signoff run --release` gave
-SIGNOFF PASS for release 1.0 (`dap: 29 passed`) and release 1.1 (`dap_eco:
-30 passed`) in the same build (run record `runs/release_1_2.rst`). The own
+SIGNOFF PASS for release 1.2 (`dap_eco2: 30 passed`), release 1.0 (`dap: 29
+passed`) and release 1.1 (`dap_eco: 30 passed`) in the same build (run record `runs/release_1_2.rst`). The own
 checks of release 1.2 passed (scan shift through all nine chains, reset,
 threshold mix, frozen exceptions and their bad cases) except the clock-path
 slew at SS, 62.7 ps at one trunk buffer and 61.1 ps at a copy of the S2
