@@ -737,10 +737,6 @@ eco-frozen-case: $(ECO_BUILD)/final.gds scripts/frozen_except.py
 eco-own-checks: $(ECO_BUILD)/final.gds eco-frozen-check eco-frozen-case | $(ECO_WORK)/ready
 	$(MAKE) -C $(ECO_WORK) $(ECO_KEEP) -k clock-slew clock-skew scan-check reset-check eco-vt
 
-# The hand-off is built from the database of release 1.2, in its work folder.
-handoff: $(ECO2_BUILD)/final.gds | $(ECO2_WORK)/ready
-	$(MAKE) -C $(ECO2_WORK) $(ECO_KEEP) views
-
 eco-vt:
 	$(PYTHON) scripts/vt_report.py $(BUILD)/synth/$(DESIGN).v
 	$(PYTHON) scripts/vt_report.py $(BUILD)/final.v
@@ -856,6 +852,11 @@ eco2-frozen-case: $(ECO2_BUILD)/final.gds scripts/frozen_except.py
 # folder
 eco2-own-checks: $(ECO2_BUILD)/final.gds eco2-frozen-check eco2-frozen-case | $(ECO2_WORK)/ready
 	$(MAKE) -C $(ECO2_WORK) $(ECO_KEEP) -k clock-slew clock-skew scan-check reset-check eco-vt
+
+# The hand-off is built from the database of release 1.2, in its work
+# folder, so its rule follows the settings of that folder.
+handoff: $(ECO2_BUILD)/final.gds | $(ECO2_WORK)/ready
+	$(MAKE) -C $(ECO2_WORK) $(ECO_KEEP) views
 
 # ----------------------------------------------------------------------------
 # Documents

@@ -76,7 +76,8 @@ Step                                               Result
 ``signoff run signoff/dap_eco2.toml --release``    SIGNOFF PASS dap_eco2: 30 passed
 Own checks of release 1.2                          pass, but the clock-path slew at SS:
                                                    62.7 ps against 60 (pending)
-``make handoff``                                   not run for release 1.2
+``make handoff``                                   every view of release 1.2 built,
+                                                   lef-check and sdc-check passed
 =================================================  ==========================================
 
 Open
@@ -87,8 +88,8 @@ the clock tree, after four trials, and stands in ``signoff/pending``. The
 walk's share dips to 249 slots in 1,000 when ring accesses fall inside the
 bench's window (RV-34), the updates get no slot under traffic beyond the
 slot budget while a walk is behind (RV-36), and a snoop held by a due ring
-access of its set waits up to 15 cycles. The hand-off views of release 1.2
-and a release run from a fresh clone are not made yet.
+access of its set waits up to 15 cycles. A release run from a fresh clone
+is not made yet.
 
 
 Release 1.1

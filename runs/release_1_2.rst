@@ -76,8 +76,10 @@ The frozen check's figures against release 1.1 are 2,559 cells added,
 3. Not checked
 ==============
 
-``make handoff`` was not run for release 1.2, so the integration notes
-still give the port timing of release 1.1. Setup fell from +68.5 ps to
+``make handoff`` built every view of release 1.2 after a fix of its rule's
+place in the Makefile (the rule named the ECO's work folder before its
+setting), with lef-check and sdc-check passing, and the integration notes
+give its port timing. Setup fell from +68.5 ps to
 +25.7 ps and port skew rose from 14.9 to 26.1 ps, within its limit of 30 ps.
 Neither was traced to its cause beyond the deep new logic of the slot
 grants and the clock nets that the ECO routed again.

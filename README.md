@@ -38,7 +38,8 @@ threshold mix, frozen exceptions and their bad cases) except the clock-path
 slew at SS, 62.7 ps at one trunk buffer and 61.1 ps at a copy of the S2
 clock gate against the limit of 60 ps, which stands in `signoff/pending`
 after four trials (run record `runs/eco2_function.rst`), so `make signoff`
-fails there. The frozen check compares the ECO with the routed database of
+fails there. `make handoff` built the views of release 1.2 with lef-check and
+sdc-check passing (integration notes). The frozen check compares the ECO with the routed database of
 release 1.1: ports, pins, pin order, outline, clock tree and the place of
 every cell are kept, except 1,752 cells listed with their reasons in
 `signoff/dap_eco2.frozen.toml` (the gates that the patch removed, the release cells
