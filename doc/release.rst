@@ -62,8 +62,9 @@ Sign-off
 --------
 
 The working build of commit 3e04eec gave the verdicts below (run record
-release_1_2). The run from a fresh clone with an empty build folder was not
-made for release 1.2.
+release_1_2). A fresh clone with an empty build folder rebuilt all three
+releases to the same final DEFs, and its sign-off runs did not finish in
+the session.
 
 =================================================  ==========================================
 Step                                               Result
@@ -88,8 +89,8 @@ the clock tree, after four trials, and stands in ``signoff/pending``. The
 walk's share dips to 249 slots in 1,000 when ring accesses fall inside the
 bench's window (RV-34), the updates get no slot under traffic beyond the
 slot budget while a walk is behind (RV-36), and a snoop held by a due ring
-access of its set waits up to 15 cycles. A release run from a fresh clone
-is not made yet.
+access of its set waits up to 15 cycles. The sign-off verdicts of a fresh
+clone are not recorded yet.
 
 
 Release 1.1

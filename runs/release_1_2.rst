@@ -14,9 +14,12 @@ Run record: release 1.2, sign-off in the working build
 The working build of commit 3e04eec held release 1.0 and the ECO of
 release 1.1, unchanged since their release runs, and the ECO of release 1.2
 built by ``make eco2-final``. The sign-off command and the own checks ran on
-it as below. A release run from a fresh clone with an empty build folder,
-which ``make signoff`` makes for all three releases in order, was not made
-for release 1.2.
+it as below. A fresh clone of commit fe3051e with an empty build folder and
+the lock beside it then ran ``make signoff``, which rebuilt releases 1.0,
+1.1 and 1.2 in order. The final DEFs of all three and the gate-level patch
+of 1.2 were byte-identical to those of the working build (sha256 compared).
+The session ended while that clone's sign-off runs were still going, so no
+verdict of the clone is recorded.
 
 =================================================  ==========================================
 Step                                               Result

@@ -45,8 +45,11 @@ every cell are kept, except 1,752 cells listed with their reasons in
 `signoff/dap_eco2.frozen.toml` (the gates that the patch removed, the release cells
 that the timing ECO moved, the ten new registers as new sinks of the tree,
 and the resized S2 clock gate); the ECO added 2,559 cells, removed 1,734,
-resized 158, moved 4 and rerouted 8,587 nets. A run of `make signoff` from a
-fresh clone with the lock beside it has not been made for release 1.2.
+resized 158, moved 4 and rerouted 8,587 nets. In a fresh clone of commit fe3051e with an empty build folder and the lock
+beside it, `make signoff` rebuilt releases 1.0, 1.1 and 1.2 to GDS with
+final DEFs and a patch byte-identical to the working build's; the session
+ended before its sign-off runs finished, so no verdict of that clone is
+recorded.
 
 ## Targets and measured results
 
