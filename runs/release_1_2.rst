@@ -18,8 +18,9 @@ it as below. A fresh clone of commit fe3051e with an empty build folder and
 the lock beside it then ran ``make signoff``, which rebuilt releases 1.0,
 1.1 and 1.2 in order. The final DEFs of all three and the gate-level patch
 of 1.2 were byte-identical to those of the working build (sha256 compared).
-The session ended while that clone's sign-off runs were still going, so no
-verdict of the clone is recorded.
+Its sign-off run of release 1.0 gave SIGNOFF PASS dap: 29 passed, with the
+lock check applicable. The session ended while its runs of releases 1.1 and
+1.2 were still going.
 
 =================================================  ==========================================
 Step                                               Result

@@ -47,9 +47,10 @@ that the timing ECO moved, the ten new registers as new sinks of the tree,
 and the resized S2 clock gate); the ECO added 2,559 cells, removed 1,734,
 resized 158, moved 4 and rerouted 8,587 nets. In a fresh clone of commit fe3051e with an empty build folder and the lock
 beside it, `make signoff` rebuilt releases 1.0, 1.1 and 1.2 to GDS with
-final DEFs and a patch byte-identical to the working build's; the session
-ended before its sign-off runs finished, so no verdict of that clone is
-recorded.
+final DEFs and a patch byte-identical to the working build's, and gave
+`SIGNOFF PASS dap: 29 passed` for release 1.0 with the lock check
+applicable; the session ended before the sign-off runs of 1.1 and 1.2 in
+that clone finished.
 
 ## Targets and measured results
 
