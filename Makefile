@@ -818,11 +818,21 @@ $(ECO2_BUILD)/12_eco.odb: $(ECO2_STAMPS)/eco.sha | $(ECO2_WORK)/ready
 	cd $(ECO2_WORK) && $(call pnr_run,flow/eco.tcl,$(abspath $(ECO2_BUILD))/logs/eco.log,$(THREADS))
 	@cat $(ECO2_BUILD)/reports/eco.rpt | head -30
 
-$(ECO2_STAMPS)/finish.sha: flow/finish.tcl $(FLOW_COMMON) $(ECO2_BUILD)/12_eco.odb FORCE
+# A second round of the timing ECO stage on the first round's database
+# (flow/eco2_residue.tcl), and the finish stage on the second round's
+$(ECO2_STAMPS)/residue.sha: flow/eco2_residue.tcl flow/eco.tcl $(FLOW_COMMON) $(ECO2_BUILD)/12_eco.odb \
+        constraints/dap_shift.sdc FORCE
+	$(hash_inputs)
+
+$(ECO2_BUILD)/12_residue.odb: $(ECO2_STAMPS)/residue.sha | $(ECO2_WORK)/ready
+	cd $(ECO2_WORK) && $(call pnr_run,flow/eco2_residue.tcl,$(abspath $(ECO2_BUILD))/logs/eco_residue.log,$(THREADS))
+	@cat $(ECO2_BUILD)/reports/eco_residue.rpt | head -30
+
+$(ECO2_STAMPS)/finish.sha: flow/eco2_finish.tcl flow/finish.tcl $(FLOW_COMMON) $(ECO2_BUILD)/12_residue.odb FORCE
 	$(hash_inputs)
 
 $(ECO2_BUILD)/12_final.odb: $(ECO2_STAMPS)/finish.sha | $(ECO2_WORK)/ready
-	cd $(ECO2_WORK) && $(call pnr_run,flow/finish.tcl,$(abspath $(ECO2_BUILD))/logs/finish.log,$(PLACE_THREADS))
+	cd $(ECO2_WORK) && $(call pnr_run,flow/eco2_finish.tcl,$(abspath $(ECO2_BUILD))/logs/finish.log,$(PLACE_THREADS))
 
 eco2-final: $(ECO2_BUILD)/final.gds
 
@@ -835,7 +845,8 @@ $(ECO2_BUILD)/final.gds: $(ECO2_BUILD)/12_final.odb flow/merge_gds.py
 # Release 1.1 cells that the ECO removed or moved, and the new registers,
 # for the frozen check
 FROZEN2_REPORTS := --patch $(ECO2_BUILD)/patch/patch.txt --function $(ECO2_BUILD)/reports/eco_function.rpt \
-                   --eco $(ECO2_BUILD)/reports/eco.rpt --release 1.2 --start $(ECO_BUILD)/final.def
+                   --eco $(ECO2_BUILD)/reports/eco.rpt --eco $(ECO2_BUILD)/reports/eco_residue.rpt \
+                   --release 1.2 --start $(ECO_BUILD)/final.def
 
 eco2-frozen: $(ECO2_BUILD)/final.gds scripts/frozen_except.py
 	$(PYTHON) scripts/frozen_except.py $(FROZEN2_REPORTS) --out $(ECO2_FROZEN)
@@ -850,12 +861,20 @@ eco2-frozen-case: $(ECO2_BUILD)/final.gds scripts/frozen_except.py
 
 # The own checks of the final layout, run on the ECO's database in its work
 # folder
+# The work folder's make takes the final database as given (ECO_KEEP), so
+# parasitics, timing views and hand-off files older than it are removed
+# first: a stage run again in a working build would otherwise leave the
+# checks and views on old wires.
+STALE2_VIEWS = find $(ECO2_BUILD)/views $(ECO2_BUILD)/handoff -type f ! -newer $(ECO2_BUILD)/12_final.odb -delete 2>/dev/null || true
+
 eco2-own-checks: $(ECO2_BUILD)/final.gds eco2-frozen-check eco2-frozen-case | $(ECO2_WORK)/ready
+	$(STALE2_VIEWS)
 	$(MAKE) -C $(ECO2_WORK) $(ECO_KEEP) -k clock-slew clock-skew scan-check reset-check eco-vt
 
 # The hand-off is built from the database of release 1.2, in its work
 # folder, so its rule follows the settings of that folder.
 handoff: $(ECO2_BUILD)/final.gds | $(ECO2_WORK)/ready
+	$(STALE2_VIEWS)
 	$(MAKE) -C $(ECO2_WORK) $(ECO_KEEP) views
 
 # ----------------------------------------------------------------------------

@@ -490,10 +490,13 @@ detailed_route \
     -top_routing_layer [lindex $signal_layers 1] \
     -verbose 1
 
-# Repair held the release's cells, so on the extracted wires the cells of a
-# path within 15 ps of failing take their LVT twins, and their nets are
-# routed again. A first trial ended 0.4 ps short at sign-off's corner
-# without this, on paths through the release's RVT gates.
+# Repair held the release's cells, so the cells of a path within 15 ps of
+# failing take their LVT twins, and their nets are routed again. A first
+# trial ended 0.4 ps short at sign-off's corner without this, on paths
+# through the release's RVT gates. The timer picks these paths on the
+# global-route estimates: the extraction below is not read back into it
+# (the router's extraction reaches the timer only through write_spef and
+# read_spef), which the run record eco2_function notes.
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 global_route -start_incremental
 set swapped_nets {}
@@ -531,6 +534,67 @@ detailed_route \
 
 set antenna_violations [check_antennas]
 
+# ----------------------------------------------------------------------------
+# Clock drivers near the clock-path slew limit
+# ----------------------------------------------------------------------------
+
+# The router moves clock nets of the release beside the new wires. In the
+# fresh-clone run of f3b19b7, clknet_leaf_13_clk (a BUFx12f driving two
+# trunk buffers and the S2 clock gate and its copy) grew from 93 to 100 um
+# here, its far pins read 60.0 ps at SS against 46.4 ps in release 1.1, and
+# 62.7 ps after the timing ECO and refill, over the 60 ps of
+# set_max_transition -clock_path. A driver of a clock net whose slowest pin
+# reads over the aim takes its LVT twin, which has the same footprint and
+# pins, so that its wires stay as routed (that net: 52.7 ps in a trial on
+# the same routes). The aim leaves 4 ps for the stages after this one.
+set clock_slew_aim 56.0
+set spef $target/function.spef
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+set clock_drivers {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver NULL
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts stderr "eco_function: clock pin $name is unknown to the timer"
+            exit 1
+        }
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+    }
+    if {$worst <= $clock_slew_aim} continue
+    if {$driver eq "NULL"} {
+        puts stderr "eco_function: clock net [$net getName] reads [format %.1f $worst] ps and has no driving cell"
+        exit 1
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_R$} $master_name -> base] || [$db findMaster ${base}_ASAP7_75t_L] eq "NULL"} {
+        puts "eco_function: clock net [$net getName] reads [format %.1f $worst] ps at $worst_pin, driver\
+              $master_name has no LVT twin"
+        continue
+    }
+    set twin [$db findMaster ${base}_ASAP7_75t_L]
+    $inst swapMaster $twin
+    lappend resized "[$inst getName] $master_name -> [$twin getName]"
+    lappend clock_drivers [format "%s %s -> %s (%.1f ps at %s)" [$inst getName] $master_name [$twin getName] \
+                               $worst $worst_pin]
+}
+puts "eco_function: [llength $clock_drivers] clock drivers took their LVT twins"
+
 
 set in [open $reports/function_drc.rpt r]
 set text [read $in]
@@ -561,6 +625,7 @@ puts $out [format "  %-28s %6d" "Release cells removed by repair" [llength $repa
 puts $out [format "  %-28s %6d" "Nets removed" [llength $nets_removed]]
 puts $out [format "  %-28s %6d" "Release cells moved" [llength $moved]]
 puts $out [format "  %-28s %6d" "Cells resized" [llength $resized]]
+puts $out [format "  %-28s %6d" "Clock drivers swapped" [llength $clock_drivers]]
 puts $out [format "  %-28s %6d" "Nets rerouted" [dict size $touched]]
 puts $out [format "  %-28s %6d" "Routing markers" $drc_markers]
 puts $out [format "  %-28s %6d" "Antenna violations" $antenna_violations]
@@ -568,6 +633,7 @@ foreach {label items} [list "Cells added" [lmap cell $eco_cells { lrange $cell 0
                            "Registers added" $flops_joined \
                            "Scan chains joined around removed registers" $bypassed \
                            "Cells resized" $resized \
+                           "Clock drivers swapped" $clock_drivers \
                            "Pins reconnected" $reconnected "Cells removed" $removed \
                            "Release cells removed by repair" $repair_removed \
                            "Release cells moved" $moved "Nets rerouted" [lsort [dict keys $touched]]] {

@@ -51,16 +51,16 @@ dap_eco2,bench_update_slots_per_kslot_updates,125
 dap_eco2,bench_victims,0
 dap_eco2,bench_walk_slots_per_kslot,250
 dap_eco2,bench_walk_slots_per_kslot_updates,250
-dap_eco2,cell_area_um2,8529.2
+dap_eco2,cell_area_um2,8528.7
 dap_eco2,core_area_um2,26756.3
 dap_eco2,die_area_um2,28269.8
 dap_eco2,excepted_endpoints,1128
 dap_eco2,exceptions,20
-dap_eco2,hold_slack_ns,0.005774
+dap_eco2,hold_slack_ns,0.006256
 dap_eco2,max_delays_ns,16.25
 dap_eco2,period_ns,1.25
-dap_eco2,power_mw,59.2693
-dap_eco2,setup_slack_ns,0.02566
+dap_eco2,power_mw,59.2726
+dap_eco2,setup_slack_ns,0.026186
 dap_eco2,synth_cells,51209
 dap_eco2,timed_endpoints,49852
-dap_eco2,wire_length_um,592255
+dap_eco2,wire_length_um,592016

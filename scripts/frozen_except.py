@@ -88,8 +88,8 @@ def names(arguments):
     # timing ECO stage also lists the ECO's own new cells, which are no change
     # against the start)
     start = start_cells(arguments.start) if arguments.start else None
-    for path, labels in ((arguments.function, ("Release cells removed by repair", "Release cells moved")),
-                         (arguments.eco, ("Cells removed", "Cells moved"))):
+    rounds = [(path, ("Cells removed", "Cells moved")) for path in arguments.eco]
+    for path, labels in [(arguments.function, ("Release cells removed by repair", "Release cells moved"))] + rounds:
         for label in labels:
             lines = section(path, label) if count(path, label) else []
             if len(lines) != count(path, label):
@@ -122,6 +122,20 @@ def names(arguments):
                 raise ValueError(f"{arguments.function}: unparsed line '{line}'")
             if parts[1].startswith("ICG"):
                 found[parts[0]] = f"clock gate resized from {parts[1]} to {parts[3]} for clock slew"
+
+        # Drivers of clock nets that took their LVT twins:
+        # "NAME OLD -> NEW (SLEW ps at PIN)"
+        label = "Clock drivers swapped"
+        lines = section(arguments.function, label) if count(arguments.function, label) else []
+        if len(lines) != count(arguments.function, label):
+            raise ValueError(f"{arguments.function}: '{label}' does not match its count")
+        for line in lines:
+            match = re.fullmatch(r"(\S+) (\S+) -> (\S+) \(([\d.]+) ps at (\S+)\)", line)
+            if match is None:
+                raise ValueError(f"{arguments.function}: unparsed line '{line}'")
+            name, old, new, slew, pin = match.groups()
+            found[name] = (f"clock driver swapped from {old} to its LVT twin {new} for clock slew "
+                           f"({slew} ps at {pin} after routing)")
     return found
 
 
@@ -142,7 +156,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patch", required=True, help="report of the functional patch")
     parser.add_argument("--function", required=True, help="report of the functional ECO stage")
-    parser.add_argument("--eco", required=True, help="report of the timing ECO stage")
+    parser.add_argument("--eco", required=True, action="append",
+                        help="report of a round of the timing ECO stage (once for each round)")
     parser.add_argument("--out", help="the exceptions to write")
     parser.add_argument("--check", help="committed exceptions that must equal the reports")
     parser.add_argument("--release", default="1.1", choices=["1.1", "1.2"], help="release whose ECO is judged")
