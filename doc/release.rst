@@ -54,43 +54,52 @@ Filter bench                        Ring accesses, both update queues and direct
 Proof                               Bounds of the arbiter (make arbiter-proof)
 Layout                              1,405 gates and 10 registers added and 1,734 removed by
                                     the patch, 1,139 cells from the repair of the new logic,
-                                    146 cells in LVT, the S2 clock gate one size up, 5 hold
-                                    buffers from the ECO stage, 4 release cells moved
+                                    146 cells on paths and 3 clock drivers in LVT, the S2
+                                    clock gate one size up, 4 hold buffers and 1 slew buffer
+                                    from two rounds of the timing ECO stage, 4 release cells
+                                    moved
 ==================================  ==========================================================
 
 Sign-off
 --------
 
-The working build of commit 3e04eec gave the verdicts below (run record
-release_1_2). A fresh clone with an empty build folder rebuilt all three
-releases to the same final DEFs, and its sign-off runs did not finish in
-the session.
+The final layout is that of commit f98c755; the first layout of release
+1.2 (commit 3e04eec) passed the sign-off command too but missed the own
+clock-path slew check at SS (run record release_1_2). A fresh clone of
+f98c755 with an empty build folder and the lock beside it rebuilt releases
+1.0, 1.1 and 1.2 to final DEFs byte-identical to the working build's and
+gave the verdicts below.
 
 =================================================  ==========================================
 Step                                               Result
 =================================================  ==========================================
-``signoff run signoff/dap_eco2.toml --record``     SIGNOFF PASS dap_eco2: 29 passed; not
-                                                   applicable: antenna, rebuilt, levels,
-                                                   faults, record
+``make signoff``, release 1.0                      SIGNOFF PASS dap: 29 passed; own checks
+                                                   pass
+``make signoff``, release 1.1                      SIGNOFF PASS dap_eco: 30 passed; own
+                                                   checks pass
+``make signoff``, release 1.2                      still running when this note was
+                                                   written
 ``signoff run signoff/dap.toml --release``         SIGNOFF PASS dap: 29 passed
-``signoff run signoff/dap_eco.toml --release``     SIGNOFF PASS dap_eco: 30 passed
+``signoff run signoff/dap_eco.toml --release``     still running when this note was
+                                                   written
 ``signoff run signoff/dap_eco2.toml --release``    SIGNOFF PASS dap_eco2: 30 passed
-Own checks of release 1.2                          pass, but the clock-path slew at SS:
-                                                   62.7 ps against 60 (pending)
-``make handoff``                                   every view of release 1.2 built,
+``signoff run signoff/dap_eco2.toml --record``     SIGNOFF PASS dap_eco2: 29 passed (working
+(working build)                                    build of f98c755)
+Hand-off rule (working build)                      every view of release 1.2 built,
                                                    lef-check and sdc-check passed
 =================================================  ==========================================
 
 Open
 ----
 
-The clock-path slew of release 1.2 at SS is over its limit at two pins of
-the clock tree, after four trials, and stands in ``signoff/pending``. The
-walk's share dips to 249 slots in 1,000 when ring accesses fall inside the
-bench's window (RV-34), the updates get no slot under traffic beyond the
-slot budget while a walk is behind (RV-36), and a snoop held by a due ring
-access of its set waits up to 15 cycles. The sign-off verdicts of a fresh
-clone are not recorded yet.
+Nothing is pending in ``signoff/``. The clock-path slew at SS, over its
+limit in the first layout of release 1.2 (62.7 ps at a trunk buffer after
+four trials), is closed at 57.3 ps by LVT twins of three clock drivers and a
+second round of the timing ECO stage (run record eco2_function). The walk's
+share dips to 249 slots in 1,000 when ring accesses fall inside the bench's
+window (RV-34), the updates get no slot under traffic beyond the slot budget
+while a walk is behind (RV-36), and a snoop held by a due ring access of its
+set waits up to 15 cycles.
 
 
 Release 1.1

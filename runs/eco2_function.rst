@@ -95,9 +95,17 @@ the final netlist (1,415, 1,422, 1,414, 1,411, 1,420, 1,411, 1,420 and
 The new logic is repaired on placement and global-route estimates with the
 release's cells held, and the registers that start a path still failing
 take their LVT twins. After detailed routing, the cells of paths within
-15 ps of failing on extracted wires take their LVT twins too, which needs
-no new wire. The release's own timing ECO and finish stages then run
-unchanged.
+15 ps of failing take their LVT twins too, and their nets are routed again.
+Those paths are picked on the global-route estimates: the stage extracts
+the routed wires there but does not read them back into the timer, which
+this record found only at commit f98c755 (the script's comment had said
+extracted wires). Last, the driver of each clock net whose slowest pin
+reads over 56 ps on the extracted wires, read back this time, takes its LVT
+twin, which keeps its footprint, pins and wires (section 3). The release's
+own timing ECO stage then runs twice, the second round on the first one's
+output (``flow/eco2_residue.tcl`` runs the unchanged stage script with its
+database and reports renamed), and the finish stage reads the second
+round's database.
 
 The table gives the stages of the final layout.
 
@@ -105,14 +113,20 @@ The table gives the stages of the final layout.
 Stage                  Figures
 =====================  ======================================================
 Functional ECO stage   1,405 cells and 10 registers added, 1,734 removed,
-                       1,139 repair cells, 147 cells resized (the S2 clock
-                       gate and LVT twins), no release cell moved, 5,040
-                       nets rerouted, 0 routing markers, -125.0 ps on global
-                       routes before the LVT twins
-Timing ECO stage       5 hold buffers, 23 cells resized, 8 moved, 79 nets
-                       rerouted
-Sign-off               setup +25.7 ps (SS), hold +5.8 ps (FF), wire length
-                       592,255 um (4.4% over release 1.1), 60,463 placed
+                       1,139 repair cells, 150 cells resized (the S2 clock
+                       gate, 146 LVT twins on paths and 3 clock drivers),
+                       no release cell moved, 5,040 nets rerouted, 0
+                       routing markers, -125.0 ps on global routes before
+                       the LVT twins
+Timing ECO stage,      4 cells added (hold buffers), 28 resized, 8 moved, 81
+first round            nets rerouted, 1,254 more moved by its router;
+                       left setup -0.3 ps at one end and one slew pin at
+                       346 ps (limit 320) on a net that its router moved
+Timing ECO stage,      1 buffer added, 6 cells resized, 20 nets rerouted,
+second round           982 more moved by its router; no failing end or pin
+                       left, setup +4.5 ps on the flow's own extraction
+Sign-off               setup +26.2 ps (SS), hold +6.3 ps (FF), wire length
+                       592,016 um (4.3% over release 1.1), 60,463 placed
                        cells
 =====================  ======================================================
 
@@ -121,7 +135,7 @@ Sign-off               setup +25.7 ps (SS), hold +5.8 ps (FF), wire length
 
 The table lists the layout trials, each a full run of ``make
 eco2-final``, with the worst setup and clock-path slew at SS on extracted
-wires. All but the last two ran before the copies' enables were rebuilt, and
+wires. All but the last four ran before the copies' enables were rebuilt, and
 the one of them that went through sign-off failed its equivalence check.
 
 ==================================================  =========  ========================
@@ -137,27 +151,64 @@ after detailed routing, their nets not routed                  without parasitic
 again                                                          sign-off
 S2 clock gate two sizes up                          stopped    66 routing faults
 Nets of the LVT cells routed again, enables of the  +25.7 ps   62.7 ps
-gate's copies rebuilt (final, sign-off)
+gate's copies rebuilt (commit 3e04eec, sign-off)
 The same, registers kept off the LVT swap after     +4.8 ps    61.6 ps, 8 pins
 routing
+Clock drivers over 56 ps after routing take their   -0.3 ps,   57.1 ps
+LVT twins (three)                                   one slew
+                                                    pin over
+The same, with a second round of the timing ECO     +26.2 ps   57.3 ps
+stage (final, sign-off)
 ==================================================  =========  ========================
 
 Setup is the flow's own extraction at SS after the timing ECO stage, and
-sign-off's for the final trial.
+sign-off's for the trials marked so. The sixth trial (+25.7 ps) was the
+layout of commit 3e04eec, signed off with the clock slew pending, and a
+fresh clone of f3b19b7 rebuilt it byte for byte.
 
 The S2 clock gate (``u_snoop_filter.u_cg_s2``) drives the leaf buffers of
 the registers of stage S2. In release 1.1 its leaf inputs read 57.4 ps at
-SS. The ECO's wires run beside that net in the filter's corner, and their
-coupling raised the slew at the leaf inputs past the limit of 60 ps.
+SS; after the ECO's routing they read 63.5 ps, which the gate one size up
+brought under the limit. The gate then needed a site of its own, so its
+clock input net ``clknet_leaf_13_clk``, a BUFx12f that also drives two trunk
+buffers and a copy of the gate, was routed again. Read in a session of its
+own on the database after the functional stage, that net grew from 93 to
+100 um and its wire capacitance from 16.1 to 22.5 fF, and its driver's
+output slew rose from 43.4 to 51.4 ps; its far pins
+(``clkbuf_6_5__f_clk/A``, ``clone_1_u_snoop_filter_u_cg_s2_u_icg/CLK``)
+read 60.0 and 58.4 ps there and 62.7 and 61.1 ps after the timing ECO. In
+the same session, the driver's LVT twin gave 52.7 and 51.0 ps, its BUFx16f
+52.9 ps and its BUFx24 48.5 ps on the same wires, and the LVT twin alone
+keeps the footprint, so the functional stage now gives the driver of each
+clock net over 56 ps (4 ps left for the stages after it) its LVT twin:
+``clkbuf_leaf_13_clk`` (60.0 ps), the S2 gate's copy
+``clone_2_u_snoop_filter_u_cg_s2_u_icg`` (59.1 ps) and the macro clock
+driver ``clkbuf_leaf_43_clk`` (56.8 ps). The S2 gate itself is LVT already,
+and its net reads 57.3 ps at the end, the worst pin of the tree.
+
+The faster drivers moved clock arrivals, and the first round of the timing
+ECO stage met 57 setup ends under 0 ps where the trial before met 36. It
+left one end at -0.3 ps and, on a net that its own router moved
+(``rebuffer1160`` to ``load_slew8185``, 23.4 to 35.2 fF of wire), a slew of
+346 ps against 320 at sign-off. Swapping the drivers after the timing ECO
+instead, with no new wire, left the flow's setup at -6.4 ps at the way
+macros' address pins, whose clock the swapped trunk feeds. A second round
+of the same stage on the first one's output cleared both (run on a scratch
+copy first, then in the flow), and sign-off passed with setup +26.2 ps.
+Port skew fell from 26.1 to 16.5 ps and clock skew from 45.3 to 41.9 ps,
+so the rise that the earlier layout showed came most likely from the slowed
+trunk net; the arrivals were not compared register by register.
 
 4. Not checked
 ==============
 
 The trials were judged by the flow's own extraction and the project's own
-checks, and only the final one by the sign-off command. The clock-path
-slew stays over the limit at SS (62.7 ps at a trunk buffer and 61.1 ps at a
-copy of the S2 gate), so the own check fails and the item stands in
-``signoff/pending``. The sign-off command's clock check, which reads
-register pins, passed at 32.0 ps. The walk's share
+checks, and the sixth and the last by the sign-off command too (the
+eighth's slew pin by a sign-off run of the electrical, slack and clock
+checks alone). The clock-path slew of the final layout is 57.3 ps at SS,
+2.7 ps under the limit, at a leaf input of the S2 gate, whose driver has no
+LVT twin left. The path swap after routing still picks its paths on the
+global-route estimates; reading the extraction back there would change
+which cells are swapped and was not tried. The walk's share
 and the ring's wait on the final netlist rest on the equivalence with the
 synthesis of 1.2, whose RTL the benches ran.

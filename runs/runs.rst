@@ -117,4 +117,5 @@ The runs that decided something have records of their own:
 - ``eco2_function.rst``: the functional ECO of release 1.2 on the routed
   database of release 1.1, with its trials.
 - ``release_1_2.rst``: release 1.2, sign-off runs of the three
-  configurations in the working build.
+  configurations in working builds and fresh clones, of the first layout
+  (clock slew over its limit) and of the final one.
