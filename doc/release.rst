@@ -77,8 +77,8 @@ Step                                               Result
                                                    pass
 ``make signoff``, release 1.1                      SIGNOFF PASS dap_eco: 30 passed; own
                                                    checks pass
-``make signoff``, release 1.2                      still running when this note was
-                                                   written
+``make signoff``, release 1.2                      SIGNOFF PASS dap_eco2: 30 passed; own
+                                                   checks pass (clock slew 57.3 ps at SS)
 ``signoff run signoff/dap.toml --release``         SIGNOFF PASS dap: 29 passed
 ``signoff run signoff/dap_eco.toml --release``     still running when this note was
                                                    written

@@ -108,8 +108,8 @@ A fresh clone of commit f98c755 ran ``make final eco-final eco2-final``,
 which rebuilt releases 1.0, 1.1 and 1.2 in that order. The final DEFs of
 all three and the gate-level patch of 1.2 were byte-identical (sha256) to
 those of the working build. ``make signoff`` then ran the sign-off command
-and the own checks on each, and ``signoff run --release`` ran on each
-configuration with its own ``--out``, beside it.
+and the own checks on each and exited 0, and ``signoff run --release`` ran
+on each configuration with its own ``--out``, beside it.
 
 =================================================  ==========================================
 Step                                               Result
@@ -124,9 +124,14 @@ Step                                               Result
                                                    faults
 ``make signoff``, own checks of 1.1                every own check passed, frozen
                                                    exceptions equal to the reports
-``make signoff``, release 1.2                      still running when this record was
-                                                   written
-``make signoff``, own checks of 1.2                not reached when this record was written
+``make signoff``, release 1.2                      SIGNOFF PASS dap_eco2: 30 passed; not
+                                                   applicable: antenna, rebuilt, levels,
+                                                   faults
+``make signoff``, own checks of 1.2                every own check passed: clock slew
+                                                   57.3 ps at SS, scan shift through all
+                                                   nine chains, reset, threshold mix, frozen
+                                                   exceptions equal to the reports, and
+                                                   each rejected its bad cases
 ``signoff run signoff/dap.toml --release``         SIGNOFF PASS dap: 29 passed; not
                                                    applicable: frozen, antenna, rebuilt,
                                                    levels, faults (record: 22 of 22)

@@ -30,19 +30,19 @@ applied at the slot grants (run record `runs/eco2_function.rst`).
 Release 1.2 is signed off. In a fresh clone of commit f98c755 with an empty
 build folder and the lock beside it, `make signoff` rebuilt releases 1.0, 1.1 and 1.2 to GDS with
 final DEFs byte-identical to the working build's, and gave `SIGNOFF PASS dap:
-29 passed` and `SIGNOFF PASS dap_eco: 30 passed` with every own check
-passing; its run of release 1.2 was still going when this was written.
+29 passed`, `SIGNOFF PASS dap_eco: 30 passed` and `SIGNOFF PASS dap_eco2: 30
+passed` with every own check passing (clock-path slew of release 1.2 57.3 ps
+at SS), and exited 0.
 `signoff run --release` in that clone gave `SIGNOFF PASS dap: 29 passed` and
 `SIGNOFF PASS dap_eco2: 30 passed`, each with the record check passing; the
 run of release 1.1 was still going. In the working build of the same
 commit, `signoff run signoff/dap_eco2.toml --record` gave
 `SIGNOFF PASS dap_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`
 and wrote the figures of release 1.2 to `runs/signoff.csv` (run record
-`runs/release_1_2.rst`). The own checks of release 1.2 passed there:
-clock-path slew at every pin of the trees (57.3 ps at SS, limit 60), scan
-shift through all nine chains, reset and threshold mix; the frozen
-exceptions were written from the ECO's reports, and make's check of them
-and its bad cases run in `make signoff`. The first layout of release 1.2 (commit 3e04eec) had missed the
+`runs/release_1_2.rst`). The own checks of release 1.2 cover clock-path
+slew at every pin of the trees (57.3 ps at SS, limit 60), scan shift
+through all nine chains, reset, threshold mix and the frozen exceptions
+with their bad cases. The first layout of release 1.2 (commit 3e04eec) had missed the
 clock-path slew at SS with 62.7 ps after four trials; the ECO now swaps
 the drivers of three clock nets that its routing had lengthened to their
 LVT twins and runs the timing ECO stage a second time (run record
