@@ -80,8 +80,7 @@ Step                                               Result
 ``make signoff``, release 1.2                      SIGNOFF PASS dap_eco2: 30 passed; own
                                                    checks pass (clock slew 57.3 ps at SS)
 ``signoff run signoff/dap.toml --release``         SIGNOFF PASS dap: 29 passed
-``signoff run signoff/dap_eco.toml --release``     still running when this note was
-                                                   written
+``signoff run signoff/dap_eco.toml --release``     SIGNOFF PASS dap_eco: 30 passed
 ``signoff run signoff/dap_eco2.toml --release``    SIGNOFF PASS dap_eco2: 30 passed
 ``signoff run signoff/dap_eco2.toml --record``     SIGNOFF PASS dap_eco2: 29 passed (working
 (working build)                                    build of f98c755)

@@ -135,8 +135,9 @@ Step                                               Result
 ``signoff run signoff/dap.toml --release``         SIGNOFF PASS dap: 29 passed; not
                                                    applicable: frozen, antenna, rebuilt,
                                                    levels, faults (record: 22 of 22)
-``signoff run signoff/dap_eco.toml --release``     still running when this record was
-                                                   written
+``signoff run signoff/dap_eco.toml --release``     SIGNOFF PASS dap_eco: 30 passed; not
+                                                   applicable: antenna, rebuilt, levels,
+                                                   faults (record: 23 of 23)
 ``signoff run signoff/dap_eco2.toml --release``    SIGNOFF PASS dap_eco2: 30 passed; not
                                                    applicable: antenna, rebuilt, levels,
                                                    faults (record: 26 of 26)

@@ -33,9 +33,9 @@ final DEFs byte-identical to the working build's, and gave `SIGNOFF PASS dap:
 29 passed`, `SIGNOFF PASS dap_eco: 30 passed` and `SIGNOFF PASS dap_eco2: 30
 passed` with every own check passing (clock-path slew of release 1.2 57.3 ps
 at SS), and exited 0.
-`signoff run --release` in that clone gave `SIGNOFF PASS dap: 29 passed` and
-`SIGNOFF PASS dap_eco2: 30 passed`, each with the record check passing; the
-run of release 1.1 was still going. In the working build of the same
+`signoff run --release` in that clone gave `SIGNOFF PASS dap: 29 passed`,
+`SIGNOFF PASS dap_eco: 30 passed` and `SIGNOFF PASS dap_eco2: 30 passed`,
+each with the record check passing. In the working build of the same
 commit, `signoff run signoff/dap_eco2.toml --record` gave
 `SIGNOFF PASS dap_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`
 and wrote the figures of release 1.2 to `runs/signoff.csv` (run record
