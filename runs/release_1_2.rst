@@ -184,8 +184,8 @@ the views of the final layout in the working build of commit f98c755, whose
 final DEF is byte-identical to the clone's, with lef-check and sdc-check
 passing (integration notes). One ``--release`` run of release 1.1 in the
 fresh clone was ended by the kernel for want of memory while four sign-off
-runs shared the machine, and was started again alone with the others
-finished or further on; its first log stops after the design check.
+runs shared the machine, and was started again once the release run of
+1.0 had finished; its first log stops after the design check.
 Setup of release 1.2 stays about 42 ps under release 1.1's, from the deep
 new logic of the slot grants; the fabric request's late clock-to-output at
 SS rose from 815 ps in release 1.1 to 887 ps (849 in the first layout);
