@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# dap_eco.toml
+# dap_eco2.toml
 # Sign-off configuration of release 1.2, the second functional ECO
 # ----------------------------------------------------------------------------
 
