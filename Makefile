@@ -948,3 +948,11 @@ arbiter-proof-case: $(KIT)/kit.done $(ECO_SRC)/patched $(ECO2_SRC)/patched scrip
 	grep -q "NOT PROVED ring wait in cycles <= 14, it fails" $(ARBITER_OUT)/eco_ring/verdict.txt
 	$(ARBITER_RUN) --bound ring=13 --out $(ARBITER_OUT)/eco2_ring_short $(ARBITER_ECO2); test $$? -eq 1
 	grep -q "NOT PROVED ring wait in cycles <= 13, it fails" $(ARBITER_OUT)/eco2_ring_short/verdict.txt
+
+# ----------------------------------------------------------------------------
+# 1 GHz grade
+# ----------------------------------------------------------------------------
+
+# The work folders of the releases' ECOs link no grade folder, so the
+# grade's rules are read only where that folder is present.
+include $(wildcard grade/*.mk)
