@@ -950,6 +950,47 @@ arbiter-proof-case: $(KIT)/kit.done $(ECO_SRC)/patched $(ECO2_SRC)/patched scrip
 	grep -q "NOT PROVED ring wait in cycles <= 13, it fails" $(ARBITER_OUT)/eco2_ring_short/verdict.txt
 
 # ----------------------------------------------------------------------------
+# Directed benches and their mutants
+# ----------------------------------------------------------------------------
+
+# A way write held by the filter's initialization keeps the words that the
+# core took across a ring reset and the next frame. The sign-off runs the
+# same bench beside the testbench. RING_COPY_SRC names the sources with
+# rtl/ and tb/, so the grade's can take their place.
+RING_COPY_SRC    ?= $(ECO2_SRC)
+RING_COPY_SIM    := $(SIM_DIR)/ring_copy
+RING_COPY_BENCH  := tests/bench/ring_copy_tb.sv
+RING_COPY_PERIOD ?= 1.25
+
+# $(1) run folder, $(2) sources with rtl/ and tb/
+define ring_copy_files
+	@mkdir -p $(1)
+	printf '%s\n' $(SIM_DIR)/cells.v $(addprefix $(2)/,$(SIM_MACROS) $(RTL_FILES)) $(RING_COPY_BENCH) > $(1)/files.f
+endef
+
+.PHONY: ring-copy ring-copy-case
+
+ring-copy: $(ECO2_SRC)/patched $(SIM_DIR)/cells.v $(RING_COPY_BENCH)
+	$(call ring_copy_files,$(RING_COPY_SIM)/pass,$(RING_COPY_SRC))
+	$(call sim_run,$(RING_COPY_SIM)/pass/files.f,ring_copy_tb,1,$(RING_COPY_SIM)/pass/sim.log,+period_ns=$(RING_COPY_PERIOD))
+	@grep "ring_copy_tb:" $(RING_COPY_SIM)/pass/sim.log
+	tail -3 $(RING_COPY_SIM)/pass/sim.log | grep -q "^BENCH PASS"
+
+# The enable of the first command word's clock gate inverted (sign-off
+# mutant 7 of release 1.2), so that word follows the node's staging while the
+# command waits. The bench must read back the next frame's word.
+ring-copy-case: $(ECO2_SRC)/patched $(SIM_DIR)/cells.v $(RING_COPY_BENCH) tests/cases/ring_copy_gate.patch
+	@echo "ring-copy-case: the FAIL lines below are expected"
+	rm -rf $(RING_COPY_SIM)/case && mkdir -p $(RING_COPY_SIM)/case/src
+	cp -r $(RING_COPY_SRC)/rtl $(RING_COPY_SRC)/tb $(RING_COPY_SIM)/case/src/
+	patch -d $(RING_COPY_SIM)/case/src -p1 --no-backup-if-mismatch --quiet < tests/cases/ring_copy_gate.patch
+	$(call ring_copy_files,$(RING_COPY_SIM)/case,$(RING_COPY_SIM)/case/src)
+	! $(call sim_run,$(RING_COPY_SIM)/case/files.f,ring_copy_tb,1,$(RING_COPY_SIM)/case/sim.log,+period_ns=$(RING_COPY_PERIOD))
+	@grep -E "ring_copy_tb:|BENCH" $(RING_COPY_SIM)/case/sim.log
+	grep -q "reads [0-9a-f]*, written [0-9a-f]* before the ring reset" $(RING_COPY_SIM)/case/sim.log
+	tail -3 $(RING_COPY_SIM)/case/sim.log | grep -q "^BENCH FAIL (4 failed checks)"
+
+# ----------------------------------------------------------------------------
 # 1 GHz grade
 # ----------------------------------------------------------------------------
 
