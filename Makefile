@@ -968,7 +968,7 @@ define ring_copy_files
 	printf '%s\n' $(SIM_DIR)/cells.v $(addprefix $(2)/,$(SIM_MACROS) $(RTL_FILES)) $(RING_COPY_BENCH) > $(1)/files.f
 endef
 
-.PHONY: ring-copy ring-copy-case
+.PHONY: ring-copy ring-copy-case lone-snoop-case
 
 ring-copy: $(ECO2_SRC)/patched $(SIM_DIR)/cells.v $(RING_COPY_BENCH)
 	$(call ring_copy_files,$(RING_COPY_SIM)/pass,$(RING_COPY_SRC))
@@ -989,6 +989,30 @@ ring-copy-case: $(ECO2_SRC)/patched $(SIM_DIR)/cells.v $(RING_COPY_BENCH) tests/
 	@grep -E "ring_copy_tb:|BENCH" $(RING_COPY_SIM)/case/sim.log
 	grep -q "reads [0-9a-f]*, written [0-9a-f]* before the ring reset" $(RING_COPY_SIM)/case/sim.log
 	tail -3 $(RING_COPY_SIM)/case/sim.log | grep -q "^BENCH FAIL (4 failed checks)"
+
+# update_behind taking a slot that a lone snoop needs (sign-off mutant 24 of
+# release 1.2). The filter bench must fire a_lone_snoop under its random
+# traffic, and the arbiter's proof of the lone snoop must find a trace in
+# which such a snoop loses two slots. LONE_SNOOP_SRC names the sources with
+# rtl/ and tb/, and LONE_SNOOP_HARNESS the proof's harness.
+LONE_SNOOP_SRC     ?= $(ECO2_SRC)
+LONE_SNOOP_HARNESS ?= $(ARBITER_HARNESS)
+LONE_SNOOP_OUT     := $(SIM_DIR)/lone_snoop_case
+
+lone-snoop-case: $(KIT)/kit.done $(ECO2_SRC)/patched $(SIM_DIR)/cells.v tests/filter/filter_tb.sv \
+        scripts/arbiter_proof.py $(LONE_SNOOP_HARNESS) tests/cases/update_behind_lone.patch
+	@echo "lone-snoop-case: the failed assertion and the NOT PROVED line below are expected"
+	rm -rf $(LONE_SNOOP_OUT) && mkdir -p $(LONE_SNOOP_OUT)/src
+	cp -r $(LONE_SNOOP_SRC)/rtl $(LONE_SNOOP_SRC)/tb $(LONE_SNOOP_OUT)/src/
+	patch -d $(LONE_SNOOP_OUT)/src -p1 --no-backup-if-mismatch --quiet < tests/cases/update_behind_lone.patch
+	$(call filter_files,$(LONE_SNOOP_OUT)/bench,$(LONE_SNOOP_OUT)/src)
+	! $(call sim_run,$(LONE_SNOOP_OUT)/bench/files.f,filter_tb,$(FILTER_SEED),$(LONE_SNOOP_OUT)/bench/sim.log,\
+	    $(SIM_FIRST_ERROR) +phases=$(FILTER_PHASES))
+	grep -q "a_lone_snoop" $(LONE_SNOOP_OUT)/bench/sim.log
+	$(PYTHON) scripts/arbiter_proof.py --threads $(THREADS) --harness $(LONE_SNOOP_HARNESS) \
+	    $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --lone --out $(LONE_SNOOP_OUT)/proof \
+	    $(addprefix $(LONE_SNOOP_OUT)/src/rtl/,$(FILTER_FILES)); test $$? -eq 1
+	grep -q "NOT PROVED a lone snoop loses one slot at most, it fails" $(LONE_SNOOP_OUT)/proof/verdict.txt
 
 # ----------------------------------------------------------------------------
 # 1 GHz grade
