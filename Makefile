@@ -326,6 +326,22 @@ $(REPORTS)/port_timing.rst: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN
 	@mv $@.part $@
 	@cat $@
 
+# Worst fabric request path at SS in the routed databases of releases 1.1 and
+# 1.2, each on its own extraction, for the port timing's run record
+PORT_PATH     := build/port_path
+PORT_PATH_ECO  ?= $(ECO_BUILD)/12_final.odb
+PORT_PATH_ECO2 ?= $(ECO2_BUILD)/12_final.odb
+
+.PHONY: port-path
+
+port-path: $(KIT)/kit.done scripts/port_path.tcl
+	@mkdir -p $(PORT_PATH)
+	DATABASE=$(PORT_PATH_ECO) SPEF=$(PORT_PATH)/eco.SS.spef OUT=$(PORT_PATH)/eco.SS.rpt CORNER=SS \
+	    $(call pnr_run,scripts/port_path.tcl,$(PORT_PATH)/eco.SS.log,$(THREADS))
+	DATABASE=$(PORT_PATH_ECO2) SPEF=$(PORT_PATH)/eco2.SS.spef OUT=$(PORT_PATH)/eco2.SS.rpt CORNER=SS \
+	    $(call pnr_run,scripts/port_path.tcl,$(PORT_PATH)/eco2.SS.log,$(THREADS))
+	@grep -h port_path: $(PORT_PATH)/eco.SS.log $(PORT_PATH)/eco2.SS.log
+
 # ----------------------------------------------------------------------------
 # Own checks of the final layout
 # ----------------------------------------------------------------------------
