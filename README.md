@@ -86,7 +86,7 @@ Every figure of release 1.2 below comes from the sign-off run with
 | Equivalence | layout equal to the synthesis of its RTL | the ECO equal to the synthesis of the patched RTL of 1.2 (sign-off equiv and rtl) | equal |
 | Frozen against the release before | ports, pins, outline, placement, clock tree kept | pass against 1.1, 1,755 exceptions with reasons | pass against 1.0 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | 99.5%, 99.0% |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 with the ring copy bench, 27 by the testbench alone, 20 of 20 (`signoff run --only mutants`, run record `runs/mutants_1_2.rst`) | 29 of 30, 20 of 20 |
 | Scan shift through every chain | all 9 chains | pass (own check on the final netlist) | pass |
 | Protocol models | pass, each under five minutes | pass, 5 runs, pipeline_ring new (`make model`, run of the models of 1.2) | not run again |
 
@@ -173,7 +173,12 @@ or by reasoning, and are not hidden by any figure above.
 - The protocol models are cut down (`models/README.rst`), and the pipeline
   model holds neither the walk nor the earned slots, which the proof covers.
 - The sign-off mutant run still counts mutant 30 as a survivor, since the
-  proof is the project's own (run record mutant_proof).
+  proof is the project's own (run record mutant_proof). In release 1.2 it is
+  survivor 31, beside survivor 24 (an earned update slot that takes a lone
+  snoop's slot), which the filter bench and the arbiter's proof catch
+  (`make lone-snoop-case`) but no bench of the block's top does, because
+  the ports do not show which kind of slot the snoop lost (run record
+  mutants_1_2).
 
 ## Tools
 
@@ -208,6 +213,9 @@ versions and steps. Everything that names those four tools lives in `tools/`.
 | `make arbiter-proof`, `make arbiter-proof-case` | Bounds of the slot arbiter of release 1.2 proved, and the proof failing on release 1.1 and on a bound one too small |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC per mode of release 1.2 in `build/eco2/dap/handoff/`, with the LEF and SDC checks and the port timing table |
 | `make filter-harness`, `make filter-harness-eco`, `make filter-harness-case`, `make walk-slot-case`, `make victim-walk-case` | The snoop filter alone under random traffic and directed phases: release 1.2 and 1.1 (must pass), release 1.0 (must fail), the dropped-slot assertion and the victim stream on release 1.1 (must fail) |
+| `make ring-copy`, `make ring-copy-case` | The ring copy bench on the sources of release 1.2, and on a copy with the first command word's clock gate enable inverted (must fail) |
+| `make lone-snoop-case` | The filter bench and the proof of the lone snoop on a filter whose update slots take a lone snoop's slot (must fail) |
+| `make port-path` | The worst fabric request path of the routed databases of releases 1.1 and 1.2 at SS |
 | `make mutant-proof`, `make mutant-proof-eco`, `make mutant-proof-case` | Proof that mutant 30 is equivalent in the filter of release 1.0 and of release 1.1, and the same proof failing on a live mutant |
 | `make vt-split` | Tables of the threshold voltage report from the netlists, the routed layout and the sign-off power |
 | `make readme-picture` | Redraws `doc/images/dap_layout.png` from the final DEF |
@@ -228,9 +236,10 @@ Results go to `build/`, which a checkout may link to a cache folder.
 | `eco2/` | Release 1.2: the RTL and testbench patches applied after those of 1.1, its design description and the points of the gate-level change |
 | `flow/` | Set-up and one script per layout stage, settings by stage |
 | `tools/` | Tool-specific recipes, hooks, synthesis script and tool notes |
-| `scripts/` | Own checks: floorplan, threshold mix, clock slew and skew, scan shift, reset, hand-off LEF and SDC, frozen exceptions; port timing table, threshold voltage report tables, the gate-level changes of both ECOs, the copies of the RTL with the points kept, the mutant proof and the arbiter's proof |
+| `scripts/` | Own checks: floorplan, threshold mix, clock slew and skew, scan shift, reset, hand-off LEF and SDC, frozen exceptions; port timing table and worst fabric request path, threshold voltage report tables, the gate-level changes of both ECOs, the copies of the RTL with the points kept, the mutant proof and the arbiter's proof |
 | `signoff/` | Sign-off configurations of release 1.0 (`dap.toml`), 1.1 (`dap_eco.toml`) and 1.2 (`dap_eco2.toml`), each ECO with its frozen exceptions, and the locked limits |
 | `doc/` | Specification, interface, review table, integration notes, threshold voltage report |
 | `runs/` | Table of runs, a record of each run that decided something, recorded figures |
 | `tests/cases/` | Bad inputs that each own check must reject |
 | `tests/filter/` | Bench of the snoop filter alone, and the harness of the arbiter's proof |
+| `tests/bench/` | Benches of the block beside the testbench, which the sign-off configurations run as extra benches |
