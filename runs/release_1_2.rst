@@ -175,7 +175,60 @@ The frozen check's figures against release 1.1 are 2,559 cells added,
 1,734 removed, 165 resized, 4 moved and 8,593 nets rerouted (first layout:
 158 resized, 8,587 rerouted), with 1,755 exceptions.
 
-3. Not checked
+3. Fabric request clock-to-output
+=================================
+
+The hand-off views give the fabric request a late clock-to-output at SS of
+887 ps in release 1.2 against 815 ps in release 1.1. ``make port-path``
+(commit 160b9c4, with ``PORT_PATH_ECO`` and ``PORT_PATH_ECO2`` set to
+copies of the two final databases) timed both layouts at SS in the
+functional mode, each on its own extraction with the rules of the final
+timing. Its figures carry the SDC's late derate of 5% and a BUFx2 driver at
+the clock port, so they lie some 50 ps above the views', which have no
+derate on these arcs. The extraction of release 1.2 equals the SPEF of its
+views. The worst ports of the two releases::
+
+    release 1.1  fab_req_hdr[113]   865.8 ps  latency 360.6  register to pin 505.3
+    release 1.2  fab_req_hdr[119]   941.6 ps  latency 377.5  register to pin 564.1
+                 fab_req_hdr[113]   903.7 ps  latency 365.2  register to pin 538.6
+
+The rise of 75.8 ps here (72 ps in the views) lies on the data side of the
+path from ``u_egress.hdr_q[119]`` to its pin. The first round of the timing
+ECO stage let its router lengthen the net from ``rebuffer1160`` to
+``load_slew8185`` on that path, which left 346 ps of slew against 320 at
+``load_slew8185/A``. The second round mended the slew by giving
+``rebuffer1160`` its LVT twin and adding ``load_slew20971`` (BUFx2, RVT) in
+front of the long wire. The slew limit holds since then, but the path gained
+a buffer stage, and the long wire that remains behind the new buffer still
+reaches ``load_slew8185`` with 291 ps of slew. Neither round bounds a
+port's clock-to-output beyond its budget, and the port keeps 109.2 ps of
+slack against 188.1 ps in release 1.1.
+
+The table follows the path of ``fab_req_hdr[119]`` through both layouts, in
+ps at SS. Delays include the wire into each pin.
+
+====================================  ======================  ======================
+Stage                                 Release 1.1             Release 1.2
+====================================  ======================  ======================
+Clock arrival at ``hdr_q[119]/CLK``   372.9                   377.5
+Register (CLK to QN) and inverter     132.3                   132.3
+``rebuffer1160``                      105.7 (BUFx2 RVT,       44.1 (BUFx2 LVT,
+                                      24.3 fF)                5.8 fF)
+``load_slew20971``                    none                    104.1 (BUFx2 RVT,
+                                                              28.8 fF)
+Wire into ``load_slew8185``           34.2                    61.0
+``load_slew8185``                     100.8                   113.2
+Output buffer and pin                 108.1                   109.4
+Arrival at ``fab_req_hdr[119]``       854.0                   941.6
+====================================  ======================  ======================
+
+The other ports rose less. ``fab_req_hdr[113]``, the worst in release 1.1,
+rose by 37.9 ps, because the first round's router also lengthened the net
+from ``rebuffer6861`` to ``load_slew8216`` (13.0 to 16.1 fF). The clock
+arrival at the 140 fabric request registers rose by 5.1 ps on average (363.1
+to 368.2 ps) after the ECO's clock driver changes.
+
+4. Not checked
 ==============
 
 ``make handoff`` was not run again in the fresh clone; the hand-off rule
@@ -188,6 +241,8 @@ runs shared the machine, and was started again once the release run of
 1.0 had finished; its first log stops after the design check.
 Setup of release 1.2 stays about 42 ps under release 1.1's, from the deep
 new logic of the slot grants; the fabric request's late clock-to-output at
-SS rose from 815 ps in release 1.1 to 887 ps (849 in the first layout);
-sign-off's slack check, which times the SDC's port budgets, passed, and the
-cause of the rise was not traced.
+SS rose from 815 ps in release 1.1 to 887 ps (849 in the first layout),
+and sign-off's slack check, which times the SDC's port budgets, passed
+(section 3 gives the cause). Only the SS corner of the two final layouts
+was timed for it. The first layout of release 1.2 and the views' own worst
+port were not looked at.
