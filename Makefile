@@ -326,6 +326,22 @@ $(REPORTS)/port_timing.rst: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN
 	@mv $@.part $@
 	@cat $@
 
+# Worst fabric request path at SS in the routed databases of releases 1.1 and
+# 1.2, each on its own extraction, for the port timing's run record
+PORT_PATH     := build/port_path
+PORT_PATH_ECO  ?= $(ECO_BUILD)/12_final.odb
+PORT_PATH_ECO2 ?= $(ECO2_BUILD)/12_final.odb
+
+.PHONY: port-path
+
+port-path: $(KIT)/kit.done scripts/port_path.tcl
+	@mkdir -p $(PORT_PATH)
+	DATABASE=$(PORT_PATH_ECO) SPEF=$(PORT_PATH)/eco.SS.spef OUT=$(PORT_PATH)/eco.SS.rpt CORNER=SS \
+	    $(call pnr_run,scripts/port_path.tcl,$(PORT_PATH)/eco.SS.log,$(THREADS))
+	DATABASE=$(PORT_PATH_ECO2) SPEF=$(PORT_PATH)/eco2.SS.spef OUT=$(PORT_PATH)/eco2.SS.rpt CORNER=SS \
+	    $(call pnr_run,scripts/port_path.tcl,$(PORT_PATH)/eco2.SS.log,$(THREADS))
+	@grep -h port_path: $(PORT_PATH)/eco.SS.log $(PORT_PATH)/eco2.SS.log
+
 # ----------------------------------------------------------------------------
 # Own checks of the final layout
 # ----------------------------------------------------------------------------
@@ -948,6 +964,71 @@ arbiter-proof-case: $(KIT)/kit.done $(ECO_SRC)/patched $(ECO2_SRC)/patched scrip
 	grep -q "NOT PROVED ring wait in cycles <= 14, it fails" $(ARBITER_OUT)/eco_ring/verdict.txt
 	$(ARBITER_RUN) --bound ring=13 --out $(ARBITER_OUT)/eco2_ring_short $(ARBITER_ECO2); test $$? -eq 1
 	grep -q "NOT PROVED ring wait in cycles <= 13, it fails" $(ARBITER_OUT)/eco2_ring_short/verdict.txt
+
+# ----------------------------------------------------------------------------
+# Directed benches and their mutants
+# ----------------------------------------------------------------------------
+
+# A way write held by the filter's initialization keeps the words that the
+# core took across a ring reset and the next frame. The sign-off runs the
+# same bench beside the testbench. RING_COPY_SRC names the sources with
+# rtl/ and tb/, so the grade's can take their place.
+RING_COPY_SRC    ?= $(ECO2_SRC)
+RING_COPY_SIM    := $(SIM_DIR)/ring_copy
+RING_COPY_BENCH  := tests/bench/ring_copy_tb.sv
+RING_COPY_PERIOD ?= 1.25
+
+# $(1) run folder, $(2) sources with rtl/ and tb/
+define ring_copy_files
+	@mkdir -p $(1)
+	printf '%s\n' $(SIM_DIR)/cells.v $(addprefix $(2)/,$(SIM_MACROS) $(RTL_FILES)) $(RING_COPY_BENCH) > $(1)/files.f
+endef
+
+.PHONY: ring-copy ring-copy-case lone-snoop-case
+
+ring-copy: $(ECO2_SRC)/patched $(SIM_DIR)/cells.v $(RING_COPY_BENCH)
+	$(call ring_copy_files,$(RING_COPY_SIM)/pass,$(RING_COPY_SRC))
+	$(call sim_run,$(RING_COPY_SIM)/pass/files.f,ring_copy_tb,1,$(RING_COPY_SIM)/pass/sim.log,+period_ns=$(RING_COPY_PERIOD))
+	@grep "ring_copy_tb:" $(RING_COPY_SIM)/pass/sim.log
+	tail -3 $(RING_COPY_SIM)/pass/sim.log | grep -q "^BENCH PASS"
+
+# The enable of the first command word's clock gate inverted (sign-off
+# mutant 7 of release 1.2), so that word follows the node's staging while the
+# command waits. The bench must read back the next frame's word.
+ring-copy-case: $(ECO2_SRC)/patched $(SIM_DIR)/cells.v $(RING_COPY_BENCH) tests/cases/ring_copy_gate.patch
+	@echo "ring-copy-case: the FAIL lines below are expected"
+	rm -rf $(RING_COPY_SIM)/case && mkdir -p $(RING_COPY_SIM)/case/src
+	cp -r $(RING_COPY_SRC)/rtl $(RING_COPY_SRC)/tb $(RING_COPY_SIM)/case/src/
+	patch -d $(RING_COPY_SIM)/case/src -p1 --no-backup-if-mismatch --quiet < tests/cases/ring_copy_gate.patch
+	$(call ring_copy_files,$(RING_COPY_SIM)/case,$(RING_COPY_SIM)/case/src)
+	! $(call sim_run,$(RING_COPY_SIM)/case/files.f,ring_copy_tb,1,$(RING_COPY_SIM)/case/sim.log,+period_ns=$(RING_COPY_PERIOD))
+	@grep -E "ring_copy_tb:|BENCH" $(RING_COPY_SIM)/case/sim.log
+	grep -q "reads [0-9a-f]*, written [0-9a-f]* before the ring reset" $(RING_COPY_SIM)/case/sim.log
+	tail -3 $(RING_COPY_SIM)/case/sim.log | grep -q "^BENCH FAIL (4 failed checks)"
+
+# update_behind taking a slot that a lone snoop needs (sign-off mutant 24 of
+# release 1.2). The filter bench must fire a_lone_snoop under its random
+# traffic, and the arbiter's proof of the lone snoop must find a trace in
+# which such a snoop loses two slots. LONE_SNOOP_SRC names the sources with
+# rtl/ and tb/, and LONE_SNOOP_HARNESS the proof's harness.
+LONE_SNOOP_SRC     ?= $(ECO2_SRC)
+LONE_SNOOP_HARNESS ?= $(ARBITER_HARNESS)
+LONE_SNOOP_OUT     := $(SIM_DIR)/lone_snoop_case
+
+lone-snoop-case: $(KIT)/kit.done $(ECO2_SRC)/patched $(SIM_DIR)/cells.v tests/filter/filter_tb.sv \
+        scripts/arbiter_proof.py $(LONE_SNOOP_HARNESS) tests/cases/update_behind_lone.patch
+	@echo "lone-snoop-case: the failed assertion and the NOT PROVED line below are expected"
+	rm -rf $(LONE_SNOOP_OUT) && mkdir -p $(LONE_SNOOP_OUT)/src
+	cp -r $(LONE_SNOOP_SRC)/rtl $(LONE_SNOOP_SRC)/tb $(LONE_SNOOP_OUT)/src/
+	patch -d $(LONE_SNOOP_OUT)/src -p1 --no-backup-if-mismatch --quiet < tests/cases/update_behind_lone.patch
+	$(call filter_files,$(LONE_SNOOP_OUT)/bench,$(LONE_SNOOP_OUT)/src)
+	! $(call sim_run,$(LONE_SNOOP_OUT)/bench/files.f,filter_tb,$(FILTER_SEED),$(LONE_SNOOP_OUT)/bench/sim.log,\
+	    $(SIM_FIRST_ERROR) +phases=$(FILTER_PHASES))
+	grep -q "a_lone_snoop" $(LONE_SNOOP_OUT)/bench/sim.log
+	$(PYTHON) scripts/arbiter_proof.py --threads $(THREADS) --harness $(LONE_SNOOP_HARNESS) \
+	    $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --lone --out $(LONE_SNOOP_OUT)/proof \
+	    $(addprefix $(LONE_SNOOP_OUT)/src/rtl/,$(FILTER_FILES)); test $$? -eq 1
+	grep -q "NOT PROVED a lone snoop loses one slot at most, it fails" $(LONE_SNOOP_OUT)/proof/verdict.txt
 
 # ----------------------------------------------------------------------------
 # 1 GHz grade
