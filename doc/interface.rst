@@ -693,3 +693,34 @@ The fabric's first credit comes at least 4 cycles after rst_n rises (rule
 F4). The snoop filter's contents after a core reset are all invalid, while
 the tables must be loaded over the ring after power-up, because their
 contents are random until written.
+
+1 GHz grade
+===========
+
+Release 2.0, the 1 GHz grade, has the ports, formats, registers, outcomes
+and rules of this document with a core clock of 1.0 ns (1 GHz). The ring
+clock stays at 5.0 ns and every budget stays in ns. The items below differ,
+and each other figure holds as stated above.
+
+===================================  ========================  ========================
+Item                                 Release 1.2               Grade
+===================================  ========================  ========================
+clk                                  800 MHz                   1 GHz
+Snoop latency without contention     within 6 cycles, 5        within 6 cycles, 6
+                                     usual                     usual
+fab_req after the request's          as sent at R4             one cycle later (R5)
+forward
+Request entries and fab_req_tid      0 to 84                   0 to 85
+of a request
+Completion IDs ignored and counted   85 to 111                 86 to 111
+in CNT_DROPPED
+Rule 7 (section 4): full for RD,     83 entries                84 entries
+WR, RDS and RDO at
+Credits for full rate, credit        L + 3                     L + 4
+returned L cycles after sampling
+===================================  ========================  ========================
+
+The grade answers a ring access to a filter way within the bound of 48
+cycles under load of section 7. Ring answer times counted in clk cycles
+are longer than in release 1.2, because each ring_clk cycle is five clk
+cycles.

@@ -222,6 +222,17 @@ The fabric grants credits on fab_req_credit, one a cycle. A 7-bit counter
 starts at 0 after core reset, counts up with each credit and down with each
 request or back-invalidate sent. The fabric never lets it pass 127.
 
+1 GHz grade
+-----------
+
+In the 1 GHz grade (dap 1 GHz speed grade, section 2) the egress register
+above is stage R4, and every fab_req output comes from a port register R5
+at the east edge that copies R4 with no logic between register and pin. A
+forward or back-invalidate therefore reaches the fabric one cycle later
+than in release 1.2, an entry is held one cycle longer, and REQ_ENTRIES is
+TRACKER_ENTRIES + 6 (86), so that RD, WR, RDS and RDO may hold 84 entries.
+The credit counter is unchanged and still counts at the R3 edge.
+
 Snoop port and filter pipeline
 ==============================
 
@@ -312,6 +323,44 @@ and the conflict flag, so the home agent invalidates the old holders before
 it grants the line. The lowest matching back-invalidate entry gives the
 domain. The effect of each snoop type on the filter is given in interface,
 section 5.
+
+1 GHz grade
+-----------
+
+In the 1 GHz grade the snoop enters a capture register at the north edge
+on the ungated clock, and the queue entries load from it one edge later. A
+snoop that finds the queue empty is offered to the arbiter from the capture
+register, so it wins its slot at the same edge as in release 1.2.
+snp_req_ready comes from a register that drives only the pin.
+
+The slot choice is registered in an issue stage SI with the macros' set,
+way enables and write enable, and the macros read or write at the next
+edge, the S1 edge. The filter pipeline of the grade is the following.
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+S0     Snoop capture register at the north edge, or the snoop queue's head.
+SI     Slot choice, registered with the macros' set, enables and write enable.
+S1     Macro access from the SI registers. The macros read at the S1 edge.
+S2     As in release 1.2.
+S3     As in release 1.2.
+S4     As in release 1.2.
+=====  ========================================================================
+
+WRITE_QUEUE_DEPTH is 5 in the grade. The write load is the number of queued
+writes, less a write in SI, plus the reads in SI, S1 and S2 that may write.
+A read that may write is granted only while the load is at most 3, except a
+snoop that meets no contention, which may take the fourth place. Rule (b)
+forces a write when the load is 5, or when it is 4 and no snoop without
+contention waits. A snoop meets no contention when no other snoop stands in
+SI, S1 or S2. A write stays at the head of the queue until the macros write
+it at the S1 edge, and it is offered for no second slot, so a read in S1
+takes it by bypass like any queued write. A corrected word of a read that
+reserved no place is written back only while the queued writes and the
+reads in SI and S1 that may write leave three places. A ring access waits
+for SI as for S1 and S2, and the back-invalidate reservations count SI as
+S1. The other rules are unchanged.
 
 Update queues and victims
 =========================
@@ -611,6 +660,12 @@ request entries go. The update queues bound the coherent requests further
 entries are kept for WB and EVC, which therefore always find an entry unless
 WB and EVC themselves fill the tracker.
 
+In the 1 GHz grade the entry is sent at R5, one edge after R4, so one
+request a cycle needs R + 4 entries. REQ_ENTRIES = TRACKER_ENTRIES + 6 (86)
+gives RD, WR, RDS and RDO 84 entries and keeps full rate for R up to
+TRACKER_ENTRIES (80). Full rate needs a pool of L + 4 credits (Credits,
+below), and request IDs run from 0 to 85.
+
 Tracker IDs
 -----------
 
@@ -675,6 +730,23 @@ that the stand-alone filter bench shows.
 The one exception is a snoop to the set of a due ring access, which waits
 for that access however little else contends (section 7), and is answered
 within 15 cycles (Ring access bound, below).
+
+Snoop bound of the 1 GHz grade
+------------------------------
+
+In the 1 GHz grade a snoop with no contention is sampled into the capture
+register at edge 0, wins its slot at edge 1 (SI), is read at edge 2 (S1),
+corrected at edge 3 (S2) and decided at edge 4 (S3). Its response register
+is loaded at edge 5 and sampled by the home agent at edge 6, which is the
+bound. The snoop can lose no slot. Earned slots, due ring accesses and the
+writes ahead of them yield to it as in release 1.2. A forced write cannot
+take its slot, because the load is 5 only in the three cycles after another
+snoop with no contention took the fourth place, in which any waiting snoop
+contends, and at a load of 4 the forced write yields to it. A correction
+cannot raise the load to 5, since it is written only when the load stays at
+3 or below with it and the read granted in the same cycle. A snoop of the
+set of a due ring access waits for that access, and the grade's proof run
+bounds that wait.
 
 Owed slots
 ----------

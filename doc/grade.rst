@@ -1,0 +1,175 @@
+=====================================================
+dap device-assignment partitioner: 1 GHz speed grade
+=====================================================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Release 2.0 is the function of release 1.2 at a core clock of 1.0 ns, laid
+out afresh in the outline and pins of release 1.2, so that it takes the
+same slot in the hub. The ring clock stays at 5.0 ns and scan shift at
+10 ns. The port budgets stay in ns as the specification gives them, so the
+block keeps 250 ps less of every core cycle, and the snoop ports keep only
+150 ps inside the block (1.0 ns less the 810 ps budget and 40 ps of
+uncertainty).
+
+The grade's RTL is the RTL of release 1.2 with one patch of its own applied
+after the patches of releases 1.1 and 1.2. TRACKER_ENTRIES stays 80, every
+table, queue and rule of release 1.2 stays unless this document names it,
+and the testbench of release 1.2 is the grade's testbench, unchanged, run
+with a core period of 1.0 ns. The grade's sign-off configuration is dap_1g.
+
+Every pipeline stage that the grade adds is asked for by a timing report of
+release 1.2 or by a review row, and the reports of the grade's own placement
+at 1.0 ns decide the stages that follow. Paths that miss by less than about
+250 ps at 1.0 ns are left to synthesis and LVT cells first.
+
+Pipeline changes
+================
+
+The table lists each change against release 1.2 and the report that asks
+for it. The report figures are the routed databases of release 1.2 at SS
+in the functional mode at 1.25 ns (specification, section 16, run records).
+
+====  ===========================  ============================================  =====================================
+No.   Change                       Work                                          Asked for by
+====  ===========================  ============================================  =====================================
+G-1   Snoop capture register       snp_req_valid and the used fields of          Snoop input into the snoop port's
+                                   snp_req_data enter one register at the        entries, +54.5 ps in release 1.0
+                                   north edge on the ungated clock. The queue    behind 195 ps of hold buffers, an
+                                   entries load from it one edge later, and a    input buffer and a fanout to four
+                                   snoop that finds the queue empty is offered   gated entries. Snoop port, 223 ends.
+                                   to the arbiter straight from it, so the
+                                   snoop keeps its slot edge.
+G-2   Snoop ready port register    snp_req_ready comes from a register of its    snp_rsp_valid +127 ps, which leaves
+                                   own that drives only the pin. The queue's     the snoop outputs 123 ps short at
+                                   own copy feeds its count and room check.      1.0 ns. The ready register of
+                                                                                 release 1.2 also fans out inside.
+G-3   Filter issue register (SI)   The slot choice is registered with the        Way macros' address and enable,
+                                   macros' set, way enables and write enable.    +4.5 ps behind the slot arbiter.
+                                   The macros read or write at the next edge,
+                                   which is the S1 edge as in release 1.2.
+G-4   Write places                 WRITE_QUEUE_DEPTH is 5. A write leaves the    Follows from G-3 (one more read in
+                                   queue at the edge at which the macros         flight), and keeps the snoop bound
+                                   write it, and every read in SI, S1 and S2     at 6 cycles with no slot to lose.
+                                   counts for a place. One place is kept for
+                                   a snoop that meets no contention
+                                   (section 4).
+G-5   Fabric port register (R5)    The egress register of release 1.2 becomes    fab_req_hdr[113] +183 ps, and a
+                                   stage R4, and every fab_req output comes      clock-to-output that rose from 815
+                                   from a register at the east edge (R5) that    to 887 ps in release 1.2. Both miss
+                                   copies R4 with no logic.                      at 1.0 ns.
+G-6   One more request entry       REQ_ENTRIES is TRACKER_ENTRIES + 6 (86),      Follows from G-5, which holds every
+                                   so RD, WR, RDS and RDO may hold 84            entry one cycle longer. Without it
+                                   entries. Request IDs run from 0 to 85.        full rate would hold only up to a
+                                                                                 round trip of 79 cycles.
+====  ===========================  ============================================  =====================================
+
+Paths of the filter's write queue (501 ends), allocation queue (228), S2
+word (164), release queue (97) and last word (91), and the tracker's
+back-invalidate entries (717), were within 139 to 250 ps of failing in
+release 1.2. They get a stage only where the grade's placed timing at
+1.0 ns still misses them after synthesis with LVT cells, and each such
+stage is added to the table above with the report line that asks for it.
+The snoop path has no cycle left for them, so a stage there must stay off
+the snoop's answer (for example a write pushed into the queue one edge after
+its decision, with its bypass).
+
+Latencies
+=========
+
+The table gives the latencies that change. Cycles are core cycles, counted
+at the ports as in the interface specification.
+
+=============================================  ==============  ==============
+Item                                           Release 1.2     Grade
+=============================================  ==============  ==============
+Snoop, no contention, snoop sampled to         5               6
+response sampled by the home agent
+Snoop, no contention, worst case (bound 6)     6 (one slot     6 (no slot
+                                               lost to a       lost)
+                                               forced write)
+Snoop of the set of a due ring access          15              from the
+                                                               grade's proof
+Request sampled on rp_req to its forward       as release 1.2  one cycle
+sampled on fab_req                                             more
+Entries for full rate at round trip R          R + 3           R + 4
+Credit pool for full rate at credit return L   L + 3           L + 4
+Ring access to a filter way, from grant to     2               3
+answer in the filter
+=============================================  ==============  ==============
+
+The edges of a snoop with no contention are listed below.
+
+====  ==========================================================================
+Edge  Event
+====  ==========================================================================
+0     snp_req_valid and snp_req_ready sampled, snoop in the capture register
+1     Slot won, issue register loaded (SI)
+2     Macros read (S1)
+3     Four words corrected and registered (S2)
+4     Compare, bypass and decision registered (S3)
+5     Response register loaded, snp_rsp_valid high (S4)
+6     Home agent samples the response
+====  ==========================================================================
+
+Slot rules
+==========
+
+The order of the slot rules is that of release 1.2 (specification,
+section 7). Only the write rule and what counts as in flight change.
+
+The write load is the number of queued writes plus the reads in SI, S1 and
+S2 that may write. A read that may write is granted only while the load is
+at most 3, except a snoop that meets no contention, which may take the
+fourth place. A write is forced (rule b) when the load is 5, or when it is
+4 and no snoop without contention waits. A load of 5 can only follow such a
+snoop, and the forced write that follows brings it back to 4 before any
+snoop can again be without contention. A corrected word of a read that
+reserved no place is written back only while the queued writes and the
+reads in SI and S1 that may write leave at least three places.
+
+A snoop meets no contention when no other snoop stands in SI, S1 or S2.
+Earned slots, a due ring access and the writes ahead of it yield to such a
+snoop as in release 1.2, and the forced write now does too, so the snoop
+wins its slot at edge 1 and is answered at edge 6, unless a due ring access
+holds its set.
+
+A write issued to SI stays at the head of the queue until the macros have
+written it, and it is no longer offered for a slot. A read in S1 takes the
+words of every write still in the queue, this one included, by bypass, so a
+read granted one slot before a write of its set still sees that write.
+Reads and writes of one set therefore still take effect in slot order.
+
+A ring access waits until no operation in SI, S1 or S2 and no queued write
+holds its set. A due ring access is granted only with the queue empty and
+no write in SI. The reservation of back-invalidate entries counts a walk
+read or an allocation in SI as one in S1. The grade's proof run gives the
+bounds of the owed counts and of the ring access's wait with these rules.
+
+What stays
+==========
+
+The function at the ports is that of release 1.2 within the specification:
+one lookup per clock, an uncontended snoop within 6 cycles, the walk's one
+slot in four under a snoop every cycle with and without the update queues
+competing, the update queues' one slot in eight, the ring access bound of
+48 cycles, and the move. Formats, registers, outcomes and the order of
+outputs at each port are unchanged. The outputs keep their values between
+transfers as in release 1.2, one cycle later on fab_req. Resets keep their
+length and effect, and a request in R4 or R5 at a core reset is abandoned
+with the rest of the core, as the fabric resets with it.
+
+Verification
+============
+
+The testbench of release 1.2 runs on the grade's sources with a core period
+of 1.0 ns (``+period_ns=1.0``) in the sign-off configuration dap_1g, with
+its coverage and mutant bars. Checks that the grade needs beyond it stand
+in files of their own under ``tests/grade/`` and only add. The filter bench
+and the arbiter's proof run on the grade's filter. Where the grade changes a
+cycle count that they check, the grade's copy is made by a patch, and every
+changed check is named in the design review with its reason.
