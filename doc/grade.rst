@@ -62,7 +62,13 @@ G-5   Fabric port register (R5)    The egress register of release 1.2 becomes   
                                    stage R4, and every fab_req output comes      clock-to-output that rose from 815
                                    from a register at the east edge (R5) that    to 887 ps in release 1.2. Both miss
                                    copies R4 with no logic.                      at 1.0 ns.
-G-6   One more request entry       REQ_ENTRIES is TRACKER_ENTRIES + 6 (86),      Follows from G-5, which holds every
+G-6   Reject port register (R5)    rp_rej_valid and rp_rej_data come from a      Bench runs workload, permissions,
+                                   register at the west edge that copies the     conflicts, filter, move, stalls
+                                   reject register R4, so that a reject leaves   and resets failed with G-5 alone
+                                   one cycle later, as a forward does.           ("outcome out of order"), because
+                                                                                 a reject then overtook the forward
+                                                                                 of the request ahead of it.
+G-7   One more request entry       REQ_ENTRIES is TRACKER_ENTRIES + 6 (86),      Follows from G-5, which holds every
                                    so RD, WR, RDS and RDO may hold 84            entry one cycle longer. Without it
                                    entries. Request IDs run from 0 to 85.        full rate would hold only up to a
                                                                                  round trip of 79 cycles.
@@ -94,8 +100,8 @@ Snoop, no contention, worst case (bound 6)     6 (one slot     6 (no slot
                                                forced write)
 Snoop of the set of a due ring access          15              from the
                                                                grade's proof
-Request sampled on rp_req to its forward       as release 1.2  one cycle
-sampled on fab_req                                             more
+Request sampled on rp_req to its forward or    as release 1.2  one cycle
+reject sampled on fab_req or rp_rej                            more
 Entries for full rate at round trip R          R + 3           R + 4
 Credit pool for full rate at credit return L   L + 3           L + 4
 Ring access to a filter way, from grant to     2               3
@@ -159,7 +165,7 @@ slot in four under a snoop every cycle with and without the update queues
 competing, the update queues' one slot in eight, the ring access bound of
 48 cycles, and the move. Formats, registers, outcomes and the order of
 outputs at each port are unchanged. The outputs keep their values between
-transfers as in release 1.2, one cycle later on fab_req. Resets keep their
+transfers as in release 1.2, one cycle later on fab_req and rp_rej. Resets keep their
 length and effect, and a request in R4 or R5 at a core reset is abandoned
 with the rest of the core, as the fabric resets with it.
 

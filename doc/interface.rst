@@ -708,8 +708,8 @@ Item                                 Release 1.2               Grade
 clk                                  800 MHz                   1 GHz
 Snoop latency without contention     within 6 cycles, 5        within 6 cycles, 6
                                      usual                     usual
-fab_req after the request's          as sent at R4             one cycle later (R5)
-forward
+fab_req and rp_rej after the         as sent at R4             one cycle later (R5)
+request's decision at R3
 Request entries and fab_req_tid      0 to 84                   0 to 85
 of a request
 Completion IDs ignored and counted   85 to 111                 86 to 111

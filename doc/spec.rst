@@ -231,7 +231,10 @@ at the east edge that copies R4 with no logic between register and pin. A
 forward or back-invalidate therefore reaches the fabric one cycle later
 than in release 1.2, an entry is held one cycle longer, and REQ_ENTRIES is
 TRACKER_ENTRIES + 6 (86), so that RD, WR, RDS and RDO may hold 84 entries.
-The credit counter is unchanged and still counts at the R3 edge.
+The credit counter is unchanged and still counts at the R3 edge. A reject
+likewise leaves from a port register R5 at the west edge that copies the
+reject register, so that forwards and rejects keep the order of their
+requests.
 
 Snoop port and filter pipeline
 ==============================

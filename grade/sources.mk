@@ -2,3 +2,92 @@
 # sources.mk
 # Sources, testbench and proofs of the 1 GHz grade
 # ----------------------------------------------------------------------------
+
+# The grade applies its own RTL patch after the patches of releases 1.1 and
+# 1.2. Its testbench is that of release 1.2, unchanged.
+GRADE         := build/grade
+GRADE_SRC     := $(GRADE)/src
+GRADE_STAMPS  := $(GRADE)/stamps
+GRADE_PATCHES := $(sort $(wildcard grade/*rtl*.patch))
+GRADE_RTL     := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: grade-sources grade-test
+
+grade-sources: $(GRADE_SRC)/patched
+
+$(GRADE_STAMPS)/sources.sha: $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv) $(ECO_PATCHES) $(ECO2_PATCHES) \
+                             $(GRADE_PATCHES) FORCE
+	$(hash_inputs)
+
+$(GRADE_SRC)/patched: $(GRADE_STAMPS)/sources.sha
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r rtl tb $(GRADE_SRC)/
+	for patch in $(ECO_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES); do \
+	    patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+$(GRADE_RTL): $(GRADE_SRC)/patched ;
+
+# Lock, design and bench of the grade, as the test command runs them
+grade-test: $(GRADE_SRC)/patched
+	signoff run signoff/$(DESIGN)_1g.toml --only lock,design,bench --out build/signoff_1g_test
+
+# ----------------------------------------------------------------------------
+# Snoop filter alone
+# ----------------------------------------------------------------------------
+
+# The grade's filter answers one cycle later and bounds its waits anew, so
+# the filter bench and the arbiter's harness are run as patched copies. A
+# patch changes only the checks that the design review names.
+GRADE_FILTER     := $(GRADE)/filter
+GRADE_FILTER_TB  := $(GRADE_FILTER)/src/filter_tb.sv
+GRADE_HARNESS    := $(GRADE_FILTER)/src/arbiter_harness.sv
+
+$(GRADE_FILTER_TB): tests/filter/filter_tb.sv $(wildcard grade/filter_tb.patch)
+	@mkdir -p $(dir $@)
+	cp tests/filter/filter_tb.sv $@
+	if [ -f grade/filter_tb.patch ]; then patch --no-backup-if-mismatch --quiet $@ < grade/filter_tb.patch; fi
+
+$(GRADE_HARNESS): tests/filter/arbiter_harness.sv $(wildcard grade/arbiter_harness.patch)
+	@mkdir -p $(dir $@)
+	cp tests/filter/arbiter_harness.sv $@
+	if [ -f grade/arbiter_harness.patch ]; then patch --no-backup-if-mismatch --quiet $@ < grade/arbiter_harness.patch; fi
+
+# $(1) run folder, $(2) sources with rtl/ and tb/
+define grade_filter_files
+	@mkdir -p $(1)
+	printf '%s\n' $(SIM_DIR)/cells.v $(2)/tb/models/fakeram_256x64.sv \
+	    $(addprefix $(2)/rtl/,$(FILTER_FILES)) $(GRADE_FILTER_TB) > $(1)/files.f
+endef
+
+.PHONY: grade-filter-harness
+
+grade-filter-harness: $(GRADE_SRC)/patched $(SIM_DIR)/cells.v $(GRADE_FILTER_TB)
+	$(call grade_filter_files,$(GRADE_FILTER)/run,$(GRADE_SRC))
+	$(call sim_run,$(GRADE_FILTER)/run/files.f,filter_tb,$(FILTER_SEED),$(GRADE_FILTER)/run/sim.log,$(SIM_FIRST_ERROR) \
+	    +phases=$(FILTER_PHASES))
+	@grep "filter_tb:" $(GRADE_FILTER)/run/sim.log
+	@grep "^FILTER PASS" $(GRADE_FILTER)/run/sim.log
+
+# ----------------------------------------------------------------------------
+# Slot arbiter of the grade
+# ----------------------------------------------------------------------------
+
+GRADE_PROOF      := build/arbiter_proof/grade
+GRADE_PROOF_RUN  := $(PYTHON) scripts/arbiter_proof.py --threads $(THREADS) --harness $(GRADE_HARNESS) \
+                    $(foreach lib,$(MUTANT_LIBS),--lib $(lib))
+GRADE_FILTER_RTL := $(addprefix $(GRADE_SRC)/rtl/,$(FILTER_FILES))
+GRADE_RING_BOUND ?= 14
+
+.PHONY: grade-arbiter-proof grade-arbiter-proof-case
+
+# Each bound is proved, the lone snoop is never passed over, and the walk is
+# checked again with walks that start only after initialization.
+grade-arbiter-proof: $(KIT)/kit.done $(GRADE_SRC)/patched scripts/arbiter_proof.py $(GRADE_HARNESS)
+	@status=0; \
+	$(GRADE_PROOF_RUN) --bound ring=$(GRADE_RING_BOUND) --bound walk=6 --bound update=6 --lone \
+	    --out $(GRADE_PROOF)/all $(GRADE_FILTER_RTL) || status=1; \
+	$(GRADE_PROOF_RUN) --bound walk=6 --walk-after-init \
+	    --out $(GRADE_PROOF)/walk_after_init $(GRADE_FILTER_RTL) || status=1; \
+	exit $$status

@@ -1,0 +1,99 @@
+{
+  "top": "dap",
+  "files": [
+    "build/grade/src/rtl/dap_pkg.sv",
+    "build/grade/src/rtl/clock_gate.sv",
+    "build/grade/src/rtl/sync_2ff.sv",
+    "build/grade/src/rtl/reset_sync.sv",
+    "build/grade/src/rtl/sram_256x128.sv",
+    "build/grade/src/rtl/sram_256x64.sv",
+    "build/grade/src/rtl/secded_encode.sv",
+    "build/grade/src/rtl/secded_decode.sv",
+    "build/grade/src/rtl/dap_ingress.sv",
+    "build/grade/src/rtl/dap_lookup.sv",
+    "build/grade/src/rtl/dap_tracker.sv",
+    "build/grade/src/rtl/dap_egress.sv",
+    "build/grade/src/rtl/dap_reassign.sv",
+    "build/grade/src/rtl/dap_snoop_port.sv",
+    "build/grade/src/rtl/dap_snoop_filter_queue.sv",
+    "build/grade/src/rtl/dap_snoop_filter_write_queue.sv",
+    "build/grade/src/rtl/dap_snoop_filter.sv",
+    "build/grade/src/rtl/dap_csr.sv",
+    "build/grade/src/rtl/dap_ring_node.sv",
+    "build/grade/src/rtl/dap_ring_cdc.sv",
+    "build/grade/src/rtl/dap.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dap_tb",
+    "files": [
+      "build/grade/src/tb/dap_model.sv",
+      "build/grade/src/tb/dap_tb.sv"
+    ],
+    "inc": [
+      "build/grade/src/tb"
+    ],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +period_ns=1.0",
+      "+test=snoop_latency +period_ns=1.0",
+      "+test=permissions +period_ns=1.0",
+      "+test=conflicts +period_ns=1.0",
+      "+test=filter +period_ns=1.0",
+      "+test=move +period_ns=1.0",
+      "+test=snoop_storm +period_ns=1.0",
+      "+test=errors +period_ns=1.0",
+      "+test=stalls +period_ns=1.0",
+      "+test=resets +period_ns=1.0",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+3 +period_ns=1.0",
+      "+test=ring_resets +period_ns=1.0"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/grade/src/tb/dap_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/dap_1g_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
