@@ -595,3 +595,309 @@ Update slots in 1,000 during the victim stream       188          77
 Block walk under a victim stream, R = B = 80         3,136        896
 Block walk under a victim stream, R = B = 160        4,672        1,280
 ===================================================  ===========  ===========
+
+Review of the 1 GHz grade
+=========================
+
+The plan of the 1 GHz grade (dap 1 GHz speed grade) was read against the
+requirements, the specification of release 1.2 and its own figures, case
+by case and cycle by cycle. The slot rules were also written into a small
+cycle model and searched over every choice of its inputs for up to 80
+cycles. Under release 1.2's rules that model gives the ring wait of 14
+cycles that the proof of release 1.2 gives. Bench runs were made on release
+1.2's RTL at 1.25 and 1.0 ns and on a draft of the grade. The review found
+RV-37 to RV-41, and RV-42 to RV-48 are the cases that held. RV-37 was a
+real fault of the plan and is fixed in the grade's patch, RV-40 and RV-41
+are fixed in the documents and the grade's filter bench, RV-38 is answered
+by a bound restated for the grade, and RV-39 stays open as a fault of the
+locked testbench's set-up at 1.0 ns.
+
+=====  ========================================  ========  ========================================  ==============================
+Case   Failing case                              Severity  Fix, or reason for none                   Covered by
+=====  ========================================  ========  ========================================  ==============================
+RV-37  A due ring access is granted only with    Major     Fixed in the grade's patch. A due ring    Grade's proof run (make grade-
+       the write queue empty and no write in               access keeps the slot while the last      arbiter-proof, ring bound).
+       SI, and the plan does not say what the              queued write of its set stands in SI, so  Filter bench phases ring_set
+       slot does when the only queued write                that only a snoop with no contention can  and storm_updates. No filter
+       already stands in SI. Taken as written,             take it, and an access whose set has no   phase with the second trace
+       the slot passes to the later rules. With            queued write is granted even while a      was added.
+       a lone INVALIDATE snoop of another set              write of another set stands in SI. The
+       every eight cycles and a stream of                  wait is then at most 14 cycles and 13 is
+       releases that each free a line, the                 refuted, as in release 1.2, and a held
+       slots repeat lone snoop, write, release,            snoop is answered within 16 cycles.
+       write, write, release, write, release
+       (cycles 9 to 16 of the second trace
+       below, and again from 17 and 25). In
+       the one cycle of each round in which the
+       queue is empty a lone snoop goes first,
+       and in every other cycle a write is
+       queued or in SI, so the access is never
+       granted. A snoop of the access's set
+       waits behind it as long. Release 1.2
+       never meets this state, because its
+       writes leave the queue at the edge after
+       their grant.
+
+RV-38  The grade keeps the ring access bound of  Major     The interface's grade section gives 50    Grade's proof run. Bench run
+       48 cycles. Answers are taken at ring_clk            cycles under load: 35 idle, up to 14 of   snoop_storm, figure
+       edges, so at 1 GHz an answer time is a              filter wait and the wait for a ring       ring_filter_wait_cycles 45 on
+       multiple of 5 cycles and 48 cycles allow            edge. The testbench is locked and keeps   the grade.
+       nine ring periods, against twelve at 800            its limit of 48, which the grade's storm
+       MHz. Release 1.2's RTL run with a core              meets with 45, and the sign-off goal of
+       period of 1.0 ns answers an idle filter-            the grade stays 48 on that figure.
+       way access in 35 cycles and reached 45
+       in the storm (bench run snoop_storm,
+       seeds 1 and 2), against 28 and 36 at
+       1.25 ns. With the slot held as asked in
+       RV-37 the grade still lets an access
+       wait 15 cycles. The access to set X
+       arrives at cycle 0 behind a lone
+       INVALIDATE of set X, and releases of
+       other sets take cycles 1 to 3. A lone
+       snoop takes the fourth write place at
+       cycle 4, forced writes follow at 5 and 6
+       with the load at 5, and the due access
+       empties the queue at 7, 9, 10 and 12.
+       Lone snoops take cycles 8 and 14, cycles
+       11 and 13 are held, and the access is
+       granted at cycle 15. The same cycle
+       model gives the 14 cycles proved for
+       release 1.2 under its rules. An idle
+       answer of 35 cycles plus 15 of wait is
+       answered at 50 cycles or later, and the
+       proof target's starting bound of 14
+       cycles is refuted by this trace.
+
+RV-39  The plan runs release 1.2's testbench     Major     Open, a listed miss of the grade. The     Bench run snoop_storm at 1.0
+       unchanged at 1.0 ns and lets the grade              bench's set-up puts the 16 allocations    and 1.25 ns on release 1.2 and
+       only add checks. Bench run snoop_storm              behind the update stream when the walk's  on the grade.
+       fails at 1.0 ns on release 1.2's own RTL            first back-invalidate is seen, and the
+       with "the allocation queue was not full             owed write-backs of the walk's back-
+       before the window" (seeds 1 and 2) and              invalidates are served ahead of them. At
+       passes at 1.25 ns, so the failure comes             1.0 ns the stream holds one release more
+       from the bench's set-up and not from the            in that cycle, so the last allocation is
+       grade. The other ten runs pass at 1.0 ns            forwarded 100 cycles after the first
+       on release 1.2. On a draft of the                   back-invalidate (101 on release 1.2's
+       grade's RTL the same run also reads 122             RTL), where the window allows 96,
+       update slots in 1,000, which cannot be              against 82 at 1.25 ns. The grade passes
+       judged while the window's precondition              the run at 1.25 ns with 250 walk and 125
+       fails. No added check can make that run             update slots. The bench is locked and
+       pass.                                               was not changed.
+
+RV-40  The two documents count the write load    Minor     Fixed. The grade document now uses the    Assertion a_write_room at
+       differently. The grade document counts              specification's count, in which a write   depth 5. Grade's proof run,
+       every queued write, the one in SI                   in SI is counted free.                    lone snoop.
+       included, and the specification's grade
+       section subtracts a write in SI. The
+       grade document's sentence that the
+       forced write after a load of 5 brings it
+       back to 4 holds only for the
+       specification's count. With the grade
+       document's count, a lone snoop taking
+       the fourth place at cycle 4 leaves the
+       load at 5 in cycles 5 and 6, two forced
+       writes follow, and the load is 4 at
+       cycle 7. Both counts keep the lone
+       snoop's slot and the five places (RV-42,
+       RV-44).
+
+RV-41  The plan holds every tracker entry one    Minor     Fixed. The grade document restates the    Filter phase victim_walk with
+       cycle longer but leaves section 16 as it            figures (Derived figures), and the        the limit of 7,912 (longest
+       is. A back-invalidate entry is held B +             grade's patch of the filter bench sets    6,961 at seed 1). Bench run
+       5 cycles (R5), and a walk read's back-              the walk limit to 86 rounds of 92         move.
+       invalidates leave up to 8 cycles after              cycles, 7,912.
+       its grant (SI), so a round of the walk's
+       back-invalidate bound takes B + 13
+       cycles, 93 at B = 80. The walk then
+       takes 86 x 93 = 7,998 cycles, not 7,826,
+       and the worst move about 8,370 cycles.
+       The tracker drain of a move is R + 4
+       (84), and the sixteen entries carry one
+       back-invalidate in 5.3 cycles. The
+       filter bench's walk limit of 7,826 was
+       derived from B + 11. On a draft of the
+       grade's filter, phase victim_walk took
+       6,988 cycles at seed 1, against 6,830
+       for release 1.2.
+
+RV-42  Tried: the bound of a lone snoop through  None      None needed.                              Assertion a_lone_snoop with no
+       the capture register, SI and the port                                                         lost slot. Bench run
+       stages. A snoop sampled at edge 0 is                                                          snoop_latency.
+       offered from the capture register with
+       the queue empty, enters SI at 1, is read
+       at 2 and decided at 4, and the home
+       agent samples its answer at 6. A cycle
+       model of the plan's slot rules (snoops
+       of any kind, other reads, ring accesses,
+       corrections and writes, searched over
+       every choice for 36 cycles, both load
+       counts) found no lone snoop that loses a
+       slot and no forced write without a write
+       to issue. A snoop that arrives while the
+       queue holds others reaches the head
+       behind a snoop in SI, so it contends,
+       and answers stay in order. Phase
+       victim_walk on the draft answered 8,079
+       lone snoops within 6 cycles.
+
+RV-43  Tried: a snoop read granted at cycle c    None      None needed.                              Filter bench, phases
+       meeting a write of its set one stage                                                          invalidate and ring_set.
+       further back. A write in SI at c is                                                           Protocol model pipeline with
+       written at edge c + 1, before the read                                                        SI added.
+       at c + 2. An op ahead in S1 or S2 at c
+       pushes its write by edge c + 3, and the
+       read takes it from the queue in S1 or
+       from the last-write copy in S2. A queued
+       write is taken in S1. A write granted at
+       c + 1 is written after the read but is
+       still queued at the read's S1 cycle, so
+       it is bypassed. A ring access waits for
+       SI as for S1 and S2, so it needs no
+       bypass.
+
+RV-44  Tried: the five write places under the    None      None needed.                              Assertions a_write_room and
+       worst mix of writing snoops, updates,                                                         a_push_room.
+       walk reads, corrections and forced
+       writes, with either load count. The
+       cycle model never pushed a sixth write.
+       A correction is pushed only while the
+       queue and the reads in SI and S1 leave
+       three places, so the load stays at 4 or
+       below after it.
+
+RV-45  Tried: the back-invalidate reservations   None      None needed.                              Filter phases walk_room and
+       with a walk read or an allocation in SI.                                                      victim_walk.
+       The reservation runs through SI, S1 and
+       S2 and then the allocations of the last
+       edge, with no gap, because the tracker's
+       counts trail the S3 edge by one. Two
+       walk reads in flight reserve 8 entries,
+       and a third is granted only while the
+       walk holds none (0 + 8 + 4 = 12).
+       Allocations keep to the 4 entries that
+       the walk leaves.
+
+RV-46  Tried: the fabric port stage with         None      None needed.                              Bench run workload (1,000
+       credits and entries. An entry allocated                                                       lookups in 1,000 cycles).
+       at edge e reaches R5 at e + 1, is
+       sampled at e + 2 and completed at e + 2
+       + R, clears at e + 3 + R and is taken
+       again at e + 4 + R, so full rate needs R
+       + 4 entries, 84 at R = 80, as
+       REQ_ENTRIES = 86 gives. A credit spent
+       at e comes back to the counter at e + 3
+       + L and is spent again at e + 4 + L, so
+       the pool is L + 4, 12 for the workload,
+       within its 32. IDs 0 to 85 stay below
+       112. The port budgets leave 150 ps to
+       the snoop ports and 123 ps short on
+       snp_rsp_valid, as stated.
+
+RV-47  Tried: each reset in mid-traffic. A       None      None needed.                              Bench runs resets (two seeds,
+       request in R4 or R5 at a core reset is                                                        one from a random start) and
+       dropped with the core, and R5's valid                                                         ring_resets.
+       bit falls at the first edge at which the
+       reset is seen, as R4 did. A snoop in the
+       capture register at that edge is
+       dropped, because the queue's count and
+       both ready registers are cleared and
+       ready stays low through the 256 cycles
+       of initialization. The first snoop after
+       them answers at edge 6. A ring reset
+       alone leaves an access in SI to complete
+       with its answer dropped. The reset
+       length is 3 + 15 + 15 + 5 = 38 ns within
+       40 ns, and 22 ns for the ring reset
+       alone.
+
+RV-48  Tried: the owed counts with the grant     None      None needed for the counts.               Assertion a_walk_slot. Grade's
+       registered one cycle earlier. The counts                                                      proof run (walk and update
+       stop earning at six, so they cannot pass                                                      counts).
+       six or drop a slot, whatever the stage.
+       Release 1.2's RTL at 1.0 ns gave 250
+       walk slots and 125 update slots in 1,000
+       in bench run snoop_storm. The grade's
+       own shares are open until RV-39 is
+       fixed.
+=====  ========================================  ========  ========================================  ==============================
+
+Worked traces
+-------------
+
+The traces below come from the cycle model with the grade document's load
+count. Cycle numbers count from the ring access's arrival, and each line
+gives the slot granted in that cycle. X is the access's set, and every
+other op is of another set. Every snoop and release in them writes.
+
+The first trace is the wait of 15 cycles of RV-38, with the slot held
+while the last queued write stands in SI.
+
+=====  ====  ============================================================
+Cycle  Load  Slot
+=====  ====  ============================================================
+0      0     Lone INVALIDATE of set X (the access is not yet due)
+1      1     Release (the snoop of set X stands in SI)
+2      2     Release
+3      3     Release
+4      4     Lone snoop takes the fourth place (the access is due)
+5      5     Forced write of set X
+6      5     Forced write
+7      4     Forced write (no lone snoop waits)
+8      3     Lone snoop
+9      3     Write, due access
+10     3     Write, due access
+11     2     Held, the only queued write stands in SI
+12     1     Write, due access
+13     1     Held, the only queued write stands in SI
+14     0     Lone snoop, queue empty
+15     1     Ring access granted
+=====  ====  ============================================================
+
+The second trace is the round of RV-37, which repeats every eight cycles
+when the slot passes to the later rules instead.
+
+=====  ====  ============================================================
+Cycle  Load  Slot
+=====  ====  ============================================================
+9      2     Lone snoop, queue empty
+10     3     Write, due access
+11     3     Release, the only queued write stands in SI
+12     3     Write, due access
+13     3     Write, due access
+14     2     Release, the only queued write stands in SI
+15     2     Write, due access
+16     2     Release, the only queued write stands in SI
+17     2     Lone snoop, queue empty, and the round starts again
+=====  ====  ============================================================
+
+Checks changed for the 1 GHz grade
+==================================
+
+The grade's filter adds the issue stage SI (dap 1 GHz speed grade,
+section 4), which moves some cycle counts that the filter bench, the
+arbiter's harness and the filter's own assertions check. The grade runs
+patched copies of the bench and the harness and keeps every check. The
+table names each check that changes and why. The checks of release 1.2
+run unchanged on the sources of release 1.2.
+
+=========================  =====================================  =====================================  ========================================
+Check                      Release 1.2                            Grade                                  Reason
+=========================  =====================================  =====================================  ========================================
+Filter bench, ring answer  Answer one edge after the taken        Answer two edges after the taken       The access reaches the macros one edge
+                           pulse                                  pulse                                  later, through SI.
+Filter bench, HELD_LIMIT   15 cycles (10 slots held, then 5)      17 cycles (11 slots held, then 6)      The proof bounds the ring access's wait
+                                                                                                         at 15 cycles, 11 after it is due, and
+                                                                                                         the snoop's own answer takes 6.
+Filter bench, lone         Answered within 6 cycles, one slot     Answered within 6 cycles, no slot      The limit stays. The grade's usual
+snoop latency              may be lost                            lost                                   answer takes 6, so a lost slot fails.
+Harness, lone property     A new snoop with no snoop in S1 or S2  A snoop with no snoop in SI, S1 or S2  Stronger: the grade's bound leaves no
+                           loses at most one slot                 takes the slot at once                 slot to lose, and SI holds a snoop too.
+Proof run, ring bound      14 proved, 13 refuted                  15 to be proved, 14 refuted            A write in SI and a due access's wait
+                                                                                                         for SI add a cycle.
+a_lone_snoop (filter)      A lone snoop loses one slot at most    A lone snoop is granted at once        As the harness's lone property.
+a_ring_wait (filter)       14 slots                               15 slots                               As the proof run's bound.
+a_ring_alone (filter)      Queue empty at a ring grant            Queue empty but for the write in SI    The write in SI reaches the macros at
+                                                                                                         the edge before the ring access.
+a_write_pending (filter)   A write grant finds a queued write     A write grant finds a queued write     The write in SI is no longer offered.
+                                                                  that is not in SI
+=========================  =====================================  =====================================  ========================================

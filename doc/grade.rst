@@ -78,11 +78,14 @@ Paths of the filter's write queue (501 ends), allocation queue (228), S2
 word (164), release queue (97) and last word (91), and the tracker's
 back-invalidate entries (717), were within 139 to 250 ps of failing in
 release 1.2. They get a stage only where the grade's placed timing at
-1.0 ns still misses them after synthesis with LVT cells, and each such
-stage is added to the table above with the report line that asks for it.
-The snoop path has no cycle left for them, so a stage there must stay off
-the snoop's answer (for example a write pushed into the queue one edge after
-its decision, with its bypass).
+1.0 ns still misses them after synthesis with LVT cells. The placement of
+the grade's sources with G-1 to G-7 (SS, functional mode, scan flops and
+clock gates in, ideal clocks) has no failing end: the worst is +9.1 ps at
+snp_req_ready, the snoop response outputs follow at +30.7 ps, the way
+macros' write data from the write queue's head at +57.2 ps, the write
+queue's entries at +122.9 ps and the back-invalidate entries at +127.8 ps.
+No stage was added for those paths. The snoop path would have no cycle left
+for one, so such a stage would have to stay off the snoop's answer.
 
 Latencies
 =========
@@ -98,14 +101,16 @@ response sampled by the home agent
 Snoop, no contention, worst case (bound 6)     6 (one slot     6 (no slot
                                                lost to a       lost)
                                                forced write)
-Snoop of the set of a due ring access          15              from the
-                                                               grade's proof
+Snoop of the set of a due ring access          15              16
 Request sampled on rp_req to its forward or    as release 1.2  one cycle
 reject sampled on fab_req or rp_rej                            more
 Entries for full rate at round trip R          R + 3           R + 4
 Credit pool for full rate at credit return L   L + 3           L + 4
 Ring access to a filter way, from grant to     2               3
 answer in the filter
+Ring access wait in the filter, from arrival   14              14
+Ring access to a filter way under load,        48              50
+answer bound (interface, section 7)
 =============================================  ==============  ==============
 
 The edges of a snoop with no contention are listed below.
@@ -128,15 +133,18 @@ Slot rules
 The order of the slot rules is that of release 1.2 (specification,
 section 7). Only the write rule and what counts as in flight change.
 
-The write load is the number of queued writes plus the reads in SI, S1 and
-S2 that may write. A read that may write is granted only while the load is
-at most 3, except a snoop that meets no contention, which may take the
+The write load is the number of queued writes, less a write that stands in
+SI, plus the reads in SI, S1 and S2 that may write. A write in SI leaves the
+queue at the next edge, so its place is counted free from the cycle in
+which it stands in SI. A read that may write is granted only while the load
+is at most 3, except a snoop that meets no contention, which may take the
 fourth place. A write is forced (rule b) when the load is 5, or when it is
 4 and no snoop without contention waits. A load of 5 can only follow such a
 snoop, and the forced write that follows brings it back to 4 before any
 snoop can again be without contention. A corrected word of a read that
-reserved no place is written back only while the queued writes and the
-reads in SI and S1 that may write leave at least three places.
+reserved no place is written back only while the queued writes, less one
+in SI, and the reads in SI and S1 that may write leave at least three
+places.
 
 A snoop meets no contention when no other snoop stands in SI, S1 or S2.
 Earned slots, a due ring access and the writes ahead of it yield to such a
@@ -151,10 +159,53 @@ read granted one slot before a write of its set still sees that write.
 Reads and writes of one set therefore still take effect in slot order.
 
 A ring access waits until no operation in SI, S1 or S2 and no queued write
-holds its set. A due ring access is granted only with the queue empty and
-no write in SI. The reservation of back-invalidate entries counts a walk
-read or an allocation in SI as one in S1. The grade's proof run gives the
-bounds of the owed counts and of the ring access's wait with these rules.
+holds its set. It is granted with no queued write other than one in SI, and
+that one must be of another set. A due ring access keeps the slot while the
+last queued write of its set stands in SI, so that only a snoop with no
+contention can take it. Without this, reads of later rules could take that
+slot in every round and hold the access for ever (RV-37). The reservation
+of back-invalidate entries counts a walk read or an allocation in SI as one
+in S1.
+
+The grade's proof run gives the bounds with these rules. The owed walk and
+update counts reach six and no more, as in release 1.2. A ring access waits
+at most 14 cycles from its arrival, 10 after it is due, and 13 is refuted
+by a trace. A snoop held by a due access therefore waits at most 10 slots
+and is answered within 16 cycles.
+
+An idle ring access to a filter way is answered 35 cycles after its
+command at 1 GHz, against 28 at 800 MHz, because the ring's own stages take
+more core cycles. With the wait of 14 cycles, and the answer taken at a
+ring edge, an access under load is answered within 50 cycles. The bound of
+48 cycles of release 1.2 therefore does not hold in the worst case at
+1 GHz. The testbench's storm, whose limit is 48 cycles and stays so, gives
+45.
+
+Derived figures
+===============
+
+The port stage R5 holds every tracker entry one cycle longer, and SI delays
+every filter operation by one cycle. The figures of the specification,
+section 16, that change are given below for R = B = 80 cycles.
+
+===========================================  ==============  ==============
+Figure                                       Release 1.2     Grade
+===========================================  ==============  ==============
+Back-invalidate entry held                   B + 4           B + 5
+Back-invalidates carried by 16 entries       one in 5.25     one in 5.3
+                                             cycles          cycles
+Walk round of 12 back-invalidates            B + 11          B + 13
+Walk, every way in the old domain            7,826 cycles    7,998 cycles
+Walk in the filter bench, which has no R5    7,826 cycles    7,912 cycles
+Tracker drain of a move                      R + 3           R + 4
+Worst-case move                              about 8,200     about 8,400
+                                             cycles          cycles
+===========================================  ==============  ==============
+
+A round of the walk's back-invalidate bound takes the entry's B + 5 cycles
+and up to 8 cycles from the grant of the walk read to the last of its
+back-invalidates. The typical move stays set by the walk's slot bound of
+four cycles a set, about 1,140 cycles, which is 1.14 us at 1 GHz.
 
 What stays
 ==========

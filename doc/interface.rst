@@ -720,7 +720,17 @@ Credits for full rate, credit        L + 3                     L + 4
 returned L cycles after sampling
 ===================================  ========================  ========================
 
-The grade answers a ring access to a filter way within the bound of 48
-cycles under load of section 7. Ring answer times counted in clk cycles
-are longer than in release 1.2, because each ring_clk cycle is five clk
-cycles.
+Ring answer times counted in clk cycles are longer than in release 1.2,
+because each ring_clk cycle is five clk cycles. The table gives the times
+of section 7 for the grade.
+
+======================================  ==========  ====================
+Command                                 Idle        Bound under load
+======================================  ==========  ====================
+REG_READ                                30 cycles   ..
+TABLE_READ, TABLE_WRITE of a filter     35 cycles   50 cycles
+way (tables 4 to 7)
+======================================  ==========  ====================
+
+The bound under load is the idle time, the filter wait of at most 14 cycles
+and the wait for the next ring_clk edge.

@@ -360,10 +360,14 @@ contention waits. A snoop meets no contention when no other snoop stands in
 SI, S1 or S2. A write stays at the head of the queue until the macros write
 it at the S1 edge, and it is offered for no second slot, so a read in S1
 takes it by bypass like any queued write. A corrected word of a read that
-reserved no place is written back only while the queued writes and the
-reads in SI and S1 that may write leave three places. A ring access waits
-for SI as for S1 and S2, and the back-invalidate reservations count SI as
-S1. The other rules are unchanged.
+reserved no place is written back only while the queued writes, less one
+in SI, and the reads in SI and S1 that may write leave three places. A ring
+access waits for SI as for S1 and S2, and it is granted with no queued
+write but one in SI of another set. A due ring access keeps the slot while
+the last queued write of its set stands in SI, so that only a snoop without
+contention can take it. The back-invalidate reservations count SI as S1.
+The other rules are unchanged. The grade's proof run bounds a ring access's
+wait at 14 cycles from its arrival, as in release 1.2.
 
 Update queues and victims
 =========================
@@ -747,9 +751,9 @@ take its slot, because the load is 5 only in the three cycles after another
 snoop with no contention took the fourth place, in which any waiting snoop
 contends, and at a load of 4 the forced write yields to it. A correction
 cannot raise the load to 5, since it is written only when the load stays at
-3 or below with it and the read granted in the same cycle. A snoop of the
-set of a due ring access waits for that access, and the grade's proof run
-bounds that wait.
+4 or below with it and the read granted in the same cycle. A snoop of the
+set of a due ring access waits for that access, at most 10 slots, and is
+answered within 16 cycles.
 
 Owed slots
 ----------

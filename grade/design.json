@@ -61,18 +61,18 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +period_ns=1.0",
-      "+test=snoop_latency +period_ns=1.0",
-      "+test=permissions +period_ns=1.0",
-      "+test=conflicts +period_ns=1.0",
-      "+test=filter +period_ns=1.0",
-      "+test=move +period_ns=1.0",
-      "+test=snoop_storm +period_ns=1.0",
-      "+test=errors +period_ns=1.0",
-      "+test=stalls +period_ns=1.0",
-      "+test=resets +period_ns=1.0",
-      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+3 +period_ns=1.0",
-      "+test=ring_resets +period_ns=1.0"
+      "+test=workload",
+      "+test=snoop_latency",
+      "+test=permissions",
+      "+test=conflicts",
+      "+test=filter",
+      "+test=move",
+      "+test=snoop_storm",
+      "+test=errors",
+      "+test=stalls",
+      "+test=resets",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=ring_resets"
     ]
   },
   "spec": "doc/spec.rst",

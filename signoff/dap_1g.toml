@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------------------
+# dap_1g.toml
+# Sign-off configuration of the 1 GHz grade, release 2.0
+# ----------------------------------------------------------------------------
+
+include = ["signoff/dap_1g.limits.toml"]
+design  = "grade/design.json"
+
+[files]
+synth = "build/grade/dap/synth/dap.v"
+def   = "build/grade/dap/final.def"
+gds   = "build/grade/dap/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dap_1g_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dap_1g_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# The specification gives no budget for the scan ports, nor for the
+# functional ports in shift, where they are quiet. These bounds are the
+# constraints' own.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "rp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "fab_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "snp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Reserved fields of the completion and snoop request words
+[[allow]]
+what   = "unread_input"
+names  = ["fab_cpl_data[1]", "fab_cpl_data[2]", "fab_cpl_data[3]", "fab_cpl_data[4]",
+          "fab_cpl_data[5]", "fab_cpl_data[6]", "fab_cpl_data[7]", "fab_cpl_data[8]",
+          "snp_req_data[40]", "snp_req_data[41]", "snp_req_data[42]", "snp_req_data[43]",
+          "snp_req_data[44]", "snp_req_data[45]", "snp_req_data[46]", "snp_req_data[47]",
+          "snp_req_data[48]", "snp_req_data[49]"]
+reason = "reserved bits, ignored by the block (interface, completion and snoop request words)"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Each raw reset reaches only the first stage of its own domain's synchronizer.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain"
+
+# Request, acknowledge and overrun toggles of the ring handshake, and each
+# domain's synchronized reset carried into the other domain.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_cdc.request_toggle*", "u_ring_cdc.overrun_toggle*", "u_ring_cdc.ack_toggle*",
+          "u_reset_sync_core.stage2*", "u_reset_sync_ring.stage2*"]
+reason = "toggle handshake between clk and ring_clk, and the reset of each domain seen in the other"
+
+# The ring staging holds the command from its request toggle until the
+# answer, and the core holds the answer until the acknowledge toggle.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.staging_header*", "u_ring_node.g_staging*", "u_ring_cdc.g_copy*.hold_q*",
+          "u_ring_cdc.answer_status*"]
+reason = "command and answer words held stable while their toggle is synchronized"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis and hold their functional values with scan_en low"
+
+# ----------------------------------------------------------------------------
+# Goals of the grade
+# ----------------------------------------------------------------------------
+
+# The snoop latency (at most 6 cycles) and lookup goals stand in the
+# included limits.
+
+# The flush walk takes one slot in four under a snoop every cycle, with the
+# update queues competing and with snoops alone, from the snoop storm run
+[[goal]]
+figure = "bench_walk_slots_per_kslot_updates"
+min    = 250
+
+[[goal]]
+figure = "bench_walk_slots_per_kslot"
+min    = 250
+
+# The update queues keep one slot in eight in the same run
+[[goal]]
+figure = "bench_update_slots_per_kslot_updates"
+min    = 125
+
+# A ring access to a filter way is answered within the bound of the
+# interface document, section 7, in the same run
+[[goal]]
+figure = "bench_ring_filter_wait_cycles"
+max    = 48
