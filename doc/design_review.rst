@@ -703,7 +703,7 @@ RV-40  The two documents count the write load    Minor     Fixed. The grade docu
 
 RV-41  The plan holds every tracker entry one    Minor     Fixed. The grade document restates the    Filter phase victim_walk with
        cycle longer but leaves section 16 as it            figures (Derived figures), and the        the limit of 7,912 (longest
-       is. A back-invalidate entry is held B +             grade's patch of the filter bench sets    6,961 at seed 1). Bench run
+       is. A back-invalidate entry is held B +             grade's patch of the filter bench sets    7,004 at seed 1). Bench run
        5 cycles (R5), and a walk read's back-              the walk limit to 86 rounds of 92         move.
        invalidates leave up to 8 cycles after              cycles, 7,912.
        its grant (SI), so a round of the walk's

@@ -223,10 +223,31 @@ with the rest of the core, as the fabric resets with it.
 Verification
 ============
 
-The testbench of release 1.2 runs on the grade's sources with a core period
-of 1.0 ns (``+period_ns=1.0``) in the sign-off configuration dap_1g, with
-its coverage and mutant bars. Checks that the grade needs beyond it stand
-in files of their own under ``tests/grade/`` and only add. The filter bench
-and the arbiter's proof run on the grade's filter. Where the grade changes a
-cycle count that they check, the grade's copy is made by a patch, and every
-changed check is named in the design review with its reason.
+The testbench of release 1.2 runs on the grade's sources in the sign-off
+configuration dap_1g, which runs every bench run at the core period of its
+first clock, 1.0 ns. Checks that the grade needs beyond it stand in files of
+their own and only add. The filter bench and the arbiter's proof run on the
+grade's filter from patched copies (``make grade-filter-harness``, ``make
+grade-arbiter-proof``), and every changed check is named in the design
+review with its reason.
+
+The table gives the runs on the grade's sources at commit 115c01b.
+
+==========================================  ==========================================================
+Run                                         Result
+==========================================  ==========================================================
+Sign-off lock, design and bench (dap_1g)    Lock passes. 11 of 12 bench runs pass. snoop_storm
+                                            fails its set-up check (RV-39), and design misses the
+                                            grade's functional SDC, which the layout adds.
+Bench figures at 1.0 ns                     Snoop latency 6 cycles, 1,000 lookups in 1,000 cycles,
+                                            no retries or victims, move 1,080 cycles
+snoop_storm at 1.0 ns                       Walk 250 slots in 1,000 with and without the update
+                                            queues, updates 122, ring wait 45 cycles
+snoop_storm at 1.25 ns                      Pass: walk 250, updates 125, ring wait 40 cycles
+Filter bench, usual phases                  Pass: 171,461 lone snoops all answered in 6 cycles,
+                                            held snoops within 13, ring wait 14, longest walk
+                                            7,004 cycles
+Arbiter proof, owed counts and lone snoop   Owed walk and update slots at most 6 proved and 5
+                                            refuted, a lone snoop taken at once proved
+Arbiter proof, ring wait                    13 refuted at cycle 16; 14 not decided within 900 s
+==========================================  ==========================================================

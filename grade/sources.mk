@@ -91,3 +91,28 @@ grade-arbiter-proof: $(KIT)/kit.done $(GRADE_SRC)/patched scripts/arbiter_proof.
 	$(GRADE_PROOF_RUN) --bound walk=6 --walk-after-init \
 	    --out $(GRADE_PROOF)/walk_after_init $(GRADE_FILTER_RTL) || status=1; \
 	exit $$status
+
+# Mutant 24 of the mutant run of release 1.2, the snoop term of
+# update_behind inverted, in copies of the filters of releases 1.2 and of
+# the grade. The lone snoop's property must fail on both, because two owed
+# update slots then take the slot of a snoop with no contention.
+UPDATE_BEHIND      := $(GRADE)/update_behind
+UPDATE_BEHIND_CASE := tests/cases/update_behind_lone.sed
+
+.PHONY: update-behind-case
+
+update-behind-case: $(KIT)/kit.done $(ECO2_SRC)/patched $(GRADE_SRC)/patched scripts/arbiter_proof.py \
+                    $(ARBITER_HARNESS) $(GRADE_HARNESS) $(UPDATE_BEHIND_CASE)
+	@echo "update-behind-case: the NOT PROVED lines below are expected"
+	rm -rf $(UPDATE_BEHIND) && mkdir -p $(UPDATE_BEHIND)/eco2 $(UPDATE_BEHIND)/grade
+	cp $(ARBITER_ECO2) $(UPDATE_BEHIND)/eco2/
+	cp $(GRADE_FILTER_RTL) $(UPDATE_BEHIND)/grade/
+	sed -i -f $(UPDATE_BEHIND_CASE) $(UPDATE_BEHIND)/eco2/dap_snoop_filter.sv $(UPDATE_BEHIND)/grade/dap_snoop_filter.sv
+	grep -q "& (snoop_wants | snoop_contends)" $(UPDATE_BEHIND)/eco2/dap_snoop_filter.sv
+	grep -q "& (snoop_wants | snoop_contends)" $(UPDATE_BEHIND)/grade/dap_snoop_filter.sv
+	$(ARBITER_RUN) --lone --out $(UPDATE_BEHIND)/eco2/proof $(addprefix $(UPDATE_BEHIND)/eco2/,$(FILTER_FILES)); \
+	    test $$? -eq 1
+	grep -q "NOT PROVED a lone snoop" $(UPDATE_BEHIND)/eco2/proof/verdict.txt
+	$(GRADE_PROOF_RUN) --lone --out $(UPDATE_BEHIND)/grade/proof $(addprefix $(UPDATE_BEHIND)/grade/,$(FILTER_FILES)); \
+	    test $$? -eq 1
+	grep -q "NOT PROVED a lone snoop" $(UPDATE_BEHIND)/grade/proof/verdict.txt

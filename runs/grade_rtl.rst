@@ -1,0 +1,89 @@
+..
+   ----------------------------------------------------------------------------
+   grade_rtl.rst
+   RTL runs of the 1 GHz grade
+   ----------------------------------------------------------------------------
+
+=================================
+RTL runs of the 1 GHz grade
+=================================
+
+1. Bench runs at 1.0 ns
+=======================
+
+The first grade sources had the snoop capture and ready registers, the
+issue stage SI with five write places, and the fabric port stage R5 with 86
+request entries. Run with the testbench of release 1.2 at a core period of
+1.0 ns, nine of its twelve runs failed on the order of outcomes::
+
+    CHECK FAILED at 1847.500 ns, cycle 1848: outcome out of order: device 61
+    (bus 13 dev 13) op 2 line 41a1800010 tag 042 passed device 48 (bus 13
+    dev 0) op 0 line 440d1974e9 tag 041
+
+A forward left through R5 one cycle after its decision, while a reject of
+the next request still left from R4, so both reached the ports in the same
+cycle and the testbench saw the later request first. The reject now leaves
+from a port register R5 at the west edge as well (G-6 of the grade
+document). Two resets runs then failed the assertion a_ring_alone: the last
+rule of the arbiter granted a ring access while a write stood in SI. That
+rule now waits for the queue, less a write in SI of another set, as the
+due access does.
+
+=========================  =========================  =========================
+Run at 1.0 ns              First sources              With G-6 and the ring rule
+=========================  =========================  =========================
+Bench runs passed          2 of 12                    11 of 12
+Snoop latency              6 cycles                   6 cycles
+Lookups in 1,000 cycles    1,000                      1,000
+Walk slots in 1,000        250, 250                   250, 250
+Update slots in 1,000      122                        122
+Ring access answer         45 cycles                  45 cycles
+=========================  =========================  =========================
+
+2. snoop_storm at 1.0 ns
+========================
+
+snoop_storm fails at 1.0 ns on the grade and on release 1.2 alike, and
+passes at 1.25 ns on both::
+
+    CHECK FAILED at 9383.500 ns, cycle 9383: the allocation queue was not
+    full before the window
+
+When the walk's first back-invalidate is seen, the testbench queues 16
+allocations behind the update stream's releases, which stall at R3 for
+release places, and the write-backs that the walk's back-invalidates owe are
+served ahead of that queue. At 1.0 ns the stream has one release more
+queued in that cycle, so the allocations leave later. The window allows the
+last of them 96 cycles after the first back-invalidate.
+
+=========================  ==========  ==========  ==========
+Sources and period         First BI    Last        Cycles
+                           (cycle)     allocation  after it
+=========================  ==========  ==========  ==========
+Release 1.2 at 1.25 ns     7,795       7,877       82
+Release 1.2 at 1.0 ns      8,619       8,720       101
+Grade at 1.0 ns            8,871       8,971       100
+=========================  ==========  ==========  ==========
+
+Seeds 2 to 5 fail the same way. The grade's sources pass the run at
+1.25 ns with 250 walk slots, 125 update slots and a ring wait of 40 cycles.
+The testbench is locked, so the run stays a miss of the grade (RV-39).
+
+3. Ring wait proof
+==================
+
+With the slot held for a due access while its set's last write stands in
+SI (RV-37), the proof run refutes a wait of 13 cycles at cycle 16. A bound of
+14 was neither proved nor refuted within 900 s: bounded model checking
+reached 39 cycles, and induction with PDR gave no answer. Before that rule,
+the run refuted 14, 15, 16 and 17 and left 18 undecided. The owed counts (6,
+5 refuted) and the lone snoop, now taken at once, were proved in 2 minutes
+16 seconds.
+
+4. Not covered
+==============
+
+The bench runs here were made with the simulator from a file list of the
+grade's sources. The sign-off command's own bench run (Verilator, lock,
+design and bench of dap_1g) gave the same results, with design failing on
+the grade's functional SDC, which the layout's branch adds.
