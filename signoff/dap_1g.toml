@@ -91,6 +91,19 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Benches beside the testbench
+# ----------------------------------------------------------------------------
+
+# A way write that waits for the filter's initialization keeps the words that
+# the core took, while a ring reset and the next frame refill the ring node's
+# staging. The testbench has no run that reaches this case.
+[[extra_bench]]
+top       = "ring_copy_tb"
+files     = ["tests/bench/ring_copy_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1 +period_ns=1.0", "+seed=2 +period_ns=1.0"]
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
