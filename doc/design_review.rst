@@ -616,19 +616,19 @@ locked testbench's set-up at 1.0 ns.
 Case   Failing case                              Severity  Fix, or reason for none                   Covered by
 =====  ========================================  ========  ========================================  ==============================
 RV-37  A due ring access is granted only with    Major     Fixed in the grade's patch. A due ring    Grade's proof run (make grade-
-       the write queue empty and no write in               access keeps the slot while the last      arbiter-proof, ring bound).
-       SI, and the plan does not say what the              queued write of its set stands in SI, so  Filter bench phases ring_set
-       slot does when the only queued write                that only a snoop with no contention can  and storm_updates. No filter
-       already stands in SI. Taken as written,             take it, and an access whose set has no   phase with the second trace
-       the slot passes to the later rules. With            queued write is granted even while a      was added.
-       a lone INVALIDATE snoop of another set              write of another set stands in SI. The
-       every eight cycles and a stream of                  wait is then at most 14 cycles and 13 is
-       releases that each free a line, the                 refuted, as in release 1.2, and a held
-       slots repeat lone snoop, write, release,            snoop is answered within 16 cycles.
-       write, write, release, write, release
-       (cycles 9 to 16 of the second trace
-       below, and again from 17 and 25). In
-       the one cycle of each round in which the
+       the write queue empty and no write in               access keeps the slot while the last      arbiter-proof, ring bound,
+       SI, and the plan does not say what the              queued write of its set stands in SI, so  open). Filter bench phases
+       slot does when the only queued write                that only a snoop with no contention can  ring_set and storm_updates. No
+       already stands in SI. Taken as written,             take it, and an access whose set has no   filter phase with the second
+       the slot passes to the later rules. With            queued write is granted even while a      trace was added.
+       a lone INVALIDATE snoop of another set              write of another set stands in SI. A
+       every eight cycles and a stream of                  wait of 13 cycles is refuted. A bound of
+       releases that each free a line, the                 14, the filter bench's longest wait, is
+       slots repeat lone snoop, write, release,            not yet proved: the prover gave no
+       write, write, release, write, release               answer within 3,000 s, and bounded model
+       (cycles 9 to 16 of the second trace                 checking found no longer wait within 52
+       below, and again from 17 and 25). In the            cycles.
+       one cycle of each round in which the
        queue is empty a lone snoop goes first,
        and in every other cycle a write is
        queued or in SI, so the access is never

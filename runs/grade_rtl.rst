@@ -74,13 +74,45 @@ The testbench is locked, so the run stays a miss of the grade (RV-39).
 
 With the slot held for a due access while its set's last write stands in
 SI (RV-37), the proof run refutes a wait of 13 cycles at cycle 16. A bound of
-14 was neither proved nor refuted within 900 s: bounded model checking
-reached 39 cycles, and induction with PDR gave no answer. Before that rule,
-the run refuted 14, 15, 16 and 17 and left 18 undecided. The owed counts (6,
-5 refuted) and the lone snoop, now taken at once, were proved in 2 minutes
-16 seconds.
+14 was neither proved nor refuted within 3,000 s: bounded model checking
+reached 52 cycles without a longer wait, and induction with PDR gave no
+answer, also with the write queue's pointer and load invariants added to
+the property (600 s). Before that rule, the run refuted 14, 15, 16 and 17
+and left 18 undecided. The owed counts (6, 5 refuted) and the lone snoop,
+now taken at once, were proved in 2 minutes 16 seconds. Release 1.2's own
+proof run still proves its ring bound of 14 in 23 s, so the grade's issue
+stage and five-place queue make the induction much harder.
 
-4. Not covered
+4. Mutants
+==========
+
+The sign-off command's coverage and mutant checks need every bench run to
+pass, so they cannot run on dap_1g while snoop_storm fails at 1.0 ns. A
+diagnostic run of the mutant check on the grade's sources at a core period
+of 1.25 ns, from a configuration outside the project, met both bars and left
+four survivors:
+
+======  ==============================================  ==========================
+Number  Mutant                                          Answer
+======  ==============================================  ==========================
+6       head[1] inverted in the wrap of the write       Open. No bench run reads a
+        queue's lookup index                            set past a wrapped entry
+                                                        with two of its writes
+                                                        queued.
+7       Enable of the ring crossing's command-word      Open, as in release 1.2.
+        clock gate inverted                             The staging is stable
+                                                        from request to answer,
+                                                        so the copy is the same.
+24      '~snoop_wants' inverted in update_behind        make update-behind-case:
+                                                        the lone snoop's proof
+                                                        fails on it in both
+                                                        filters. No bench run
+                                                        reaches the case.
+30      Release-slot constant inverted for a snoop      As release 1.2's
+                                                        survivor 31.
+======  ==============================================  ==========================
+
+5. Not covered
 ==============
 
 The bench runs here were made with the simulator from a file list of the
