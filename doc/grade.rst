@@ -255,6 +255,7 @@ Arbiter proof, owed counts and lone snoop   Owed walk and update slots at most 6
                                             refuted, a lone snoop taken at once proved
 Arbiter proof, ring wait                    13 refuted at cycle 16; 14 not decided within 3,000 s
 Coverage and mutants (dap_1g)               Not run, because snoop_storm fails at 1.0 ns
+Coverage at 1.25 ns, outside the project    99.6% of lines, 98.9% of branches
 Mutants at 1.25 ns, outside the project     Both bars met, survivors 6, 7, 24 and 30 (run record
                                             grade_rtl)
 Lone snoop proof on mutant 24               Fails on the filters of release 1.2 and of the grade

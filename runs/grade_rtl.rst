@@ -90,7 +90,8 @@ The sign-off command's coverage and mutant checks need every bench run to
 pass, so they cannot run on dap_1g while snoop_storm fails at 1.0 ns. A
 diagnostic run of the mutant check on the grade's sources at a core period
 of 1.25 ns, from a configuration outside the project, met both bars and left
-four survivors:
+four survivors. The coverage check in the same way gave 99.6% of lines
+and 98.9% of branches.
 
 ======  ==============================================  ==========================
 Number  Mutant                                          Answer
