@@ -885,17 +885,16 @@ Check                      Release 1.2                            Grade         
 =========================  =====================================  =====================================  ========================================
 Filter bench, ring answer  Answer one edge after the taken        Answer two edges after the taken       The access reaches the macros one edge
                            pulse                                  pulse                                  later, through SI.
-Filter bench, HELD_LIMIT   15 cycles (10 slots held, then 5)      17 cycles (11 slots held, then 6)      The proof bounds the ring access's wait
-                                                                                                         at 15 cycles, 11 after it is due, and
-                                                                                                         the snoop's own answer takes 6.
+Filter bench, HELD_LIMIT   15 cycles (10 slots held, then 5)      16 cycles (10 slots held, then 6)      The ring access's wait stays 14 cycles,
+                                                                                                         10 after it is due, and the snoop's own
+                                                                                                         answer takes 6.
 Filter bench, lone         Answered within 6 cycles, one slot     Answered within 6 cycles, no slot      The limit stays. The grade's usual
 snoop latency              may be lost                            lost                                   answer takes 6, so a lost slot fails.
 Harness, lone property     A new snoop with no snoop in S1 or S2  A snoop with no snoop in SI, S1 or S2  Stronger: the grade's bound leaves no
                            loses at most one slot                 takes the slot at once                 slot to lose, and SI holds a snoop too.
-Proof run, ring bound      14 proved, 13 refuted                  15 to be proved, 14 refuted            A write in SI and a due access's wait
-                                                                                                         for SI add a cycle.
+Proof run, ring bound      14 proved, 13 refuted                  14 not yet proved, 13 refuted          The prover gives no answer on the
+                                                                                                         grade's filter within 3,000 s.
 a_lone_snoop (filter)      A lone snoop loses one slot at most    A lone snoop is granted at once        As the harness's lone property.
-a_ring_wait (filter)       14 slots                               15 slots                               As the proof run's bound.
 a_ring_alone (filter)      Queue empty at a ring grant            Queue empty but for the write in SI    The write in SI reaches the macros at
                                                                                                          the edge before the ring access.
 a_write_pending (filter)   A write grant finds a queued write     A write grant finds a queued write     The write in SI is no longer offered.
