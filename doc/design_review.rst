@@ -616,19 +616,19 @@ locked testbench's set-up at 1.0 ns.
 Case   Failing case                              Severity  Fix, or reason for none                   Covered by
 =====  ========================================  ========  ========================================  ==============================
 RV-37  A due ring access is granted only with    Major     Fixed in the grade's patch. A due ring    Grade's proof run (make grade-
-       the write queue empty and no write in               access keeps the slot while the last      arbiter-proof, ring bound).
-       SI, and the plan does not say what the              queued write of its set stands in SI, so  Filter bench phases ring_set
-       slot does when the only queued write                that only a snoop with no contention can  and storm_updates. No filter
-       already stands in SI. Taken as written,             take it, and an access whose set has no   phase with the second trace
-       the slot passes to the later rules. With            queued write is granted even while a      was added.
-       a lone INVALIDATE snoop of another set              write of another set stands in SI. The
-       every eight cycles and a stream of                  wait is then at most 14 cycles and 13 is
-       releases that each free a line, the                 refuted, as in release 1.2, and a held
-       slots repeat lone snoop, write, release,            snoop is answered within 16 cycles.
-       write, write, release, write, release
-       (cycles 9 to 16 of the second trace
-       below, and again from 17 and 25). In
-       the one cycle of each round in which the
+       the write queue empty and no write in               access keeps the slot while the last      arbiter-proof, ring bound,
+       SI, and the plan does not say what the              queued write of its set stands in SI, so  open). Filter bench phases
+       slot does when the only queued write                that only a snoop with no contention can  ring_set and storm_updates. No
+       already stands in SI. Taken as written,             take it, and an access whose set has no   filter phase with the second
+       the slot passes to the later rules. With            queued write is granted even while a      trace was added.
+       a lone INVALIDATE snoop of another set              write of another set stands in SI. A
+       every eight cycles and a stream of                  wait of 13 cycles is refuted. A bound of
+       releases that each free a line, the                 14, the filter bench's longest wait, is
+       slots repeat lone snoop, write, release,            not yet proved: the prover gave no
+       write, write, release, write, release               answer within 3,000 s, and bounded model
+       (cycles 9 to 16 of the second trace                 checking found no longer wait within 52
+       below, and again from 17 and 25). In the            cycles.
+       one cycle of each round in which the
        queue is empty a lone snoop goes first,
        and in every other cycle a write is
        queued or in SI, so the access is never
@@ -885,17 +885,16 @@ Check                      Release 1.2                            Grade         
 =========================  =====================================  =====================================  ========================================
 Filter bench, ring answer  Answer one edge after the taken        Answer two edges after the taken       The access reaches the macros one edge
                            pulse                                  pulse                                  later, through SI.
-Filter bench, HELD_LIMIT   15 cycles (10 slots held, then 5)      17 cycles (11 slots held, then 6)      The proof bounds the ring access's wait
-                                                                                                         at 15 cycles, 11 after it is due, and
-                                                                                                         the snoop's own answer takes 6.
+Filter bench, HELD_LIMIT   15 cycles (10 slots held, then 5)      16 cycles (10 slots held, then 6)      The ring access's wait stays 14 cycles,
+                                                                                                         10 after it is due, and the snoop's own
+                                                                                                         answer takes 6.
 Filter bench, lone         Answered within 6 cycles, one slot     Answered within 6 cycles, no slot      The limit stays. The grade's usual
 snoop latency              may be lost                            lost                                   answer takes 6, so a lost slot fails.
 Harness, lone property     A new snoop with no snoop in S1 or S2  A snoop with no snoop in SI, S1 or S2  Stronger: the grade's bound leaves no
                            loses at most one slot                 takes the slot at once                 slot to lose, and SI holds a snoop too.
-Proof run, ring bound      14 proved, 13 refuted                  15 to be proved, 14 refuted            A write in SI and a due access's wait
-                                                                                                         for SI add a cycle.
+Proof run, ring bound      14 proved, 13 refuted                  14 not yet proved, 13 refuted          The prover gives no answer on the
+                                                                                                         grade's filter within 3,000 s.
 a_lone_snoop (filter)      A lone snoop loses one slot at most    A lone snoop is granted at once        As the harness's lone property.
-a_ring_wait (filter)       14 slots                               15 slots                               As the proof run's bound.
 a_ring_alone (filter)      Queue empty at a ring grant            Queue empty but for the write in SI    The write in SI reaches the macros at
                                                                                                          the edge before the ring access.
 a_write_pending (filter)   A write grant finds a queued write     A write grant finds a queued write     The write in SI is no longer offered.
