@@ -610,7 +610,8 @@ RV-37 to RV-41, and RV-42 to RV-48 are the cases that held. RV-37 was a
 real fault of the plan and is fixed in the grade's patch, RV-40 and RV-41
 are fixed in the documents and the grade's filter bench, RV-38 is answered
 by a bound restated for the grade, and RV-39 stays open as a fault of the
-locked testbench's set-up at 1.0 ns.
+locked testbench's set-up at 1.0 ns. RV-49 was found afterwards by the
+layout's equivalence run and is fixed in the grade's patch.
 
 =====  ========================================  ========  ========================================  ==============================
 Case   Failing case                              Severity  Fix, or reason for none                   Covered by
@@ -819,6 +820,20 @@ RV-48  Tried: the owed counts with the grant     None      None needed for the c
        in bench run snoop_storm. The grade's
        own shares are open until RV-39 is
        fixed.
+
+RV-49  The layout's equivalence run of the       Major     Fixed in the grade's patch. The entry     Synthesis of the write queue
+       grade's placed netlist against the                  arrays and set_hit have eight places,     alone, with no warning of an
+       grade's RTL ended INCONCLUSIVE, with no             and places 5 to 7 read as entry 4, so     index past the end and its
+       relation found between the registers.               every index has a defined value. Reads    equivalence with the RTL
+       Synthesis warned that the write queue's             at legal indexes are unchanged, and the   proved. Assertion
+       head reads (entry_set to                            filter bench gives the same figures at    a_index_range in every bench
+       entry_free_index) and its lookup's read             seed 1 as before. Assertion               run. The layout's equivalence
+       of set_hit can pass the end of the five             a_index_range checks that head and tail   run of the whole grade has not
+       entries, because a 3-bit index can also             stay below 5. No other read in the        been repeated.
+       name 5 to 7. The RTL reads x there and              grade's changed RTL can leave its array:
+       the netlist any value, so the reference             the snoop queue has four entries and a
+       left the head outputs of the queue open.            2-bit index, and the tracker selects its
+                                                           entries by match vectors.
 =====  ========================================  ========  ========================================  ==============================
 
 Worked traces
