@@ -233,7 +233,10 @@ first clock, 1.0 ns. Checks that the grade needs beyond it stand in files of
 their own and only add. The filter bench and the arbiter's proof run on the
 grade's filter from patched copies (``make grade-filter-harness``, ``make
 grade-arbiter-proof``), and every changed check is named in the design
-review with its reason.
+review with its reason. The write queue has a proof of its own (``make
+grade-write-queue-proof``), which checks that its pointers stay within the
+five entries and that its bypass gives the youngest queued write of each
+way.
 
 The table gives the runs on the grade's sources at commit 115c01b.
 

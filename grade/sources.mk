@@ -116,3 +116,59 @@ update-behind-case: $(KIT)/kit.done $(ECO2_SRC)/patched $(GRADE_SRC)/patched scr
 	$(GRADE_PROOF_RUN) --lone --out $(UPDATE_BEHIND)/grade/proof $(addprefix $(UPDATE_BEHIND)/grade/,$(FILTER_FILES)); \
 	    test $$? -eq 1
 	grep -q "NOT PROVED a lone snoop" $(UPDATE_BEHIND)/grade/proof/verdict.txt
+
+# ----------------------------------------------------------------------------
+# Write queue of the grade
+# ----------------------------------------------------------------------------
+
+# The proof takes the queue alone under the filter's push and pop rules and
+# checks its pointers and its bypass against a reference walk of the queued
+# writes. The clock gates are cut, so the entries may load at any edge. The
+# properties hold for any contents of the entries, so this only widens the
+# proof.
+WRITE_QUEUE_PROOF   := $(GRADE)/write_queue_proof
+WRITE_QUEUE_HARNESS := grade/write_queue_harness.sv
+WRITE_QUEUE_LIB     := $(KIT)/lib/SS/asap7sc7p5t_SEQ_RVT_SS.lib
+WRITE_QUEUE_WRAP    := tests/cases/write_lookup_wrap.sed
+WRITE_QUEUE_HEAD    := tests/cases/write_lookup_head.sed
+
+# $(1) run folder, $(2) write queue source
+define write_queue_proof
+	rm -rf $(1) && mkdir -p $(1)
+	printf '%s\n' \
+	    "[options]" "mode prove" "multiclock on" "" \
+	    "[engines]" "abc pdr" "" \
+	    "[script]" \
+	    "read_liberty -lib $(notdir $(WRITE_QUEUE_LIB))" \
+	    "read_slang -D SYNTHESIS --threads 1 dap_pkg.sv clock_gate.sv dap_snoop_filter_write_queue.sv \
+	     $(notdir $(WRITE_QUEUE_HARNESS)) --top write_queue_harness" \
+	    "prep -top write_queue_harness" "flatten" "cutpoint -blackbox" "opt_clean" "" \
+	    "[files]" $(abspath $(WRITE_QUEUE_LIB) $(GRADE_SRC)/rtl/dap_pkg.sv $(GRADE_SRC)/rtl/clock_gate.sv \
+	    $(2) $(WRITE_QUEUE_HARNESS)) > $(1)/queue.sby
+	cd $(1) && timeout 1800 sby -f queue.sby > queue.log 2>&1
+endef
+
+.PHONY: grade-write-queue-proof write-lookup-case
+
+grade-write-queue-proof: $(KIT)/kit.done $(GRADE_SRC)/patched $(WRITE_QUEUE_HARNESS)
+	$(call write_queue_proof,$(WRITE_QUEUE_PROOF)/grade,$(GRADE_SRC)/rtl/dap_snoop_filter_write_queue.sv)
+	grep "DONE (PASS" $(WRITE_QUEUE_PROOF)/grade/queue.log
+
+# Mutant 6 of the grade's mutant run inverts head[1] where the lookup's
+# first index wraps, a term that is chosen only at a head of 5 to 7. The
+# proof holds on it, because the head never leaves 0 to 4. The same
+# inversion at every lookup index must fail the bypass check.
+write-lookup-case: $(KIT)/kit.done $(GRADE_SRC)/patched $(WRITE_QUEUE_HARNESS) $(WRITE_QUEUE_WRAP) $(WRITE_QUEUE_HEAD)
+	@echo "write-lookup-case: the FAIL lines below are expected"
+	rm -rf $(WRITE_QUEUE_PROOF)/mutants && mkdir -p $(WRITE_QUEUE_PROOF)/mutants/wrap $(WRITE_QUEUE_PROOF)/mutants/head
+	sed -f $(WRITE_QUEUE_WRAP) $(GRADE_SRC)/rtl/dap_snoop_filter_write_queue.sv \
+	    > $(WRITE_QUEUE_PROOF)/mutants/wrap/dap_snoop_filter_write_queue.sv
+	sed -f $(WRITE_QUEUE_HEAD) $(GRADE_SRC)/rtl/dap_snoop_filter_write_queue.sv \
+	    > $(WRITE_QUEUE_PROOF)/mutants/head/dap_snoop_filter_write_queue.sv
+	grep -q "index = {head\[2\], ~head\[1\], head\[0\]} - " $(WRITE_QUEUE_PROOF)/mutants/wrap/dap_snoop_filter_write_queue.sv
+	grep -q "wrap_add({head\[2\], ~head\[1\], head\[0\]}, " $(WRITE_QUEUE_PROOF)/mutants/head/dap_snoop_filter_write_queue.sv
+	$(call write_queue_proof,$(WRITE_QUEUE_PROOF)/wrap,$(WRITE_QUEUE_PROOF)/mutants/wrap/dap_snoop_filter_write_queue.sv)
+	grep "DONE (PASS" $(WRITE_QUEUE_PROOF)/wrap/queue.log
+	$(call write_queue_proof,$(WRITE_QUEUE_PROOF)/head,$(WRITE_QUEUE_PROOF)/mutants/head/dap_snoop_filter_write_queue.sv) \
+	    ; test $$? -eq 2
+	grep "failed assertion write_queue_harness" $(WRITE_QUEUE_PROOF)/head/queue.log

@@ -96,10 +96,9 @@ and 98.9% of branches.
 ======  ==============================================  ==========================
 Number  Mutant                                          Answer
 ======  ==============================================  ==========================
-6       head[1] inverted in the wrap of the write       Open. No bench run reads a
-        queue's lookup index                            set past a wrapped entry
-                                                        with two of its writes
-                                                        queued.
+6       head[1] inverted in the wrap of the write       Equivalent in every state
+        queue's lookup index                            after reset (section 6).
+                                                        make write-lookup-case.
 7       Enable of the ring crossing's command-word      Open, as in release 1.2.
         clock gate inverted                             The staging is stable
                                                         from request to answer,
@@ -113,7 +112,53 @@ Number  Mutant                                          Answer
                                                         survivor 31.
 ======  ==============================================  ==========================
 
-5. Not covered
+5. Write queue reads past the end
+=================================
+
+The layout's equivalence run of the grade's placed netlist against the
+grade's RTL ended without an answer. Synthesis had warned that the write
+queue's reads by head, and its lookup's read of set_hit, can pass the end
+of the five entries, because the 3-bit pointers can also name 5 to 7. The
+RTL reads x there, so the reference left the queue's head outputs open and
+the checker found no relation between the registers.
+
+The entry arrays and set_hit now have eight places, and places 5 to 7 read
+as entry 4. Legal indexes read as before. The write queue was synthesized
+alone from both versions, outside the project's make rules, and each
+netlist was checked against its own RTL.
+
+=====================================  ==================  ==================
+Write queue alone                      Before              After
+=====================================  ==================  ==================
+Warnings of a read past the end        7                   0
+Equivalence with its RTL               No answer (exit 2)  Proved
+Filter bench, usual phases, seed 1     Pass                Pass, the same
+                                                           figures
+Bench runs of dap_1g passed            11 of 12            11 of 12
+=====================================  ==================  ==================
+
+The layout's equivalence run of the whole grade was not repeated here.
+
+6. Survivor 6
+=============
+
+Mutant 6 inverts head[1] in the subtraction of the wrap of the lookup's
+first index. That term is chosen only when the head is 5 to 7, which never
+happens after a reset, so no bench can catch the mutant. The sign-off
+command's own proof from a start of zeros gave no answer within its minute.
+
+The grade's write queue now has a proof of its own (make
+grade-write-queue-proof). It takes the queue alone under the filter's push
+and pop rules and proves that head and tail stay below 5, that the tail is
+the head plus the count, and that the lookup and probe outputs equal a
+reference walk of the queued writes from the oldest. The proof passes on
+the grade's queue in about 75 s. make write-lookup-case applies mutant 6 to
+a copy, on which the proof passes as well, so the mutant is equivalent in
+every state after reset. The same inversion at every lookup index fails the
+word check at step 7, so the proof does catch a fault of the lookup's
+order.
+
+7. Not covered
 ==============
 
 The bench runs here were made with the simulator from a file list of the
