@@ -619,19 +619,19 @@ Case   Failing case                              Severity  Fix, or reason for no
 RV-37  A due ring access is granted only with    Major     Fixed in the grade's patch. A due ring    Grade's proof run (make grade-
        the write queue empty and no write in               access keeps the slot while the last      arbiter-proof, ring bound,
        SI, and the plan does not say what the              queued write of its set stands in SI, so  open). Filter bench phases
-       slot does when the only queued write                that only a snoop with no contention can  ring_set and storm_updates. No
-       already stands in SI. Taken as written,             take it, and an access whose set has no   filter phase with the second
-       the slot passes to the later rules. With            queued write is granted even while a      trace was added.
-       a lone INVALIDATE snoop of another set              write of another set stands in SI. A
-       every eight cycles and a stream of                  wait of 13 cycles is refuted. A bound of
-       releases that each free a line, the                 14, the filter bench's longest wait, is
-       slots repeat lone snoop, write, release,            not yet proved: the prover gave no
-       write, write, release, write, release               answer within 3,000 s, and bounded model
-       (cycles 9 to 16 of the second trace                 checking found no longer wait within 52
-       below, and again from 17 and 25). In the            cycles.
-       one cycle of each round in which the
-       queue is empty a lone snoop goes first,
-       and in every other cycle a write is
+       slot does when the only queued write                that only a snoop with no contention can  ring_set and storm_updates,
+       already stands in SI. Taken as written,             take it, and an access whose set has no   and phase ring_round of the
+       the slot passes to the later rules. With            queued write is granted even while a      grade's filter bench, with
+       a lone INVALIDATE snoop of another set              write of another set stands in SI. A      lone invalidates eight cycles
+       every eight cycles and a stream of                  wait of 13 cycles is refuted. A bound of  apart, releases of the
+       releases that each free a line, the                 14, the filter bench's longest wait, is   access's set and due ring
+       slots repeat lone snoop, write, release,            not yet proved: the prover gave no        accesses (6,808 cycles at seed
+       write, write, release, write, release               answer within 3,000 s, and bounded model  1 with a due access behind its
+       (cycles 9 to 16 of the second trace                 checking found no longer wait within 52   set's write in SI, ring wait
+       below, and again from 17 and 25). In the            cycles.                                   13). On the plan's rule that
+       one cycle of each round in which the                                                          phase breaks the ring wait
+       queue is empty a lone snoop goes first,                                                       assertion (make ring-round-
+       and in every other cycle a write is                                                           case).
        queued or in SI, so the access is never
        granted. A snoop of the access's set
        waits behind it as long. Release 1.2

@@ -43,6 +43,7 @@ grade-test: $(GRADE_SRC)/patched
 GRADE_FILTER     := $(GRADE)/filter
 GRADE_FILTER_TB  := $(GRADE_FILTER)/src/filter_tb.sv
 GRADE_HARNESS    := $(GRADE_FILTER)/src/arbiter_harness.sv
+GRADE_PHASES     ?= $(FILTER_PHASES),ring_round
 
 $(GRADE_FILTER_TB): tests/filter/filter_tb.sv $(wildcard grade/filter_tb.patch)
 	@mkdir -p $(dir $@)
@@ -66,9 +67,29 @@ endef
 grade-filter-harness: $(GRADE_SRC)/patched $(SIM_DIR)/cells.v $(GRADE_FILTER_TB)
 	$(call grade_filter_files,$(GRADE_FILTER)/run,$(GRADE_SRC))
 	$(call sim_run,$(GRADE_FILTER)/run/files.f,filter_tb,$(FILTER_SEED),$(GRADE_FILTER)/run/sim.log,$(SIM_FIRST_ERROR) \
-	    +phases=$(FILTER_PHASES))
+	    +phases=$(GRADE_PHASES))
 	@grep "filter_tb:" $(GRADE_FILTER)/run/sim.log
 	@grep "^FILTER PASS" $(GRADE_FILTER)/run/sim.log
+
+# The slot rule of the grade's plan before the hold of a due ring access,
+# under which the access lets the slot pass while any write stands in SI.
+# Phase ring_round must then break the filter's ring wait bound.
+RING_ROUND_CASE := tests/cases/ring_round_pass.sed
+
+.PHONY: ring-round-case
+
+ring-round-case: $(GRADE_SRC)/patched $(SIM_DIR)/cells.v $(GRADE_FILTER_TB) $(RING_ROUND_CASE)
+	@echo "ring-round-case: the FAIL lines below are expected"
+	rm -rf $(GRADE_FILTER)/ring_round && mkdir -p $(GRADE_FILTER)/ring_round/rtl
+	cp $(GRADE_FILTER_RTL) $(GRADE_FILTER)/ring_round/rtl/
+	sed -i -f $(RING_ROUND_CASE) $(GRADE_FILTER)/ring_round/rtl/dap_snoop_filter.sv
+	grep -q "grant_ring  = (wq_count == 3'd0) & ~ring_conflict;" $(GRADE_FILTER)/ring_round/rtl/dap_snoop_filter.sv
+	$(call grade_filter_files,$(GRADE_FILTER)/ring_round,$(GRADE_SRC))
+	sed -i 's#$(GRADE_SRC)/rtl/dap_snoop_filter.sv#$(GRADE_FILTER)/ring_round/rtl/dap_snoop_filter.sv#' \
+	    $(GRADE_FILTER)/ring_round/files.f
+	! $(call sim_run,$(GRADE_FILTER)/ring_round/files.f,filter_tb,$(FILTER_SEED),$(GRADE_FILTER)/ring_round/sim.log,\
+	    $(SIM_FIRST_ERROR) +phases=ring_round)
+	grep "a_ring_wait" $(GRADE_FILTER)/ring_round/sim.log
 
 # ----------------------------------------------------------------------------
 # Slot arbiter of the grade

@@ -158,7 +158,24 @@ every state after reset. The same inversion at every lookup index fails the
 word check at step 7, so the proof does catch a fault of the lookup's
 order.
 
-7. Not covered
+7. Phase ring_round
+===================
+
+The grade's filter bench has a phase for the round of RV-37: lone
+invalidates eight cycles apart, a release stream of the ring access's set,
+and ring accesses to that set back to back (make grade-filter-harness, which
+runs it after the usual phases). At seed 1 it passes, with 24,976 lone
+snoops all answered in 6 cycles, a ring wait of 13 cycles and 6,808 cycles
+in which a due access met its set's last write in SI.
+
+make ring-round-case runs the phase alone on a copy of the filter with the
+plan's rule, under which a due access lets the slot pass while any write
+stands in SI. The filter's assertion a_ring_wait fails at 202,338 ns. The
+phase does not show the endless round itself, since the assertion stops the
+run once the access has waited past its bound, and phases invalidate and
+storm_updates fail on that rule in the same way.
+
+8. Not covered
 ==============
 
 The bench runs here were made with the simulator from a file list of the
