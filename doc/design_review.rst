@@ -610,7 +610,8 @@ RV-37 to RV-41, and RV-42 to RV-48 are the cases that held. RV-37 was a
 real fault of the plan and is fixed in the grade's patch, RV-40 and RV-41
 are fixed in the documents and the grade's filter bench, RV-38 is answered
 by a bound restated for the grade, and RV-39 stays open as a fault of the
-locked testbench's set-up at 1.0 ns.
+locked testbench's set-up at 1.0 ns. RV-49 was found afterwards by the
+layout's equivalence run and is fixed in the grade's patch.
 
 =====  ========================================  ========  ========================================  ==============================
 Case   Failing case                              Severity  Fix, or reason for none                   Covered by
@@ -618,19 +619,19 @@ Case   Failing case                              Severity  Fix, or reason for no
 RV-37  A due ring access is granted only with    Major     Fixed in the grade's patch. A due ring    Grade's proof run (make grade-
        the write queue empty and no write in               access keeps the slot while the last      arbiter-proof, ring bound,
        SI, and the plan does not say what the              queued write of its set stands in SI, so  open). Filter bench phases
-       slot does when the only queued write                that only a snoop with no contention can  ring_set and storm_updates. No
-       already stands in SI. Taken as written,             take it, and an access whose set has no   filter phase with the second
-       the slot passes to the later rules. With            queued write is granted even while a      trace was added.
-       a lone INVALIDATE snoop of another set              write of another set stands in SI. A
-       every eight cycles and a stream of                  wait of 13 cycles is refuted. A bound of
-       releases that each free a line, the                 14, the filter bench's longest wait, is
-       slots repeat lone snoop, write, release,            not yet proved: the prover gave no
-       write, write, release, write, release               answer within 3,000 s, and bounded model
-       (cycles 9 to 16 of the second trace                 checking found no longer wait within 52
-       below, and again from 17 and 25). In the            cycles.
-       one cycle of each round in which the
-       queue is empty a lone snoop goes first,
-       and in every other cycle a write is
+       slot does when the only queued write                that only a snoop with no contention can  ring_set and storm_updates,
+       already stands in SI. Taken as written,             take it, and an access whose set has no   and phase ring_round of the
+       the slot passes to the later rules. With            queued write is granted even while a      grade's filter bench, with
+       a lone INVALIDATE snoop of another set              write of another set stands in SI. A      lone invalidates eight cycles
+       every eight cycles and a stream of                  wait of 13 cycles is refuted. A bound of  apart, releases of the
+       releases that each free a line, the                 14, the filter bench's longest wait, is   access's set and due ring
+       slots repeat lone snoop, write, release,            not yet proved: the prover gave no        accesses (6,808 cycles at seed
+       write, write, release, write, release               answer within 3,000 s, and bounded model  1 with a due access behind its
+       (cycles 9 to 16 of the second trace                 checking found no longer wait within 52   set's write in SI, ring wait
+       below, and again from 17 and 25). In the            cycles.                                   13). On the plan's rule that
+       one cycle of each round in which the                                                          phase breaks the ring wait
+       queue is empty a lone snoop goes first,                                                       assertion (make ring-round-
+       and in every other cycle a write is                                                           case).
        queued or in SI, so the access is never
        granted. A snoop of the access's set
        waits behind it as long. Release 1.2
@@ -819,6 +820,20 @@ RV-48  Tried: the owed counts with the grant     None      None needed for the c
        in bench run snoop_storm. The grade's
        own shares are open until RV-39 is
        fixed.
+
+RV-49  The layout's equivalence run of the       Major     Fixed in the grade's patch. The entry     Synthesis of the write queue
+       grade's placed netlist against the                  arrays and set_hit have eight places,     alone, with no warning of an
+       grade's RTL ended INCONCLUSIVE, with no             and places 5 to 7 read as entry 4, so     index past the end and its
+       relation found between the registers.               every index has a defined value. Reads    equivalence with the RTL
+       Synthesis warned that the write queue's             at legal indexes are unchanged, and the   proved. Assertion
+       head reads (entry_set to                            filter bench gives the same figures at    a_index_range in every bench
+       entry_free_index) and its lookup's read             seed 1 as before. Assertion               run. The layout's equivalence
+       of set_hit can pass the end of the five             a_index_range checks that head and tail   run of the whole grade has not
+       entries, because a 3-bit index can also             stay below 5. No other read in the        been repeated.
+       name 5 to 7. The RTL reads x there and              grade's changed RTL can leave its array:
+       the netlist any value, so the reference             the snoop queue has four entries and a
+       left the head outputs of the queue open.            2-bit index, and the tracker selects its
+                                                           entries by match vectors.
 =====  ========================================  ========  ========================================  ==============================
 
 Worked traces
