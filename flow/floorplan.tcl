@@ -34,11 +34,26 @@ foreach inst [[block] getInsts] {
 
 # Height in steps of 2.16 um (8 rows, 45 M4 tracks), so that a macro flush
 # with the north edge keeps its pins on the M4 tracks. Width in steps of 0.432 um.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set row_step 2.16
 set col_step 0.432
-set core_height [expr {$row_step * round(sqrt($core_target / $aspect_ratio) / $row_step)}]
-set core_width  [expr {$col_step * round($core_target / $core_height / $col_step)}]
+if {[info exists pin_list]} {
+    # A layout that takes an earlier one's slot keeps its die and pins.
+    set listed_pins {}
+    set in [open $pin_list r]
+    while {[gets $in line] >= 0} {
+        switch -- [lindex $line 0] {
+            die { lassign [lrange $line 1 2] listed_width listed_height }
+            pin { lappend listed_pins [lrange $line 1 end] }
+        }
+    }
+    close $in
+    set core_width  [expr {$listed_width - 2 * $core_margin}]
+    set core_height [expr {$listed_height - 2 * $core_margin}]
+} else {
+    set core_target [expr {($cell_area + $macro_area) / $utilization}]
+    set core_height [expr {$row_step * round(sqrt($core_target / $aspect_ratio) / $row_step)}]
+    set core_width  [expr {$col_step * round($core_target / $core_height / $col_step)}]
+}
 
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -131,25 +146,44 @@ foreach {inst x y orient} $placements {
 set die_width  [expr {$core_x1 + $core_margin}]
 set die_height [expr {$core_y1 + $core_margin}]
 
-set west_ports  [get_ports {rp_*}]
-set east_ports  [get_ports {fab_*}]
-set north_ports [get_ports {snp_*}]
-set south_ports [get_ports {clk rst_n ring_* scan_* test_mode}]
+if {[info exists pin_list]} {
+    set placed 0
+    foreach pin $listed_pins {
+        lassign $pin name direction layer x y width height
+        set port [[block] findBTerm $name]
+        if {$port eq "NULL" || [$port getIoType] ne $direction} {
+            puts stderr "floorplan: listed pin $name ($direction) is no such port of $design"
+            exit 1
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
+    }
+    if {$placed != [llength [[block] getBTerms]]} {
+        puts stderr "floorplan: $placed pins listed in $pin_list, $design has [llength [[block] getBTerms]] ports"
+        exit 1
+    }
+    puts "floorplan: $placed pins placed from $pin_list"
+} else {
+    set west_ports  [get_ports {rp_*}]
+    set east_ports  [get_ports {fab_*}]
+    set north_ports [get_ports {snp_*}]
+    set south_ports [get_ports {clk rst_n ring_* scan_* test_mode}]
 
-set north_from $way0_x
-set north_to   [expr {$die_width - 2.0}]
+    set north_from $way0_x
+    set north_to   [expr {$die_width - 2.0}]
 
-set_io_pin_constraint -pin_names $west_ports  -region left:*
-set_io_pin_constraint -pin_names $east_ports  -region right:*
-set_io_pin_constraint -pin_names $north_ports -region top:$north_from-$north_to
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
+    set_io_pin_constraint -pin_names $west_ports  -region left:*
+    set_io_pin_constraint -pin_names $east_ports  -region right:*
+    set_io_pin_constraint -pin_names $north_ports -region top:$north_from-$north_to
+    set_io_pin_constraint -pin_names $south_ports -region bottom:*
 
-# Snoop pins stand over the channels and the port column, not over the ways,
-# whose tops meet the north edge and leave no room to turn down.
-set excluded {}
-foreach {x} [list $way0_x $way1_x $way2_x $way3_x] {
-    lappend excluded -exclude top:[expr {$x - $macro_halo}]-[expr {$x + $way_width + $macro_halo}]
+    # Snoop pins stand over the channels and the port column, not over the ways,
+    # whose tops meet the north edge and leave no room to turn down.
+    set excluded {}
+    foreach {x} [list $way0_x $way1_x $way2_x $way3_x] {
+        lappend excluded -exclude top:[expr {$x - $macro_halo}]-[expr {$x + $way_width + $macro_halo}]
+    }
+    place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2.0 {*}$excluded
 }
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2.0 {*}$excluded
 
 save_stage 1_floorplan
