@@ -21,3 +21,9 @@ set tool_options(repair_hold) [list -hold_missed_only]
 # margin, because by default it also pads the ends that meet it narrowly.
 set tool_options(eco_setup) [list -skip_cell_moves -skip_placing_again]
 set tool_options(eco_hold)  [list -skip_cell_moves -skip_placing_again -hold_missed_only]
+
+# Where the settings put hold first, the ECO's hold repair may break setup
+# to cure an end that misses hold, though not to gain more than the aim.
+if {[info exists hold_over_setup] && $hold_over_setup} {
+    lappend tool_options(eco_hold) -allow_setup_violations
+}
