@@ -50,6 +50,27 @@ foreach inst [[block] getInsts] {
 }
 if {$left} { exit 1 }
 
+# Registers that the settings name by pattern take the master given there.
+if {[info exists port_register_patterns]} {
+    set master [$lib_db findMaster $port_register_master]
+    set swapped_to 0
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        foreach pattern $port_register_patterns {
+            if {![string match $pattern $name]} continue
+            $inst swapMaster $master
+            incr swapped_to
+            break
+        }
+    }
+    if {$swapped_to == 0} {
+        puts stderr "scan_swap: no register matches $port_register_patterns"
+        exit 1
+    }
+    puts "scan_swap: $swapped_to registers set to $port_register_master"
+}
+
 global_connect
 puts "scan_swap: $swapped flops replaced"
 

@@ -87,16 +87,55 @@ if {$core_area <= 0} {
 } else {
     set percent [expr {100.0 * $area / $core_area}]
     puts [format "info  utilization at floorplan %.2f%% of %.2f by %.2f um" $percent [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-    if {abs($percent - 100.0 * $utilization) > 1.0} {
-        lappend problems [format "utilization %.2f%%, target %.0f%%" $percent [expr {100.0 * $utilization}]]
-    }
-    set ratio [expr {($x1 - $x0) / ($y1 - $y0)}]
-    if {abs($ratio / $aspect_ratio - 1.0) > 0.03} {
-        lappend problems [format "core %.2f by %.2f um is %.3f:1, target %.1f:1" \
-            [expr {$x1 - $x0}] [expr {$y1 - $y0}] $ratio $aspect_ratio]
+    if {[info exists pin_list]} {
+        # A layout in an earlier one's slot is held to that die and its pins.
+        set listed {}
+        if {[catch {open $pin_list r} in]} { stop "missing $pin_list" }
+        while {[gets $in line] >= 0} {
+            switch -- [lindex $line 0] {
+                die { lassign [lrange $line 1 2] listed_width listed_height }
+                pin { dict set listed [lindex $line 1] [lrange $line 2 end] }
+            }
+        }
+        close $in
+        lassign [box_um $block [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+        if {![info exists listed_width] || abs($die_x1 - $die_x0 - $listed_width) > 0.001 ||
+            abs($die_y1 - $die_y0 - $listed_height) > 0.001} {
+            lappend problems [format "die %.3f by %.3f um, not that of %s" [expr {$die_x1 - $die_x0}] \
+                [expr {$die_y1 - $die_y0}] $pin_list]
+        }
+        foreach bterm [$block getBTerms] {
+            if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+            set name [$bterm getName]
+            if {![dict exists $listed $name]} {
+                lappend problems "$name is not in $pin_list"
+                continue
+            }
+            lassign [dict get $listed $name] direction layer x y width height
+            set boxes {}
+            foreach pin [$bterm getBPins] { foreach box [$pin getBoxes] { lappend boxes $box } }
+            lassign [box_um $block [lindex $boxes 0]] bx0 by0 bx1 by1
+            if {[llength $boxes] != 1 || [[[lindex $boxes 0] getTechLayer] getName] ne $layer ||
+                abs(($bx0 + $bx1) / 2 - $x) > 0.001 || abs(($by0 + $by1) / 2 - $y) > 0.001 ||
+                abs($bx1 - $bx0 - $width) > 0.001 || abs($by1 - $by0 - $height) > 0.001} {
+                lappend problems "$name is not where $pin_list places it"
+            }
+            dict unset listed $name
+        }
+        foreach name [dict keys $listed] { lappend problems "$name of $pin_list is no port" }
+        verdict "die and pins of $pin_list" $problems
+    } else {
+        if {abs($percent - 100.0 * $utilization) > 1.0} {
+            lappend problems [format "utilization %.2f%%, target %.0f%%" $percent [expr {100.0 * $utilization}]]
+        }
+        set ratio [expr {($x1 - $x0) / ($y1 - $y0)}]
+        if {abs($ratio / $aspect_ratio - 1.0) > 0.03} {
+            lappend problems [format "core %.2f by %.2f um is %.3f:1, target %.1f:1" \
+                [expr {$x1 - $x0}] [expr {$y1 - $y0}] $ratio $aspect_ratio]
+        }
+        verdict "outline and utilization" $problems
     }
 }
-verdict "outline and utilization" $problems
 
 # ----------------------------------------------------------------------------
 # Macros
