@@ -188,9 +188,33 @@ set change_labels {
 # Pass-through
 # ----------------------------------------------------------------------------
 
+# Where the settings ask for it, each cell that the markers of detailed
+# routing name is mirrored in its own place, so that its pins are reached
+# anew, and its nets and the nets at the markers are routed again.
+set marker_nets {}
+if {[info exists eco_reroute_markers] && $eco_reroute_markers} {
+    set in [open $reports/route_drc.rpt r]
+    set text [string map {\\ {}} [read $in]]
+    close $in
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] { dict set marker_nets $name 1 }
+    set mirrored {}
+    foreach {match name} [regexp -all -inline {inst:(\S+)} $text] {
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL" || [dict exists $mirrored $name]} continue
+        $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+        dict set mirrored $name 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set marker_nets [$net getName] 1
+        }
+    }
+    puts "eco: [dict size $mirrored] cells mirrored, [dict size $marker_nets] nets at routing markers"
+}
+
 # A routed layout that meets every check goes on byte for byte, so that the
 # finish stage sees exactly the database that detailed routing wrote.
-if {!$needs_design && !$needs_setup && !$needs_hold} {
+if {!$needs_design && !$needs_setup && !$needs_hold && ![dict size $marker_nets]} {
     # file copy keeps the time of the source, which make reads as out of date.
     foreach extension {odb def} {
         set copy $build_dir/$target.$extension
@@ -331,6 +355,7 @@ dict for {name pins} $pins_after {
     }
 }
 
+foreach name [dict keys $marker_nets] { dict set touched $name 1 }
 foreach name [dict keys $touched] {
     set net [[block] findNet $name]
     set wire [$net getWire]

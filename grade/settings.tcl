@@ -69,3 +69,7 @@ set hold_margin     4
 # since a hold miss fails at any clock. The repair then pads only to the aim.
 set eco_hold_margin 4
 set hold_over_setup 1
+
+# Markers that detailed routing leaves at a pin are cleared by routing the
+# nets there again in the ECO's incremental routing.
+set eco_reroute_markers 1
