@@ -19,44 +19,51 @@ global-route tracks after the router's extra passes, DRC is the detailed
 router's violation count, and utilization counts cells, taps and macros over
 the core. A dash marks a figure that the run did not measure.
 
-=================  ================  ==========  ======  ===  =====  ========  ===  ===========  =================
-Run                RTL state         Stage       WNS     TNS  Hold   Overflow  DRC  Utilization  Source
-=================  ================  ==========  ======  ===  =====  ========  ===  ===========  =================
-place_te48         tracker 48        placement   +78     0    —      —         —    —            flow
-place_te56         tracker 56        placement   +48     0    —      —         —    —            flow
-place_te64         tracker 64        placement   +63     0    —      191       —    —            flow
-place_snoop_pins   tracker 64        placement   +111    0    +20.6  25        —    53.9%        flow
-route1             tracker 48        GDS         +60.0   0    +9.2   0         0    59%          sign-off
-route2             tracker 48        GDS         +38.5   0    +10.2  0         0    —            flow
-route3             tracker 48        sign-off    +36.7   0    +12.5  0         0    58.6%        sign-off
-route5             tracker 48        GDS         +60.9   0    +8.7   0         0    58.8%        flow
-final              7194b3c           sign-off    +77.8   0    +7.6   0         0    58.8%        sign-off
-final_clone        1ab845f           sign-off    +77.8   0    +7.6   0         0    58.8%        sign-off
-final_e982768      e982768           sign-off    +77.8   0    +7.6   0         0    58.8%        sign-off
-eco_pass           7d423c3           ECO         +61.1   0    +8.6   —         —    58.8%        flow
-eco_trial          7d423c3           ECO         +6.8    0    +5.0   —         0    59.0%        flow
-synth_tracker      tracker 64-80     synthesis   —       —    —      —         —    —            flow
-place_te80         tracker 80        placement   +85.5   0    +19.6  —         —    54.0%        flow
-route_te80_base    tracker 80        GDS         +109.6  0    +6.8   1         0    59%          flow
-route_te80_chains  tracker 80        GDS         +64.5   0    +7.9   1         0    58%          flow
-route_te80_margin  tracker 80        sign-off    +141.3  0    +3.5   —         0    58%          sign-off
-route_te80_missed  4811baa           ECO, GDS    +54.4   0    +5.0   1         0    58%          flow
-record_80          7867fc3           sign-off    +58.7   0    +2.1   1         0    58.0%        sign-off
-release_first      7f4f0eb           sign-off    +58.7   0    +2.1   1         0    58.0%        sign-off
-release            2c311e3           sign-off    +57.3   0    +4.9   1         0    58.0%        sign-off
-eco11_unbuffered   1.1 patch         ECO, GDS    -550.1  —    +7.7   —         0    —            flow
-eco11_place        1.1 patch         ECO, GDS    -29.3   —    +8.2   —         0    —            flow
-eco11_groute       1.1 patch         sign-off    +66.7   0    +8.4   —         0    —            flow
-eco11_cec          3c83bbc           sign-off    +68.5   0    +5.6   —         0    58.2%        sign-off
-release_1_1        250a267           sign-off    +68.5   0    +5.6   —         0    58.2%        sign-off
-eco12_repair       1.2 patch         ECO, GDS    -2.4    -3   +26.4  —         0    —            flow
-eco12_gate         1.2 patch         ECO, GDS    -0.4    -1   +21.3  —         0    —            flow
-eco12_lvt_pre      1.2 patch         ECO         —       —    —      —         69   —            flow
-eco12_lvt_post     1.2 patch         ECO, GDS    +5.5    0    +21.3  —         0    —            flow
-eco12_gate2        1.2 patch         ECO         —       —    —      —         66   —            flow
-eco12_copies       3e04eec           sign-off    +25.7   0    +5.8   —         0    58.6%        sign-off
-eco12_keep_flops   1.2 patch         ECO, GDS    +4.8    0    +22.2  —         0    —            flow
-=================  ================  ==========  ======  ===  =====  ========  ===  ===========  =================
+=================  ================  ==========  ======  =====  =====  ========  ===  ===========  =================
+Run                RTL state         Stage       WNS     TNS    Hold   Overflow  DRC  Utilization  Source
+=================  ================  ==========  ======  =====  =====  ========  ===  ===========  =================
+place_te48         tracker 48        placement   +78     0      —      —         —    —            flow
+place_te56         tracker 56        placement   +48     0      —      —         —    —            flow
+place_te64         tracker 64        placement   +63     0      —      191       —    —            flow
+place_snoop_pins   tracker 64        placement   +111    0      +20.6  25        —    53.9%        flow
+route1             tracker 48        GDS         +60.0   0      +9.2   0         0    59%          sign-off
+route2             tracker 48        GDS         +38.5   0      +10.2  0         0    —            flow
+route3             tracker 48        sign-off    +36.7   0      +12.5  0         0    58.6%        sign-off
+route5             tracker 48        GDS         +60.9   0      +8.7   0         0    58.8%        flow
+final              7194b3c           sign-off    +77.8   0      +7.6   0         0    58.8%        sign-off
+final_clone        1ab845f           sign-off    +77.8   0      +7.6   0         0    58.8%        sign-off
+final_e982768      e982768           sign-off    +77.8   0      +7.6   0         0    58.8%        sign-off
+eco_pass           7d423c3           ECO         +61.1   0      +8.6   —         —    58.8%        flow
+eco_trial          7d423c3           ECO         +6.8    0      +5.0   —         0    59.0%        flow
+synth_tracker      tracker 64-80     synthesis   —       —      —      —         —    —            flow
+place_te80         tracker 80        placement   +85.5   0      +19.6  —         —    54.0%        flow
+route_te80_base    tracker 80        GDS         +109.6  0      +6.8   1         0    59%          flow
+route_te80_chains  tracker 80        GDS         +64.5   0      +7.9   1         0    58%          flow
+route_te80_margin  tracker 80        sign-off    +141.3  0      +3.5   —         0    58%          sign-off
+route_te80_missed  4811baa           ECO, GDS    +54.4   0      +5.0   1         0    58%          flow
+record_80          7867fc3           sign-off    +58.7   0      +2.1   1         0    58.0%        sign-off
+release_first      7f4f0eb           sign-off    +58.7   0      +2.1   1         0    58.0%        sign-off
+release            2c311e3           sign-off    +57.3   0      +4.9   1         0    58.0%        sign-off
+eco11_unbuffered   1.1 patch         ECO, GDS    -550.1  —      +7.7   —         0    —            flow
+eco11_place        1.1 patch         ECO, GDS    -29.3   —      +8.2   —         0    —            flow
+eco11_groute       1.1 patch         sign-off    +66.7   0      +8.4   —         0    —            flow
+eco11_cec          3c83bbc           sign-off    +68.5   0      +5.6   —         0    58.2%        sign-off
+release_1_1        250a267           sign-off    +68.5   0      +5.6   —         0    58.2%        sign-off
+eco12_repair       1.2 patch         ECO, GDS    -2.4    -3     +26.4  —         0    —            flow
+eco12_gate         1.2 patch         ECO, GDS    -0.4    -1     +21.3  —         0    —            flow
+eco12_lvt_pre      1.2 patch         ECO         —       —      —      —         69   —            flow
+eco12_lvt_post     1.2 patch         ECO, GDS    +5.5    0      +21.3  —         0    —            flow
+eco12_gate2        1.2 patch         ECO         —       —      —      —         66   —            flow
+eco12_copies       3e04eec           sign-off    +25.7   0      +5.8   —         0    58.6%        sign-off
+eco12_keep_flops   1.2 patch         ECO, GDS    +4.8    0      +22.2  —         0    —            flow
+grade_t1           1.2 RTL, 1 GHz    GDS         -25.2   -1939  -19.2  —         0    —            flow
+grade_t2           1.2 RTL, 1 GHz    GDS         -4.4    -48    -22.5  —         0    —            flow
+grade_t4           grade 821daec     GDS         -0.2    -0.2   -17.3  —         0    —            flow
+grade_t8           grade 821daec     GDS         +1.2    0      -20.1  —         0    —            flow
+grade_t11          grade 821daec     GDS         -5.8    -156   -9.5   —         —    —            flow
+grade_t12          grade 821daec     GDS         -47.3   -1944  +4.4   1         3    60%          flow
+grade_signoff      grade 821daec     sign-off    -41.3   —      +1.6   1         4    60%          sign-off
+=================  ================  ==========  ======  =====  =====  ========  ===  ===========  =================
 
 The ECO runs start from the routed layout of the sign-off build. eco_pass is
 the stage in ``make final``, which found nothing to mend and passed the
@@ -79,6 +86,13 @@ the flow's own after the ECO stage. eco11_groute met timing but failed the
 sign-off equivalence check, and eco11_cec is the first patch proved equal,
 in the working build. release_1_1 is the release run of release 1.1 in a
 fresh clone.
+
+The grade runs lay out the 1 GHz grade afresh in the die and pins of
+release 1.2 (``make grade-final``), first on the RTL of release 1.2 and
+then on the grade's RTL, and go with the run record grade_snoop_window.
+Their slack is the flow's own final timing at 1.0 ns. grade_t12 is the
+layout kept for the grade's sign-off, and grade_signoff its first sign-off
+run, whose DRC count is the routing check's.
 
 The RTL took bug fixes between the routed runs, each one rebuilt by the
 content stamps from synthesis on, so slack moves from run to run by more
@@ -119,3 +133,8 @@ The runs that decided something have records of their own:
 - ``release_1_2.rst``: release 1.2, sign-off runs of the three
   configurations in working builds and fresh clones, of the first layout
   (clock slew over its limit) and of the final one.
+- ``grade_snoop_window.rst``: the 1 GHz grade's snoop capture registers,
+  whose hold at FF and setup at SS do not fit in the 150 ps that the
+  budget leaves, with the clock tree, threshold and repair trials.
+- ``grade_signoff.rst``: the first sign-off run of the 1 GHz grade's layout,
+  with its figures beside those of release 1.2.
