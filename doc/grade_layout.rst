@@ -126,7 +126,7 @@ Routed (final DEF)    48,544      13,107      78.7%
 Results
 =======
 
-The table gives the figures of the layout of commit 51007ce, built by
+The table gives the figures of the layout of commit 7b893c1, built by
 ``make grade-final`` on the grade's RTL. Placement is timed with ideal
 clocks, the later stages on the flow's own extraction, at SS for setup and
 at FF for hold, in the functional mode.
@@ -139,8 +139,9 @@ Routed, ECO stage, final    -47.3      -1,944     +21.1       +4.4
 Sign-off run                -41.3      --         +21.3       +1.6
 ==========================  =========  =========  ==========  ==========
 
-The sign-off row is the sign-off command's own timing of the same layout
-(run record grade_signoff). Every end that misses setup is one of the 55
+The sign-off row is the sign-off command's own timing of the layout of
+commit 51007ce, which differs only by the flop that the ECO stage now
+mirrors (run record grade_signoff). Every end that misses setup is one of the 55
 snoop capture registers.
 Every other path of the block meets setup at 1.0 ns, and every path meets
 hold at every corner. Global routing left an overflow of 1 track on one
