@@ -63,6 +63,7 @@ grade_t8           grade 821daec     GDS         +1.2    0      -20.1  —      
 grade_t11          grade 821daec     GDS         -5.8    -156   -9.5   —         —    —            flow
 grade_t12          grade 821daec     GDS         -47.3   -1944  +4.4   1         3    60%          flow
 grade_signoff      grade 821daec     sign-off    -41.3   —      +1.6   1         4    60%          sign-off
+grade_markers      grade 821daec     sign-off    -40.7   -1586  +1.6   1         0    60%          sign-off
 =================  ================  ==========  ======  =====  =====  ========  ===  ===========  =================
 
 The ECO runs start from the routed layout of the sign-off build. eco_pass is
@@ -92,7 +93,9 @@ release 1.2 (``make grade-final``), first on the RTL of release 1.2 and
 then on the grade's RTL, and go with the run record grade_snoop_window.
 Their slack is the flow's own final timing at 1.0 ns. grade_t12 is the
 layout kept for the grade's sign-off, and grade_signoff its first sign-off
-run, whose DRC count is the routing check's.
+run, whose DRC count is the routing check's. grade_markers is the same
+layout with the routing markers cleared by the ECO stage (commit 7b893c1),
+judged by the layout and timing checks alone.
 
 The RTL took bug fixes between the routed runs, each one rebuilt by the
 content stamps from synthesis on, so slack moves from run to run by more
