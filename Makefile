@@ -208,11 +208,13 @@ ci-flow: place check-floorplan vt-report check-floorplan-case vt-report-case ear
 model:
 	$(MAKE) -C models
 
-# The whole sign-off run of release 1.0 and of the ECOs of releases 1.1 and
-# 1.2, each followed by the project's own checks.
+# The whole sign-off run of release 1.0, of the ECOs of releases 1.1 and
+# 1.2 and of the 1 GHz grade, each followed by the project's own checks. The
+# grade's pin check reads the hand-off abstract of release 1.2, so both
+# hand-offs are built before the grade's own checks.
 # Every step runs even where one before it fails, and the target fails if
 # any did.
-signoff: final eco-final eco2-final
+signoff: final eco-final eco2-final grade-final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -220,6 +222,8 @@ signoff: final eco-final eco2-final
 	$(MAKE) -k eco-own-checks || status=1; \
 	signoff run signoff/$(DESIGN)_eco2.toml || status=1; \
 	$(MAKE) -k eco2-own-checks || status=1; \
+	signoff run signoff/$(DESIGN)_1g.toml || status=1; \
+	$(MAKE) -k handoff grade-own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -486,12 +490,14 @@ ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 .PHONY: eco-sources eco-synth test
 
 # The test command: the sources of release 1.0 in full, then the patched
-# sources of releases 1.1 and 1.2 through their lock, design and bench
+# sources of releases 1.1 and 1.2 and of the 1 GHz grade through their lock,
+# design and bench
 test:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-sources eco2-sources
+	$(MAKE) eco-sources eco2-sources grade-sources
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench
 	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench
+	signoff run signoff/$(DESIGN)_1g.toml --only lock,design,bench
 
 eco-sources: $(ECO_SRC)/patched
 
@@ -887,11 +893,13 @@ eco2-own-checks: $(ECO2_BUILD)/final.gds eco2-frozen-check eco2-frozen-case | $(
 	$(STALE2_VIEWS)
 	$(MAKE) -C $(ECO2_WORK) $(ECO_KEEP) -k clock-slew clock-skew scan-check reset-check eco-vt
 
-# The hand-off is built from the database of release 1.2, in its work
-# folder, so its rule follows the settings of that folder.
+# The hand-off of release 1.2 is built from its database, in its work
+# folder, so its rule follows the settings of that folder. The grade's
+# hand-off follows in its own folder.
 handoff: $(ECO2_BUILD)/final.gds | $(ECO2_WORK)/ready
 	$(STALE2_VIEWS)
 	$(MAKE) -C $(ECO2_WORK) $(ECO_KEEP) views
+	$(MAKE) grade-handoff
 
 # ----------------------------------------------------------------------------
 # Documents
