@@ -155,6 +155,17 @@ stage  = "layout"
 reason = "scan flops and chains are added after synthesis and hold their functional values with scan_en low"
 
 # ----------------------------------------------------------------------------
+# Slot of release 1.2
+# ----------------------------------------------------------------------------
+
+# The grade is a new layout, so only its ports, pins, pin order and outline
+# are held to those of release 1.2, whose slot in the hub it takes.
+[frozen]
+start  = "build/eco2/dap/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade takes the slot of release 1.2 in the hub, with its die and pins"
+
+# ----------------------------------------------------------------------------
 # Goals of the grade
 # ----------------------------------------------------------------------------
 
