@@ -119,7 +119,9 @@ GRADE_FINAL_KEEP := -o build/$(DESIGN)/12_final.odb -o build/$(DESIGN)/final.gds
 STALE_GRADE_VIEWS = find $(GRADE_BUILD)/views $(GRADE_BUILD)/handoff -type f ! -newer $(GRADE_BUILD)/12_final.odb \
                     -delete 2>/dev/null || true
 
-grade-own-checks: grade-final grade-pin-check grade-pin-check-case
+# The pin check reads the grade's hand-off abstract, so the hand-off comes
+# first.
+grade-own-checks: grade-handoff grade-pin-check-case
 	$(STALE_GRADE_VIEWS)
 	$(GRADE_MAKE) $(GRADE_FINAL_KEEP) -k clock-slew clock-skew scan-check reset-check vt-final
 
