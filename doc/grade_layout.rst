@@ -137,11 +137,15 @@ Stage                       Setup ps   TNS ps     Hold SS ps  Hold FF ps
 Detailed placement          +10.8      0          +21.8       --
 Routed, ECO stage, final    -47.3      -1,944     +21.1       +4.4
 Sign-off run                -41.3      --         +21.3       +1.6
+Final sources, sign-off     -19.6      -618.5     +20.2       +3.0
 ==========================  =========  =========  ==========  ==========
 
 The sign-off row is the sign-off command's own timing of the layout of
 commit 51007ce, which differs only by the flop that the ECO stage now
-mirrors (run record grade_signoff). Every end that misses setup is one of the 55
+mirrors (run record grade_signoff). The last row is the sign-off run with
+``--record`` of the layout of the grade's final sources (commit 0f7a940),
+whose write queue reads are bounded (RV-49), built with the same settings
+(run record release_2_0). Every end that misses setup is one of the 55
 snoop capture registers.
 Every other path of the block meets setup at 1.0 ns, and every path meets
 hold at every corner. Global routing left an overflow of 1 track on one
@@ -183,3 +187,9 @@ Timing repair            hold padding in LVT buffers, RVT delay cells
 ECO                      hold aim 4 ps, hold repair may break setup,
                          cells at routing markers mirrored and rerouted
 =======================  ================================================
+
+The routed layout of the grade's final sources is shown below, drawn by
+``make grade-picture``.
+
+.. image:: images/dap_1g_layout.png
+   :width: 100%

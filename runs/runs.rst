@@ -64,6 +64,7 @@ grade_t11          grade 821daec     GDS         -5.8    -156   -9.5   —      
 grade_t12          grade 821daec     GDS         -47.3   -1944  +4.4   1         3    60%          flow
 grade_signoff      grade 821daec     sign-off    -41.3   —      +1.6   1         4    60%          sign-off
 grade_markers      grade 821daec     sign-off    -40.7   -1586  +1.6   1         0    60%          sign-off
+grade_release      grade 0f7a940     sign-off    -19.6   -619   +3.0   1         0    59.6%        sign-off
 =================  ================  ==========  ======  =====  =====  ========  ===  ===========  =================
 
 The ECO runs start from the routed layout of the sign-off build. eco_pass is
@@ -95,7 +96,10 @@ Their slack is the flow's own final timing at 1.0 ns. grade_t12 is the
 layout kept for the grade's sign-off, and grade_signoff its first sign-off
 run, whose DRC count is the routing check's. grade_markers is the same
 layout with the routing markers cleared by the ECO stage (commit 7b893c1),
-judged by the layout and timing checks alone.
+judged by the layout and timing checks alone. grade_release is the layout
+of the grade's final sources (write queue reads bounded, RV-49) with the
+settings of grade_markers, signed off with ``--record`` in the working
+build.
 
 The RTL took bug fixes between the routed runs, each one rebuilt by the
 content stamps from synthesis on, so slack moves from run to run by more
@@ -139,5 +143,7 @@ The runs that decided something have records of their own:
 - ``grade_snoop_window.rst``: the 1 GHz grade's snoop capture registers,
   whose hold at FF and setup at SS do not fit in the 150 ps that the
   budget leaves, with the clock tree, threshold and repair trials.
+- ``release_2_0.rst``: the sign-off run with ``--record`` of the 1 GHz grade, its
+  own checks and hand-off, and the rebuilds of releases 1.0, 1.1 and 1.2.
 - ``grade_signoff.rst``: the first sign-off run of the 1 GHz grade's layout,
   with its figures beside those of release 1.2.

@@ -1,0 +1,127 @@
+..
+   ----------------------------------------------------------------------------
+   release_2_0.rst
+   Sign-off runs of release 2.0, the 1 GHz grade
+   ----------------------------------------------------------------------------
+
+=======================================
+Sign-off runs of release 2.0
+=======================================
+
+1. Layout of the grade's final sources
+======================================
+
+The grade's layout was built again in the working build once its write
+queue reads were bounded (RV-49), by ``make grade-final`` from the grade's
+synthesis on, with the settings of ``grade/settings.tcl``. The ECO stage's
+report of that build reads::
+
+    Result: repaired, 55 failing ends or pins left, 0 routing markers, 0 antenna violations
+      check                  worst     total   fail     worst     total   fail
+                            before    before before     after     after  after
+      setup  func_slow        -2.2      -2.2      1     -20.6    -679.5     55
+      hold   func_fast        -5.2    -144.8     63       4.0       0.0      0
+
+The layout differs from that of the layout engineer's last trial (run
+grade_markers, commit 7b893c1) only by the grade's RTL change of RV-49,
+which synthesis maps a little differently, and its setup miss at the snoop
+capture registers came out smaller at the flow's own extraction (-20.6 ps
+against -47.3 ps).
+
+2. Sign-off run with --record
+=============================
+
+``signoff run signoff/dap_1g.toml --record`` ran on that layout in the
+working build of commit 0f7a940. Its verdict::
+
+    OPEN  bench        15 of 16 items passed
+    OPEN  coverage     1 of 2 items passed
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.019646 ns (at least 0), snp_req_data[7] to
+            u_snoop_port.in_data[7]$_DFF_P_/D; 55 of 26040 endpoints miss
+    OPEN  mutants      0 of 1 items passed
+    OPEN  gatesim      22 of 24 items passed
+    OPEN  goals        3 of 7 items passed
+    SIGNOFF OPEN dap_1g (not signed off): 23 passed; open: bench, coverage,
+    mutants, gatesim, slack, goals; not applicable: antenna, rebuilt, levels,
+    faults, record
+
+Every failing item is on the pending list, with its cause. The figures
+that the run wrote to ``runs/signoff.csv`` are given below.
+
+==============================  ==================  ==================
+Figure                          Release 2.0         Release 1.2
+==============================  ==================  ==================
+Setup slack, worst              -19.6 ps (SS)       +26.2 ps (SS)
+Hold slack, worst               +3.0 ps (FF)        +6.3 ps (FF)
+Setup at TT and FF              +34.6, +62.3 ps     --
+Port registers from the mean    10.4 ps             16.5 ps
+Clock insertion at SS (mean)    239 ps              348 ps
+Clock skew                      25.6 ps             41.9 ps
+Clock slew at register pins     31.4 ps (TT)        33.6 ps (TT)
+Static IR drop, worst rail      2.79%               2.24%
+Power at SS, workload           74.2 mW             59.3 mW
+Synthesized cells               53,100              51,209
+Placed cells                    61,800              60,463
+Wire length                     512,093 um          592,016 um
+Utilization                     59.6%               --
+==============================  ==================  ==================
+
+The walk, update and ring figures of snoop_storm are not among them, since
+that run stops at its set-up check (RV-39). The snoop latency (6 cycles),
+lookups (1,000 in 1,000 cycles) and die area goals pass.
+
+3. Own checks and hand-off
+==========================
+
+``make grade-own-checks`` and ``make grade-handoff`` ran in the same
+build. Every own check passed, with the figures below.
+
+=============================  ===========================================
+Check                          Result
+=============================  ===========================================
+Clock-path slew, every pin     51.9 ps at SS, 41.3 ps at TT, 37.3 ps at FF
+                               (clkbuf_leaf_153_clk/A), in both modes
+Clock skew, clk                28.7 ps at SS, 21.7 ps at FF (11,875 sinks)
+Scan shift                     9 chains, 12,080 flops, every bit out as
+                               shifted in
+Reset                          every control output known from the end of
+                               reset
+Threshold mix                  RVT 86.6% synthesized, 78.6% placed, 75.5%
+                               routed, no SLVT
+Pins against release 1.2       512 pins equal in name, direction, use,
+                               shape and order
+LEF and SDC checks             pass, with their bad cases
+=============================  ===========================================
+
+The port timing tables of the grade's views are in the integration notes.
+
+4. Releases 1.0, 1.1 and 1.2 rebuilt
+====================================
+
+The grade edits five files that the stages of release 1.0 read
+(``flow/floorplan.tcl``, ``flow/scan_swap.tcl``, ``flow/eco.tcl``,
+``tools/pnr_hooks.tcl`` and ``scripts/check_floorplan.tcl``), each with a
+branch that only a grade setting takes. A copy of the working build was
+rebuilt with every one of them in place, in two steps: ``make final
+eco-final eco2-final`` at commit 2be6955 of the layout branch (every stage
+of 1.0 from the floorplan on, and the ECOs of 1.1 and 1.2), then again at
+commit 0f7a940, which added the ECO stage's branch and reran the ECO, finish
+and residue stages of all three. Both gave the final DEFs of commit 2b843ea
+(sha256 prefixes).
+
+===========  ==================  ==================
+Release      Commit 2b843ea      Rebuilt at 0f7a940
+===========  ==================  ==================
+1.0          5ea5d70550f4ec2c    5ea5d70550f4ec2c
+1.1          6602e8437d924802    6602e8437d924802
+1.2          d8ee4034c3c1c07e    d8ee4034c3c1c07e
+===========  ==================  ==================
+
+5. Not run
+==========
+
+No fresh clone has run ``make signoff`` on all four configurations, and
+no ``--release`` run of dap_1g was made, since its pending list is not
+empty. The sign-off runs of releases 1.0, 1.1 and 1.2 were not repeated on
+the rebuilt databases, which are byte-identical to those that passed.
