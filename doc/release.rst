@@ -5,6 +5,107 @@ dap device-assignment partitioner: release notes
 .. sectnum::
    :suffix: .
 
+Release 2.0
+===========
+
+Release 2.0 is the 1 GHz speed grade of the block: the function of release
+1.2 at a core clock of 1.0 ns, synthesized, placed and routed afresh in the
+die and with the pins of release 1.2, so that it takes the same slot in the
+hub. Its sign-off configuration is dap_1g, whose limits are those of the
+block except the core period and the macros' power (7.5 and 5.0 mW, one
+access per cycle at 1 GHz). The ring clock stays at 5 ns and scan shift at
+10 ns. Releases 1.0, 1.1 and 1.2 stay as released and rebuild unchanged.
+
+The RTL is that of release 1.2 with the grade's patch in ``grade/`` applied
+after the patches of releases 1.1 and 1.2 (grade document). The testbench
+of release 1.2 is the grade's testbench, unchanged, run at a core period of
+1.0 ns. The layout runs the stage scripts of release 1.0 in a work folder of
+its own with the grade's constraints and settings (grade layout document).
+
+Release 2.0 is not signed off. Two items stay on the pending list, each
+with its cause:
+
+- The testbench's snoop_storm run fails its own set-up check at 1.0 ns
+  ("the allocation queue was not full before the window") on the RTL of
+  release 1.2 as on the grade's, and passes at 1.25 ns on both (RV-39, run
+  record grade_rtl). The testbench is locked, so this run, the coverage and
+  mutant runs that the sign-off command builds on it, the same run on the
+  netlists, and the walk, update and ring figures that it measures stay
+  open.
+- The 55 snoop capture registers miss setup at SS by up to 19.6 ps. The
+  810 ps input budget leaves 150 ps of the cycle inside the block, and the
+  5% derates on the clock tree open about 20% of its insertion delay
+  between the reference clock and the capture clock at each corner, so the
+  setup window at SS and the hold window at FF do not overlap with cells
+  that run twice as slow at SS. Every other end meets 1.0 ns, and hold is
+  met at every corner (run record grade_snoop_window, fourteen trials).
+
+Change
+------
+
+The table lists what the grade changes against release 1.2.
+
+==================================  ==========================================================
+Part                                Change
+==================================  ==========================================================
+Snoop port                          One capture register at the pins feeds the queue and a
+                                    bypass to the filter; snp_req_ready has a register of its
+                                    own (G-1, G-2)
+Snoop filter                        Slot choice registered with the macros' set and enables
+                                    (issue stage SI); five write places; a due ring access
+                                    keeps its slot while its set's last write stands in SI
+                                    (RV-37); write queue reads bounded (RV-49)
+Egress and ingress                  Port registers for fab_req and rp_rej; 86 request entries,
+                                    TRACKER_ENTRIES stays 80 (G-5, G-6)
+Latencies                           Snoop 6 cycles; a forward or reject one cycle later; a
+                                    ring access under load answered within 50 cycles
+Constraints                         Core period 1000 ps in both modes' SDCs; crossing and
+                                    reset bounds one core period
+Layout                              Die and pins of release 1.2 from ``grade/pins.txt``;
+                                    LVT clock tree with 32-sink clusters; LVT hold cells;
+                                    SDFHx4 LVT snoop capture registers; hold repaired first
+Verification                        Filter bench and arbiter harness copies by patch, phase
+                                    ring_round, a proof of the write queue, and the ring copy
+                                    bench
+==================================  ==========================================================
+
+Sign-off
+--------
+
+The layout is that of commit 0f7a940, built in the working build from an
+empty grade folder. The table gives what was run on it.
+
+=================================================  ==========================================
+Step                                               Result
+=================================================  ==========================================
+``signoff run signoff/dap_1g.toml --record``       SIGNOFF OPEN dap_1g: 23 passed; open:
+(working build)                                    bench, coverage, mutants, gatesim, slack,
+                                                   goals, each on the pending list; setup
+                                                   -19.6 ps (func, SS), hold +3.0 ps (FF),
+                                                   IR 2.79%, power 74.2 mW
+``make grade-own-checks`` (working build)          pass: clock slew 51.9 ps at SS, skew
+                                                   28.7 ps, 9 scan chains, reset, RVT 75.5%
+                                                   routed, 512 pins equal to release 1.2's
+``make grade-handoff`` (working build)             every view built, LEF and SDC checks pass
+CI (``.ci/run``) on a clean clone of 0f7a940       every step passed but the documents, whose
+                                                   tool table was fixed in f97c0f3 (run again
+                                                   on the final commit, run record
+                                                   release_2_0)
+Releases 1.0, 1.1 and 1.2 rebuilt                  final DEFs equal to those of 2b843ea
+=================================================  ==========================================
+
+Open
+----
+
+The pending list holds the grade's rows for the snoop_storm run and what
+rests on it (bench, coverage, mutants, netlist runs and four goals), and
+for setup at the snoop capture registers. The ring wait bound of 14 cycles
+in the filter is neither proved nor refuted within 3,000 s (13 is refuted),
+so the interface's grade section derives the answer bound of 50 cycles from
+it. No fresh clone has rebuilt all four configurations with ``make
+signoff`` and ``--release`` yet.
+
+
 Release 1.2
 ===========
 

@@ -8,7 +8,9 @@ Failing requests get a 32-bit reject. A 4-way, 256-set snoop filter answers
 the home agent's snoops, a move engine reassigns one device to another domain
 while traffic runs, and a 32-bit register ring on its own clock loads the
 tables. The block is one flat level in ASAP7 at an 800 MHz core clock, with
-seven SRAM macros and RVT and LVT cells only.
+seven SRAM macros and RVT and LVT cells only. Release 2.0 is a speed grade
+of the same function at a 1 GHz core clock, laid out afresh in the same
+outline and pins.
 
 ![Routed layout of release 1.2: table macros on the south edge, snoop-filter ways on the north edge](doc/images/dap_layout.png)
 
@@ -55,43 +57,72 @@ as new sinks of the tree, the resized S2 clock gate and the three clock
 drivers in LVT); the ECO added 2,559 cells, removed 1,734, resized 165,
 moved 4 and rerouted 8,593 nets.
 
+Release 2.0 (`doc/release.rst`) is the 1 GHz speed grade: the function of
+release 1.2 at a 1.0 ns core clock, synthesized, placed and routed afresh in
+the die and with the pins of release 1.2, so that it drops into the same
+slot of the hub. Its RTL is release 1.2's with the grade's own patch in
+`grade/`, which registers the snoop and fabric pins, the slot grant ahead of
+the way macros and the reject, at one more cycle of snoop latency (6, the
+bound) and one more request entry (`doc/grade.rst`). Its layout runs the
+stage scripts of release 1.0 with settings of its own
+(`doc/grade_layout.rst`). Release 2.0 is not signed off. In the working
+build of commit 0f7a940, `signoff run signoff/dap_1g.toml --record` gave
+`SIGNOFF OPEN dap_1g (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, slack, goals; not applicable: antenna, rebuilt, levels, faults, record`, with every failing item on the pending list (`signoff/pending`)
+and its cause. The testbench of release 1.2, which the grade keeps
+unchanged, fails its snoop_storm run at 1.0 ns on a set-up check of its own,
+on the RTL of release 1.2 as well (RV-39), so coverage, mutants, that run on
+the netlists and the walk, update and ring figures stay open. The 55 snoop
+capture registers miss setup at SS by 19.6 ps, because the 810 ps input
+budget leaves 150 ps of the cycle in the block and the clock tree's derates
+take a third of it (run record `runs/grade_snoop_window.rst`). Every other
+end meets 1.0 ns and every check of the layout passes. Releases 1.0, 1.1 and
+1.2 rebuild unchanged: with every flow edit of the grade in place, rebuilds
+in working builds gave final DEFs whose sha256 begin 5ea5d70550f4ec2c,
+6602e8437d924802 and d8ee4034c3c1c07e, those of commit 2b843ea. No fresh
+clone has yet run `make signoff` or `--release` on all four configurations.
+
 ## Targets and measured results
 
-Every figure of release 1.2 below comes from the sign-off run with
-`--record` of commit f98c755 in the working build (run record
-`runs/release_1_2.rst`) unless the row names another source. The last column gives release 1.1 (commit 250a267,
-`runs/release_1_1.rst`), whose layout is the start of the ECO.
+Every figure of release 2.0 below comes from the sign-off run with
+`--record` of commit 0f7a940 in the working build and the grade's own
+checks in the same build (run record `runs/release_2_0.rst`), the bench runs
+of run record `runs/grade_rtl.rst` and the proofs that the row names. Every
+figure of release 1.2 comes from the sign-off run with `--record` of commit
+f98c755 in the working build (run record `runs/release_1_2.rst`) unless the
+row names another source. The figures of release 1.1 are in run record
+`runs/release_1_1.rst`.
 
-| Target | Specification | Release 1.2 | Release 1.1 |
+| Target | Specification | Release 2.0, 1 GHz | Release 1.2, 800 MHz |
 |---|---|---|---|
-| Walk slots in 1,000, snoop every cycle, update queues competing | one in four (goal: at least 250) | 250 (bench run snoop_storm) | 243 (the same bench on its RTL, `make eco2-bench-case`) |
-| Walk slots in 1,000, snoops alone | one in four (goal: at least 250) | 250 | 250 |
-| Update slots in 1,000 in the same window | one in eight (goal: at least 125) | 125 (24 release and 24 allocation updates in 384 cycles) | 127, all releases, no allocation served |
-| Ring access to a filter way, answer under load | at most 48 cycles (interface, section 7; goal) | 36 cycles, 7 accesses | not answered within 2,000 cycles |
-| Ring access wait in the filter, from arrival | at most 14 cycles (specification, section 16) | proved (`make arbiter-proof`), at most 12 in the filter bench | unbounded |
-| Owed earned slots | counts stop at six, no slot dropped | proved at most six; the filter bench saw four | one slot and an age |
-| Lookups per 1,000 cycles, workload | at least 1,000 | 1,000 (0 retries, 0 victims) | 1,000 |
-| Snoop response latency, uncontended | at most 6 cycles (goal: 5) | 5 bench run; at most 6 in the filter bench, 15 for a snoop held by a due ring access | 5 |
-| Move under the workload | derived in the specification | 1,120 cycles | 1,056 cycles |
-| Setup, every mode and corner | 800 MHz core, 200 MHz ring, 100 MHz shift | worst +26.2 ps (func, SS) | +68.5 ps |
-| Hold, every mode and corner | met, also at FF | worst +6.3 ps (FF) | +5.6 ps |
-| Port registers against the mean clock arrival | within 30 ps | 16.5 ps (clk, SS) | 14.9 ps |
-| Clock-path slew, every pin of the trees | at most 60 ps at every corner and mode | 57.3 ps at SS at a leaf input of the S2 clock gate (own check); 42.4 ps at TT; 33.6 ps at register pins (sign-off) | 57.4 ps at SS |
-| Static IR drop per rail at SS | at most 3% | 2.24% on the worst rail | 2.23%, 1.71% |
-| Outline | 233.712 by 120.960 um die (goal at most 28,270 um2) | 28,269.8 um2, unchanged | same |
+| Walk slots in 1,000, snoop every cycle, update queues competing | one in four (goal: at least 250) | not measured at 1.0 ns: snoop_storm stops at its set-up check (RV-39); 250 at 1.25 ns | 250 (bench run snoop_storm) |
+| Walk slots in 1,000, snoops alone | one in four (goal: at least 250) | not measured at 1.0 ns (RV-39); 250 at 1.25 ns | 250 |
+| Update slots in 1,000 in the same window | one in eight (goal: at least 125) | not measured at 1.0 ns (RV-39); 125 at 1.25 ns, 122 printed by the run that fails its set-up | 125 (24 release and 24 allocation updates in 384 cycles) |
+| Ring access to a filter way, answer under load | at most 48 cycles (interface, section 7; goal and the testbench's limit) | 45 cycles printed by the same run; at most 50 derived for 1 GHz (interface, grade section) | 36 cycles, 7 accesses |
+| Ring access wait in the filter, from arrival | at most 14 cycles (specification, section 16) | 14 not decided by the proof within 3,000 s, 13 refuted; at most 14 in the filter bench (`make grade-arbiter-proof`, `make grade-filter-harness`) | proved (`make arbiter-proof`), at most 12 in the filter bench |
+| Owed earned slots | counts stop at six, no slot dropped | proved at most six, five refuted | proved at most six; the filter bench saw four |
+| Lookups per 1,000 cycles, workload | at least 1,000 | 1,000 (0 retries, 0 victims) | 1,000 (0 retries, 0 victims) |
+| Snoop response latency, uncontended | at most 6 cycles (goal: 5) | 6 (bench run); every lone snoop within 6 in the filter bench | 5 bench run; at most 6 in the filter bench, 15 for a snoop held by a due ring access |
+| Move under the workload | derived in the specification | 1,080 cycles | 1,120 cycles |
+| Setup, every mode and corner | 800 MHz core (1.2) or 1 GHz (2.0), 200 MHz ring, 100 MHz shift | worst -19.6 ps (func, SS) at the 55 snoop capture registers, open; every other end met; +34.6 ps at TT, +62.3 ps at FF | worst +26.2 ps (func, SS) |
+| Hold, every mode and corner | met, also at FF | worst +3.0 ps (FF) | worst +6.3 ps (FF) |
+| Port registers against the mean clock arrival | within 30 ps | 10.4 ps (clk, SS) | 16.5 ps (clk, SS) |
+| Clock-path slew, every pin of the trees | at most 60 ps at every corner and mode | 51.9 ps at SS at a leaf buffer input (own check); 41.3 ps at TT; 31.4 ps at register pins (sign-off) | 57.3 ps at SS at a leaf input of the S2 clock gate (own check); 42.4 ps at TT; 33.6 ps at register pins (sign-off) |
+| Static IR drop per rail at SS | at most 3% (macros at 6 and 4 mW; 7.5 and 5 mW at 1 GHz) | 2.79% on VDD, 2.13% on VSS | 2.24% on the worst rail |
+| Outline | 233.712 by 120.960 um die (goal at most 28,270 um2) | 28,269.8 um2, the die and the 510 signal pins of release 1.2 (sign-off frozen check; own pin check of the hand-off LEF) | 28,269.8 um2, unchanged |
 | SLVT instances | none | 0 | 0 |
-| RVT share of instances | at least 30% | 93.6% synthesized, 92.4% routed | 92.9% routed |
-| Instances | about 50,000 | 51,209 synthesized standard cells | 50,372 |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS 7 of 7 | 0 markers, 7 of 7 |
-| Equivalence | layout equal to the synthesis of its RTL | the ECO equal to the synthesis of the patched RTL of 1.2 (sign-off equiv and rtl) | equal |
-| Frozen against the release before | ports, pins, outline, placement, clock tree kept | pass against 1.1, 1,755 exceptions with reasons | pass against 1.0 |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | 99.5%, 99.0% |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 with the ring copy bench, 27 by the testbench alone, 20 of 20 (`signoff run --only mutants`, run record `runs/mutants_1_2.rst`) | 29 of 30, 20 of 20 |
-| Scan shift through every chain | all 9 chains | pass (own check on the final netlist) | pass |
-| Protocol models | pass, each under five minutes | pass, 5 runs, pipeline_ring new (`make model`, run of the models of 1.2) | not run again |
+| RVT share of instances | at least 30% | 86.6% synthesized, 75.5% routed | 93.6% synthesized, 92.4% routed |
+| Instances | about 50,000 | 53,100 synthesized standard cells (12,080 flops) | 51,209 synthesized standard cells |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS 7 of 7 | 0 judged markers, LVS 7 of 7 |
+| Equivalence | layout equal to the synthesis of its RTL | layout equal to its synthesis (sign-off equiv and rtl); placed netlist equal to the grade's RTL (`make grade-ci-flow`, CI) | the ECO equal to the synthesis of the patched RTL of 1.2 (sign-off equiv and rtl) |
+| Frozen against the release before | ports, pins, outline, placement, clock tree kept (ECOs); ports, pins and outline (grade) | a new layout; ports, pins, pin order and outline held to release 1.2 | pass against 1.1, 1,755 exceptions with reasons |
+| Coverage | 90% of lines and branches | not measured at 1.0 ns (RV-39); 99.6% lines, 98.9% branches at 1.25 ns | 99.5% lines, 98.8% branches |
+| Mutants | 26 of 30, 14 of 20 in control | not measured at 1.0 ns (RV-39); both bars met at 1.25 ns, survivor 6 proved equivalent after reset | 28 of 30 with the ring copy bench, 27 by the testbench alone, 20 of 20 (`signoff run --only mutants`, run record `runs/mutants_1_2.rst`) |
+| Scan shift through every chain | all 9 chains | pass, 9 chains, 12,080 flops (own check) | pass (own check on the final netlist) |
+| Protocol models | pass, each under five minutes | not run for the grade | pass, 5 runs, pipeline_ring new (`make model`, run of the models of 1.2) |
 
-Power at SS on the workload is 59.3 mW, 50.2 mW of it in the macros (59.1 mW
-in release 1.1).
+Power at SS on the workload is 59.3 mW in release 1.2, 50.2 mW of it in the
+macros (59.1 mW in release 1.1). Release 2.0 takes 74.2 mW at 1 GHz, 62.4 mW
+of it in the macros.
 
 The size of the block is the synthesized count. The cells that the layout adds
 are implementation cells, counted beside it in the table below.
@@ -117,7 +148,17 @@ The walk's back-invalidate bound was derived too short and is corrected
 (RV-33). The review of the new rules is RV-21 to RV-36 in the design review.
 The clock-path slew at SS, over its limit in the first sign-off of release
 1.2 (62.7 ps), is closed at 57.3 ps (run record eco2_function). Nothing is
-pending in `signoff/`; open are the weaknesses below.
+pending in `signoff/` for release 1.2; open are the weaknesses below.
+
+Release 2.0 closes the grade's review findings RV-37 (a due ring access
+starved while its set's last write stood in the issue stage), RV-40 and
+RV-41 (the write load count and the figures of the specification's
+section 16 restated) and RV-49 (reads past the end of the five-place write
+queue, which left equivalence undecided). Open, each on the pending list:
+the snoop_storm run of the locked testbench at 1.0 ns (RV-39) with the
+coverage, mutant, netlist and goal items that rest on it, and setup at the
+snoop capture registers (-19.6 ps at SS). The ring wait bound of the
+grade's filter (14 cycles) is neither proved nor refuted (RV-38).
 
 ## Known weaknesses
 
@@ -180,6 +221,29 @@ or by reasoning, and are not hidden by any figure above.
   the ports do not show which kind of slot the snoop lost (run record
   mutants_1_2).
 
+- Release 2.0: the locked testbench cannot pass at 1.0 ns (RV-39), so
+  the grade's coverage and mutants were measured only in a diagnostic run
+  at 1.25 ns, and its walk and update shares at 1.0 ns only by a run whose
+  set-up check fails (250 and 122; the goal for updates is 125).
+- Release 2.0: the snoop capture registers have 150 ps of the cycle, and
+  no cell chain fits both the setup window at SS and the hold window at FF
+  under the 5% derates on a tree of about 250 ps. The layout meets hold
+  with LVT hold cells on the snoop inputs, up to 97 ps at SS on one of them
+  in the layout engineer's trials, just under the 100 ps that the snoop
+  port may carry, and gives up setup. A hand-built low-latency trunk and a
+  wire detour as hold delay were not tried (run record
+  grade_snoop_window).
+- Release 2.0: the ring wait in the filter is bounded at 14 cycles only by
+  the filter bench and by bounded checking to 52 cycles; the proof did not
+  decide it within 3,000 s, and the answer bound of 50 cycles at the
+  interface rests on it. The testbench's limit of 48 cycles holds in its
+  run (45), but a worst case could exceed it.
+- Release 2.0: power at SS is 74.2 mW against 59.3 mW in release 1.2, and
+  62.4 mW of it is in the macros, whose views are typical only.
+- Release 2.0: survivor 6 of the diagnostic mutant run is proved equivalent
+  after reset by a proof of the write queue alone, with its clock gates cut
+  (`make grade-write-queue-proof`), not by a test.
+
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges the block and
@@ -195,11 +259,11 @@ versions and steps. Everything that names those four tools lives in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: lock, design, bench, coverage and mutants on the RTL of release 1.0, then lock, design and bench on the patched sources of releases 1.1 and 1.2 |
-| `bash .ci/run` | Continuous integration: the test command, the filter benches of releases 1.2 and 1.1 and the cases that fail the older filters, the bench of 1.2 failing on the RTL of 1.1, the flow through placement with its own checks, equivalence and the early sign-off, and the documents |
+| `make test` | The test command: lock, design, bench, coverage and mutants on the RTL of release 1.0, then lock, design and bench on the patched sources of releases 1.1 and 1.2 and of the 1 GHz grade |
+| `bash .ci/run` | Continuous integration: the test command, the filter benches of releases 1.2 and 1.1 and the cases that fail the older filters, the bench of 1.2 failing on the RTL of 1.1, the ring copy and lone snoop cases, the grade's filter, write queue proof and their cases, the flow through placement of release 1.0 and of the grade with their own checks, equivalence and the early sign-off, and the documents |
 | `make place` | Library set, synthesis, floorplan, power grid, scan, placement and placed timing in both modes |
 | `make ci-flow` | `make place` plus the floorplan and threshold checks, their bad cases, the early sign-off and equivalence |
-| `make signoff` | Rebuilds release 1.0 and the ECOs of releases 1.1 and 1.2 to GDS, in that order, and runs the sign-off command and the own checks on each |
+| `make signoff` | Rebuilds release 1.0, the ECOs of releases 1.1 and 1.2 and the 1 GHz grade to GDS, in that order, and runs the sign-off command and the own checks on each |
 | `make final` | Release 1.0: layout through detailed routing, the ECO stage, fill and the GDS |
 | `make eco-sources`, `make eco-synth` | The patched sources of release 1.1 in `build/eco/src/`, and their synthesis |
 | `make eco-patch` | The gate-level change, proved equal to the synthesis of the patched RTL |
@@ -211,7 +275,12 @@ versions and steps. Everything that names those four tools lives in `tools/`.
 | `make eco2-final`, `make eco2-own-checks`, `make eco2-frozen` | The ECO of release 1.2 on the routed database of 1.1 to GDS, its own checks, and its frozen exceptions |
 | `make eco2-bench-case` | The testbench of release 1.2 on the RTL of release 1.1, which must fail |
 | `make arbiter-proof`, `make arbiter-proof-case` | Bounds of the slot arbiter of release 1.2 proved, and the proof failing on release 1.1 and on a bound one too small |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC per mode of release 1.2 in `build/eco2/dap/handoff/`, with the LEF and SDC checks and the port timing table |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC per mode of release 1.2 in `build/eco2/dap/handoff/` and of the grade in `build/grade/dap/handoff/`, with the LEF and SDC checks, the port timing tables and the grade's pin check against release 1.2 |
+| `make grade-sources`, `make grade-test` | The sources of the 1 GHz grade in `build/grade/src/` (the patches of 1.1, 1.2 and `grade/`), and their lock, design and bench |
+| `make grade-place`, `make grade-ci-flow` | The grade's synthesis, floorplan in the die and pins of release 1.2, scan and placement, with placed slack by unit; then the floorplan and threshold checks, the early sign-off and equivalence |
+| `make grade-final`, `make grade-own-checks`, `make grade-handoff` | The grade's layout to GDS, its own checks (clock slew and skew, scan, reset, threshold mix, pins), and its hand-off views |
+| `make grade-filter-harness`, `make ring-round-case`, `make grade-arbiter-proof`, `make grade-write-queue-proof`, `make write-lookup-case`, `make update-behind-case` | The grade's filter bench, the ring round phase failing on the plan's first rule, the bounds of its arbiter, the proof of its write queue and its bad case, and mutant 24 failing the lone snoop's proof |
+| `make grade-pins`, `make grade-picture` | Writes `grade/pins.txt` from the final DEF and hand-off LEF of release 1.2, and draws `doc/images/dap_1g_layout.png` |
 | `make filter-harness`, `make filter-harness-eco`, `make filter-harness-case`, `make walk-slot-case`, `make victim-walk-case` | The snoop filter alone under random traffic and directed phases: release 1.2 and 1.1 (must pass), release 1.0 (must fail), the dropped-slot assertion and the victim stream on release 1.1 (must fail) |
 | `make ring-copy`, `make ring-copy-case` | The ring copy bench on the sources of release 1.2, and on a copy with the first command word's clock gate enable inverted (must fail) |
 | `make lone-snoop-case` | The filter bench and the proof of the lone snoop on a filter whose update slots take a lone snoop's slot (must fail) |
@@ -231,13 +300,14 @@ Results go to `build/`, which a checkout may link to a cache folder.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Testbench, reference model and macro models |
 | `models/` | Protocol models |
-| `constraints/` | SDC of the functional and scan shift modes |
+| `constraints/` | SDC of the functional and scan shift modes, of the releases and of the 1 GHz grade |
 | `eco/` | Release 1.1: the RTL and testbench patches, its design description and the registers behind the change |
 | `eco2/` | Release 1.2: the RTL and testbench patches applied after those of 1.1, its design description and the points of the gate-level change |
+| `grade/` | The 1 GHz grade: RTL patch, design description, settings, pin list, patches of the filter bench and proof harness, proof harness of the write queue, and its make rules |
 | `flow/` | Set-up and one script per layout stage, settings by stage |
 | `tools/` | Tool-specific recipes, hooks, synthesis script and tool notes |
 | `scripts/` | Own checks: floorplan, threshold mix, clock slew and skew, scan shift, reset, hand-off LEF and SDC, frozen exceptions; port timing table and worst fabric request path, threshold voltage report tables, the gate-level changes of both ECOs, the copies of the RTL with the points kept, the mutant proof and the arbiter's proof |
-| `signoff/` | Sign-off configurations of release 1.0 (`dap.toml`), 1.1 (`dap_eco.toml`) and 1.2 (`dap_eco2.toml`), each ECO with its frozen exceptions, and the locked limits |
+| `signoff/` | Sign-off configurations of release 1.0 (`dap.toml`), 1.1 (`dap_eco.toml`), 1.2 (`dap_eco2.toml`) and 2.0 (`dap_1g.toml`), each ECO with its frozen exceptions, the locked limits and the pending list |
 | `doc/` | Specification, interface, review table, integration notes, threshold voltage report |
 | `runs/` | Table of runs, a record of each run that decided something, recorded figures |
 | `tests/cases/` | Bad inputs that each own check must reject |
