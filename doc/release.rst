@@ -87,10 +87,9 @@ Step                                               Result
                                                    28.7 ps, 9 scan chains, reset, RVT 75.5%
                                                    routed, 512 pins equal to release 1.2's
 ``make grade-handoff`` (working build)             every view built, LEF and SDC checks pass
-CI (``.ci/run``) on a clean clone of 0f7a940       every step passed but the documents, whose
-                                                   tool table was fixed in f97c0f3 (run again
-                                                   on the final commit, run record
-                                                   release_2_0)
+CI (``.ci/run``) on a clean clone of 27c2770       ci: 8 passed, 0 failed, in 1,713 s (an
+                                                   earlier run on 0f7a940 failed only the
+                                                   documents, fixed in f97c0f3)
 Releases 1.0, 1.1 and 1.2 rebuilt                  final DEFs equal to those of 2b843ea
 =================================================  ==========================================
 

@@ -118,7 +118,16 @@ Release      Commit 2b843ea      Rebuilt at 0f7a940
 1.2          d8ee4034c3c1c07e    d8ee4034c3c1c07e
 ===========  ==================  ==================
 
-5. Not run
+5. Continuous integration
+=========================
+
+``.ci/run`` ran on a clean clone of commit 27c2770 with an empty home
+folder and gave ``ci: 8 passed, 0 failed`` in 1,713 s, above the aim of 20
+minutes. The grade adds its filter and write queue proof (240 s) and its
+flow through placement with equivalence (307 s). An earlier run on commit
+0f7a940 failed only the documents, on a misaligned row of the tool notes.
+
+6. Not run
 ==========
 
 No fresh clone has run ``make signoff`` on all four configurations, and
