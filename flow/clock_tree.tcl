@@ -137,6 +137,163 @@ foreach {inst root} $macro_clocks {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Port registers ahead of the tree
+# ----------------------------------------------------------------------------
+
+# Settings may name port registers that take their clock ahead of the mean
+# arrival, by capture_lead ps at the report corner and never by more than
+# capture_lead_max. Hold padding on their input paths then shrinks by more
+# than the setup time lost, since delay cells slow down more from FF to SS
+# than the tree does. Each group under one leaf buffer gets a buffer of its
+# own, fed from the net above the leaf or above the leaf's parent, and the
+# feed and size that come nearest the lead with the sink slew aim met are
+# kept.
+if {[info exists capture_lead_patterns]} {
+    set ::clock_tree_built 1
+    read_constraints flow
+    unset_case_analysis [get_ports {scan_en test_mode}]
+
+    proc midpoint {pin} {
+        expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+    }
+
+    proc group_slew {pins} {
+        set worst 0.0
+        foreach pin $pins {
+            set worst [expr {max($worst, [get_property [get_pins [[$pin getInst] getName]/CLK] slew_max])}]
+        }
+        return $worst
+    }
+
+    proc mean_arrival {} {
+        set sum 0.0
+        set count 0
+        foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+            if {[get_property [$pin instance] is_macro]} continue
+            set sum [expr {$sum + [midpoint $pin]}]
+            incr count
+        }
+        expr {$sum / $count}
+    }
+
+    # Capture registers by leaf buffer
+    set groups {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        set match 0
+        foreach pattern $capture_lead_patterns {
+            if {[string match $pattern $name]} { set match 1 }
+        }
+        if {!$match} continue
+        set clock_pin [$inst findITerm CLK]
+        set leaf [driver_of [$clock_pin getNet]]
+        if {$leaf eq "NULL"} {
+            puts stderr "clock_tree: $name has no clock driver"
+            exit 1
+        }
+        dict lappend groups [[$leaf getInst] getName] $clock_pin
+    }
+    if {[dict size $groups] == 0} {
+        puts stderr "clock_tree: no register matches $capture_lead_patterns"
+        exit 1
+    }
+
+    # A group of a few registers joins the nearest larger one, since a
+    # buffer that drives one or two pins gives little lead whatever its size.
+    set large [dict filter $groups script {leaf_name pins} { expr {[llength $pins] >= $capture_lead_least} }]
+    if {[dict size $large] == 0} { set large $groups }
+    dict for {leaf_name pins} $groups {
+        if {[dict exists $large $leaf_name]} continue
+        lassign [[[block] findInst $leaf_name] getLocation] x y
+        set nearest ""
+        set nearest_distance 1e18
+        foreach other [dict keys $large] {
+            lassign [[[block] findInst $other] getLocation] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $other
+                set nearest_distance $distance
+            }
+        }
+        dict lappend large $nearest {*}$pins
+    }
+    set groups $large
+
+    set leads {}
+    dict for {leaf_name pins} $groups {
+        set leaf [[block] findInst $leaf_name]
+        set parent [driver_of [[$leaf findITerm A] getNet]]
+        if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+            puts stderr "clock_tree: $leaf_name has no buffer above it"
+            exit 1
+        }
+        set tap [[[$parent getInst] findITerm A] getNet]
+        set name ${leaf_name}_lead
+        set buffer [odb::dbInst_create [block] [$lib_db findMaster [lindex $capture_lead_buffers 0]] $name]
+        [$buffer findITerm A] connect $tap
+        set net [odb::dbNet_create [block] ${name}_clk]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        lassign [$leaf getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set leads $name [dict create pins $pins leaf $leaf_name taps [list $tap [[$leaf findITerm A] getNet]]]
+    }
+    global_connect
+
+    # Feed and size per group
+    estimate_parasitics -placement
+    set mean [mean_arrival]
+    dict for {name group} $leads {
+        set buffer [[block] findInst $name]
+        set best ""
+        set best_error 1e9
+        foreach {tap master} [concat {*}[lmap tap [dict get $group taps] {
+                concat {*}[lmap master $capture_lead_buffers { list $tap $master }] }]] {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $tap
+            $buffer swapMaster [$lib_db findMaster $master]
+            estimate_parasitics -placement
+            set sum 0.0
+            foreach pin [dict get $group pins] {
+                set sum [expr {$sum + [midpoint [get_pins [[$pin getInst] getName]/CLK]]}]
+            }
+            set lead [expr {$mean - $sum / [llength [dict get $group pins]]}]
+            set error [expr {abs($lead - $capture_lead)}]
+            set slew [group_slew [dict get $group pins]]
+            if {$lead <= $capture_lead_max && $slew <= $clock_sink_slew && $error < $best_error} {
+                set best $master
+                set best_tap $tap
+                set best_error $error
+                set best_lead $lead
+            }
+        }
+        if {$best eq ""} {
+            set leaf [[block] findInst [dict get $group leaf]]
+            foreach pin [dict get $group pins] {
+                $pin disconnect
+                $pin connect [[$leaf findITerm Y] getNet]
+            }
+            set net [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            puts [format "clock_tree: %-28s no size within %.1f ps, registers stay on the leaf" $name $capture_lead_max]
+            continue
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $best_tap
+        $buffer swapMaster [$lib_db findMaster $best]
+        puts [format "clock_tree: %-28s %-22s %2d registers, %.1f ps ahead of the mean %.1f ps, from %s" $name $best \
+                  [llength [dict get $group pins]] $best_lead $mean [$best_tap getName]]
+    }
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Legal places and timing behind the tree
 # ----------------------------------------------------------------------------
 

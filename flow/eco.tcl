@@ -288,6 +288,115 @@ if {$needs_hold || [failing [check_figures] min]} {
 }
 
 # ----------------------------------------------------------------------------
+# Port capture paths
+# ----------------------------------------------------------------------------
+
+# Hold padding comes in steps of about 10 ps at FF, each of which costs
+# about twice that at SS. Where settings name port registers clocked ahead
+# of the tree, the surplus that a step leaves at FF goes back to setup at
+# SS: each group's clock buffer may take a size that clocks it later within
+# the sink slew aim, then each buffer on a capture path a faster size, each
+# kept only where hold keeps its margin in every fast scene.
+if {[info exists capture_lead_patterns]} {
+    set slow_scenes [lmap scene $scenes { expr {[string match *_slow $scene] ? [sta::find_scene $scene] : [continue]} }]
+    set fast_scenes [lmap scene $scenes { expr {[string match *_fast $scene] ? [sta::find_scene $scene] : [continue]} }]
+
+    # {setup hold} of the worst of the ends, in ps
+    proc end_slacks {pins} {
+        global slow_scenes fast_scenes
+        set setup 1e9
+        set hold 1e9
+        foreach pin $pins {
+            foreach scene $slow_scenes {
+                foreach end [find_timing_paths -to $pin -path_delay max -scenes $scene] {
+                    set setup [expr {min($setup, [get_property $end slack])}]
+                }
+            }
+            foreach scene $fast_scenes {
+                foreach end [find_timing_paths -to $pin -path_delay min -scenes $scene] {
+                    set hold [expr {min($hold, [get_property $end slack])}]
+                }
+            }
+        }
+        list $setup $hold
+    }
+
+    # Data pins of the capture registers by clock driver
+    set capture_groups {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        set match 0
+        foreach pattern $capture_lead_patterns {
+            if {[string match $pattern $name]} { set match 1 }
+        }
+        if {!$match} continue
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { dict lappend capture_groups [[$iterm getInst] getName] [get_pins $name/D] }
+        }
+    }
+
+    # Clock buffers of the groups, only towards a later clock
+    set traded 0
+    dict for {driver pins} $capture_groups {
+        if {![string match *_lead $driver]} continue
+        set now [get_property [get_cells $driver] ref_name]
+        set arrival [get_property [get_pins $driver/Y] arrival_max_rise]
+        set clock_pins [lmap pin $pins { get_pins [get_full_name [$pin instance]]/CLK }]
+        lassign [end_slacks $pins] best_setup hold
+        set best $now
+        foreach master $capture_lead_buffers {
+            if {$master eq $now} continue
+            replace_cell $driver $master
+            lassign [end_slacks $pins] setup hold
+            set slew [tcl::mathfunc::max {*}[lmap pin $clock_pins { get_property $pin slew_max }]]
+            if {[get_property [get_pins $driver/Y] arrival_max_rise] >= $arrival && $hold >= $eco_hold_margin &&
+                $slew <= $clock_sink_slew && $setup > $best_setup} {
+                set best $master
+                set best_setup $setup
+            }
+        }
+        replace_cell $driver $best
+        if {$best ne $now} { incr traded }
+    }
+
+    # Buffers on each capture path still short of the setup aim
+    dict for {driver pins} $capture_groups {
+        foreach pin $pins {
+            while 1 {
+                lassign [end_slacks [list $pin]] best_setup hold
+                if {$best_setup >= $eco_setup_margin} break
+                set path [lindex [find_timing_paths -to $pin -path_delay max -scenes [lindex $slow_scenes 0]] 0]
+                set cells {}
+                foreach point [get_property $path points] {
+                    set point_pin [get_property $point pin]
+                    if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} continue
+                    set cell [get_full_name [$point_pin instance]]
+                    if {[string match BUF* [get_property [get_cells $cell] ref_name]]} { lappend cells $cell }
+                }
+                set best {}
+                foreach cell $cells {
+                    set now [get_property [get_cells $cell] ref_name]
+                    foreach master $capture_trade_buffers {
+                        if {$master eq $now} continue
+                        replace_cell $cell $master
+                        lassign [end_slacks [list $pin]] setup hold
+                        if {$hold >= $eco_hold_margin && $setup > $best_setup + 0.1} {
+                            set best [list $cell $master]
+                            set best_setup $setup
+                        }
+                    }
+                    replace_cell $cell $now
+                }
+                if {![llength $best]} break
+                replace_cell {*}$best
+                incr traded
+            }
+        }
+    }
+    puts "eco: $traded cells on port capture paths sized for setup"
+}
+
+# ----------------------------------------------------------------------------
 # Legal placement of the new and resized cells
 # ----------------------------------------------------------------------------
 

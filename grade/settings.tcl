@@ -45,6 +45,20 @@ set clock_cluster      32
 set clock_diameter     60
 set clock_max_skew     40
 
+# The snoop capture registers take their clock about 26 ps ahead of the
+# mean arrival at SS, within the 30 ps that port registers may stand from
+# it. That lead costs 26 ps of setup at SS and gives about 19 ps of hold at
+# FF, which saves one hold buffer of about 10 ps at FF and 20 ps at SS on
+# each capture path. A buffer that drives fewer than four of them gives
+# little lead at any size, so such registers join a larger group.
+set capture_lead_patterns $port_register_patterns
+set capture_lead          26
+set capture_lead_max      28
+set capture_lead_least    4
+set capture_lead_buffers  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                           BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                           BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
@@ -69,6 +83,11 @@ set hold_margin     4
 # since a hold miss fails at any clock. The repair then pads only to the aim.
 set eco_hold_margin 4
 set hold_over_setup 1
+
+# Sizes that the ECO may give buffers on the snoop capture paths, where
+# hold at FF has more than its margin and setup at SS less than its aim
+set capture_trade_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                           BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Markers that detailed routing leaves at a pin are cleared by routing the
 # nets there again in the ECO's incremental routing.
