@@ -65,6 +65,12 @@ grade_t12          grade 821daec     GDS         -47.3   -1944  +4.4   1        
 grade_signoff      grade 821daec     sign-off    -41.3   —      +1.6   1         4    60%          sign-off
 grade_markers      grade 821daec     sign-off    -40.7   -1586  +1.6   1         0    60%          sign-off
 grade_release      grade 0f7a940     sign-off    -19.6   -619   +3.0   1         0    59.6%        sign-off
+grade_c1           grade 0f7a940     GDS         -5.1    -6     +4.3   —         0    —            flow
+grade_c4           grade 0f7a940     GDS         +3.1    0      -0.4   —         0    —            flow
+grade_c5           grade 0f7a940     GDS         +2.9    0      +3.5   —         0    —            flow
+grade_c6           grade 0f7a940     GDS         +0.7    0      +3.9   —         0    —            flow
+grade_c7           grade 0f7a940     GDS         -0.0    0      +4.5   —         0    —            flow
+grade_lead         370533f           sign-off    +4.6    0      +1.8   —         0    59.5%        sign-off
 =================  ================  ==========  ======  =====  =====  ========  ===  ===========  =================
 
 The ECO runs start from the routed layout of the sign-off build. eco_pass is
@@ -100,6 +106,13 @@ judged by the layout and timing checks alone. grade_release is the layout
 of the grade's final sources (write queue reads bounded, RV-49) with the
 settings of grade_markers, signed off with ``--record`` in the working
 build.
+
+The grade_c runs clock the grade's snoop capture registers ahead of the
+tree and go with the run record grade_capture_lead, which also gives c2
+and c3, whose layouts were dropped. Their slack is the flow's own final
+timing. grade_lead is the layout of trial c8 (c6 with the sink slew aim
+kept by both steps), built by ``make grade-final`` in the working build and
+signed off there with ``--record``.
 
 The RTL took bug fixes between the routed runs, each one rebuilt by the
 content stamps from synthesis on, so slack moves from run to run by more
@@ -143,6 +156,9 @@ The runs that decided something have records of their own:
 - ``grade_snoop_window.rst``: the 1 GHz grade's snoop capture registers,
   whose hold at FF and setup at SS do not fit in the 150 ps that the
   budget leaves, with the clock tree, threshold and repair trials.
+- ``grade_capture_lead.rst``: the 1 GHz grade's snoop capture registers
+  clocked ahead of the tree, and the ECO's sizing of their paths, which
+  closed setup at SS.
 - ``release_2_0.rst``: the sign-off run with ``--record`` of the 1 GHz grade, its
   own checks and hand-off, and the rebuilds of releases 1.0, 1.1 and 1.2.
 - ``grade_signoff.rst``: the first sign-off run of the 1 GHz grade's layout,

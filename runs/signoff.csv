@@ -26,19 +26,19 @@ dap_1g,bench_move_retries,64
 dap_1g,bench_retries_per_kcycle,0
 dap_1g,bench_snoop_latency_cycles,6
 dap_1g,bench_victims,0
-dap_1g,cell_area_um2,8793.69
+dap_1g,cell_area_um2,8789.99
 dap_1g,core_area_um2,26756.3
 dap_1g,die_area_um2,28269.8
 dap_1g,excepted_endpoints,1128
 dap_1g,exceptions,20
-dap_1g,hold_slack_ns,0.003002
+dap_1g,hold_slack_ns,0.001785
 dap_1g,max_delays_ns,16
 dap_1g,period_ns,1
-dap_1g,power_mw,74.2036
-dap_1g,setup_slack_ns,-0.019646
+dap_1g,power_mw,74.2056
+dap_1g,setup_slack_ns,0.00459
 dap_1g,synth_cells,53100
 dap_1g,timed_endpoints,52566
-dap_1g,wire_length_um,512093
+dap_1g,wire_length_um,511776
 dap_eco,bench_lookups_per_kcycle,1000
 dap_eco,bench_move_cycles,1056
 dap_eco,bench_move_other_lookups_per_kcycle,905
