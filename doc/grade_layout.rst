@@ -104,6 +104,29 @@ gates, and the builder estimated 256 to 280 ps of insertion at SS. The
 release's tree, with RVT buffers down to BUFx4, 16-sink clusters and a
 25 ps bound, gave 354 to 373 ps for the same design.
 
+The snoop capture registers are then clocked ahead of the tree. A capture
+register clocked earlier by some amount at FF loses about 1.4 times that
+at SS in setup, while the hold it gains at FF saves about 2.2 times as much
+at SS in hold buffers. The clock tree stage therefore gives each group of
+capture registers under one leaf buffer a buffer of its own, fed from the
+net above the leaf or above its parent, and keeps the feed and LVT size
+that bring the group nearest 26 ps ahead of the mean arrival at SS, never
+more than 28 ps, inside the 30 ps that the targets allow port registers
+from it. A group of fewer than four registers joins the nearest larger
+one, and a size whose sink slew exceeds the tree's aim of 55 ps is passed
+over. The table gives the groups of the final layout, with the lead that
+the clock tree stage estimated on placement wires and the size that the ECO
+stage left (see the snoop capture window below).
+
+=========================  =========  ============  ===========  ===========
+Clock buffer               Registers  Lead at SS    Size, tree   Size, final
+=========================  =========  ============  ===========  ===========
+clkbuf_leaf_149_clk_lead   16         26.4 ps       BUFx5        BUFx5
+clkbuf_leaf_151_clk_lead   14         22.6 ps       BUFx4        BUFx4
+clkbuf_leaf_154_clk_lead   21         25.9 ps       BUFx24       BUFx10
+clkbuf_leaf_153_clk_lead   4          25.9 ps       BUFx10       BUFx3
+=========================  =========  ============  ===========  ===========
+
 Threshold voltage plan
 ======================
 
@@ -114,22 +137,23 @@ RVT and LVT delay cells are both about twice as slow at SS as at FF. The
 snoop capture registers (``u_snoop_port.in_data``, ``in_valid``) are
 SDFHx4_ASAP7_75t_L, whose hold time at FF is 5 to 7 ps below that of the
 smaller scan flops at equal setup, and repair may resize scan flops only
-to that master. The measured mix is given below.
+to that master. The measured mix of the layout of commit 370533f
+(``make grade-own-checks``) is given below.
 
 ====================  ==========  ==========  ==========
 Netlist               RVT         LVT         RVT share
 ====================  ==========  ==========  ==========
-Synthesized           46,906      6,318       88.1%
-Routed (final DEF)    48,544      13,107      78.7%
+Synthesized           45,980      7,120       86.6%
+Routed (final DEF)    46,811      14,899      75.9%
 ====================  ==========  ==========  ==========
 
 Results
 =======
 
-The table gives the figures of the layout of commit 7b893c1, built by
-``make grade-final`` on the grade's RTL. Placement is timed with ideal
-clocks, the later stages on the flow's own extraction, at SS for setup and
-at FF for hold, in the functional mode.
+The table gives the figures of the grade's layouts in turn, each built by
+``make grade-final`` on the grade's RTL, the first three of commit 7b893c1.
+Placement is timed with ideal clocks, the later stages on the flow's own
+extraction, at SS for setup and at FF for hold, in the functional mode.
 
 ==========================  =========  =========  ==========  ==========
 Stage                       Setup ps   TNS ps     Hold SS ps  Hold FF ps
@@ -138,20 +162,28 @@ Detailed placement          +10.8      0          +21.8       --
 Routed, ECO stage, final    -47.3      -1,944     +21.1       +4.4
 Sign-off run                -41.3      --         +21.3       +1.6
 Final sources, sign-off     -19.6      -618.5     +20.2       +3.0
+Capture lead, final timing  +0.8       0          +11.4       +3.3
+Capture lead, sign-off      +4.6       0          +13.9       +1.8
 ==========================  =========  =========  ==========  ==========
 
 The sign-off row is the sign-off command's own timing of the layout of
 commit 51007ce, which differs only by the flop that the ECO stage now
-mirrors (run record grade_signoff). The last row is the sign-off run with
-``--record`` of the layout of the grade's final sources (commit 0f7a940),
-whose write queue reads are bounded (RV-49), built with the same settings
-(run record release_2_0). Every end that misses setup is one of the 55
-snoop capture registers.
-Every other path of the block meets setup at 1.0 ns, and every path meets
-hold at every corner. Global routing left an overflow of 1 track on one
-gcell edge. Detailed routing left 3 end-of-line markers at one M2 pin
-(u_ring_node.frame_kind[1]), which the ECO stage cleared by mirroring that
-flop in place and routing its nets again.
+mirrors (run record grade_signoff). The row of the final sources is the
+sign-off run with ``--record`` of the layout of the grade's final sources
+(commit 0f7a940), whose write queue reads are bounded (RV-49), built with
+the same settings (run record release_2_0). Every end that missed setup
+there was one of the 55 snoop capture registers.
+
+The two capture lead rows are the layout of commit 370533f, whose snoop
+capture registers take their clock ahead of the tree (clock structure
+above), by the flow's final timing and by the sign-off run with
+``--record`` in the working build (run record grade_capture_lead). That
+layout meets setup and hold at every corner and in both modes, with 4.6 ps
+of setup at SS and 1.8 ps of hold at FF. Global routing of the earlier
+layouts left an overflow of 1 track on one gcell edge, and detailed routing
+3 end-of-line markers at one M2 pin (u_ring_node.frame_kind[1]), which the
+ECO stage cleared by mirroring that flop in place and routing its nets
+again.
 
 Snoop capture window
 ====================
@@ -163,10 +195,18 @@ hold time) and at most 84 ps at SS (late arrival, 271 ps at the reference
 register against 227 ps at the capture register, less 40 ps of uncertainty
 and 21 ps of setup). A path of LVT buffers takes 2.0 to 2.3 times as long
 at SS late as at FF early, so 45 ps at FF means about 100 ps at SS, and no
-cell chain fits the window. The layout therefore meets hold and misses
-setup there by up to 47 ps, with at most 97 ps of hold buffers on a snoop
-input at SS. The trials behind this are recorded in the run record
-grade_snoop_window.
+cell chain fits the window while the capture register is clocked at the
+mean arrival. The trials of the tree, threshold and repair settings are
+recorded in the run record grade_snoop_window.
+
+The window opens with the clock lead of the capture registers above, which
+saves one hold buffer on each path, and with the ECO stage's sizing of the
+buffers on those paths. After its hold repair, the ECO gives each group's
+clock buffer a size that clocks it later where that gains setup, and each
+buffer on a path with less than its setup aim of 5 ps at SS a faster LVT
+size. Each change is kept only while hold keeps its margin of 4 ps in every
+fast scene and the sink slew stays within its aim. The trials behind this
+are recorded in the run record grade_capture_lead.
 
 Flow settings
 =============
@@ -181,11 +221,14 @@ Floorplan                pin_list: die and pins of release 1.2
 Scan                     port_register_patterns, port_register_master:
                          snoop capture registers in SDFHx4 LVT
 Clock tree               LVT buffers from BUFx12f up, 32-sink clusters,
-                         60 um, skew bound 40 ps
+                         60 um, skew bound 40 ps; snoop capture registers
+                         26 ps ahead of the mean, at most 28 ps
 Timing repair            hold padding in LVT buffers, RVT delay cells
                          barred, hold aim 4 ps
 ECO                      hold aim 4 ps, hold repair may break setup,
-                         cells at routing markers mirrored and rerouted
+                         cells at routing markers mirrored and rerouted,
+                         snoop capture paths sized for setup where hold
+                         has surplus
 =======================  ================================================
 
 The routed layout of the grade's final sources is shown below, drawn by

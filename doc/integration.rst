@@ -328,11 +328,13 @@ Port timing of the 1 GHz grade
 The grade (release 2.0) takes the same pins and budgets at a core period of
 1,000 ps. Its tables below come from the same script on the grade's
 hand-off views (``make grade-handoff``), built in the working build of
-commit 0f7a940 from the layout that the grade's sign-off run read. Its
+commit 370533f from the layout that the grade's sign-off run read. Its
 clock tree is LVT and shallower, so its insertion delay is about 100 ps
-below that of release 1.2. The Liberty views carry no derate on their
+below that of release 1.2. The snoop capture registers take their clock
+about 26 ps ahead of the other registers, which sets the lower end of the
+clock table's range. The Liberty views carry no derate on their
 clock-to-output arcs, and the sign-off run, which applies the derates,
-reads setup at the snoop capture registers as missed (pending list).
+meets setup and hold at every corner.
 
 The input table gives the setup and hold of each input group beside its
 budget.
@@ -340,12 +342,12 @@ budget.
 =========================  =========  ========  ========  ========  =======  =======  =======
 Inputs                     Budget ps  Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 =========================  =========  ========  ========  ========  =======  =======  =======
-Root-port request          560        -22       -31       -31       166      129      108
-Fabric credit, completion  500        -66       -61       -58       192      144      120
-Snoop request              810        -84       -72       -63       176      138      114
-Ring in                    2000       532       341       237       56       51       46
-Scan in, chains 0 to 7     500        -8        -26       -36       200      149      123
-Scan in, chain 8           2000       100       59        35        -8       -1       6
+Root-port request          560        -22       -32       -34       164      127      106
+Fabric credit, completion  500        -43       -48       -49       193      144      119
+Snoop request              810        -110      -88       -73       193      146      118
+Ring in                    2000       527       337       234       58       52       47
+Scan in, chains 0 to 7     500        -24       -35       -39       198      148      122
+Scan in, chain 8           2000       95        55        34        -4       1        7
 =========================  =========  ========  ========  ========  =======  =======  =======
 
 The output table gives the late and early clock-to-output delay of each
@@ -354,12 +356,12 @@ output group beside its budget.
 =======================  =========  =======  =======  =======  ========  ========  ========
 Outputs                  Budget ps  Late SS  Late TT  Late FF  Early SS  Early TT  Early FF
 =======================  =========  =======  =======  =======  ========  ========  ========
-Root-port ready, reject  560        415      298      232      331       244       191
-Fabric request           500        561      404      314      383       277       216
-Snoop ready, response    810        325      240      193      297       221       178
-Ring out                 2000       395      269      198      277       198       152
-Scan out, chains 0 to 7  500        546      378      283      364       265       207
-Scan out, chain 8        2000       329      230      174      312       219       166
+Root-port ready, reject  560        422      302      235      332       245       193
+Fabric request           500        568      403      310      391       284       221
+Snoop ready, response    810        346      252      199      297       222       178
+Ring out                 2000       396      270      199      275       197       152
+Scan out, chains 0 to 7  500        559      388      294      366       266       208
+Scan out, chain 8        2000       325      228      172      309       218       165
 =======================  =========  =======  =======  =======  ========  ========  ========
 
 The clock table gives the range of insertion delay from each clock port to
@@ -368,6 +370,6 @@ the registers.
 ========  ===============  ===============  ===============
 Clock     Insertion SS ps  Insertion TT ps  Insertion FF ps
 ========  ===============  ===============  ===============
-clk       210 to 258       158 to 196       128 to 161
-ring_clk  111 to 134       86 to 101        70 to 83
+clk       194 to 255       147 to 194       120 to 160
+ring_clk  112 to 134       86 to 101        71 to 84
 ========  ===============  ===============  ===============

@@ -22,23 +22,23 @@ of release 1.2 is the grade's testbench, unchanged, run at a core period of
 1.0 ns. The layout runs the stage scripts of release 1.0 in a work folder of
 its own with the grade's constraints and settings (grade layout document).
 
-Release 2.0 is not signed off. Two items stay on the pending list, each
-with its cause:
+Release 2.0 is not signed off. One item stays on the pending list, with
+what rests on it. The testbench's snoop_storm run fails its own set-up
+check at 1.0 ns ("the allocation queue was not full before the window") on
+the RTL of release 1.2 as on the grade's, and passes at 1.25 ns on both
+(RV-39, run record grade_rtl). The testbench is locked, so this run, the
+coverage and mutant runs that the sign-off command builds on it, the same
+run on the netlists, and the walk, update and ring figures that it measures
+stay open.
 
-- The testbench's snoop_storm run fails its own set-up check at 1.0 ns
-  ("the allocation queue was not full before the window") on the RTL of
-  release 1.2 as on the grade's, and passes at 1.25 ns on both (RV-39, run
-  record grade_rtl). The testbench is locked, so this run, the coverage and
-  mutant runs that the sign-off command builds on it, the same run on the
-  netlists, and the walk, update and ring figures that it measures stay
-  open.
-- The 55 snoop capture registers miss setup at SS by up to 19.6 ps. The
-  810 ps input budget leaves 150 ps of the cycle inside the block, and the
-  5% derates on the clock tree open about 20% of its insertion delay
-  between the reference clock and the capture clock at each corner, so the
-  setup window at SS and the hold window at FF do not overlap with cells
-  that run twice as slow at SS. Every other end meets 1.0 ns, and hold is
-  met at every corner (run record grade_snoop_window, fourteen trials).
+The layout meets 1.0 ns at every corner. The 55 snoop capture registers,
+which missed setup at SS by 19.6 ps in the first recorded layout, take their
+clock about 26 ps ahead of the tree, which saves one hold buffer on each
+capture path, and the ECO stage sizes the buffers on those paths where hold
+has surplus (run record grade_capture_lead). The margins are thin: 4.6 ps
+of setup at SS, 1.8 ps of hold at FF, and the capture registers 29.0 ps
+from the mean clock arrival, within the target of 30 ps (the sign-off
+command allows 50 ps).
 
 Change
 ------
@@ -63,7 +63,9 @@ Constraints                         Core period 1000 ps in both modes' SDCs; cro
                                     reset bounds one core period
 Layout                              Die and pins of release 1.2 from ``grade/pins.txt``;
                                     LVT clock tree with 32-sink clusters; LVT hold cells;
-                                    SDFHx4 LVT snoop capture registers; hold repaired first
+                                    SDFHx4 LVT snoop capture registers clocked 26 ps ahead
+                                    of the tree; hold repaired first, then the capture paths
+                                    sized for setup
 Verification                        Filter bench and arbiter harness copies by patch, phase
                                     ring_round, a proof of the write queue, and the ring copy
                                     bench
@@ -72,37 +74,39 @@ Verification                        Filter bench and arbiter harness copies by p
 Sign-off
 --------
 
-The layout is that of commit 0f7a940, built in the working build from an
-empty grade folder. The table gives what was run on it.
+The layout is that of commit 370533f, built in the working build. The
+table gives what was run on it. The first layout recorded for the grade
+(commit 0f7a940) missed setup at the snoop capture registers by 19.6 ps
+(run record release_2_0).
 
 =================================================  ==========================================
 Step                                               Result
 =================================================  ==========================================
-``signoff run signoff/dap_1g.toml --record``       SIGNOFF OPEN dap_1g: 23 passed; open:
-(working build)                                    bench, coverage, mutants, gatesim, slack,
-                                                   goals, each on the pending list; setup
-                                                   -19.6 ps (func, SS), hold +3.0 ps (FF),
-                                                   IR 2.79%, power 74.2 mW
-``make grade-own-checks`` (working build)          pass: clock slew 51.9 ps at SS, skew
-                                                   28.7 ps, 9 scan chains, reset, RVT 75.5%
+``signoff run signoff/dap_1g.toml --record``       SIGNOFF OPEN dap_1g: 24 passed; open:
+(working build)                                    bench, coverage, mutants, gatesim, goals,
+                                                   each on the pending list; setup +4.6 ps
+                                                   (func, SS), hold +1.8 ps (FF), port
+                                                   registers 29.0 ps from the mean, IR
+                                                   2.79%, power 74.2 mW
+``make grade-own-checks`` (working build)          pass: clock slew 51.7 ps at SS, skew
+                                                   46.3 ps, 9 scan chains, reset, RVT 75.9%
                                                    routed, 512 pins equal to release 1.2's
 ``make grade-handoff`` (working build)             every view built, LEF and SDC checks pass
-CI (``.ci/run``) on a clean clone of 27c2770       ci: 8 passed, 0 failed, in 1,713 s (an
-                                                   earlier run on 0f7a940 failed only the
-                                                   documents, fixed in f97c0f3)
-Releases 1.0, 1.1 and 1.2 rebuilt                  final DEFs equal to those of 2b843ea
+Releases 1.0, 1.1 and 1.2 rebuilt in the working   final DEFs equal to those of 2b843ea
+build with the flow of 370533f                     (sha256 5ea5d70550f4ec2c,
+                                                   6602e8437d924802, d8ee4034c3c1c07e)
 =================================================  ==========================================
 
 Open
 ----
 
 The pending list holds the grade's rows for the snoop_storm run and what
-rests on it (bench, coverage, mutants, netlist runs and four goals), and
-for setup at the snoop capture registers. The ring wait bound of 14 cycles
-in the filter is neither proved nor refuted within 3,000 s (13 is refuted),
-so the interface's grade section derives the answer bound of 50 cycles from
-it. No fresh clone has rebuilt all four configurations with ``make
-signoff`` and ``--release`` yet.
+rests on it (bench, coverage, mutants, netlist runs and four goals). The
+ring wait bound of 14 cycles in the filter is neither proved nor refuted
+within 3,000 s (13 is refuted), so the interface's grade section derives
+the answer bound of 50 cycles from it. The grade's timing margins are
+thin (above). ``signoff run --release`` cannot pass on dap_1g while the
+pending list holds rows.
 
 
 Release 1.2

@@ -22,8 +22,8 @@ report of that build reads::
       setup  func_slow        -2.2      -2.2      1     -20.6    -679.5     55
       hold   func_fast        -5.2    -144.8     63       4.0       0.0      0
 
-The layout differs from that of the layout engineer's last trial (run
-grade_markers, commit 7b893c1) only by the grade's RTL change of RV-49,
+The layout differs from that of the last layout trial (run grade_markers,
+commit 7b893c1) only by the grade's RTL change of RV-49,
 which synthesis maps a little differently, and its setup miss at the snoop
 capture registers came out smaller at the flow's own extraction (-20.6 ps
 against -47.3 ps).

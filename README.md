@@ -66,26 +66,30 @@ the way macros and the reject, at one more cycle of snoop latency (6, the
 bound) and one more request entry (`doc/grade.rst`). Its layout runs the
 stage scripts of release 1.0 with settings of its own
 (`doc/grade_layout.rst`). Release 2.0 is not signed off. In the working
-build of commit 0f7a940, `signoff run signoff/dap_1g.toml --record` gave
-`SIGNOFF OPEN dap_1g (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, slack, goals; not applicable: antenna, rebuilt, levels, faults, record`, with every failing item on the pending list (`signoff/pending`)
+build of commit 370533f, `signoff run signoff/dap_1g.toml --record` gave
+`SIGNOFF OPEN dap_1g (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: antenna, rebuilt, levels, faults, record`, with every failing item on the pending list (`signoff/pending`)
 and its cause. The testbench of release 1.2, which the grade keeps
 unchanged, fails its snoop_storm run at 1.0 ns on a set-up check of its own,
 on the RTL of release 1.2 as well (RV-39), so coverage, mutants, that run on
-the netlists and the walk, update and ring figures stay open. The 55 snoop
-capture registers miss setup at SS by 19.6 ps, because the 810 ps input
-budget leaves 150 ps of the cycle in the block and the clock tree's derates
-take a third of it (run record `runs/grade_snoop_window.rst`). Every other
-end meets 1.0 ns and every check of the layout passes. Releases 1.0, 1.1 and
-1.2 rebuild unchanged: with every flow edit of the grade in place, rebuilds
-in working builds gave final DEFs whose sha256 begin 5ea5d70550f4ec2c,
-6602e8437d924802 and d8ee4034c3c1c07e, those of commit 2b843ea. No fresh
-clone has yet run `make signoff` or `--release` on all four configurations.
+the netlists and the walk, update and ring figures stay open. Every other
+check passes. The layout meets 1.0 ns at every corner: the 55 snoop capture
+registers, which missed setup at SS by 19.6 ps in the first recorded
+layout, take their clock about 26 ps ahead of the tree, which saves one
+hold buffer on each capture path (run record `runs/grade_capture_lead.rst`).
+Its margins are thin (4.6 ps of setup at SS, 1.8 ps of hold at FF, port
+registers 29.0 ps from the mean clock arrival, within the target of 30 ps
+and the sign-off limit of 50 ps). Releases 1.0,
+1.1 and 1.2 rebuild unchanged: with every flow edit of the grade in place,
+rebuilds in the working build gave final DEFs whose sha256 begin
+5ea5d70550f4ec2c, 6602e8437d924802 and d8ee4034c3c1c07e, those of commit
+2b843ea.
 
 ## Targets and measured results
 
 Every figure of release 2.0 below comes from the sign-off run with
-`--record` of commit 0f7a940 in the working build and the grade's own
-checks in the same build (run record `runs/release_2_0.rst`), the bench runs
+`--record` of commit 370533f in the working build and the grade's own
+checks in the same build (run records `runs/grade_capture_lead.rst` and
+`runs/release_2_0.rst`), the bench runs
 of run record `runs/grade_rtl.rst` and the proofs that the row names. Every
 figure of release 1.2 comes from the sign-off run with `--record` of commit
 f98c755 in the working build (run record `runs/release_1_2.rst`) unless the
@@ -103,14 +107,14 @@ row names another source. The figures of release 1.1 are in run record
 | Lookups per 1,000 cycles, workload | at least 1,000 | 1,000 (0 retries, 0 victims) | 1,000 (0 retries, 0 victims) |
 | Snoop response latency, uncontended | at most 6 cycles (goal: 5) | 6 (bench run); every lone snoop within 6 in the filter bench | 5 bench run; at most 6 in the filter bench, 15 for a snoop held by a due ring access |
 | Move under the workload | derived in the specification | 1,080 cycles | 1,120 cycles |
-| Setup, every mode and corner | 800 MHz core (1.2) or 1 GHz (2.0), 200 MHz ring, 100 MHz shift | worst -19.6 ps (func, SS) at the 55 snoop capture registers, open; every other end met; +34.6 ps at TT, +62.3 ps at FF | worst +26.2 ps (func, SS) |
-| Hold, every mode and corner | met, also at FF | worst +3.0 ps (FF) | worst +6.3 ps (FF) |
-| Port registers against the mean clock arrival | within 30 ps | 10.4 ps (clk, SS) | 16.5 ps (clk, SS) |
-| Clock-path slew, every pin of the trees | at most 60 ps at every corner and mode | 51.9 ps at SS at a leaf buffer input (own check); 41.3 ps at TT; 31.4 ps at register pins (sign-off) | 57.3 ps at SS at a leaf input of the S2 clock gate (own check); 42.4 ps at TT; 33.6 ps at register pins (sign-off) |
+| Setup, every mode and corner | 800 MHz core (1.2) or 1 GHz (2.0), 200 MHz ring, 100 MHz shift | worst +4.6 ps (func, SS); +49.0 ps at TT, +70.9 ps at FF | worst +26.2 ps (func, SS) |
+| Hold, every mode and corner | met, also at FF | worst +1.8 ps (FF) | worst +6.3 ps (FF) |
+| Port registers against the mean clock arrival | within 30 ps | 29.0 ps (clk, the snoop capture registers, clocked ahead on purpose) | 16.5 ps (clk, SS) |
+| Clock-path slew, every pin of the trees | at most 60 ps at every corner and mode | 51.7 ps at SS at a macro clock buffer input (own check); 41.1 ps at TT; 30.7 ps at register pins (sign-off) | 57.3 ps at SS at a leaf input of the S2 clock gate (own check); 42.4 ps at TT; 33.6 ps at register pins (sign-off) |
 | Static IR drop per rail at SS | at most 3% (macros at 6 and 4 mW; 7.5 and 5 mW at 1 GHz) | 2.79% on VDD, 2.13% on VSS | 2.24% on the worst rail |
 | Outline | 233.712 by 120.960 um die (goal at most 28,270 um2) | 28,269.8 um2, the die and the 510 signal pins of release 1.2 (sign-off frozen check; own pin check of the hand-off LEF) | 28,269.8 um2, unchanged |
 | SLVT instances | none | 0 | 0 |
-| RVT share of instances | at least 30% | 86.6% synthesized, 75.5% routed | 93.6% synthesized, 92.4% routed |
+| RVT share of instances | at least 30% | 86.6% synthesized, 75.9% routed | 93.6% synthesized, 92.4% routed |
 | Instances | about 50,000 | 53,100 synthesized standard cells (12,080 flops) | 51,209 synthesized standard cells |
 | DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS 7 of 7 | 0 judged markers, LVS 7 of 7 |
 | Equivalence | layout equal to the synthesis of its RTL | layout equal to its synthesis (sign-off equiv and rtl); placed netlist equal to the grade's RTL (`make grade-ci-flow`, CI) | the ECO equal to the synthesis of the patched RTL of 1.2 (sign-off equiv and rtl) |
@@ -156,14 +160,15 @@ RV-41 (the write load count and the figures of the specification's
 section 16 restated) and RV-49 (reads past the end of the five-place write
 queue, which left equivalence undecided). Open, each on the pending list:
 the snoop_storm run of the locked testbench at 1.0 ns (RV-39) with the
-coverage, mutant, netlist and goal items that rest on it, and setup at the
-snoop capture registers (-19.6 ps at SS). The ring wait bound of the
-grade's filter (14 cycles) is neither proved nor refuted (RV-38).
+coverage, mutant, netlist and goal items that rest on it. Setup at the
+snoop capture registers, missed by 19.6 ps in the first recorded layout, is
+met since commit 370533f. The ring wait bound of the grade's filter (14
+cycles) is neither proved nor refuted (RV-38).
 
 ## Known weaknesses
 
-These were found by probes, by the tests' authors, by review, by the proof
-or by reasoning, and are not hidden by any figure above.
+These were found by probes, by the tests, by review, by the proof or by
+reasoning, and are not hidden by any figure above.
 
 - The fakeram macros have typical timing views only, so slacks that end at a
   macro, macro power, leakage and IR drop are estimates.
@@ -227,12 +232,13 @@ or by reasoning, and are not hidden by any figure above.
   set-up check fails (250 and 122; the goal for updates is 125).
 - Release 2.0: the snoop capture registers have 150 ps of the cycle, and
   no cell chain fits both the setup window at SS and the hold window at FF
-  under the 5% derates on a tree of about 250 ps. The layout meets hold
-  with LVT hold cells on the snoop inputs, up to 97 ps at SS on one of them
-  in the layout engineer's trials, just under the 100 ps that the snoop
-  port may carry, and gives up setup. A hand-built low-latency trunk and a
-  wire detour as hold delay were not tried (run record
-  grade_snoop_window).
+  under the 5% derates on a tree of about 250 ps while they are clocked at
+  the mean arrival. They are clocked about 26 ps ahead of it instead, which
+  leaves thin margins at sign-off: 4.6 ps of setup at SS, 1.8 ps of hold at
+  FF and 1.0 ps under the 30 ps target for port registers. Any change of the
+  grade's RTL or settings has to pass sign-off's slack and clock checks
+  again. A hand-built low-latency trunk and a wire detour as hold delay were
+  not tried (run records grade_snoop_window and grade_capture_lead).
 - Release 2.0: the ring wait in the filter is bounded at 14 cycles only by
   the filter bench and by bounded checking to 52 cycles; the proof did not
   decide it within 3,000 s, and the answer bound of 50 cycles at the
