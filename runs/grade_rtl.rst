@@ -69,6 +69,35 @@ Seeds 2 to 5 fail the same way. The grade's sources pass the run at
 1.25 ns with 250 walk slots, 125 update slots and a ring wait of 40 cycles.
 The testbench is locked, so the run stays a miss of the grade (RV-39).
 
+A later run of the grade's sources, seed 1, at both periods traced the root
+port, the lookup stage R3 and the filter's slot grants cycle by cycle, with
+a monitor module added outside the project's files. While the allocation
+queue is empty every update slot goes to the release queue, one in about
+eight cycles, and each EVC or WB waits at R3 for the place that the next
+release write frees. The 16 allocations therefore leave only after every
+release that stands ahead of them in the testbench's queue and the block's
+request stages, and then at one a cycle.
+
+============================  ============  ============
+Seed 1, grade's sources       1.0 ns        1.25 ns
+============================  ============  ============
+First back-invalidate         8,871         8,045
+Releases accepted after it    5             3
+Releases forwarded before     11            9
+the first allocation
+First and last allocation     8,951, 8,969  8,107, 8,125
+forwarded
+Cycles after the first        100           82
+back-invalidate (outcome)
+============================  ============  ============
+
+At one release slot in eight cycles the window of 96 cycles holds at most
+ten releases ahead of the allocations. How many stand there when the
+testbench sees the walk's first back-invalidate depends on where its own
+update stream is at that cycle, which the move's start over the ring (at
+5 ns, fixed in ns) sets, and not on the slot rules, which give the
+updates one slot in eight under a snoop every cycle.
+
 3. Ring wait proof
 ==================
 
