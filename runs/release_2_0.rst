@@ -127,10 +127,51 @@ minutes. The grade adds its filter and write queue proof (240 s) and its
 flow through placement with equivalence (307 s). An earlier run on commit
 0f7a940 failed only the documents, on a misaligned row of the tool notes.
 
-6. Not run
+6. Layout with the snoop capture clock lead
+===========================================
+
+Commit 370533f clocks the 55 snoop capture registers about 26 ps ahead of
+the tree and lets the ECO size their paths for setup where hold has
+surplus (run record grade_capture_lead). Its sign-off run with
+``--record`` in the working build gave ``SIGNOFF OPEN dap_1g (not signed
+off): 24 passed; open: bench, coverage, mutants, gatesim, goals``, with
+setup met at every corner (+4.6 ps at SS) and hold +1.8 ps at FF. The
+grade's own checks and hand-off passed on it (clock-path slew 51.7 ps at
+SS, 512 pins equal to those of release 1.2).
+
+Releases 1.0, 1.1 and 1.2 were rebuilt in the working build with the flow of
+that commit (``make final eco-final eco2-final``), which reran every stage
+from the clock tree on, and gave the final DEFs of commit 2b843ea again
+(5ea5d70550f4ec2c, 6602e8437d924802, d8ee4034c3c1c07e).
+
+7. Fresh clones
+===============
+
+A fresh clone of commit 1ddfb6d with an empty build folder and the lock
+beside it ran ``make signoff``. It built all four layouts, with final DEFs
+of 1.0, 1.1 and 1.2 equal to those of commit 2b843ea and the grade's at
+fa2acbe94e1bf142, and was stopped during the sign-off run of release 1.0,
+once the capture clock lead made its grade layout out of date.
+
+8. Continuous integration and release runs
+==========================================
+
+``.ci/run`` ran on a clean clone of commit c1398ac with an empty home
+folder and gave ``ci: 8 passed, 0 failed`` in 1,828 s, while a fresh clone's
+``make signoff`` and the release runs below shared the machine. The steps
+took 919 s (the sign-off command on the sources of all four
+configurations), 70, 3, 24, 211 (the grade's filter and write queue), 325
+(the flow through placement), 252 (the grade's flow through placement) and
+19 s (documents).
+
+``signoff run signoff/dap_eco2.toml --release`` on the working build's
+rebuilt release 1.2 gave ``SIGNOFF PASS dap_eco2: 30 passed; not
+applicable: antenna, rebuilt, levels, faults``.
+
+9. Not run
 ==========
 
-No fresh clone has run ``make signoff`` on all four configurations, and
-no ``--release`` run of dap_1g was made, since its pending list is not
+No ``--release`` run of dap_1g was made, since its pending list is not
 empty. The sign-off runs of releases 1.0, 1.1 and 1.2 were not repeated on
-the rebuilt databases, which are byte-identical to those that passed.
+the databases rebuilt in the working build, which are byte-identical to
+those that passed.
