@@ -164,9 +164,10 @@ configurations), 70, 3, 24, 211 (the grade's filter and write queue), 325
 (the flow through placement), 252 (the grade's flow through placement) and
 19 s (documents).
 
-``signoff run signoff/dap_eco2.toml --release`` on the working build's
-rebuilt release 1.2 gave ``SIGNOFF PASS dap_eco2: 30 passed; not
-applicable: antenna, rebuilt, levels, faults``.
+``signoff run --release`` on the working build's rebuilt releases gave
+``SIGNOFF PASS dap_eco2: 30 passed``, ``SIGNOFF PASS dap_eco: 30 passed``
+(each with antenna, rebuilt, levels and faults not applicable) and
+``SIGNOFF PASS dap: 29 passed`` (frozen not applicable as well).
 
 9. Not run
 ==========
