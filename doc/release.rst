@@ -95,8 +95,8 @@ Step                                               Result
 Releases 1.0, 1.1 and 1.2 rebuilt in the working   final DEFs equal to those of 2b843ea
 build with the flow of 370533f                     (sha256 5ea5d70550f4ec2c,
                                                    6602e8437d924802, d8ee4034c3c1c07e)
-``signoff run --release`` of dap_eco2, dap_eco and  SIGNOFF PASS dap_eco2: 30 passed,
-dap (working build, the rebuilt releases)          SIGNOFF PASS dap_eco: 30 passed,
+``signoff run --release`` of dap_eco2, dap_eco     SIGNOFF PASS dap_eco2: 30 passed,
+and dap (working build, the rebuilt releases)      SIGNOFF PASS dap_eco: 30 passed,
                                                    SIGNOFF PASS dap: 29 passed
 CI (``.ci/run``) on a clean clone of c1398ac       ci: 8 passed, 0 failed, in 1,828 s, above
                                                    the aim of 20 minutes, with two other
