@@ -626,8 +626,8 @@ RV-37  A due ring access is granted only with    Major     Fixed in the grade's 
        every eight cycles and a stream of                  wait of 13 cycles is refuted. A bound of  apart, releases of the
        releases that each free a line, the                 14, the filter bench's longest wait, is   access's set and due ring
        slots repeat lone snoop, write, release,            not yet proved: the prover gave no        accesses (6,808 cycles at seed
-       write, write, release, write, release               answer within 3,000 s, and bounded model  1 with a due access behind its
-       (cycles 9 to 16 of the second trace                 checking found no longer wait within 52   set's write in SI, ring wait
+       write, write, release, write, release               answer within 9,000 s, and bounded model  1 with a due access behind its
+       (cycles 9 to 16 of the second trace                 checking found no longer wait within 60   set's write in SI, ring wait
        below, and again from 17 and 25). In the            cycles.                                   13). On the plan's rule that
        one cycle of each round in which the                                                          phase breaks the ring wait
        queue is empty a lone snoop goes first,                                                       assertion (make ring-round-
@@ -908,7 +908,7 @@ snoop latency              may be lost                            lost          
 Harness, lone property     A new snoop with no snoop in S1 or S2  A snoop with no snoop in SI, S1 or S2  Stronger: the grade's bound leaves no
                            loses at most one slot                 takes the slot at once                 slot to lose, and SI holds a snoop too.
 Proof run, ring bound      14 proved, 13 refuted                  14 not yet proved, 13 refuted          The prover gives no answer on the
-                                                                                                         grade's filter within 3,000 s.
+                                                                                                         grade's filter within 9,000 s.
 a_lone_snoop (filter)      A lone snoop loses one slot at most    A lone snoop is granted at once        As the harness's lone property.
 a_ring_alone (filter)      Queue empty at a ring grant            Queue empty but for the write in SI    The write in SI reaches the macros at
                                                                                                          the edge before the ring access.

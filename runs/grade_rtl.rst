@@ -112,6 +112,15 @@ now taken at once, were proved in 2 minutes 16 seconds. Release 1.2's own
 proof run still proves its ring bound of 14 in 23 s, so the grade's issue
 stage and five-place queue make the induction much harder.
 
+A later run of the same proof script on the grade's filter, with a budget
+of 9,000 s a run and the bound of 14 alone (``--bound ring=14 --budget 9000
+--depth 60``, two runs at a time), ended without an answer again::
+
+    ring wait in cycles <= 14: search found none in 60 cycles (6614 s)
+    ring wait in cycles <= 14: proof without tracker and ring spacing UNKNOWN (9021 s)
+    ring wait in cycles <= 14: proof UNKNOWN (9039 s)
+    arbiter_proof: REFUTED ring wait in cycles <= 13 at cycle 16 (14 s)
+
 4. Mutants
 ==========
 

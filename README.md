@@ -102,7 +102,7 @@ row names another source. The figures of release 1.1 are in run record
 | Walk slots in 1,000, snoops alone | one in four (goal: at least 250) | not measured at 1.0 ns (RV-39); 250 at 1.25 ns | 250 |
 | Update slots in 1,000 in the same window | one in eight (goal: at least 125) | not measured at 1.0 ns (RV-39); 125 at 1.25 ns, 122 printed by the run that fails its set-up | 125 (24 release and 24 allocation updates in 384 cycles) |
 | Ring access to a filter way, answer under load | at most 48 cycles (interface, section 7; goal and the testbench's limit) | 45 cycles printed by the same run; at most 50 derived for 1 GHz (interface, grade section) | 36 cycles, 7 accesses |
-| Ring access wait in the filter, from arrival | at most 14 cycles (specification, section 16) | 14 not decided by the proof within 3,000 s, 13 refuted; at most 14 in the filter bench (`make grade-arbiter-proof`, `make grade-filter-harness`) | proved (`make arbiter-proof`), at most 12 in the filter bench |
+| Ring access wait in the filter, from arrival | at most 14 cycles (specification, section 16) | 14 not decided by the proof within 9,000 s, 13 refuted; at most 14 in the filter bench (`make grade-arbiter-proof`, `make grade-filter-harness`) | proved (`make arbiter-proof`), at most 12 in the filter bench |
 | Owed earned slots | counts stop at six, no slot dropped | proved at most six, five refuted | proved at most six; the filter bench saw four |
 | Lookups per 1,000 cycles, workload | at least 1,000 | 1,000 (0 retries, 0 victims) | 1,000 (0 retries, 0 victims) |
 | Snoop response latency, uncontended | at most 6 cycles (goal: 5) | 6 (bench run); every lone snoop within 6 in the filter bench | 5 bench run; at most 6 in the filter bench, 15 for a snoop held by a due ring access |
@@ -240,8 +240,8 @@ reasoning, and are not hidden by any figure above.
   again. A hand-built low-latency trunk and a wire detour as hold delay were
   not tried (run records grade_snoop_window and grade_capture_lead).
 - Release 2.0: the ring wait in the filter is bounded at 14 cycles only by
-  the filter bench and by bounded checking to 52 cycles; the proof did not
-  decide it within 3,000 s, and the answer bound of 50 cycles at the
+  the filter bench and by bounded checking to 60 cycles; the proof did not
+  decide it within 9,000 s, and the answer bound of 50 cycles at the
   interface rests on it. The testbench's limit of 48 cycles holds in its
   run (45), but a worst case could exceed it.
 - Release 2.0: power at SS is 74.2 mW against 59.3 mW in release 1.2, and
