@@ -98,6 +98,12 @@ build with the flow of 370533f                     (sha256 5ea5d70550f4ec2c,
 ``signoff run --release`` of dap_eco2, dap_eco     SIGNOFF PASS dap_eco2: 30 passed,
 and dap (working build, the rebuilt releases)      SIGNOFF PASS dap_eco: 30 passed,
                                                    SIGNOFF PASS dap: 29 passed
+``make signoff`` in a fresh clone of 5645351       SIGNOFF PASS dap (29), dap_eco (30),
+                                                   dap_eco2 (30), own checks pass; dap_1g
+                                                   as in the working build (setup +4.6 ps,
+                                                   hold +1.8 ps), failed also the record
+                                                   check against the old recorded setup
+                                                   slack (updated in c51a2d1); exit 2
 CI (``.ci/run``) on a clean clone of c1398ac       ci: 8 passed, 0 failed, in 1,828 s, above
                                                    the aim of 20 minutes, with two other
                                                    runs on the machine

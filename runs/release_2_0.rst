@@ -153,6 +153,26 @@ of 1.0, 1.1 and 1.2 equal to those of commit 2b843ea and the grade's at
 fa2acbe94e1bf142, and was stopped during the sign-off run of release 1.0,
 once the capture clock lead made its grade layout out of date.
 
+A fresh clone of commit 5645351 (the capture clock lead, with the setup row
+off the pending list) then ran ``make signoff`` with an empty home folder,
+in 209 minutes beside other runs, and exited 2. Its final DEFs were those
+of the working build (5ea5d70550f4ec2c, 6602e8437d924802, d8ee4034c3c1c07e
+and, for the grade, 7d56c53fe975aded)::
+
+    SIGNOFF PASS dap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dap_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dap_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL dap_1g (not signed off): 24 passed; failed: record; open: bench,
+    coverage, mutants, gatesim, goals; not applicable: antenna, rebuilt, levels, faults
+        fail setup_slack_ns: 0.00459, recorded as -0.019646 (within 0.02)
+
+The record check failed because that commit still held the figures of the
+first layout in ``runs/signoff.csv``; commit c51a2d1 records the new ones,
+which this run matched (setup 0.00459 ns, hold 0.001785 ns). Every own check
+of the four configurations passed, the hand-off views of release 1.2 and of
+the grade were built with their LEF and SDC checks, and the grade's pins
+equal those of release 1.2.
+
 8. Continuous integration and release runs
 ==========================================
 
@@ -173,6 +193,7 @@ configurations), 70, 3, 24, 211 (the grade's filter and write queue), 325
 ==========
 
 No ``--release`` run of dap_1g was made, since its pending list is not
-empty. The sign-off runs of releases 1.0, 1.1 and 1.2 were not repeated on
-the databases rebuilt in the working build, which are byte-identical to
-those that passed.
+empty. The release runs of 1.0, 1.1 and 1.2 were made in the working build
+(section 8), not in the fresh clone, whose databases are byte-identical to
+them. CI was not run again on the commits after c1398ac that change only
+documents and run records.

@@ -82,7 +82,14 @@ and the sign-off limit of 50 ps). Releases 1.0,
 1.1 and 1.2 rebuild unchanged: with every flow edit of the grade in place,
 rebuilds in the working build gave final DEFs whose sha256 begin
 5ea5d70550f4ec2c, 6602e8437d924802 and d8ee4034c3c1c07e, those of commit
-2b843ea.
+2b843ea, and `signoff run --release` passed on all three again. In a fresh
+clone of commit 5645351 with an empty build folder and the lock beside it,
+`make signoff` rebuilt all four layouts (the same four final DEFs as the
+working build), gave `SIGNOFF PASS` for dap (29), dap_eco (30) and dap_eco2
+(30) with every own check passing, and for dap_1g the same figures as the
+working build with the open items above and one more failure, the record
+check, because that commit still held the first layout's recorded setup
+slack (updated in c51a2d1). It exited 2 (run record `runs/release_2_0.rst`).
 
 ## Targets and measured results
 
