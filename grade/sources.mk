@@ -34,6 +34,78 @@ grade-test: $(GRADE_SRC)/patched
 	signoff run signoff/$(DESIGN)_1g.toml --only lock,design,bench --out build/signoff_1g_test
 
 # ----------------------------------------------------------------------------
+# Snoop storm with the move written beside the walk's watch
+# ----------------------------------------------------------------------------
+
+# The testbench's snoop_storm run fails its own set-up check at 1.0 ns,
+# because it waits for the ring answer of the move's register write (about
+# 80 ns) before it watches for the walk's first back-invalidate, which
+# leaves after about 73 ns at that period (design review RV-39). This run is
+# a copy of the grade's testbench with only that wait moved beside the
+# watch (grade/storm_tb.patch), and it adds to the testbench: the locked run
+# stays a listed miss. Each seed must pass and give the figures of the
+# grade's goals: walk 250 and 250 slots in 1,000, updates 125, ring wait 48
+# cycles at most.
+GRADE_STORM       := $(GRADE)/storm
+GRADE_STORM_SRC   := $(GRADE_STORM)/src
+GRADE_STORM_SEEDS ?= 1 2 3
+GRADE_STORM_CHECK := scripts/storm_figures.py
+
+# $(1) run folder, $(2) sources with rtl/ and tb/
+define grade_storm_files
+	@mkdir -p $(1)
+	printf '%s\n' $(SIM_DIR)/cells.v $(addprefix $(2)/,$(SIM_MACROS) $(RTL_FILES)) \
+	    $(2)/tb/dap_model.sv $(2)/tb/dap_tb.sv > $(1)/files.f
+endef
+
+$(GRADE_STORM_SRC)/patched: $(GRADE_SRC)/patched grade/storm_tb.patch
+	rm -rf $(GRADE_STORM_SRC) && mkdir -p $(GRADE_STORM_SRC)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_STORM_SRC)/
+	patch -d $(GRADE_STORM_SRC) -p1 --no-backup-if-mismatch --quiet < grade/storm_tb.patch
+	touch $@
+
+.PHONY: grade-storm grade-storm-case
+
+grade-storm: $(GRADE_STORM_SRC)/patched $(SIM_DIR)/cells.v $(GRADE_STORM_CHECK)
+	$(call grade_storm_files,$(GRADE_STORM)/run,$(GRADE_STORM_SRC))
+	@for seed in $(GRADE_STORM_SEEDS); do \
+	    ( $(call sim_run,$(GRADE_STORM)/run/files.f,dap_tb,$$seed,$(GRADE_STORM)/run/seed$$seed.log,\
+	        +test=snoop_storm +period_ns=1.0) ); \
+	    echo "grade-storm: seed $$seed, simulator exit $$?"; \
+	done
+	$(PYTHON) $(GRADE_STORM_CHECK) $(foreach seed,$(GRADE_STORM_SEEDS),$(GRADE_STORM)/run/seed$(seed).log)
+
+# The same run on the RTL of release 1.1, whose arbiter drops walk slots
+# and never answers a ring access under a snoop every cycle, must fail.
+grade-storm-case: $(SIM_DIR)/cells.v $(ECO_PATCHES) eco2/tb.patch grade/storm_tb.patch $(GRADE_STORM_CHECK)
+	@echo "grade-storm-case: the FAIL lines below are expected"
+	rm -rf $(GRADE_STORM)/case && mkdir -p $(GRADE_STORM)/case/src
+	cp -r rtl tb $(GRADE_STORM)/case/src/
+	for patch in $(ECO_PATCHES) eco2/tb.patch grade/storm_tb.patch; do \
+	    patch -d $(GRADE_STORM)/case/src -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	$(call grade_storm_files,$(GRADE_STORM)/case,$(GRADE_STORM)/case/src)
+	! $(call sim_run,$(GRADE_STORM)/case/files.f,dap_tb,1,$(GRADE_STORM)/case/seed1.log,+test=snoop_storm +period_ns=1.0)
+	! $(PYTHON) $(GRADE_STORM_CHECK) $(GRADE_STORM)/case/seed1.log
+	grep -q "the walk took 2[34][0-9] slots per 1,000 with both update queues busy" $(GRADE_STORM)/case/seed1.log
+
+# A diagnostic run of the sign-off command's function checks with this
+# copy of the testbench in place of the locked one: bench, netlist runs,
+# coverage, mutants and goals at 1.0 ns. Its configuration is the grade's
+# with only the source folder changed, written into the build folder. It
+# signs nothing off and leaves the grade's pending items as they are.
+GRADE_STORM_CONFIG := $(GRADE_STORM)/dap_1g_storm.toml
+
+.PHONY: grade-storm-signoff
+
+grade-storm-signoff: $(GRADE_STORM_SRC)/patched grade/design.json signoff/dap_1g.toml
+	sed 's#build/grade/src/#$(GRADE_STORM_SRC)/#' grade/design.json > $(GRADE_STORM)/design.json
+	sed 's#^design *= *"grade/design.json"#design  = "$(GRADE_STORM)/design.json"#' signoff/dap_1g.toml \
+	    > $(GRADE_STORM_CONFIG)
+	grep -q '^design  = "$(GRADE_STORM)/design.json"' $(GRADE_STORM_CONFIG)
+	signoff run $(GRADE_STORM_CONFIG) --only bench,gatesim,coverage,mutants,goals --out $(GRADE_STORM)/signoff
+
+# ----------------------------------------------------------------------------
 # Snoop filter alone
 # ----------------------------------------------------------------------------
 
