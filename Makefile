@@ -26,7 +26,7 @@ endif
 
 include tools/tools.mk
 
-.PHONY: all kit synth docs synth-modules floorplan place ci-flow model signoff early equiv picture \
+.PHONY: all kit synth docs synth-modules floorplan place ci-flow ci-prepare model signoff early equiv picture \
         check-floorplan check-floorplan-case vt-report vt-report-case clean FORCE route final \
         eco final-timing handoff own-checks clock-slew clock-skew scan-check reset-check vt-final own-cases \
         clock-slew-case clock-skew-case scan-check-case reset-check-case lef-check lef-check-case \
@@ -41,10 +41,12 @@ all: place
 
 # A stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so a stage runs again on new content and never on a new date.
+# Each call writes its own temporary file, so that makes run side by side
+# can judge the same stamp.
 define hash_inputs
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 FORCE:
@@ -192,7 +194,7 @@ vt-report-case: scripts/vt_report.py
 	! $(PYTHON) scripts/vt_report.py tests/cases/missing.v
 
 early: $(BUILD)/7_detail_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/7_detail_place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/7_detail_place.def --out build/signoff_early
 
 equiv: $(BUILD)/7_detail_place.odb scripts/strip_ports.py
 	$(call equiv_run,$(realpath build)/$(DESIGN)/equiv,$(abspath $(BUILD)/synth/files.f),$(BUILD)/7_detail_place.v,$(BUILD)/synth/stages,$(abspath $(LOGS))/equiv.log)
@@ -200,6 +202,10 @@ equiv: $(BUILD)/7_detail_place.odb scripts/strip_ports.py
 EQUIV_LIBS = $(sort $(wildcard $(KIT)/lib/SS/*.lib))
 
 ci-flow: place check-floorplan vt-report check-floorplan-case vt-report-case early equiv
+
+# Inputs that CI's steps share, built before they run side by side
+ci-prepare:
+	$(MAKE) kit $(SIM_DIR)/cells.v eco-sources eco2-sources grade-sources
 
 # ----------------------------------------------------------------------------
 # Models and sign-off

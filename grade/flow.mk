@@ -85,7 +85,7 @@ grade-unit-timing: grade-work
 	@grep unit_timing: $(GRADE_BUILD)/logs/unit_timing.log
 
 grade-early: grade-place
-	signoff run signoff/$(DESIGN)_1g.toml --early $(GRADE_BUILD)/7_detail_place.def
+	signoff run signoff/$(DESIGN)_1g.toml --early $(GRADE_BUILD)/7_detail_place.def --out build/signoff_1g_early
 
 grade-equiv: grade-place
 	$(call equiv_run,$(realpath build)/grade/$(DESIGN)/equiv,$(abspath $(GRADE_BUILD)/synth/files.f),\
