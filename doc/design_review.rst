@@ -610,7 +610,8 @@ RV-37 to RV-41, and RV-42 to RV-48 are the cases that held. RV-37 was a
 real fault of the plan and is fixed in the grade's patch, RV-40 and RV-41
 are fixed in the documents and the grade's filter bench, RV-38 is answered
 by a bound restated for the grade, and RV-39 stays open as a fault of the
-locked testbench's set-up at 1.0 ns. RV-49 was found afterwards by the
+locked testbench's set-up at 1.0 ns, where it waits for a ring answer that
+the walk outruns. RV-49 was found afterwards by the
 layout's equivalence run and is fixed in the grade's patch.
 
 =====  ========================================  ========  ========================================  ==============================
@@ -670,20 +671,25 @@ RV-38  The grade keeps the ring access bound of  Major     The interface's grade
        cycles is refuted by this trace.
 
 RV-39  The plan runs release 1.2's testbench     Major     Open, a listed miss of the grade. The     Bench run snoop_storm at 1.0
-       unchanged at 1.0 ns and lets the grade              bench's set-up puts the 16 allocations    and 1.25 ns on release 1.2 and
-       only add checks. Bench run snoop_storm              behind the update stream when the walk's  on the grade.
-       fails at 1.0 ns on release 1.2's own RTL            first back-invalidate is seen, and the
-       with "the allocation queue was not full             owed write-backs of the walk's back-
-       before the window" (seeds 1 and 2) and              invalidates are served ahead of them. At
-       passes at 1.25 ns, so the failure comes             1.0 ns the stream holds one release more
-       from the bench's set-up and not from the            in that cycle, so the last allocation is
-       grade. The other ten runs pass at 1.0 ns            forwarded 100 cycles after the first
-       on release 1.2. On a draft of the                   back-invalidate (101 on release 1.2's
-       grade's RTL the same run also reads 122             RTL), where the window allows 96,
-       update slots in 1,000, which cannot be              against 82 at 1.25 ns. The grade passes
-       judged while the window's precondition              the run at 1.25 ns with 250 walk and 125
-       fails. No added check can make that run             update slots. The bench is locked and
-       pass.                                               was not changed.
+       unchanged at 1.0 ns and lets the grade              test starts the move with a register      and 1.25 ns on release 1.2 and
+       only add checks. Bench run snoop_storm              write over the ring and watches for the   on the grade. make grade-storm
+       fails at 1.0 ns on release 1.2's own RTL            walk's first back-invalidate only after   (the copy, seeds 1 to 3) and
+       with "the allocation queue was not full             the write's answer, about 80 ns from its  make grade-storm-case (the
+       before the window" (seeds 1 and 2) and              first word. The walk's first              copy fails on release 1.1's
+       passes at 1.25 ns, so the failure comes             back-invalidate leaves about 73 core      RTL).
+       from the bench's set-up and not from the            cycles after that word, so at 1.0 ns it
+       grade. The other ten runs pass at 1.0 ns            comes first, the 16 allocations are
+       on release 1.2. On a draft of the                   queued nine cycles late behind two more
+       grade's RTL the same run also reads 122             releases, and the last of them is
+       update slots in 1,000, which cannot be              forwarded 100 cycles after the first
+       judged while the window's precondition              back-invalidate (101 on release 1.2's
+       fails. No added check can make that run             RTL), where the window allows 96. At
+       pass.                                               1.25 ns the answer comes first (82
+                                                           cycles). A copy of the testbench with
+                                                           the write beside the watch, one hunk,
+                                                           passes at 1.0 ns with walk 250 and 250,
+                                                           updates 125 and ring wait 45. The locked
+                                                           bench was not changed.
 
 RV-40  The two documents count the write load    Minor     Fixed. The grade document now uses the    Assertion a_write_room at
        differently. The grade document counts              specification's count, in which a write   depth 5. Grade's proof run,
@@ -813,13 +819,14 @@ RV-47  Tried: each reset in mid-traffic. A       None      None needed.         
 
 RV-48  Tried: the owed counts with the grant     None      None needed for the counts.               Assertion a_walk_slot. Grade's
        registered one cycle earlier. The counts                                                      proof run (walk and update
-       stop earning at six, so they cannot pass                                                      counts).
+       stop earning at six, so they cannot pass                                                      counts). make grade-storm.
        six or drop a slot, whatever the stage.
        Release 1.2's RTL at 1.0 ns gave 250
        walk slots and 125 update slots in 1,000
        in bench run snoop_storm. The grade's
-       own shares are open until RV-39 is
-       fixed.
+       copy of that run with the move's write
+       beside the watch (RV-39) gives 250 and
+       125 on the grade's RTL at 1.0 ns.
 
 RV-49  The layout's equivalence run of the       Major     Fixed in the grade's patch. The entry     Synthesis of the write queue
        grade's placed netlist against the                  arrays and set_hit have eight places,     alone, with no warning of an

@@ -238,7 +238,14 @@ grade-write-queue-proof``), which checks that its pointers stay within the
 five entries and that its bypass gives the youngest queued write of each
 way.
 
-The table gives the runs on the grade's sources at commit 115c01b.
+The testbench's snoop_storm run waits for the ring answer of the move's
+register write, about 80 ns, before it watches for the walk's first
+back-invalidate. At 1.0 ns the walk gets there first, so the run's set-up
+check fails (RV-39). A copy of the testbench with that write moved beside
+the watch, and nothing else changed, is the grade's own added run.
+
+The table gives the runs on the grade's sources at commit 115c01b, except
+where a row names another commit.
 
 ==========================================  ==========================================================
 Run                                         Result
@@ -251,6 +258,11 @@ Bench figures at 1.0 ns                     Snoop latency 6 cycles, 1,000 lookup
 snoop_storm at 1.0 ns                       Walk 250 slots in 1,000 with and without the update
                                             queues, updates 122, ring wait 45 cycles
 snoop_storm at 1.25 ns                      Pass: walk 250, updates 125, ring wait 40 cycles
+snoop_storm copy at 1.0 ns, move's write    Pass on seeds 1 to 3: walk 250 and 250, updates 125,
+beside the watch (make grade-storm)         ring wait 45 cycles (commit 07bf9af)
+Function checks with that copy at 1.0 ns    Bench, netlist runs and coverage pass (99.6% of lines,
+(make grade-storm-signoff, diagnostic)      98.9% of branches), mutants 27 of 30 and 20 of 20
+                                            (commit 07bf9af)
 Filter bench, usual phases                  Pass: 171,461 lone snoops all answered in 6 cycles,
                                             held snoops within 13, ring wait 14, longest walk
                                             7,004 cycles

@@ -92,11 +92,30 @@ back-invalidate (outcome)
 ============================  ============  ============
 
 At one release slot in eight cycles the window of 96 cycles holds at most
-ten releases ahead of the allocations. How many stand there when the
-testbench sees the walk's first back-invalidate depends on where its own
-update stream is at that cycle, which the move's start over the ring (at
-5 ns, fixed in ns) sets, and not on the slot rules, which give the
-updates one slot in eight under a snoop every cycle.
+ten releases ahead of the allocations. The two more at 1.0 ns come from the
+testbench itself. Its move starts with a register write over the ring, and
+the test watches for the walk's first back-invalidate only once the write's
+answer has arrived. A second trace of the same runs, seed 1, followed the
+ring answers and the test's own steps:
+
+==================================  ============  ============
+Seed 1, grade's sources             1.0 ns        1.25 ns
+==================================  ============  ============
+Move's register write issued        8,798         7,978
+Walk's first back-invalidate        8,871 (73)    8,045 (67)
+Ring answer of the write            8,878 (80)    8,042 (64)
+Allocations queued                  8,880         8,046
+==================================  ============  ============
+
+Cycles after the write are in parentheses. The answer takes about 80 ns
+from the write's first word at both periods, because the ring runs at 5 ns.
+The walk's first back-invalidate leaves after about 73 core cycles. At
+1.25 ns that is 84 ns, after the answer, and the allocations are queued one
+cycle after the back-invalidate. At 1.0 ns it is 73 ns, before the answer,
+and the allocations are queued nine cycles late, while the update stream
+sends two more releases into the root port's queue. Neither the slot rules
+nor the grade's pipeline set this, and release 1.2's RTL at 1.0 ns, whose
+walk reaches its first back-invalidate sooner still, fails in the same way.
 
 3. Ring wait proof
 ==================
@@ -213,7 +232,60 @@ phase does not show the endless round itself, since the assertion stops the
 run once the access has waited past its bound, and phases invalidate and
 storm_updates fail on that rule in the same way.
 
-8. Not covered
+8. Storm run with the move written beside the watch
+===================================================
+
+make grade-storm runs a copy of the grade's testbench in which the move's
+register write runs beside the watch for the walk's first back-invalidate
+(grade/storm_tb.patch, one hunk), at 1.0 ns on seeds 1 to 3, and judges each
+log against the bench goals of dap_1g with scripts/storm_figures.py. The
+locked run is unchanged and stays a listed miss. make grade-storm-case runs
+the same copy on the RTL of release 1.1, which must fail.
+
+===========================================  ==================  ===================
+snoop_storm at 1.0 ns, storm copy            Grade, seeds 1-3    Release 1.1, seed 1
+===========================================  ==================  ===================
+Bench verdict                                PASS                FAIL (2 checks)
+Walk slots in 1,000, updates competing       250                 243
+Walk slots in 1,000, snoops alone            250                 250
+Update slots in 1,000                        125                 127
+Ring wait of a filter way access (cycles)    45                  2,000 (time-out)
+Window, seed 1 (cycles)                      8,999 to 9,383      8,753 to 9,148
+===========================================  ==================  ===================
+
+In the grade's run the window holds 24 EVC and WB and 24 RDS and RDO
+forwards, each period of 32 sets 128 cycles with 8 of each, and no RDS or
+RDO was retried. Release 1.1 serves the release queue first, so its window
+holds 50 EVC and WB forwards and 50 retried RDS and RDO. The figure check
+fails on release 1.1's log with the verdict, the walk's 243 and the ring's
+2,000 cycles.
+
+make grade-storm-signoff ran the sign-off command's function checks on the
+grade's sources with this copy in place of the locked testbench (bench,
+netlist runs, coverage, mutants and goals, at commit 07bf9af on the layout
+of 370533f). It is a diagnosis and signs nothing off.
+
+==========================  =================================================
+Check, copy at 1.0 ns       Result
+==========================  =================================================
+bench                       16 of 16 items: the 12 runs, the design under
+                            test, both clocks and the reset
+gatesim                     24 of 24, every run on the synthesized and final
+                            netlists
+coverage                    99.6% of lines, 98.9% of branches
+mutants                     27 of 30 (26 by the testbench alone), 20 of 20 in
+                            control; survivors 6, 24 and 30
+goals                       Walk 250 and 250, updates 125, ring wait 45,
+                            snoop latency 6, 1,000 lookups; die area not
+                            measured in a run of these checks only
+==========================  =================================================
+
+The survivors are those of the diagnostic run at 1.25 ns less survivor 7,
+which the ring copy bench catches in this run. Survivor 6 is proved
+equivalent after reset (section 6), survivor 24 has the lone snoop proof,
+and survivor 30 is the release-slot constant.
+
+9. Not covered
 ==============
 
 The bench runs here were made with the simulator from a file list of the

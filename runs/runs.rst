@@ -163,3 +163,7 @@ The runs that decided something have records of their own:
   own checks and hand-off, and the rebuilds of releases 1.0, 1.1 and 1.2.
 - ``grade_signoff.rst``: the first sign-off run of the 1 GHz grade's layout,
   with its figures beside those of release 1.2.
+- ``grade_rtl.rst``: bench runs of the 1 GHz grade's sources, the cause of
+  the snoop_storm set-up failure at 1.0 ns, the copy of that run with the
+  move's register write beside the walk's watch and the function checks on
+  it, the ring wait proof and the diagnostic mutant runs.

@@ -71,7 +71,14 @@ build of commit 370533f, `signoff run signoff/dap_1g.toml --record` gave
 and its cause. The testbench of release 1.2, which the grade keeps
 unchanged, fails its snoop_storm run at 1.0 ns on a set-up check of its own,
 on the RTL of release 1.2 as well (RV-39), so coverage, mutants, that run on
-the netlists and the walk, update and ring figures stay open. Every other
+the netlists and the walk, update and ring figures stay open. The test
+watches for the walk's first back-invalidate only after the ring answer of
+the move's register write, about 80 ns, and at 1.0 ns the walk gets there
+first, so its allocations are queued late. A copy of the testbench with only
+that write moved beside the watch passes at 1.0 ns with walk 250 and 250,
+updates 125 and ring wait 45 (`make grade-storm`), and the sign-off
+command's function checks pass on it in a diagnostic run (`make
+grade-storm-signoff`). The locked run stays the sign-off's miss. Every other
 check passes. The layout meets 1.0 ns at every corner: the 55 snoop capture
 registers, which missed setup at SS by 19.6 ps in the first recorded
 layout, take their clock about 26 ps ahead of the tree, which saves one
@@ -97,7 +104,10 @@ Every figure of release 2.0 below comes from the sign-off run with
 `--record` of commit 370533f in the working build and the grade's own
 checks in the same build (run records `runs/grade_capture_lead.rst` and
 `runs/release_2_0.rst`), the bench runs
-of run record `runs/grade_rtl.rst` and the proofs that the row names. Every
+of run record `runs/grade_rtl.rst` and the proofs that the row names. The
+storm copy's figures (`make grade-storm`, `make grade-storm-signoff`) come
+from commit 07bf9af on the layout of 370533f (run record
+`runs/grade_rtl.rst`, section 8). Every
 figure of release 1.2 comes from the sign-off run with `--record` of commit
 f98c755 in the working build (run record `runs/release_1_2.rst`) unless the
 row names another source. The figures of release 1.1 are in run record
@@ -105,10 +115,10 @@ row names another source. The figures of release 1.1 are in run record
 
 | Target | Specification | Release 2.0, 1 GHz | Release 1.2, 800 MHz |
 |---|---|---|---|
-| Walk slots in 1,000, snoop every cycle, update queues competing | one in four (goal: at least 250) | not measured at 1.0 ns: snoop_storm stops at its set-up check (RV-39); 250 at 1.25 ns | 250 (bench run snoop_storm) |
-| Walk slots in 1,000, snoops alone | one in four (goal: at least 250) | not measured at 1.0 ns (RV-39); 250 at 1.25 ns | 250 |
-| Update slots in 1,000 in the same window | one in eight (goal: at least 125) | not measured at 1.0 ns (RV-39); 125 at 1.25 ns, 122 printed by the run that fails its set-up | 125 (24 release and 24 allocation updates in 384 cycles) |
-| Ring access to a filter way, answer under load | at most 48 cycles (interface, section 7; goal and the testbench's limit) | 45 cycles printed by the same run; at most 50 derived for 1 GHz (interface, grade section) | 36 cycles, 7 accesses |
+| Walk slots in 1,000, snoop every cycle, update queues competing | one in four (goal: at least 250) | locked testbench: not measured at 1.0 ns, snoop_storm stops at its set-up check (RV-39); storm copy at 1.0 ns: 250, seeds 1 to 3 | 250 (bench run snoop_storm) |
+| Walk slots in 1,000, snoops alone | one in four (goal: at least 250) | locked testbench: not measured at 1.0 ns (RV-39); storm copy at 1.0 ns: 250 | 250 |
+| Update slots in 1,000 in the same window | one in eight (goal: at least 125) | locked testbench: not measured at 1.0 ns (RV-39), 122 printed by the run that fails its set-up; storm copy at 1.0 ns: 125 (24 release and 24 allocation updates in 384 cycles) | 125 (24 release and 24 allocation updates in 384 cycles) |
+| Ring access to a filter way, answer under load | at most 48 cycles (interface, section 7; goal and the testbench's limit) | 45 cycles printed by the same run and by the storm copy; at most 50 derived for 1 GHz (interface, grade section) | 36 cycles, 7 accesses |
 | Ring access wait in the filter, from arrival | at most 14 cycles (specification, section 16) | 14 not decided by the proof within 9,000 s, 13 refuted; at most 14 in the filter bench (`make grade-arbiter-proof`, `make grade-filter-harness`) | proved (`make arbiter-proof`), at most 12 in the filter bench |
 | Owed earned slots | counts stop at six, no slot dropped | proved at most six, five refuted | proved at most six; the filter bench saw four |
 | Lookups per 1,000 cycles, workload | at least 1,000 | 1,000 (0 retries, 0 victims) | 1,000 (0 retries, 0 victims) |
@@ -126,8 +136,8 @@ row names another source. The figures of release 1.1 are in run record
 | DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS 7 of 7 | 0 judged markers, LVS 7 of 7 |
 | Equivalence | layout equal to the synthesis of its RTL | layout equal to its synthesis (sign-off equiv and rtl); placed netlist equal to the grade's RTL (`make grade-ci-flow`, CI) | the ECO equal to the synthesis of the patched RTL of 1.2 (sign-off equiv and rtl) |
 | Frozen against the release before | ports, pins, outline, placement, clock tree kept (ECOs); ports, pins and outline (grade) | a new layout; ports, pins, pin order and outline held to release 1.2 | pass against 1.1, 1,755 exceptions with reasons |
-| Coverage | 90% of lines and branches | not measured at 1.0 ns (RV-39); 99.6% lines, 98.9% branches at 1.25 ns | 99.5% lines, 98.8% branches |
-| Mutants | 26 of 30, 14 of 20 in control | not measured at 1.0 ns (RV-39); both bars met at 1.25 ns, survivor 6 proved equivalent after reset | 28 of 30 with the ring copy bench, 27 by the testbench alone, 20 of 20 (`signoff run --only mutants`, run record `runs/mutants_1_2.rst`) |
+| Coverage | 90% of lines and branches | not measured by sign-off at 1.0 ns (RV-39); 99.6% lines, 98.9% branches with the storm copy at 1.0 ns (diagnostic run) | 99.5% lines, 98.8% branches |
+| Mutants | 26 of 30, 14 of 20 in control | not measured by sign-off at 1.0 ns (RV-39); with the storm copy at 1.0 ns 27 of 30 (26 by the testbench alone), 20 of 20 (diagnostic run); survivor 6 proved equivalent after reset | 28 of 30 with the ring copy bench, 27 by the testbench alone, 20 of 20 (`signoff run --only mutants`, run record `runs/mutants_1_2.rst`) |
 | Scan shift through every chain | all 9 chains | pass, 9 chains, 12,080 flops (own check) | pass (own check on the final netlist) |
 | Protocol models | pass, each under five minutes | not run for the grade | pass, 5 runs, pipeline_ring new (`make model`, run of the models of 1.2) |
 
@@ -167,7 +177,11 @@ RV-41 (the write load count and the figures of the specification's
 section 16 restated) and RV-49 (reads past the end of the five-place write
 queue, which left equivalence undecided). Open, each on the pending list:
 the snoop_storm run of the locked testbench at 1.0 ns (RV-39) with the
-coverage, mutant, netlist and goal items that rest on it. Setup at the
+coverage, mutant, netlist and goal items that rest on it. The lock is
+taken to misstate what can be met at 1.0 ns, because the run's set-up
+depends on the testbench's own wait for a ring answer at the fixed 5 ns
+ring clock, and its copy without that wait passes every function check at
+1.0 ns. Setup at the
 snoop capture registers, missed by 19.6 ps in the first recorded layout, is
 met since commit 370533f. The ring wait bound of the grade's filter (14
 cycles) is neither proved nor refuted (RV-38).
@@ -234,9 +248,9 @@ reasoning, and are not hidden by any figure above.
   mutants_1_2).
 
 - Release 2.0: the locked testbench cannot pass at 1.0 ns (RV-39), so
-  the grade's coverage and mutants were measured only in a diagnostic run
-  at 1.25 ns, and its walk and update shares at 1.0 ns only by a run whose
-  set-up check fails (250 and 122; the goal for updates is 125).
+  the grade's coverage, mutants and walk, update and ring figures at 1.0 ns
+  come only from a copy of the testbench whose move's register write runs
+  beside the walk's watch, in a diagnostic run that signs nothing off.
 - Release 2.0: the snoop capture registers have 150 ps of the cycle, and
   no cell chain fits both the setup window at SS and the hold window at FF
   under the 5% derates on a tree of about 250 ps while they are clocked at
@@ -273,7 +287,7 @@ versions and steps. Everything that names those four tools lives in `tools/`.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: lock, design, bench, coverage and mutants on the RTL of release 1.0, then lock, design and bench on the patched sources of releases 1.1 and 1.2 and of the 1 GHz grade |
-| `bash .ci/run` | Continuous integration: the test command, the filter benches of releases 1.2 and 1.1 and the cases that fail the older filters, the bench of 1.2 failing on the RTL of 1.1, the ring copy and lone snoop cases, the grade's filter, write queue proof and their cases, the flow through placement of release 1.0 and of the grade with their own checks, equivalence and the early sign-off, and the documents |
+| `bash .ci/run` | Continuous integration: after a shared preparation step (`make ci-prepare`), side by side, the test command, the filter benches of releases 1.2 and 1.1 and the cases that fail the older filters, the bench of 1.2 failing on the RTL of 1.1, the ring copy and lone snoop cases, the grade's filter, write queue proof, storm copy and their cases, and the flow through placement of release 1.0 and of the grade with their own checks, equivalence and the early sign-off; then the documents |
 | `make place` | Library set, synthesis, floorplan, power grid, scan, placement and placed timing in both modes |
 | `make ci-flow` | `make place` plus the floorplan and threshold checks, their bad cases, the early sign-off and equivalence |
 | `make signoff` | Rebuilds release 1.0, the ECOs of releases 1.1 and 1.2 and the 1 GHz grade to GDS, in that order, and runs the sign-off command and the own checks on each |
@@ -293,6 +307,7 @@ versions and steps. Everything that names those four tools lives in `tools/`.
 | `make grade-place`, `make grade-ci-flow` | The grade's synthesis, floorplan in the die and pins of release 1.2, scan and placement, with placed slack by unit; then the floorplan and threshold checks, the early sign-off and equivalence |
 | `make grade-final`, `make grade-own-checks`, `make grade-handoff` | The grade's layout to GDS, its own checks (clock slew and skew, scan, reset, threshold mix, pins), and its hand-off views |
 | `make grade-filter-harness`, `make ring-round-case`, `make grade-arbiter-proof`, `make grade-write-queue-proof`, `make write-lookup-case`, `make update-behind-case` | The grade's filter bench, the ring round phase failing on the plan's first rule, the bounds of its arbiter, the proof of its write queue and its bad case, and mutant 24 failing the lone snoop's proof |
+| `make grade-storm`, `make grade-storm-case`, `make grade-storm-signoff` | The grade's copy of the snoop_storm run with the move's register write beside the walk's watch, at 1.0 ns on seeds 1 to 3 and judged against the grade's bench goals; the same copy on the RTL of release 1.1 (must fail); and a diagnostic run of the sign-off command's function checks with that copy, which signs nothing off |
 | `make grade-pins`, `make grade-picture` | Writes `grade/pins.txt` from the final DEF and hand-off LEF of release 1.2, and draws `doc/images/dap_1g_layout.png` |
 | `make filter-harness`, `make filter-harness-eco`, `make filter-harness-case`, `make walk-slot-case`, `make victim-walk-case` | The snoop filter alone under random traffic and directed phases: release 1.2 and 1.1 (must pass), release 1.0 (must fail), the dropped-slot assertion and the victim stream on release 1.1 (must fail) |
 | `make ring-copy`, `make ring-copy-case` | The ring copy bench on the sources of release 1.2, and on a copy with the first command word's clock gate enable inverted (must fail) |
