@@ -258,7 +258,10 @@ reasoning, and are not hidden by any figure above.
   leaves thin margins at sign-off: 4.6 ps of setup at SS, 1.8 ps of hold at
   FF and 1.0 ps under the 30 ps target for port registers. Any change of the
   grade's RTL or settings has to pass sign-off's slack and clock checks
-  again. A hand-built low-latency trunk and a wire detour as hold delay were
+  again. The worst hold path runs from a snoop request pin
+  (snp_req_data[36]) into its capture register, so the hub's top must meet
+  the inputs' hold figures of the grade's views with its own minimum input
+  delays, with no more than 1.8 ps to spare at the block's budget. A hand-built low-latency trunk and a wire detour as hold delay were
   not tried (run records grade_snoop_window and grade_capture_lead).
 - Release 2.0: the ring wait in the filter is bounded at 14 cycles only by
   the filter bench and by bounded checking to 60 cycles; the proof did not
