@@ -172,18 +172,37 @@ GRADE_PROOF_RUN  := $(PYTHON) scripts/arbiter_proof.py --threads $(THREADS) --ha
                     $(foreach lib,$(MUTANT_LIBS),--lib $(lib))
 GRADE_FILTER_RTL := $(addprefix $(GRADE_SRC)/rtl/,$(FILTER_FILES))
 GRADE_RING_BOUND ?= 14
+GRADE_INDUCTION  ?= 20
 
 .PHONY: grade-arbiter-proof grade-arbiter-proof-case
 
 # Each bound is proved, the lone snoop is never passed over, and the walk is
-# checked again with walks that start only after initialization.
+# checked again with walks that start only after initialization. The ring
+# bound holds with the write queue's pointers and the filter's own wait
+# count asserted beside it, and k-induction over 20 cycles proves that
+# where the prover's engines give no answer within hours.
 grade-arbiter-proof: $(KIT)/kit.done $(GRADE_SRC)/patched scripts/arbiter_proof.py $(GRADE_HARNESS)
 	@status=0; \
-	$(GRADE_PROOF_RUN) --bound ring=$(GRADE_RING_BOUND) --bound walk=6 --bound update=6 --lone \
-	    --out $(GRADE_PROOF)/all $(GRADE_FILTER_RTL) || status=1; \
+	$(GRADE_PROOF_RUN) --induction $(GRADE_INDUCTION) --bound ring=$(GRADE_RING_BOUND) --bound walk=6 \
+	    --bound update=6 --lone --out $(GRADE_PROOF)/all $(GRADE_FILTER_RTL) || status=1; \
 	$(GRADE_PROOF_RUN) --bound walk=6 --walk-after-init \
 	    --out $(GRADE_PROOF)/walk_after_init $(GRADE_FILTER_RTL) || status=1; \
 	exit $$status
+
+# The plan's first rule for a due ring access (the ring round case's copy of
+# the filter), under which the access can wait without end, must not prove
+# the ring bound.
+grade-arbiter-proof-case: $(KIT)/kit.done $(GRADE_SRC)/patched scripts/arbiter_proof.py $(GRADE_HARNESS) \
+                          $(RING_ROUND_CASE)
+	@echo "grade-arbiter-proof-case: the lines below must not prove the ring bound"
+	rm -rf $(GRADE_PROOF)/case && mkdir -p $(GRADE_PROOF)/case/rtl
+	cp $(GRADE_FILTER_RTL) $(GRADE_PROOF)/case/rtl/
+	sed -i -f $(RING_ROUND_CASE) $(GRADE_PROOF)/case/rtl/dap_snoop_filter.sv
+	grep -q "grant_ring  = (wq_count == 3'd0) & ~ring_conflict;" $(GRADE_PROOF)/case/rtl/dap_snoop_filter.sv
+	$(GRADE_PROOF_RUN) --induction $(GRADE_INDUCTION) --bound ring=$(GRADE_RING_BOUND) \
+	    --out $(GRADE_PROOF)/case/proof $(addprefix $(GRADE_PROOF)/case/rtl/,$(FILTER_FILES)); \
+	    test $$? -eq 1
+	cat $(GRADE_PROOF)/case/proof/verdict.txt
 
 # Mutant 24 of the mutant run of release 1.2, the snoop term of
 # update_behind inverted, in copies of the filters of releases 1.2 and of

@@ -217,6 +217,26 @@ def write_model(run, args):
     return ["yosys-abc", "-c", f"read_aiger model.aig; print_stats; fold; strash; dprove -T {args.budget}"]
 
 
+# k-induction: the bound with its asserted invariants holds for the first
+# DEPTH cycles, and holds after any DEPTH cycles in which it held. The base
+# case and the step run as two processes.
+def write_induction(run, args):
+    with open(os.path.join(run.folder, "induction.sby"), "w") as handle:
+        handle.write("[options]\n")
+        handle.write("mode prove\n")
+        handle.write(f"depth {args.induction}\n")
+        handle.write(f"timeout {args.budget}\n")
+        handle.write("\n[engines]\n")
+        handle.write("smtbmc yices\n")
+        handle.write("\n[script]\n")
+        handle.write("read_json step.json\n")
+        handle.write("setundef -undriven -anyseq\n")
+        handle.write(f"prep -top {TOP}\n")
+        handle.write("\n[files]\n")
+        handle.write("step.json\n")
+    return ["sby", "-f", "induction.sby"]
+
+
 # BMC looks for a counterexample with every assumption, so that what it
 # finds can happen in the block, and leaves a trace of every signal.
 def write_search(run, args):
@@ -396,7 +416,12 @@ class Run:
         module.pop("next_bit", None)
         with open(os.path.join(self.folder, "step.json"), "w") as handle:
             json.dump({"creator": "arbiter_proof.py", "modules": {TOP: module}}, handle)
-        command = write_model(self, args) if self.engine == "proof" else write_search(self, args)
+        if self.engine == "proof":
+            command = write_model(self, args)
+        elif self.engine == "induction":
+            command = write_induction(self, args)
+        else:
+            command = write_search(self, args)
         self.output = open(os.path.join(self.folder, f"{self.engine}.log"), "w")
         try:
             self.process = subprocess.Popen(command, cwd=self.folder, stdout=self.output, stderr=subprocess.STDOUT,
@@ -421,6 +446,14 @@ class Run:
             if found is None:
                 raise Failure(f"the prover gave no verdict ({self.folder}/proof.log)")
             self.verdict = {"equivalent": "PASS", "not equivalent": "FAIL"}.get(found.group(1).lower(), "UNKNOWN")
+            return
+        if self.engine == "induction":
+            logfile = os.path.join(self.folder, "induction", "logfile.txt")
+            text = open(logfile).read() if os.path.exists(logfile) else ""
+            done = re.search(r"DONE \((\w+), rc=\d+\)", text)
+            if done is None:
+                raise Failure(f"the induction gave no verdict ({self.folder}/induction.log)")
+            self.verdict = done.group(1)
             return
         logfile = os.path.join(self.folder, "task", "logfile.txt")
         text = open(logfile).read() if os.path.exists(logfile) else ""
@@ -451,12 +484,13 @@ class Claim:
 # it says more.
 def settle(claim):
     search = [run for run in claim.runs if run.engine == "search"]
-    proofs = [run for run in claim.runs if run.engine == "proof"]
+    proofs = [run for run in claim.runs if run.engine in ("proof", "induction")]
     if search and search[0].verdict == "FAIL":
         return "FALSE", search[0]
     passed = [run for run in proofs if run.verdict == "PASS"]
     loose = [run for run in proofs if not run.exact]
-    if passed and (not loose or loose[0].verdict is not None):
+    if passed and (not loose or any(run.verdict == "PASS" for run in loose)
+                   or all(run.verdict is not None for run in loose)):
         return "TRUE", min(passed, key=lambda run: run.exact)
     if all(run.verdict is not None for run in claim.runs):
         return "OPEN", None
@@ -474,6 +508,7 @@ def main():
     parser.add_argument("--budget", type=int, default=600)
     parser.add_argument("--depth", type=int, default=80)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--induction", type=int, default=0, help="depth of k-induction, 0 for none")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
@@ -510,6 +545,8 @@ def main():
     for claim in claims:
         claim.runs = [Run(claim, "search", True, args), Run(claim, "proof", False, args),
                       Run(claim, "proof", True, args)]
+        if args.induction and claim.holds:
+            claim.runs[1:1] = [Run(claim, "induction", False, args), Run(claim, "induction", True, args)]
         waiting += claim.runs
 
     walks = "walks start after initialization" if args.walk_after_init else "walks start at any time"
