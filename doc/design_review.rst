@@ -612,31 +612,32 @@ are fixed in the documents and the grade's filter bench, RV-38 is answered
 by a bound restated for the grade, and RV-39 stays open as a fault of the
 locked testbench's set-up at 1.0 ns, where it waits for a ring answer that
 the walk outruns. RV-49 was found afterwards by the
-layout's equivalence run and is fixed in the grade's patch.
+layout's equivalence run and is fixed in the grade's patch, and RV-50, the
+ring bound's proof left open, is closed in the grade's copy of the harness.
 
 =====  ========================================  ========  ========================================  ==============================
 Case   Failing case                              Severity  Fix, or reason for none                   Covered by
 =====  ========================================  ========  ========================================  ==============================
-RV-37  A due ring access is granted only with    Major     Fixed in the grade's patch. A due ring    Grade's proof run (make grade-
-       the write queue empty and no write in               access keeps the slot while the last      arbiter-proof, ring bound,
-       SI, and the plan does not say what the              queued write of its set stands in SI, so  open). Filter bench phases
-       slot does when the only queued write                that only a snoop with no contention can  ring_set and storm_updates,
-       already stands in SI. Taken as written,             take it, and an access whose set has no   and phase ring_round of the
-       the slot passes to the later rules. With            queued write is granted even while a      grade's filter bench, with
-       a lone INVALIDATE snoop of another set              write of another set stands in SI. A      lone invalidates eight cycles
-       every eight cycles and a stream of                  wait of 13 cycles is refuted. A bound of  apart, releases of the
-       releases that each free a line, the                 14, the filter bench's longest wait, is   access's set and due ring
-       slots repeat lone snoop, write, release,            not yet proved: the prover gave no        accesses (6,808 cycles at seed
-       write, write, release, write, release               answer within 9,000 s, and bounded model  1 with a due access behind its
-       (cycles 9 to 16 of the second trace                 checking found no longer wait within 60   set's write in SI, ring wait
-       below, and again from 17 and 25). In the            cycles.                                   13). On the plan's rule that
-       one cycle of each round in which the                                                          phase breaks the ring wait
-       queue is empty a lone snoop goes first,                                                       assertion (make ring-round-
-       and in every other cycle a write is                                                           case).
-       queued or in SI, so the access is never
-       granted. A snoop of the access's set
-       waits behind it as long. Release 1.2
-       never meets this state, because its
+RV-37  A due ring access is granted only with    Major     Fixed in the grade's patch. A due ring    Grade's proof run (make
+       the write queue empty and no write in               access keeps the slot while the last      grade-arbiter-proof, ring
+       SI, and the plan does not say what the              queued write of its set stands in SI, so  bound proved), and its case on
+       slot does when the only queued write                that only a snoop with no contention can  the plan's rule, which fails
+       already stands in SI. Taken as written,             take it, and an access whose set has no   at cycle 17 (make
+       the slot passes to the later rules. With            queued write is granted even while a      grade-arbiter-proof-case).
+       a lone INVALIDATE snoop of another set              write of another set stands in SI. A      Filter bench phases ring_set
+       every eight cycles and a stream of                  wait of 13 cycles is refuted, and 14,     and storm_updates, and phase
+       releases that each free a line, the                 the filter bench's longest wait, is       ring_round of the grade's
+       slots repeat lone snoop, write, release,            proved by k-induction over 20 cycles      filter bench, with lone
+       write, write, release, write, release               with the write queue's pointers and the   invalidates eight cycles
+       (cycles 9 to 16 of the second trace                 filter's own wait count asserted beside   apart, releases of the
+       below, and again from 17 and 25). In the            it (RV-50).                               access's set and due ring
+       one cycle of each round in which the                                                          accesses (6,808 cycles at seed
+       queue is empty a lone snoop goes first,                                                       1 with a due access behind its
+       and in every other cycle a write is                                                           set's write in SI, ring wait
+       queued or in SI, so the access is never                                                       13). On the plan's rule that
+       granted. A snoop of the access's set                                                          phase breaks the ring wait
+       waits behind it as long. Release 1.2                                                          assertion (make
+       never meets this state, because its                                                           ring-round-case).
        writes leave the queue at the edge after
        their grant.
 
@@ -841,6 +842,21 @@ RV-49  The layout's equivalence run of the       Major     Fixed in the grade's 
        the netlist any value, so the reference             the snoop queue has four entries and a
        left the head outputs of the queue open.            2-bit index, and the tracker selects its
                                                            entries by match vectors.
+
+RV-50  The ring wait bound of 14 cycles on the   Minor     Fixed in the grade's copy of the          make grade-arbiter-proof: ring
+       grade's filter, the interface's answer              harness. The ring property asserts, with  wait 14 proved in 31 s, 13
+       bound of 50 cycles rests on it, was                 the bound, that the write queue's head    refuted at cycle 16, the owed
+       neither proved nor refuted: the prover's            is below 5, its tail is the head plus     counts and the lone snoop
+       engines gave no answer within 9,000 s,              the count modulo 5, the write load is 5   proved as before. make
+       while the bound alone fails induction at            at most, and the filter's own ring wait   grade-arbiter-proof-case: on
+       depths up to 30. The counterexamples                count is at least the harness's count up  the plan's rule the bound
+       to induction start from states that no              to 4, the count at which the access is    fails at cycle 17.
+       reset reaches, with the write queue's               due. Each term holds in every state
+       tail out of step with its head and                  after reset and is proved with the
+       count.                                              bound. The proof script gained
+                                                           k-induction, which proves the property
+                                                           over 20 cycles (11 is the least depth
+                                                           that proves it).
 =====  ========================================  ========  ========================================  ==============================
 
 Worked traces
@@ -914,8 +930,13 @@ Filter bench, lone         Answered within 6 cycles, one slot     Answered withi
 snoop latency              may be lost                            lost                                   answer takes 6, so a lost slot fails.
 Harness, lone property     A new snoop with no snoop in S1 or S2  A snoop with no snoop in SI, S1 or S2  Stronger: the grade's bound leaves no
                            loses at most one slot                 takes the slot at once                 slot to lose, and SI holds a snoop too.
-Proof run, ring bound      14 proved, 13 refuted                  14 not yet proved, 13 refuted          The prover gives no answer on the
-                                                                                                         grade's filter within 9,000 s.
+Harness, ring property     The ring access waits at most BOUND    The same, asserted together with the   The bound alone is not inductive on the
+                           cycles                                 write queue's head below 5, its tail   grade's filter. Each added term holds in
+                                                                  at head plus count, a write load of 5  every state after reset and is proved
+                                                                  at most, and the filter's own wait     with the bound, so the property only
+                                                                  count at least the harness's up to 4   grows.
+Proof run, ring bound      14 proved, 13 refuted                  14 proved by k-induction over 20       The prover's engines gave no answer on
+                                                                  cycles, 13 refuted                     the grade's filter within 9,000 s.
 a_lone_snoop (filter)      A lone snoop loses one slot at most    A lone snoop is granted at once        As the harness's lone property.
 a_ring_alone (filter)      Queue empty at a ring grant            Queue empty but for the write in SI    The write in SI reaches the macros at
                                                                                                          the edge before the ring access.

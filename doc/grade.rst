@@ -169,13 +169,14 @@ in S1.
 
 The grade's proof run gives the bounds with these rules. The owed walk and
 update counts reach six and no more, as in release 1.2, and a snoop with no
-contention is taken at once. A ring access waits at least 14 cycles in the
-worst case, because a wait of 13 is refuted by a trace. A bound of 14 was
-not proved: the prover gave no answer within 9,000 s, and bounded model
-checking found no longer wait within 60 cycles. The filter bench's longest
-wait is 14 cycles. The figures below take 14 cycles, 10 after the access is
-due, so a snoop held by a due access waits at most 10 slots and is answered
-within 16 cycles, while the proof stays open.
+contention is taken at once. A ring access waits at most 14 cycles, and 14
+in the worst case, because a wait of 13 is refuted by a trace. The bound of
+14 is proved by k-induction over 20 cycles, with the write queue's pointers
+and load and the filter's own wait count asserted beside it, since the
+bound alone is not inductive (RV-50). The filter bench's longest wait is 14
+cycles. The figures below take 14 cycles, 10 after the access is due, so a
+snoop held by a due access waits at most 10 slots and is answered within 16
+cycles.
 
 An idle ring access to a filter way is answered 35 cycles after its
 command at 1 GHz, against 28 at 800 MHz, because the ring's own stages take
@@ -268,7 +269,9 @@ Filter bench, usual phases                  Pass: 171,461 lone snoops all answer
                                             7,004 cycles
 Arbiter proof, owed counts and lone snoop   Owed walk and update slots at most 6 proved and 5
                                             refuted, a lone snoop taken at once proved
-Arbiter proof, ring wait                    13 refuted at cycle 16; 14 not decided within 9,000 s
+Arbiter proof, ring wait                    13 refuted at cycle 16; 14 proved by k-induction over
+                                            20 cycles in 31 s (commit 249e4fd), fails at cycle
+                                            17 on the plan's rule
 Coverage and mutants (dap_1g)               Not run, because snoop_storm fails at 1.0 ns
 Coverage at 1.25 ns, outside the project    99.6% of lines, 98.9% of branches
 Mutants at 1.25 ns, outside the project     Both bars met, survivors 6, 7, 24 and 30 (run record

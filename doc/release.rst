@@ -131,9 +131,9 @@ Open
 
 The pending list holds the grade's rows for the snoop_storm run and what
 rests on it (bench, coverage, mutants, netlist runs and four goals). The
-ring wait bound of 14 cycles in the filter is neither proved nor refuted
-within 9,000 s (13 is refuted), so the interface's grade section derives
-the answer bound of 50 cycles from it. The grade's timing margins are
+ring wait bound of 14 cycles in the filter, from which the interface's
+grade section derives the answer bound of 50 cycles, is proved by
+k-induction since commit 249e4fd (13 is refuted). The grade's timing margins are
 thin (above). ``signoff run --release`` cannot pass on dap_1g while the
 pending list holds rows.
 

@@ -367,8 +367,8 @@ write but one in SI of another set. A due ring access keeps the slot while
 the last queued write of its set stands in SI, so that only a snoop without
 contention can take it. The back-invalidate reservations count SI as S1.
 The other rules are unchanged. The grade's proof run refutes a ring access
-wait of 13 cycles, and a bound of 14, which the filter bench reaches, is
-not yet proved (dap 1 GHz speed grade, section 4).
+wait of 13 cycles and proves the bound of 14, which the filter bench
+reaches (dap 1 GHz speed grade, section 4).
 
 Update queues and victims
 =========================

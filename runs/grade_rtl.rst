@@ -140,6 +140,45 @@ of 9,000 s a run and the bound of 14 alone (``--bound ring=14 --budget 9000
     ring wait in cycles <= 14: proof UNKNOWN (9039 s)
     arbiter_proof: REFUTED ring wait in cycles <= 13 at cycle 16 (14 s)
 
+The bound alone is not inductive. k-induction on the same model still
+failed its step at a depth of 30, from states that no reset reaches: the
+write queue's tail stood at 7, out of step with its head and count, and the
+RTL never repairs such a state. Twenty candidate facts of the reachable
+states were tried, each proved alone first, and a drop-one search left four
+that make the bound inductive (RV-50). The grade's copy of the harness now
+asserts them in the ring property, beside the bound: the write queue's head
+below 5, its tail at the head plus the count modulo 5, a write load of 5 at
+most, and the filter's own ring wait count at least the harness's count up
+to 4. The proof script gained a k-induction engine (``--induction DEPTH``),
+which make grade-arbiter-proof runs at a depth of 20. Depth 11 is the least
+that proves the bound, and 10 fails the step.
+
+=======================================  ==============================  ==============================
+Ring wait bound, grade's filter          Before (9,000 s a run)          With the asserted facts
+=======================================  ==============================  ==============================
+14, prover's engines (PDR and others)    no answer                       no answer within 1,800 s
+14, k-induction over 20 cycles           step fails (bound alone)        proved in 31 s
+13                                       refuted at cycle 16             refuted at cycle 16
+Owed counts 6 (5 refuted), lone snoop    proved                          proved
+Plan's rule (make                        not run                         14 fails at cycle 17
+grade-arbiter-proof-case)
+=======================================  ==============================  ==============================
+
+The refutation of 13 with the facts in place shows a trace in which every
+fact holds and the wait reaches 14, so the facts do not hide a real wait.
+The facts rest on the harness's existing assumptions, the write load of 5
+among them on the assumption that a write is pushed only for an S2 read
+that may write. The run of make grade-arbiter-proof on the sources of commit 249e4fd took
+216 s for the bounds and 152 s for the walk's second run, with three runs
+at a time::
+
+    arbiter_proof: PROVED ring wait in cycles <= 14 with tracker counts and ring spacing left free (31 s)
+    arbiter_proof: REFUTED ring wait in cycles <= 13 at cycle 16 (11 s)
+    arbiter_proof: PROVED walk_owed <= 6 with tracker counts and ring spacing left free (12 s)
+    arbiter_proof: PROVED update_owed <= 6 with tracker counts and ring spacing left free (7 s)
+    arbiter_proof: PROVED a lone snoop loses one slot at most with tracker counts and ring spacing left free (9 s)
+    arbiter_proof: PASS (216 s)
+
 4. Mutants
 ==========
 

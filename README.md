@@ -119,7 +119,7 @@ row names another source. The figures of release 1.1 are in run record
 | Walk slots in 1,000, snoops alone | one in four (goal: at least 250) | locked testbench: not measured at 1.0 ns (RV-39); storm copy at 1.0 ns: 250 | 250 |
 | Update slots in 1,000 in the same window | one in eight (goal: at least 125) | locked testbench: not measured at 1.0 ns (RV-39), 122 printed by the run that fails its set-up; storm copy at 1.0 ns: 125 (24 release and 24 allocation updates in 384 cycles) | 125 (24 release and 24 allocation updates in 384 cycles) |
 | Ring access to a filter way, answer under load | at most 48 cycles (interface, section 7; goal and the testbench's limit) | 45 cycles printed by the same run and by the storm copy; at most 50 derived for 1 GHz (interface, grade section) | 36 cycles, 7 accesses |
-| Ring access wait in the filter, from arrival | at most 14 cycles (specification, section 16) | 14 not decided by the proof within 9,000 s, 13 refuted; at most 14 in the filter bench (`make grade-arbiter-proof`, `make grade-filter-harness`) | proved (`make arbiter-proof`), at most 12 in the filter bench |
+| Ring access wait in the filter, from arrival | at most 14 cycles (specification, section 16) | 14 proved by k-induction over 20 cycles with the write queue's pointers and the filter's wait count asserted beside it, 13 refuted (commit 249e4fd); at most 14 in the filter bench (`make grade-arbiter-proof`, `make grade-filter-harness`) | proved (`make arbiter-proof`), at most 12 in the filter bench |
 | Owed earned slots | counts stop at six, no slot dropped | proved at most six, five refuted | proved at most six; the filter bench saw four |
 | Lookups per 1,000 cycles, workload | at least 1,000 | 1,000 (0 retries, 0 victims) | 1,000 (0 retries, 0 victims) |
 | Snoop response latency, uncontended | at most 6 cycles (goal: 5) | 6 (bench run); every lone snoop within 6 in the filter bench | 5 bench run; at most 6 in the filter bench, 15 for a snoop held by a due ring access |
@@ -184,7 +184,8 @@ ring clock, and its copy without that wait passes every function check at
 1.0 ns. Setup at the
 snoop capture registers, missed by 19.6 ps in the first recorded layout, is
 met since commit 370533f. The ring wait bound of the grade's filter (14
-cycles) is neither proved nor refuted (RV-38).
+cycles), left open by the prover's engines, is proved by k-induction since
+commit 249e4fd (RV-50).
 
 ## Known weaknesses
 
@@ -263,9 +264,10 @@ reasoning, and are not hidden by any figure above.
   the inputs' hold figures of the grade's views with its own minimum input
   delays, with no more than 1.8 ps to spare at the block's budget. A hand-built low-latency trunk and a wire detour as hold delay were
   not tried (run records grade_snoop_window and grade_capture_lead).
-- Release 2.0: the ring wait in the filter is bounded at 14 cycles only by
-  the filter bench and by bounded checking to 60 cycles; the proof did not
-  decide it within 9,000 s, and the answer bound of 50 cycles at the
+- Release 2.0: the ring wait of 14 cycles in the filter is proved only by
+  k-induction with four facts of the reachable states asserted beside it,
+  under the harness's assumptions on the cut S3 decisions, and the prover's
+  other engines still give no answer. The answer bound of 50 cycles at the
   interface rests on it. The testbench's limit of 48 cycles holds in its
   run (45), but a worst case could exceed it.
 - Release 2.0: power at SS is 74.2 mW against 59.3 mW in release 1.2, and
@@ -280,7 +282,7 @@ The project needs the sign-off command `signoff`, which judges the block and
 which the project never edits or wraps, OpenROAD and KLayout for pictures and
 the GDS merge, Verilator, rumur for `make model`, Yosys and its ABC for the
 ECO's equivalence checks, the mutant proof and the arbiter's proof (with
-SymbiYosys), the SAT solver z3 for the ECO's simulation cases, `patch` for
+SymbiYosys and, for the grade's k-induction, the SMT solver Yices), the SAT solver z3 for the ECO's simulation cases, `patch` for
 the sources of releases 1.1 and 1.2, and the synthesis, layout,
 simulation and equivalence tools that `tools/README.rst` lists with their
 versions and steps. Everything that names those four tools lives in `tools/`.
@@ -290,7 +292,7 @@ versions and steps. Everything that names those four tools lives in `tools/`.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: lock, design, bench, coverage and mutants on the RTL of release 1.0, then lock, design and bench on the patched sources of releases 1.1 and 1.2 and of the 1 GHz grade |
-| `bash .ci/run` | Continuous integration: after a shared preparation step (`make ci-prepare`), side by side, the test command, the filter benches of releases 1.2 and 1.1 and the cases that fail the older filters, the bench of 1.2 failing on the RTL of 1.1, the ring copy and lone snoop cases, the grade's filter, write queue proof, storm copy and their cases, and the flow through placement of release 1.0 and of the grade with their own checks, equivalence and the early sign-off; then the documents |
+| `bash .ci/run` | Continuous integration: after a shared preparation step (`make ci-prepare`), side by side, the test command, the filter benches of releases 1.2 and 1.1 and the cases that fail the older filters, the bench of 1.2 failing on the RTL of 1.1, the ring copy and lone snoop cases, the grade's filter, write queue proof, storm copy, arbiter proof and their cases, and the flow through placement of release 1.0 and of the grade with their own checks, equivalence and the early sign-off; then the documents |
 | `make place` | Library set, synthesis, floorplan, power grid, scan, placement and placed timing in both modes |
 | `make ci-flow` | `make place` plus the floorplan and threshold checks, their bad cases, the early sign-off and equivalence |
 | `make signoff` | Rebuilds release 1.0, the ECOs of releases 1.1 and 1.2 and the 1 GHz grade to GDS, in that order, and runs the sign-off command and the own checks on each |
@@ -309,7 +311,7 @@ versions and steps. Everything that names those four tools lives in `tools/`.
 | `make grade-sources`, `make grade-test` | The sources of the 1 GHz grade in `build/grade/src/` (the patches of 1.1, 1.2 and `grade/`), and their lock, design and bench |
 | `make grade-place`, `make grade-ci-flow` | The grade's synthesis, floorplan in the die and pins of release 1.2, scan and placement, with placed slack by unit; then the floorplan and threshold checks, the early sign-off and equivalence |
 | `make grade-final`, `make grade-own-checks`, `make grade-handoff` | The grade's layout to GDS, its own checks (clock slew and skew, scan, reset, threshold mix, pins), and its hand-off views |
-| `make grade-filter-harness`, `make ring-round-case`, `make grade-arbiter-proof`, `make grade-write-queue-proof`, `make write-lookup-case`, `make update-behind-case` | The grade's filter bench, the ring round phase failing on the plan's first rule, the bounds of its arbiter, the proof of its write queue and its bad case, and mutant 24 failing the lone snoop's proof |
+| `make grade-filter-harness`, `make ring-round-case`, `make grade-arbiter-proof`, `make grade-arbiter-proof-case`, `make grade-write-queue-proof`, `make write-lookup-case`, `make update-behind-case` | The grade's filter bench, the ring round phase failing on the plan's first rule, the bounds of its arbiter (the ring bound by k-induction) and the ring bound failing on the plan's first rule, the proof of its write queue and its bad case, and mutant 24 failing the lone snoop's proof |
 | `make grade-storm`, `make grade-storm-case`, `make grade-storm-signoff` | The grade's copy of the snoop_storm run with the move's register write beside the walk's watch, at 1.0 ns on seeds 1 to 3 and judged against the grade's bench goals; the same copy on the RTL of release 1.1 (must fail); and a diagnostic run of the sign-off command's function checks with that copy, which signs nothing off |
 | `make grade-pins`, `make grade-picture` | Writes `grade/pins.txt` from the final DEF and hand-off LEF of release 1.2, and draws `doc/images/dap_1g_layout.png` |
 | `make filter-harness`, `make filter-harness-eco`, `make filter-harness-case`, `make walk-slot-case`, `make victim-walk-case` | The snoop filter alone under random traffic and directed phases: release 1.2 and 1.1 (must pass), release 1.0 (must fail), the dropped-slot assertion and the victim stream on release 1.1 (must fail) |
