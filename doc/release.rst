@@ -111,6 +111,15 @@ and dap (working build, the rebuilt releases)      SIGNOFF PASS dap_eco: 30 pass
                                                    hold +1.8 ps), failed also the record
                                                    check against the old recorded setup
                                                    slack (updated in c51a2d1); exit 2
+``make signoff`` in a fresh clone of 00560ed       SIGNOFF PASS dap (29), dap_eco (30);
+                                                   dap_1g OPEN with 25 passed, the record
+                                                   check among them; own checks pass. The
+                                                   sign-off of dap_eco2 was ended by the
+                                                   out-of-memory killer beside two release
+                                                   runs (exit 2); run again alone there:
+                                                   SIGNOFF PASS dap_eco2 (30)
+CI (``.ci/run``) on a clean clone of 535af42,      ci: 7 passed, 0 failed, in 1,036 s,
+with the grade's arbiter proof                     beside a fresh clone's make signoff
 CI (``.ci/run``) on a clean clone of c1398ac       ci: 8 passed, 0 failed, in 1,828 s, above
                                                    the aim of 20 minutes, with two other
                                                    runs on the machine

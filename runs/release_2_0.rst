@@ -197,3 +197,58 @@ empty. The release runs of 1.0, 1.1 and 1.2 were made in the working build
 (section 8), not in the fresh clone, whose databases are byte-identical to
 them. CI was not run again on the commits after c1398ac that change only
 documents and run records.
+
+10. Continuous integration side by side
+=======================================
+
+CI took 1,410 s on a clean clone of c9b7bb4, over its aim of 20 minutes,
+with its steps one after another. From commit db82863 a preparation step
+builds the library set, the cell models and the patched sources, and the
+other steps then run side by side with their output printed in order. The
+table gives the clean-clone runs with an empty home folder.
+
+=========  ============  ==========================================  =======
+Commit     Steps         Other runs on the machine                   Total
+=========  ============  ==========================================  =======
+c9b7bb4    8, in turn    none                                        1,410 s
+db82863    6, 4 beside   the storm copy's diagnostic sign-off run,   865 s
+           each other    first 7 minutes
+535af42    7, 5 beside   a fresh clone's make signoff, the arbiter   1,036 s
+           each other    proof of release 1.2
+=========  ============  ==========================================  =======
+
+At 535af42 the steps took 13 s (preparation), 1,002 s (the sign-off
+command on the sources of all four configurations), 651 s (benches and
+cases, with the grade's storm copy), 556 s (the grade's arbiter proof and
+its case), 609 s (the flow through placement), 624 s (the grade's flow
+through placement) and 16 s (documents). Every step passed.
+
+11. Fresh clone of 00560ed
+==========================
+
+``make signoff`` ran in a fresh clone of commit 00560ed, with an empty
+build folder, the lock beside it and an empty home folder. It rebuilt the
+four layouts with the final DEFs of the working build (sha256 5ea5d70550f4ec2c,
+6602e8437d924802, d8ee4034c3c1c07e and 7d56c53fe975aded). Two
+``signoff run --release`` runs of releases 1.0 and 1.1, started in the same
+clone while it signed off release 1.2, filled the machine's memory, and the
+kernel's out-of-memory killer ended both of them and the sign-off command
+of dap_eco2 inside ``make signoff``. Their remaining tool processes were
+ended by their process groups. ``make signoff`` went on and exited 2 on
+that failure alone. The sign-off of dap_eco2 and its own checks were then
+run again in the clone, alone, with the command that ``make signoff``
+uses::
+
+    SIGNOFF PASS dap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dap_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dap_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN dap_1g (not signed off): 25 passed; open: bench, coverage, mutants,
+    gatesim, goals; not applicable: antenna, rebuilt, levels, faults
+
+The record check of dap_1g passed, with the figures of commit c51a2d1. Every
+own check of the four configurations passed: the clock-path slew of release
+1.2 reads 57.3 ps at SS and that of the grade 51.7 ps, every scan chain
+shifts (11,531 and 12,080 flops), the grade's RVT share is 75.9% routed, and
+its 512 pins equal those of release 1.2's hand-off LEF. Both hand-offs were
+built with their LEF and SDC checks passing.
+

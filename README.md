@@ -90,13 +90,16 @@ and the sign-off limit of 50 ps). Releases 1.0,
 rebuilds in the working build gave final DEFs whose sha256 begin
 5ea5d70550f4ec2c, 6602e8437d924802 and d8ee4034c3c1c07e, those of commit
 2b843ea, and `signoff run --release` passed on all three again. In a fresh
-clone of commit 5645351 with an empty build folder and the lock beside it,
+clone of commit 00560ed with an empty build folder and the lock beside it,
 `make signoff` rebuilt all four layouts (the same four final DEFs as the
-working build), gave `SIGNOFF PASS` for dap (29), dap_eco (30) and dap_eco2
-(30) with every own check passing, and for dap_1g the same figures as the
-working build with the open items above and one more failure, the record
-check, because that commit still held the first layout's recorded setup
-slack (updated in c51a2d1). It exited 2 (run record `runs/release_2_0.rst`).
+working build) and gave `SIGNOFF PASS` for dap (29) and dap_eco (30) and
+`SIGNOFF OPEN dap_1g (not signed off): 25 passed; open: bench, coverage,
+mutants, gatesim, goals`, with the record check passing and every own check
+passing. Its sign-off of dap_eco2 was ended by the kernel's out-of-memory
+killer while two release runs shared the machine, so `make signoff` exited
+2; run again alone in that clone it gave `SIGNOFF PASS dap_eco2: 30
+passed` and its own checks passed (run record `runs/release_2_0.rst`,
+section 11).
 
 ## Targets and measured results
 
