@@ -215,6 +215,8 @@ db82863    6, 4 beside   the storm copy's diagnostic sign-off run,   865 s
            each other    first 7 minutes
 535af42    7, 5 beside   a fresh clone's make signoff, the arbiter   1,036 s
            each other    proof of release 1.2
+353def1    7, 5 beside   a release run of dap_eco2                   1,065 s
+           each other
 =========  ============  ==========================================  =======
 
 At 535af42 the steps took 13 s (preparation), 1,002 s (the sign-off
@@ -251,4 +253,9 @@ own check of the four configurations passed: the clock-path slew of release
 shifts (11,531 and 12,080 flops), the grade's RVT share is 75.9% routed, and
 its 512 pins equal those of release 1.2's hand-off LEF. Both hand-offs were
 built with their LEF and SDC checks passing.
+
+Afterwards ``signoff run --release`` ran in the same clone, one
+configuration at a time::
+
+    SIGNOFF PASS dap_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
