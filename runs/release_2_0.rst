@@ -258,4 +258,4 @@ Afterwards ``signoff run --release`` ran in the same clone, one
 configuration at a time::
 
     SIGNOFF PASS dap_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
+    SIGNOFF PASS dap_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
