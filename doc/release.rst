@@ -119,7 +119,8 @@ and dap (working build, the rebuilt releases)      SIGNOFF PASS dap_eco: 30 pass
                                                    runs (exit 2); run again alone there:
                                                    SIGNOFF PASS dap_eco2 (30)
 ``signoff run --release`` in that clone            SIGNOFF PASS dap_eco2: 30 passed,
-                                                   SIGNOFF PASS dap_eco: 30 passed
+                                                   SIGNOFF PASS dap_eco: 30 passed,
+                                                   SIGNOFF PASS dap: 29 passed
 CI (``.ci/run``) on a clean clone of 535af42,      ci: 7 passed, 0 failed, in 1,036 s,
 with the grade's arbiter proof                     beside a fresh clone's make signoff
 CI on a clean clone of 353def1                     ci: 7 passed, 0 failed, in 1,065 s

@@ -259,3 +259,4 @@ configuration at a time::
 
     SIGNOFF PASS dap_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS dap_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

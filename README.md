@@ -98,8 +98,9 @@ mutants, gatesim, goals`, with the record check passing and every own check
 passing. Its sign-off of dap_eco2 was ended by the kernel's out-of-memory
 killer while two release runs shared the machine, so `make signoff` exited
 2; run again alone in that clone it gave `SIGNOFF PASS dap_eco2: 30
-passed` and its own checks passed (run record `runs/release_2_0.rst`,
-section 11).
+passed` and its own checks passed, and `signoff run --release` there gave
+`SIGNOFF PASS` for dap_eco2 (30), dap_eco (30) and dap (29) (run record
+`runs/release_2_0.rst`, section 11).
 
 ## Targets and measured results
 
