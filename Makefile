@@ -1045,9 +1045,10 @@ lone-snoop-case: $(KIT)/kit.done $(ECO2_SRC)/patched $(SIM_DIR)/cells.v tests/fi
 	grep -q "NOT PROVED a lone snoop loses one slot at most, it fails" $(LONE_SNOOP_OUT)/proof/verdict.txt
 
 # ----------------------------------------------------------------------------
-# 1 GHz grade
+# Release 1.3 and the 1 GHz grade
 # ----------------------------------------------------------------------------
 
-# The work folders of the releases' ECOs link no grade folder, so the
-# grade's rules are read only where that folder is present.
+# The work folders of the releases' ECOs link neither folder, so these rules
+# are read only where the folder is present.
+include $(wildcard eco3/*.mk)
 include $(wildcard grade/*.mk)

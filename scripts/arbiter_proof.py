@@ -25,6 +25,7 @@ PROPERTIES = {
     "update": (1, "update_owed", "u_filter.update_owed"),
     "ring": (2, "ring wait in cycles", "ring_wait_cycles"),
     "lone": (3, None, None),
+    "write": (4, "write wait in cycles", "write_wait_cycles"),
 }
 
 # Signals that the proof leaves free. The S3 decisions go, so that the words
@@ -502,7 +503,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--harness", required=True)
     parser.add_argument("--lib", action="append", default=[])
-    parser.add_argument("--bound", action="append", default=[], help="walk=K, update=K or ring=K")
+    parser.add_argument("--bound", action="append", default=[], help="walk=K, update=K, ring=K or write=K")
     parser.add_argument("--lone", action="store_true")
     parser.add_argument("--walk-after-init", action="store_true")
     parser.add_argument("--budget", type=int, default=600)
@@ -530,7 +531,7 @@ def main():
     claims = []
     for item in args.bound:
         name, _, bound = item.partition("=")
-        limit = 256 if name == "ring" else 8
+        limit = 256 if name in ("ring", "write") else 8
         if name not in PROPERTIES or name == "lone" or not bound.isdigit() or not 0 < int(bound) < limit:
             log(f"arbiter_proof: FAIL bad bound '{item}'")
             return 2

@@ -54,6 +54,7 @@ module arbiter_harness
   localparam int PROPERTY_UPDATE = 1;
   localparam int PROPERTY_RING   = 2;
   localparam int PROPERTY_LONE   = 3;
+  localparam int PROPERTY_WRITE  = 4;
 
   // Proofs run without EXACT, so with the tracker counts free in their range
   // and ring accesses back to back, which covers more than the block does.
@@ -311,6 +312,24 @@ module arbiter_harness
   end
 
   // ---------------------------------------------------------------------------
+  // Write wait
+  // ---------------------------------------------------------------------------
+
+  // Cycles that the write at the head of the queue has waited for its slot
+  logic       write_presented;
+  logic [7:0] write_wait_cycles;
+
+  assign write_presented = (u_filter.wq_count != 3'd0) & init_done & ~core_reset;
+
+  always_ff @(posedge clk) begin
+    if (~write_presented | u_filter.grant_write) begin
+      write_wait_cycles <= 8'd0;
+    end else if (write_wait_cycles != 8'hff) begin
+      write_wait_cycles <= write_wait_cycles + 8'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Properties
   // ---------------------------------------------------------------------------
 
@@ -334,6 +353,14 @@ module arbiter_harness
     always_comb begin
       if (~core_reset) begin
         assert (~ring_presented | (ring_wait_cycles <= 8'(BOUND)));
+      end
+    end
+  end
+
+  if (PROPERTY == PROPERTY_WRITE) begin : g_write
+    always_comb begin
+      if (~core_reset) begin
+        assert (~write_presented | (write_wait_cycles <= 8'(BOUND)));
       end
     end
   end
