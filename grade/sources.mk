@@ -177,14 +177,15 @@ GRADE_INDUCTION  ?= 20
 .PHONY: grade-arbiter-proof grade-arbiter-proof-case
 
 # Each bound is proved, the lone snoop is never passed over, and the walk is
-# checked again with walks that start only after initialization. The ring
+# checked again with walks that start only after initialization. The write
+# bound is that of the first queued write outside SI. The ring
 # bound holds with the write queue's pointers and the filter's own wait
 # count asserted beside it, and k-induction over 20 cycles proves that
 # where the prover's engines give no answer within hours.
 grade-arbiter-proof: $(KIT)/kit.done $(GRADE_SRC)/patched scripts/arbiter_proof.py $(GRADE_HARNESS)
 	@status=0; \
 	$(GRADE_PROOF_RUN) --induction $(GRADE_INDUCTION) --bound ring=$(GRADE_RING_BOUND) --bound walk=6 \
-	    --bound update=6 --lone --out $(GRADE_PROOF)/all $(GRADE_FILTER_RTL) || status=1; \
+	    --bound update=6 --bound write=5 --lone --out $(GRADE_PROOF)/all $(GRADE_FILTER_RTL) || status=1; \
 	$(GRADE_PROOF_RUN) --bound walk=6 --walk-after-init \
 	    --out $(GRADE_PROOF)/walk_after_init $(GRADE_FILTER_RTL) || status=1; \
 	exit $$status
@@ -203,6 +204,23 @@ grade-arbiter-proof-case: $(KIT)/kit.done $(GRADE_SRC)/patched scripts/arbiter_p
 	    --out $(GRADE_PROOF)/case/proof $(addprefix $(GRADE_PROOF)/case/rtl/,$(FILTER_FILES)); \
 	    test $$? -eq 1
 	cat $(GRADE_PROOF)/case/proof/verdict.txt
+
+# Without the grade's due write (grade/rtl_write.patch) a queued write
+# waits for as long as a snoop wants every slot, so the write bound must
+# fail on the grade's sources without that patch.
+GRADE_WRITE_CASE := $(GRADE)/write_case
+
+.PHONY: grade-write-proof-case
+
+grade-write-proof-case: $(KIT)/kit.done $(GRADE_SRC)/patched scripts/arbiter_proof.py $(GRADE_HARNESS) grade/rtl_write.patch
+	@echo "grade-write-proof-case: the NOT PROVED lines below are expected"
+	rm -rf $(GRADE_WRITE_CASE) && mkdir -p $(GRADE_WRITE_CASE)/rtl
+	cp $(GRADE_FILTER_RTL) $(GRADE_WRITE_CASE)/rtl/
+	patch -d $(GRADE_WRITE_CASE) -p1 -R --no-backup-if-mismatch --quiet < grade/rtl_write.patch
+	! grep -q "write_due" $(GRADE_WRITE_CASE)/rtl/dap_snoop_filter.sv
+	$(GRADE_PROOF_RUN) --bound write=5 --out $(GRADE_WRITE_CASE)/proof \
+	    $(addprefix $(GRADE_WRITE_CASE)/rtl/,$(FILTER_FILES)); test $$? -eq 1
+	grep -q "NOT PROVED write wait in cycles <= 5, it fails" $(GRADE_WRITE_CASE)/proof/verdict.txt
 
 # Mutant 24 of the mutant run of release 1.2, the snoop term of
 # update_behind inverted, in copies of the filters of releases 1.2 and of
