@@ -103,6 +103,15 @@ files     = ["tests/bench/ring_copy_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+seed=1 +period_ns=1.0", "+seed=2 +period_ns=1.0"]
 
+# A snoop every cycle with one allocation, a move and a second read of the
+# allocated line. The walk must start, and the second read must be
+# forwarded, while the snoops go on.
+[[extra_bench]]
+top       = "write_wait_tb"
+files     = ["tests/bench/write_wait_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1 +period_ns=1.0", "+seed=2 +period_ns=1.0"]
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
