@@ -526,6 +526,7 @@ def finish(library, routed, patched, builder, reconnect, synth, new_ref, sources
 
 
 def main():
+    global PREFIX, NET_PREFIX
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--liberty", required=True, help="folder of the cells' Liberty")
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
@@ -537,7 +538,14 @@ def main():
     parser.add_argument("--report", required=True, help="gate-level change, as text")
     parser.add_argument("--netlist", help="patched netlist, for the equivalence check")
     parser.add_argument("--work", required=True, help="folder for the solver's and the check's files")
+    parser.add_argument("--prefix", default=PREFIX, help="prefix of the new cells, and with net_ of the new nets")
     arguments = parser.parse_args()
+
+    if not re.fullmatch(r"[a-z][a-z0-9]*_", arguments.prefix):
+        print(f"eco_points: FAIL bad prefix '{arguments.prefix}'")
+        return 1
+    PREFIX = arguments.prefix
+    NET_PREFIX = arguments.prefix + "net_"
 
     for path in (arguments.routed, arguments.synth, arguments.old_reference, arguments.new_reference,
                  arguments.points):
