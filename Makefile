@@ -205,7 +205,7 @@ ci-flow: place check-floorplan vt-report check-floorplan-case vt-report-case ear
 
 # Inputs that CI's steps share, built before they run side by side
 ci-prepare:
-	$(MAKE) kit $(SIM_DIR)/cells.v eco-sources eco2-sources grade-sources
+	$(MAKE) kit $(SIM_DIR)/cells.v eco-sources eco2-sources eco3-sources grade-sources
 
 # ----------------------------------------------------------------------------
 # Models and sign-off
@@ -214,13 +214,13 @@ ci-prepare:
 model:
 	$(MAKE) -C models
 
-# The whole sign-off run of release 1.0, of the ECOs of releases 1.1 and
-# 1.2 and of the 1 GHz grade, each followed by the project's own checks. The
-# grade's pin check reads the hand-off abstract of release 1.2, so both
+# The whole sign-off run of release 1.0, of the ECOs of releases 1.1 to 1.3
+# and of the 1 GHz grade, each followed by the project's own checks. The
+# grade's pin check reads the hand-off abstract of release 1.2, so the
 # hand-offs are built before the grade's own checks.
 # Every step runs even where one before it fails, and the target fails if
 # any did.
-signoff: final eco-final eco2-final grade-final
+signoff: final eco-final eco2-final eco3-final grade-final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -228,6 +228,8 @@ signoff: final eco-final eco2-final grade-final
 	$(MAKE) -k eco-own-checks || status=1; \
 	signoff run signoff/$(DESIGN)_eco2.toml || status=1; \
 	$(MAKE) -k eco2-own-checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco3.toml || status=1; \
+	$(MAKE) -k eco3-own-checks || status=1; \
 	signoff run signoff/$(DESIGN)_1g.toml || status=1; \
 	$(MAKE) -k handoff grade-own-checks || status=1; \
 	exit $$status
@@ -500,9 +502,10 @@ ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 # design and bench
 test:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-sources eco2-sources grade-sources
+	$(MAKE) eco-sources eco2-sources eco3-sources grade-sources
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench
 	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench
+	signoff run signoff/$(DESIGN)_eco3.toml --only lock,design,bench
 	signoff run signoff/$(DESIGN)_1g.toml --only lock,design,bench
 
 eco-sources: $(ECO_SRC)/patched
@@ -900,11 +903,12 @@ eco2-own-checks: $(ECO2_BUILD)/final.gds eco2-frozen-check eco2-frozen-case | $(
 	$(MAKE) -C $(ECO2_WORK) $(ECO_KEEP) -k clock-slew clock-skew scan-check reset-check eco-vt
 
 # The hand-off of release 1.2 is built from its database, in its work
-# folder, so its rule follows the settings of that folder. The grade's
-# hand-off follows in its own folder.
+# folder, so its rule follows the settings of that folder. The hand-offs of
+# release 1.3 and of the grade follow in their own folders.
 handoff: $(ECO2_BUILD)/final.gds | $(ECO2_WORK)/ready
 	$(STALE2_VIEWS)
 	$(MAKE) -C $(ECO2_WORK) $(ECO_KEEP) views
+	$(MAKE) eco3-handoff
 	$(MAKE) grade-handoff
 
 # ----------------------------------------------------------------------------

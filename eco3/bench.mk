@@ -57,3 +57,21 @@ write-wait-case: $(ECO2_SRC)/patched $(SIM_DIR)/cells.v $(WRITE_WAIT_BENCH)
 write-wait-grade: grade-sources $(SIM_DIR)/cells.v $(WRITE_WAIT_BENCH)
 	$(call write_wait_files,$(WRITE_WAIT_SIM)/grade,$(GRADE_SRC))
 	$(call write_wait_seeds,$(WRITE_WAIT_SIM)/grade,$(WRITE_WAIT_GRADE_PERIOD))
+
+# The due write taken out of the filter of release 1.3 (tests/cases/
+# write_due_off.sed). The bench must then fail on the filter's own
+# assertion of the write wait.
+WRITE_DUE_OFF := tests/cases/write_due_off.sed
+
+.PHONY: write-wait-assert-case
+
+write-wait-assert-case: eco3-sources $(SIM_DIR)/cells.v $(WRITE_WAIT_BENCH) $(WRITE_DUE_OFF)
+	@echo "write-wait-assert-case: the failed assertion below is expected"
+	rm -rf $(WRITE_WAIT_SIM)/assert && mkdir -p $(WRITE_WAIT_SIM)/assert/src
+	cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $(WRITE_WAIT_SIM)/assert/src/
+	sed -i -f $(WRITE_DUE_OFF) $(WRITE_WAIT_SIM)/assert/src/rtl/dap_snoop_filter.sv
+	grep -q "assign write_due      = 1'b0;" $(WRITE_WAIT_SIM)/assert/src/rtl/dap_snoop_filter.sv
+	$(call write_wait_files,$(WRITE_WAIT_SIM)/assert,$(WRITE_WAIT_SIM)/assert/src)
+	! $(call sim_run,$(WRITE_WAIT_SIM)/assert/files.f,write_wait_tb,1,$(WRITE_WAIT_SIM)/assert/sim.log,\
+	    $(SIM_FIRST_ERROR) +period_ns=$(WRITE_WAIT_PERIOD) +seed=1)
+	grep "a_write_wait" $(WRITE_WAIT_SIM)/assert/sim.log | head -3

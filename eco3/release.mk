@@ -47,7 +47,16 @@ $(ECO3_BUILD)/synth/$(DESIGN).v: $(ECO3_STAMPS)/synth.sha
 
 ARBITER_ECO3 := $(addprefix $(ECO3_SRC)/rtl/,$(FILTER_FILES))
 
-.PHONY: eco3-arbiter-proof eco3-arbiter-proof-case
+.PHONY: eco3-filter-harness eco3-arbiter-proof eco3-arbiter-proof-case
+
+# The filter bench's usual phases on the filter of release 1.3, whose
+# assertions now bound the wait of the head of the write queue too
+eco3-filter-harness: $(ECO3_SRC)/patched $(SIM_DIR)/cells.v tests/filter/filter_tb.sv
+	$(call filter_files,$(FILTER_SIM)/eco3,$(ECO3_SRC))
+	$(call sim_run,$(FILTER_SIM)/eco3/files.f,filter_tb,$(FILTER_SEED),$(FILTER_SIM)/eco3/sim.log,$(SIM_FIRST_ERROR) \
+	    +phases=$(FILTER_PHASES))
+	@grep "filter_tb:" $(FILTER_SIM)/eco3/sim.log
+	@grep "^FILTER PASS" $(FILTER_SIM)/eco3/sim.log
 
 # The bounds of release 1.2 again, and the wait of the write at the head of
 # the queue. Each bound is proved and the next smaller one refuted.
