@@ -49,12 +49,15 @@ set clock_max_skew     40
 # mean arrival at SS, within the 30 ps that port registers may stand from
 # it. That lead costs 26 ps of setup at SS and gives about 19 ps of hold at
 # FF, which saves one hold buffer of about 10 ps at FF and 20 ps at SS on
-# each capture path. A buffer that drives fewer than four of them gives
-# little lead at any size, so such registers join a larger group.
+# each capture path. A group of fewer than seven joins a larger one. A
+# buffer that drives one or two gives little lead at any size, and a group
+# of six under a leaf fed from another leaf found no feed between 0.6 ps and
+# the 28 ps cap, so its registers kept a full set of hold buffers and
+# missed setup at SS by 3.3 ps.
 set capture_lead_patterns $port_register_patterns
 set capture_lead          26
 set capture_lead_max      28
-set capture_lead_least    4
+set capture_lead_least    7
 set capture_lead_buffers  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
                            BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
                            BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
