@@ -46,6 +46,7 @@ module write_wait_tb;
   real ring_period_ns;
   int  seed;
   int  errors;
+  bit  second_done;
 
   logic         clk;
   logic         ring_clk;
@@ -626,9 +627,13 @@ module write_wait_tb;
       fail($sformatf("RDS of line %010h has outcome %0d, expected a forward", MOVED_LINE, result));
     end
     fork
-      run_move();
-      run_second_rds(shared_line);
-    join
+      begin
+        run_second_rds(shared_line);
+        second_done = 1'b1;
+      end
+    join_none
+    run_move();
+    wait (second_done);
 
     // storm end and drain
     @(negedge clk);
