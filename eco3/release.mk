@@ -70,13 +70,15 @@ eco3-arbiter-proof-case: $(KIT)/kit.done $(ECO2_SRC)/patched scripts/arbiter_pro
 # ----------------------------------------------------------------------------
 
 # Release 1.3 is laid out afresh from its own synthesis by the stage scripts
-# and settings of release 1.0, unchanged, in a work folder whose build/dap
-# is the release's. The floorplan script gives the die and pins of release
-# 1.0, which releases 1.1 and 1.2 kept, and the sign-off's frozen check
-# holds them to release 1.2. The work folder links no eco3/ or grade/, so
-# these rules are read only in the checkout itself.
+# of release 1.0, unchanged, in a work folder whose build/dap is the
+# release's. There flow/settings.tcl is the release's settings followed by
+# eco3/settings.tcl, which takes the die and pins of release 1.2 from the
+# grade's pin list, and the sign-off's frozen check holds them to release
+# 1.2. The work folder links no grade/*.mk or eco3/*.mk, so these rules are
+# read only in the checkout itself.
 ECO3_WORK  := $(ECO3)/work
-ECO3_LINKS := flow constraints tools scripts tests tb rtl models doc Makefile design.json
+ECO3_LINKS := constraints tools scripts tests tb rtl models doc Makefile design.json
+ECO3_FLOW  := $(filter-out flow/settings.tcl,$(wildcard flow/*.tcl flow/*.py))
 ECO3_KEEP  := -o build/$(DESIGN)/12_final.odb -o build/$(DESIGN)/final.gds
 ECO3_MAKE   = $(MAKE) -C $(ECO3_WORK) -o build/kit/kit.done RTL_DIR=$(abspath $(ECO3_SRC)/rtl) THREADS=$(THREADS) \
               PLACE_THREADS=$(PLACE_THREADS)
@@ -88,11 +90,21 @@ STALE3_VIEWS = find $(ECO3_BUILD)/views $(ECO3_BUILD)/handoff -type f ! -newer $
 
 .PHONY: eco3-work eco3-synth eco3-final eco3-own-checks eco3-handoff
 
+# Links are refreshed on every call, and the settings file is rewritten
+# only when its content changes.
 eco3-work: $(KIT)/kit.done
-	@mkdir -p $(ECO3_WORK)/build/stamps $(ECO3_BUILD)
+	@mkdir -p $(ECO3_WORK)/flow $(ECO3_WORK)/grade $(ECO3_WORK)/build/stamps $(ECO3_BUILD)
 	@for link in $(ECO3_LINKS); do ln -sfn $(CURDIR)/$$link $(ECO3_WORK)/$$link; done
+	@for file in $(ECO3_FLOW); do ln -sfn $(CURDIR)/$$file $(ECO3_WORK)/$$file; done
+	@ln -sfn $(CURDIR)/grade/pins.txt $(ECO3_WORK)/grade/pins.txt
 	@ln -sfn $(abspath $(KIT)) $(ECO3_WORK)/build/kit
 	@ln -sfn $(abspath $(ECO3_BUILD)) $(ECO3_WORK)/build/$(DESIGN)
+	@cat flow/settings.tcl eco3/settings.tcl > $(ECO3_WORK)/flow/settings.tcl.new
+	@if cmp -s $(ECO3_WORK)/flow/settings.tcl.new $(ECO3_WORK)/flow/settings.tcl; then \
+	    rm $(ECO3_WORK)/flow/settings.tcl.new; \
+	else \
+	    mv $(ECO3_WORK)/flow/settings.tcl.new $(ECO3_WORK)/flow/settings.tcl; \
+	fi
 
 eco3-synth: eco3-work eco3-sources
 	$(ECO3_MAKE) synth
