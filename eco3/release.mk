@@ -119,3 +119,11 @@ eco3-own-checks: eco3-final
 eco3-handoff: eco3-final
 	$(STALE3_VIEWS)
 	$(ECO3_MAKE) $(ECO3_KEEP) views
+
+# The README's small picture of the routed layout of release 1.3, committed
+# with this rule
+.PHONY: eco3-picture
+
+eco3-picture: eco3-final
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO3_BUILD)/final.def PNG=doc/images/dap_1_3_layout.png RESOLUTION=0.37 \
+	    openroad -no_init -exit flow/picture.tcl > $(ECO3_BUILD)/logs/picture_readme.log 2>&1
