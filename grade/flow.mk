@@ -37,7 +37,7 @@ GRADE_MAKE = $(MAKE) -C $(GRADE_WORK) $(GRADE_KEEP) RTL_DIR=$(GRADE_RTL_DIR) THR
 
 # Links are refreshed on every call, so a new stage script is seen at once.
 # The settings file is rewritten only when its content changes.
-grade-work:
+grade-work: $(KIT)/kit.done
 	@mkdir -p $(GRADE_WORK)/flow $(GRADE_WORK)/constraints $(GRADE_WORK)/grade $(GRADE_WORK)/build/stamps \
 	    $(GRADE_BUILD)
 	@for link in $(GRADE_LINKS); do ln -sfn $(CURDIR)/$$link $(GRADE_WORK)/$$link; done
