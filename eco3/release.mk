@@ -88,7 +88,7 @@ ECO3_MAKE   = $(MAKE) -C $(ECO3_WORK) -o build/kit/kit.done RTL_DIR=$(abspath $(
 STALE3_VIEWS = find $(ECO3_BUILD)/views $(ECO3_BUILD)/handoff -type f ! -newer $(ECO3_BUILD)/12_final.odb \
                -delete 2>/dev/null || true
 
-.PHONY: eco3-work eco3-synth eco3-final eco3-own-checks eco3-handoff
+.PHONY: eco3-work eco3-synth eco3-final eco3-own-checks eco3-handoff eco3-pin-check
 
 # Links are refreshed on every call, and the settings file is rewritten
 # only when its content changes.
@@ -112,13 +112,20 @@ eco3-synth: eco3-work eco3-sources
 eco3-final: eco3-synth
 	$(ECO3_MAKE) final
 
-eco3-own-checks: eco3-final
+# The pin check reads the hand-off abstracts of releases 1.2 and 1.3, so
+# the hand-off comes first.
+eco3-own-checks: eco3-handoff
 	$(STALE3_VIEWS)
 	$(ECO3_MAKE) $(ECO3_KEEP) -k clock-slew clock-skew scan-check reset-check vt-final
+	$(MAKE) eco3-pin-check
 
 eco3-handoff: eco3-final
 	$(STALE3_VIEWS)
 	$(ECO3_MAKE) $(ECO3_KEEP) views
+
+# The abstract of release 1.3 must carry the pins of release 1.2 exactly.
+eco3-pin-check: scripts/check_pins.py
+	$(PYTHON) scripts/check_pins.py $(ECO3_BUILD)/handoff/$(DESIGN).lef $(ECO2_BUILD)/handoff/$(DESIGN).lef $(DESIGN)
 
 # The README's small picture of the routed layout of release 1.3, committed
 # with this rule
