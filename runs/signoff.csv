@@ -26,19 +26,19 @@ dap_1g,bench_move_retries,64
 dap_1g,bench_retries_per_kcycle,0
 dap_1g,bench_snoop_latency_cycles,6
 dap_1g,bench_victims,0
-dap_1g,cell_area_um2,8789.99
+dap_1g,cell_area_um2,8767.1
 dap_1g,core_area_um2,26756.3
 dap_1g,die_area_um2,28269.8
 dap_1g,excepted_endpoints,1128
 dap_1g,exceptions,20
-dap_1g,hold_slack_ns,0.001785
+dap_1g,hold_slack_ns,0.001537
 dap_1g,max_delays_ns,16
 dap_1g,period_ns,1
-dap_1g,power_mw,74.2056
-dap_1g,setup_slack_ns,0.00459
-dap_1g,synth_cells,53100
-dap_1g,timed_endpoints,52566
-dap_1g,wire_length_um,511776
+dap_1g,power_mw,74.2811
+dap_1g,setup_slack_ns,0.006504
+dap_1g,synth_cells,52727
+dap_1g,timed_endpoints,52170
+dap_1g,wire_length_um,519369
 dap_eco,bench_lookups_per_kcycle,1000
 dap_eco,bench_move_cycles,1056
 dap_eco,bench_move_other_lookups_per_kcycle,905
@@ -84,3 +84,27 @@ dap_eco2,setup_slack_ns,0.026186
 dap_eco2,synth_cells,51209
 dap_eco2,timed_endpoints,49852
 dap_eco2,wire_length_um,592016
+dap_eco3,bench_lookups_per_kcycle,1000
+dap_eco3,bench_move_cycles,1120
+dap_eco3,bench_move_other_lookups_per_kcycle,911
+dap_eco3,bench_move_retries,68
+dap_eco3,bench_retries_per_kcycle,0
+dap_eco3,bench_ring_filter_wait_cycles,40
+dap_eco3,bench_snoop_latency_cycles,5
+dap_eco3,bench_update_slots_per_kslot_updates,125
+dap_eco3,bench_victims,0
+dap_eco3,bench_walk_slots_per_kslot,250
+dap_eco3,bench_walk_slots_per_kslot_updates,250
+dap_eco3,cell_area_um2,8281.66
+dap_eco3,core_area_um2,26756.3
+dap_eco3,die_area_um2,28269.8
+dap_eco3,excepted_endpoints,1128
+dap_eco3,exceptions,20
+dap_eco3,hold_slack_ns,0.00692
+dap_eco3,max_delays_ns,16.25
+dap_eco3,period_ns,1.25
+dap_eco3,power_mw,58.6522
+dap_eco3,setup_slack_ns,0.056314
+dap_eco3,synth_cells,50914
+dap_eco3,timed_endpoints,49986
+dap_eco3,wire_length_um,492735
