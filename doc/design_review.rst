@@ -857,6 +857,19 @@ RV-50  The ring wait bound of 14 cycles on the   Minor     Fixed in the grade's 
                                                            k-induction, which proves the property
                                                            over 20 cycles (11 is the least depth
                                                            that proves it).
+RV-51  A QUERY snoop every cycle, one RDS        Major     Fixed in release 1.3 and in the grade.    write_wait_tb (sign-off extra
+       forwarded and completed, then a move:               A queued write that has waited four       bench of dap_eco3 and dap_1g):
+       the walk never starts and a second RDS              slots is due and takes the next slot      the walk starts and the second
+       of the line is rejected RETRY for as                that no snoop without contention needs    RDS is forwarded, fails on
+       long as the snoops last. A queued write             (rule c), so the head of the queue        release 1.2 (make
+       got a slot only when the queue was full             waits at most five slots and a write is   write-wait-case). Proof runs:
+       or at rule h, after every waiting snoop,            performed within 24 slots (30 in the      write wait 5 proved, 4
+       and snoops that write nothing never fill            grade). Three new registers.              refuted, in releases 1.3 and
+       it. The allocation's entry stays live                                                         2.0; fails on release 1.2 and
+       until its write, and the walk's wait,                                                         on the grade without its due
+       the line match at R2, the snoops'                                                             write (make
+       conflict flag and the update place wait                                                       eco3-arbiter-proof-case,
+       with it. Releases 1.2 and 2.0.                                                                grade-write-proof-case).
 =====  ========================================  ========  ========================================  ==============================
 
 Worked traces

@@ -8,19 +8,21 @@ dap device-assignment partitioner: 1 GHz speed grade
 Design
 ======
 
-Release 2.0 is the function of release 1.2 at a core clock of 1.0 ns, laid
-out afresh in the outline and pins of release 1.2, so that it takes the
-same slot in the hub. The ring clock stays at 5.0 ns and scan shift at
+Release 2.0 is the function of release 1.3 at a core clock of 1.0 ns, laid
+out afresh in the outline and pins of releases 1.2 and 1.3, so that it
+takes the same slot in the hub. The ring clock stays at 5.0 ns and scan shift at
 10 ns. The port budgets stay in ns as the specification gives them, so the
 block keeps 250 ps less of every core cycle, and the snoop ports keep only
 150 ps inside the block (1.0 ns less the 810 ps budget and 40 ps of
 uncertainty).
 
-The grade's RTL is the RTL of release 1.2 with one patch of its own applied
-after the patches of releases 1.1 and 1.2. TRACKER_ENTRIES stays 80, every
-table, queue and rule of release 1.2 stays unless this document names it,
-and the testbench of release 1.2 is the grade's testbench, unchanged, run
-with a core period of 1.0 ns. The grade's sign-off configuration is dap_1g.
+The grade's RTL is the RTL of release 1.2 with two patches of its own
+applied after the patches of releases 1.1 and 1.2: the grade's pipeline
+(``grade/rtl.patch``) and the due write of release 1.3 in the grade's
+arbiter (``grade/rtl_write.patch``). TRACKER_ENTRIES stays 80, every table,
+queue and rule of release 1.3 stays unless this document names it, and the
+testbench of release 1.2 is the grade's testbench, unchanged, run with a
+core period of 1.0 ns, beside the write wait bench of release 1.3. The grade's sign-off configuration is dap_1g.
 
 Every pipeline stage that the grade adds is asked for by a timing report of
 release 1.2 or by a review row, and the reports of the grade's own placement
@@ -109,7 +111,7 @@ Credit pool for full rate at credit return L   L + 3           L + 4
 Ring access to a filter way, from grant to     2               3
 answer in the filter
 Ring access wait in the filter, from arrival   14              14
-Ring access to a filter way under load,        48              50
+Ring access to a filter way under load,        48              55
 answer bound (interface, section 7)
 =============================================  ==============  ==============
 
@@ -130,7 +132,7 @@ Edge  Event
 Slot rules
 ==========
 
-The order of the slot rules is that of release 1.2 (specification,
+The order of the slot rules is that of release 1.3 (specification,
 section 7). Only the write rule and what counts as in flight change.
 
 The write load is the number of queued writes, less a write that stands in
@@ -146,14 +148,19 @@ reserved no place is written back only while the queued writes, less one
 in SI, and the reads in SI and S1 that may write leave at least three
 places.
 
-A snoop meets no contention when no other snoop stands in SI, S1 or S2.
-Earned slots, a due ring access and the writes ahead of it yield to such a
-snoop as in release 1.2, and the forced write now does too, so the snoop
+A snoop meets no contention when no other snoop waits ahead of it in the
+snoop queue or stands in SI, S1 or S2. Earned slots, a due ring access and
+the writes ahead of it, and a due write, yield to such a snoop as in
+release 1.3, and the forced write now does too, so the snoop
 wins its slot at edge 1 and is answered at edge 6, unless a due ring access
 holds its set.
 
 A write issued to SI stays at the head of the queue until the macros have
-written it, and it is no longer offered for a slot. A read in S1 takes the
+written it, and it is no longer offered for a slot. A pending write is due
+once the first queued write outside SI has waited four slots, and it then
+takes a slot at (c) as in release 1.3, so that write waits at most five
+slots and a write is granted within 30 slots of its decision
+(specification, section 16). A read in S1 takes the
 words of every write still in the queue, this one included, by bypass, so a
 read granted one slot before a write of its set still sees that write.
 Reads and writes of one set therefore still take effect in slot order.
@@ -168,8 +175,9 @@ of back-invalidate entries counts a walk read or an allocation in SI as one
 in S1.
 
 The grade's proof run gives the bounds with these rules. The owed walk and
-update counts reach six and no more, as in release 1.2, and a snoop with no
-contention is taken at once. A ring access waits at most 14 cycles, and 14
+update counts reach six and no more, as in release 1.3, a snoop with no
+contention is taken at once, and the first queued write outside SI waits at
+most five slots, four being refuted. A ring access waits at most 14 cycles, and 14
 in the worst case, because a wait of 13 is refuted by a trace. The bound of
 14 is proved by k-induction over 20 cycles, with the write queue's pointers
 and load and the filter's own wait count asserted beside it, since the
@@ -178,13 +186,14 @@ cycles. The figures below take 14 cycles, 10 after the access is due, so a
 snoop held by a due access waits at most 10 slots and is answered within 16
 cycles.
 
-An idle ring access to a filter way is answered 35 cycles after its
-command at 1 GHz, against 28 at 800 MHz, because the ring's own stages take
-more core cycles. With the wait of 14 cycles, and the answer taken at a
-ring edge, an access under load is answered within 50 cycles. The bound of
-48 cycles of release 1.2 therefore does not hold in the worst case at
-1 GHz. The testbench's storm, whose limit is 48 cycles and stays so, gives
-45.
+An idle ring access to a filter way is answered within 40 cycles of its
+command at 1 GHz, against 32 at 800 MHz, at every phase of the two clocks
+(35 and 28 measured at one phase), because the ring's own stages take more
+core cycles. With the wait of 14 cycles, and the answer taken at a ring
+edge, an access under load is answered within 55 cycles at 1 GHz, which is
+the grade's bound. The bound of 48 cycles of releases 1.2 and 1.3 does not
+hold in the worst case at 1 GHz. The testbench's storm, whose limit is 48
+cycles and stays so, gives 45.
 
 Derived figures
 ===============
@@ -218,8 +227,8 @@ What stays
 The function at the ports is that of release 1.2 within the specification:
 one lookup per clock, an uncontended snoop within 6 cycles, the walk's one
 slot in four under a snoop every cycle with and without the update queues
-competing, the update queues' one slot in eight, the ring access bound of
-48 cycles, and the move. Formats, registers, outcomes and the order of
+competing, the update queues' one slot in eight, and the move. The ring
+access bound under load is 55 cycles at 1 GHz (section 3). Formats, registers, outcomes and the order of
 outputs at each port are unchanged. The outputs keep their values between
 transfers as in release 1.2, one cycle later on fab_req and rp_rej. Resets keep their
 length and effect, and a request in R4 or R5 at a core reset is abandoned

@@ -99,8 +99,8 @@ Skew bound of the builder      40 ps
 Slew aim at register pins      55 ps (limit 60 ps at every pin)
 =============================  ============================================
 
-The tree of clk has 195 leaf buffers, a depth of 7 and 904 copies of clock
-gates, and the builder estimated 256 to 280 ps of insertion at SS. The
+The tree of clk has 183 leaf buffers, a depth of 7 to 8 and 687 copies of
+clock gates, and the builder estimated 251 to 273 ps of insertion at SS. The
 release's tree, with RVT buffers down to BUFx4, 16-sink clusters and a
 25 ps bound, gave 354 to 373 ps for the same design.
 
@@ -112,19 +112,21 @@ capture registers under one leaf buffer a buffer of its own, fed from the
 net above the leaf or above its parent, and keeps the feed and LVT size
 that bring the group nearest 26 ps ahead of the mean arrival at SS, never
 more than 28 ps, inside the 30 ps that the targets allow port registers
-from it. A group of fewer than four registers joins the nearest larger
+from it. A group of fewer than seven registers joins the nearest larger
 one, and a size whose sink slew exceeds the tree's aim of 55 ps is passed
-over. The table gives the groups of the final layout, with the lead that
+over. With four as the least size, a group of six under a leaf fed from
+another leaf found no feed between 0.6 ps and the cap, kept a full set of
+hold buffers and missed setup at SS by 3.3 ps (run record
+grade_due_write). The table gives the groups of the final layout, with the lead that
 the clock tree stage estimated on placement wires and the size that the ECO
 stage left (see the snoop capture window below).
 
 =========================  =========  ============  ===========  ===========
 Clock buffer               Registers  Lead at SS    Size, tree   Size, final
 =========================  =========  ============  ===========  ===========
-clkbuf_leaf_149_clk_lead   16         26.4 ps       BUFx5        BUFx5
-clkbuf_leaf_151_clk_lead   14         22.6 ps       BUFx4        BUFx4
-clkbuf_leaf_154_clk_lead   21         25.9 ps       BUFx24       BUFx10
-clkbuf_leaf_153_clk_lead   4          25.9 ps       BUFx10       BUFx3
+clkbuf_leaf_135_clk_lead   17         26.8 ps       BUFx5        BUFx5
+clkbuf_leaf_133_clk_lead   14         22.7 ps       BUFx4        BUFx4
+clkbuf_leaf_152_clk_lead   24         26.7 ps       BUFx24       BUFx10
 =========================  =========  ============  ===========  ===========
 
 Threshold voltage plan
@@ -137,14 +139,14 @@ RVT and LVT delay cells are both about twice as slow at SS as at FF. The
 snoop capture registers (``u_snoop_port.in_data``, ``in_valid``) are
 SDFHx4_ASAP7_75t_L, whose hold time at FF is 5 to 7 ps below that of the
 smaller scan flops at equal setup, and repair may resize scan flops only
-to that master. The measured mix of the layout of commit 370533f
+to that master. The measured mix of the layout of commit 2dd1fb8
 (``make grade-own-checks``) is given below.
 
 ====================  ==========  ==========  ==========
 Netlist               RVT         LVT         RVT share
 ====================  ==========  ==========  ==========
-Synthesized           45,980      7,120       86.6%
-Routed (final DEF)    46,811      14,899      75.9%
+Synthesized           46,577      6,150       88.3%
+Routed (final DEF)    46,070      14,846      75.6%
 ====================  ==========  ==========  ==========
 
 Results
@@ -164,6 +166,9 @@ Sign-off run                -41.3      --         +21.3       +1.6
 Final sources, sign-off     -19.6      -618.5     +20.2       +3.0
 Capture lead, final timing  +0.8       0          +11.4       +3.3
 Capture lead, sign-off      +4.6       0          +13.9       +1.8
+Due write, sign-off         -3.3       -13        --          --
+Groups of seven, ECO stage  +5.0       0          +10.9       +3.1
+Groups of seven, sign-off   +6.5       0          +10.0       +1.5
 ==========================  =========  =========  ==========  ==========
 
 The sign-off row is the sign-off command's own timing of the layout of
@@ -184,6 +189,15 @@ layouts left an overflow of 1 track on one gcell edge, and detailed routing
 3 end-of-line markers at one M2 pin (u_ring_node.frame_kind[1]), which the
 ECO stage cleared by mirroring that flop in place and routing its nets
 again.
+
+The last three rows are the grade with the due write of release 1.3
+(``grade/rtl_write.patch``): its first layout, judged by the sign-off
+command's slack check, and the layout of commit 2dd1fb8, whose capture
+groups of fewer than seven registers join a larger group, by the flow's ECO
+stage and by a whole sign-off run in the working build (run record
+grade_due_write). That layout meets setup and hold at every corner and in
+both modes, with 6.5 ps of setup at SS, 1.5 ps of hold at FF and the
+capture registers 27.3 ps from the mean clock arrival.
 
 Snoop capture window
 ====================

@@ -455,29 +455,36 @@ Status  Name        Cause
 2       ERROR       Unknown register address or command, table code 3 or 8
                     to 15, or a write to a read-only register. Nothing is
                     written.
-3       CORE_RESET  The core is in reset. Nothing is done.
+3       CORE_RESET  The core is in reset, or was reset before the answer
+                    crossed back. A table write may have been done.
 ======  ==========  ==========================================================
 
-A command is answered after the times below, counted in clk cycles from the
-ring_clk edge that takes the command's last word to the one that takes the
-answer's header, as the testbench measured them (run snoop_storm). The
-ring's own hops come on top. A ring access to a filter
+A command is answered within the times below, counted in clk cycles from
+the ring_clk edge that takes the command's last word to the one that takes
+the answer's header, so each time is a whole number of ring_clk cycles. The
+testbench measured 24 and 28 cycles idle (run snoop_storm) at one phase of
+the two clocks. As the phase of the asynchronous clocks drifts, the
+crossings can add one ring_clk cycle, so the idle times below are bounds
+that hold at every phase. The ring's own hops come on top. A ring access to
+a filter
 way takes a filter slot (specification, section 7), which it may have to
 wait for, and the bound below holds under a snoop every cycle with the walk
-and both update queues running. It counts from the end of the filter's
-initialization, which takes 256 cycles after core reset.
+and both update queues running. It is the idle bound and the filter wait of
+at most 14 cycles, taken at the next ring_clk edge. It counts from the end
+of the filter's initialization, which takes 256 cycles after core reset.
 
 ======================================  ==========  ====================
 Command                                 Idle        Bound under load
 ======================================  ==========  ====================
-REG_READ                                24 cycles   ..
-TABLE_READ, TABLE_WRITE of a filter     28 cycles   48 cycles
+REG_READ                                28 cycles   ..
+TABLE_READ, TABLE_WRITE of a filter     32 cycles   48 cycles
 way (tables 4 to 7)
 ======================================  ==========  ====================
 
-The ring master must keep at most one command on the ring at a time. A frame
-whose header arrives while the node sends an answer is dropped whole, so that
-nodes further along the ring stay in step, and each of its words counts once
+The ring master must keep at most one command on the ring at a time. An
+answer starts only between passing frames, and a frame whose header the
+node samples at one of the five ring_clk edges that send the answer's words
+is dropped whole, so that nodes further along the ring stay in step, and each of its words counts once
 in CNT_DROPPED, also a word that arrives after the answer has ended. While the core is in reset, a command for this node is answered
 at once with CORE_RESET, and so is a command that was waiting for the core
 when the core reset began.
@@ -522,7 +529,9 @@ Two requests to one line
 
 A coherent request is busy on its line from the R3 edge that forwards it
 until its tracker entry is freed and, if it makes an update, until that
-update has been written. A back-invalidate is busy from its allocation to
+update has been written. The update's write is performed at most 27 cycles
+after its read is granted, however many snoops wait (specification, section
+16). A back-invalidate is busy from its allocation to
 its completion. A later request B sees an earlier request A when A is busy
 during the cycle after B's R2 edge, or when A was forwarded at the edge that
 moved B into R3. B also sees a back-invalidate allocated at the edge that
@@ -551,9 +560,9 @@ A snoop and a request on one line
 
 Requests never wait for snoops, and snoops never wait for requests, so
 snoop responses and forwarded requests are not ordered against each other. A
-snoop sets its conflict flag when, during S2, its line is busy in a coherent
-request entry or a back-invalidate entry or has a pending update in either
-queue, or when a back-invalidate of its line was allocated at the edge that
+snoop sets its conflict flag when, in the cycle after its S1 edge, its line
+is busy in a coherent request entry or a back-invalidate entry or has a
+pending update in either queue, or when a back-invalidate of its line was allocated at the edge that
 moved the snoop into S3. Its result is the filter's contents after every
 write decided ahead of it, so a pending update that has not reached S3 is
 not yet in the result. When the filter holds no valid way for the line but
@@ -606,10 +615,11 @@ Request of the moving device      Outcome
 ================================  ============================================
 Past R0 when the hold begins      Judged in the old domain. The move waits
                                   for it and its tracker entry.
-RD, WR, RDS or RDO during the     Held in order, up to 8, and replayed after
-hold                              the rewrite ahead of new requests, judged
+RD, WR, RDS, RDO or an opcode     Held in order, up to 8, and replayed after
+from 6 to 15 during the hold      the rewrite ahead of new requests, judged
                                   in the new domain (old domain after an
-                                  error). Beyond 8, RETRY.
+                                  error). Beyond 8, RETRY. An opcode from 6
+                                  to 15 is rejected BAD_OPCODE at replay.
 EVC or WB during the hold         Passes the hold, judged in the domain that
                                   the table holds at its R1 edge, which is
                                   the old domain before the rewrite.
@@ -727,10 +737,11 @@ of section 7 for the grade.
 ======================================  ==========  ====================
 Command                                 Idle        Bound under load
 ======================================  ==========  ====================
-REG_READ                                30 cycles   ..
-TABLE_READ, TABLE_WRITE of a filter     35 cycles   50 cycles
+REG_READ                                35 cycles   ..
+TABLE_READ, TABLE_WRITE of a filter     40 cycles   55 cycles
 way (tables 4 to 7)
 ======================================  ==========  ====================
 
-The bound under load is the idle time, the filter wait of at most 14 cycles
-and the wait for the next ring_clk edge.
+The idle times are bounds at every phase, as above. The bound under load
+is the idle bound, 40 cycles, and the filter wait of at most 14 cycles,
+taken at the next ring_clk edge.

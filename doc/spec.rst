@@ -145,6 +145,9 @@ R4     Fabric output register at the east edge, or reject register at the
        west edge.
 =====  ========================================================================
 
+A request sampled on rp_req at edge 0 that meets no stall is sampled on
+fab_req or rp_rej at edge 6, and at edge 7 in the grade.
+
 R3 stalls when no credit is available or a back-invalidate takes the
 egress in that cycle. A WB or EVC also stalls at R3 when no request entry or
 no release-queue place is free, and is never rejected RETRY. By rule F3 a
@@ -245,13 +248,14 @@ and initialization. The response register S4 also sits at the north edge.
 
 The filter has one slot a cycle. A slot either reads all four way macros of
 one set, or writes any of the ways of one set. A snoop contends when another
-snoop stands in S1 or S2, and meets no contention otherwise. Each cycle the
-slot goes to the first of the following that applies.
+snoop waits ahead of it in the snoop queue or stands in S1 or S2, and meets
+no contention otherwise. Each cycle the slot goes to the first of the
+following that applies.
 
 a. The initialization walk, after core reset.
 b. A write, when the write queue is full.
-c. A ring access to a way that is due, or a pending write ahead of it,
-   unless the waiting snoop meets no contention.
+c. A ring access to a way that is due or a pending write ahead of it, or a
+   pending write that is due, unless the waiting snoop meets no contention.
 d. A walk read, when the walk is owed two or more earned slots, unless the
    waiting snoop meets no contention.
 e. An update, when the update queues are owed two or more earned slots, on
@@ -289,6 +293,14 @@ emptied ahead of it by (c), and it takes the next slot that no snoop without
 contention needs. A snoop of that set waits for it, even one that meets no
 contention.
 
+A pending write is due once the write at the head of the queue has waited
+four slots, and it then takes the next slot that no snoop without contention
+needs. The head therefore waits at most five slots, and a write is performed
+within 24 slots of its decision (section 16), however many snoops wait. The
+walk's wait for queued allocations, the line match of an RDS or RDO, a
+snoop's conflict flag and the update places all end when a write is
+performed, so a stream of snoops holds none of them for longer.
+
 Release 1.1 kept one earned walk slot and an age that stopped at seven, so a
 walk held off by updates and forced writes could drop an earned slot, and it
 took 243 slots in 1,000 with the update queues competing (review finding
@@ -303,9 +315,9 @@ Stage  Work
 =====  ========================================================================
 S0     Snoop queue head at the north edge.
 S1     Slot choice and macro addresses. The macros read at the S1 edge.
-S2     SEC-DED correction of the four ways, registered. A snoop's line is
-       matched against busy coherent tracker entries and every pending
-       update.
+S2     SEC-DED correction of the four ways, registered. In the cycle after
+       its S1 edge, a snoop's line is matched against busy coherent tracker
+       entries and every pending update.
 S3     Tag compare, write bypass, decision and the resulting write and
        back-invalidates, registered. A snoop's line is also matched against
        the back-invalidate lines allocated at the previous edge.
@@ -356,8 +368,10 @@ writes, less a write in SI, plus the reads in SI, S1 and S2 that may write.
 A read that may write is granted only while the load is at most 3, except a
 snoop that meets no contention, which may take the fourth place. Rule (b)
 forces a write when the load is 5, or when it is 4 and no snoop without
-contention waits. A snoop meets no contention when no other snoop stands in
-SI, S1 or S2. A write stays at the head of the queue until the macros write
+contention waits. A snoop meets no contention when no other snoop waits
+ahead of it in the snoop queue or stands in SI, S1 or S2. A pending write is
+due once the first queued write outside SI has waited four slots, and takes
+a slot by (c) as above. A write stays at the head of the queue until the macros write
 it at the S1 edge, and it is offered for no second slot, so a read in S1
 takes it by bypass like any queued write. A corrected word of a read that
 reserved no place is written back only while the queued writes, less one
@@ -433,8 +447,10 @@ phase (interface, section 6):
 4. Walk the filter. The walk first waits until every allocation update
    queued before it has been written. It then reads sets 0 to 255 and frees
    every valid way of the old domain, each with a back-invalidate, holding
-   at most 12 back-invalidate entries. An uncorrectable way stops the move
-   with status error and goes to step 8 with the table entry unchanged.
+   at most 12 back-invalidate entries. A walk read that finds an
+   uncorrectable word still frees the set's other valid ways of the old
+   domain with their back-invalidates, and then stops the move with status
+   error and goes to step 8 with the table entry unchanged.
 5. Wait for the back-invalidates of the old domain. At the end of the walk
    a snapshot is taken of every busy back-invalidate entry of the old
    domain, whoever sent it, and the move waits until each of them has
@@ -709,8 +725,9 @@ falls.
 Snoop bound
 -----------
 
-A snoop meets no contention when no other snoop stands in S1 or S2 (section
-7). Its edges are then the following.
+A snoop meets no contention when no other snoop waits ahead of it in the
+snoop queue or stands in S1 or S2 (section 7). Its edges are then the
+following.
 
 ====  =========================================================================
 Edge  Event
@@ -723,9 +740,9 @@ Edge  Event
 5     Home agent samples the response
 ====  =========================================================================
 
-Earned slots, due ring accesses and the writes ahead of them take a snoop's
-slot only while a snoop stands in S1 or S2, so none of them takes the slot
-of a snoop with no contention. Such a snoop can lose its first slot only to
+Earned slots, due ring accesses and the writes ahead of them, and due
+writes, take a snoop's slot only while a snoop stands in S1 or S2, so none
+of them takes the slot of a snoop with no contention. Such a snoop can lose its first slot only to
 a forced write, when the write queue is full, and two forced writes never
 follow each other, because a write slot leaves S1 empty. A snoop with no
 contention is therefore answered at edge 5, or at edge 6 after a forced
@@ -760,16 +777,16 @@ Owed slots
 ----------
 
 A walk that is owed two or more earned slots is refused a slot only by a
-forced write, a due ring access or the writes ahead of it, a snoop with no
-contention, and back-invalidate room. Forced writes never follow each
+forced write, a due ring access or the writes ahead of it, a due write, a
+snoop with no contention, and back-invalidate room. Forced writes never follow each
 other, and a snoop with no contention is followed by two slots in which
 snoops contend, so while it has room and no ring access is due the walk
 takes at least one slot in every four cycles, as fast as it earns, and its
 count stays at three or below. A due ring access holds the slot for at most
-10 cycles (below), in which the walk earns up to three more. The filter
-bench saw the count reach four, also with ring accesses 40 cycles apart,
-the closest that the ring's frames allow, and five only with ring accesses
-back to back, which the ring cannot send.
+10 cycles (below), in which the walk earns up to three more, and a due
+write takes at most one slot in five. The filter bench saw the count reach
+five in its phase storm_updates, where due writes, forced writes and due
+ring accesses take slots in turn, and four in every other phase.
 
 Each count is three bits, and neither the walk nor the updates earn a slot
 while they are owed six. A count therefore cannot overflow and no earned
@@ -808,13 +825,37 @@ trace: two snoops of its set take slots before it is due, the second still
 stands in S1 when it becomes due, and then three snoops with no contention,
 whose writes refill the queue, go ahead of it. The assertion a_ring_wait
 checks the 14 cycles in every simulation, and the filter bench saw a
-grant after at most 12. The answer follows two cycles after the grant. A ring access that
+grant after at most 13. The answer follows two cycles after the grant. A ring access that
 arrives during initialization waits for its end, 256 cycles after core
 reset.
 
 A snoop with no contention whose set a due ring access holds waits for that
 access, at most 10 slots, and is then answered within its own 5 cycles, so
 within 15 cycles. The filter bench fails such a snoop above 15 cycles.
+
+Write bound
+-----------
+
+The write at the head of the write queue waits four slots before it is
+due. Until then it can be granted at (b), at (c) ahead of a due ring access,
+or at (h). Once it is due it takes the next slot at (c), unless a snoop with
+no contention needs that slot, and the slot after such a snoop is free of
+that exception, because the snoop then stands in S1. The head therefore
+waits at most five slots and is granted in the sixth. The proof run
+eco3-arbiter-proof (make eco3-arbiter-proof) proves the five slots and
+refutes four with a trace, and the assertion a_write_wait checks them in
+every simulation.
+
+A write decided at an S3 edge finds at most WRITE_QUEUE_DEPTH - 1 writes
+ahead of it, and each takes at most six slots at the head, so the write is
+performed within 24 slots of its decision. An update is thus written at
+most 27 cycles after its read is granted, and its line is busy, and its
+place held, no longer.
+
+In the 1 GHz grade the first queued write outside SI waits at most five
+slots as well (make grade-arbiter-proof). A write finds at most four
+pending writes ahead of it, so it is granted within 30 slots of its
+decision and written at the next edge.
 
 Move length
 -----------
@@ -833,13 +874,14 @@ Step                             Bound                   Worst        Typical
 1 Read the entry                 4                       4            4
 2 Pipeline drain                 6 plus credit stalls    6            2
 3 Tracker drain                  R + 3                   83           83
-4 Wait for queued allocations    8 per update, plus      212          2
+4 Wait for queued allocations    8 per update, 24 for    236          2
+                                 the last write, plus
                                  B + 4 for an entry
 4 Walk, slot bound               4 x 256                 1,024        1,024
 4 Walk, back-invalidate bound    12 per B + 11 cycles    7,826        182
 5, 6 Back-invalidates, drain     B + 4 + 6               90           25
 7 Rewrite                        5                       5            5
-Total                                                    about 8,200  about 1,140
+Total                                                    about 8,250  about 1,140
 ===============================  ======================  ===========  ===========
 
 The table port takes four cycles to read the entry (the grant, the macro
@@ -931,7 +973,7 @@ walk, a little under half of a typical move of about 1,140 cycles. The
 device's later requests, about 10 in a typical move, are rejected with
 reason retry and counted, and the other devices are not held. Holding a
 whole typical move would take about 18 headers, and a worst-case move of
-about 8,200 cycles about 130 headers, some 16,000 flops, more than the rest
+about 8,250 cycles about 130 headers, some 16,000 flops, more than the rest
 of the block's registers. A move under a snoop every cycle with few lines
 of the old domain is as long as a typical one (Move length, above), so the
 same figures hold for it. In release 1.0 such a move retried about 26 of
