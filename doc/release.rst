@@ -9,48 +9,50 @@ Release 2.0
 ===========
 
 Release 2.0 is the 1 GHz speed grade of the block: the function of release
-1.2 at a core clock of 1.0 ns, synthesized, placed and routed afresh in the
+1.3 at a core clock of 1.0 ns, synthesized, placed and routed afresh in the
 die and with the pins of release 1.2, so that it takes the same slot in the
 hub. Its sign-off configuration is dap_1g, whose limits are those of the
 block except the core period and the macros' power (7.5 and 5.0 mW, one
 access per cycle at 1 GHz). The ring clock stays at 5 ns and scan shift at
-10 ns. Releases 1.0, 1.1 and 1.2 stay as released and rebuild unchanged.
+10 ns.
 
-The RTL is that of release 1.2 with the grade's patch in ``grade/`` applied
-after the patches of releases 1.1 and 1.2 (grade document). The testbench
-of release 1.2 is the grade's testbench, unchanged, run at a core period of
-1.0 ns. The layout runs the stage scripts of release 1.0 in a work folder of
+The RTL is that of release 1.2 with the grade's patches in ``grade/``
+applied after the patches of releases 1.1 and 1.2: the pipeline of the
+grade document and the due write of release 1.3 in the grade's arbiter. The
+testbench of release 1.2 is the grade's testbench, unchanged, run at a core
+period of 1.0 ns, and the queued write bench of release 1.3 runs beside it
+in CI. The layout runs the stage scripts of release 1.0 in a work folder of
 its own with the grade's constraints and settings (grade layout document).
 
 Release 2.0 is not signed off. One item stays on the pending list, with
 what rests on it. The testbench's snoop_storm run fails its own set-up
 check at 1.0 ns ("the allocation queue was not full before the window") on
-the RTL of release 1.2 as on the grade's, and passes at 1.25 ns on both
-(RV-39, run record grade_rtl). The testbench is locked, so this run, the
-coverage and mutant runs that the sign-off command builds on it, the same
-run on the netlists, and the walk, update and ring figures that it measures
-stay open. The run watches for the walk's first back-invalidate only after
-the ring answer of the move's register write, about 80 ns, and at 1.0 ns
-the walk gets there first. A copy of the testbench with that write moved
-beside the watch passes at 1.0 ns with walk 250 and 250, updates 125 and
-ring wait 45 cycles, and in a diagnostic run of the sign-off command's
-function checks on that copy the bench, netlist runs, coverage (99.6% and
-98.9%) and mutants (27 of 30, 20 of 20) pass (commit 07bf9af). The lock is
-taken to misstate what can be met at 1.0 ns.
+the RTL of release 1.2 as on the grade's (RV-39, run record grade_rtl). The
+testbench is locked, so this run, the coverage and mutant runs that the
+sign-off command builds on it, the same run on the netlists, and the walk,
+update and ring figures that it measures stay open. The run watches for the
+walk's first back-invalidate only after the ring answer of the move's
+register write, about 80 ns, and at 1.0 ns the walk gets there first. A
+copy of the testbench with that write moved beside the watch passes at
+1.0 ns with walk 250 and 250, updates 125 and ring wait 45 cycles, and in a
+diagnostic run of the sign-off command's function checks on that copy the
+bench, netlist runs, coverage (99.6% and 98.6%) and mutants (27 of 30, 20 of
+20) pass (commit a07ff44). The lock is taken to misstate what can be met at
+1.0 ns.
 
-The layout meets 1.0 ns at every corner. The 55 snoop capture registers,
-which missed setup at SS by 19.6 ps in the first recorded layout, take their
-clock about 26 ps ahead of the tree, which saves one hold buffer on each
-capture path, and the ECO stage sizes the buffers on those paths where hold
-has surplus (run record grade_capture_lead). The margins are thin: 4.6 ps
-of setup at SS, 1.8 ps of hold at FF, and the capture registers 29.0 ps
-from the mean clock arrival, within the target of 30 ps (the sign-off
-command allows 50 ps).
+The layout meets 1.0 ns at every corner. The 55 snoop capture registers
+take their clock ahead of the tree, in groups of seven or more under one
+clock buffer, which saves one hold buffer on each capture path, and the ECO
+stage sizes the buffers on those paths where hold has surplus (run records
+grade_capture_lead and grade_due_write). The margins are thin: 6.5 ps of
+setup at SS, 1.5 ps of hold at FF, and the capture registers 27.3 ps from
+the mean clock arrival, within the target of 30 ps (the sign-off command
+allows 50 ps).
 
 Change
 ------
 
-The table lists what the grade changes against release 1.2.
+The table lists what the grade changes against release 1.3.
 
 ==================================  ==========================================================
 Part                                Change
@@ -61,95 +63,130 @@ Snoop port                          One capture register at the pins feeds the q
 Snoop filter                        Slot choice registered with the macros' set and enables
                                     (issue stage SI); five write places; a due ring access
                                     keeps its slot while its set's last write stands in SI
-                                    (RV-37); write queue reads bounded (RV-49)
+                                    (RV-37); write queue reads bounded (RV-49); the due write
+                                    counts the first queued write outside SI
 Egress and ingress                  Port registers for fab_req and rp_rej; 86 request entries,
                                     TRACKER_ENTRIES stays 80 (G-5, G-6)
 Latencies                           Snoop 6 cycles; a forward or reject one cycle later; a
-                                    ring access under load answered within 50 cycles
+                                    ring access under load answered within 55 cycles
 Constraints                         Core period 1000 ps in both modes' SDCs; crossing and
                                     reset bounds one core period
 Layout                              Die and pins of release 1.2 from ``grade/pins.txt``;
                                     LVT clock tree with 32-sink clusters; LVT hold cells;
-                                    SDFHx4 LVT snoop capture registers clocked 26 ps ahead
-                                    of the tree; hold repaired first, then the capture paths
-                                    sized for setup
+                                    SDFHx4 LVT snoop capture registers clocked about 26 ps
+                                    ahead of the tree in groups of seven or more; hold
+                                    repaired first, then the capture paths sized for setup
 Verification                        Filter bench and arbiter harness copies by patch, phase
-                                    ring_round, a proof of the write queue, and the ring copy
-                                    bench
+                                    ring_round, a proof of the write queue, the ring copy
+                                    bench, and the queued write bench at 1.0 ns
 ==================================  ==========================================================
 
 Sign-off
 --------
 
-The layout is that of commit 370533f, built in the working build. The
-table gives what was run on it. The first layout recorded for the grade
-(commit 0f7a940) missed setup at the snoop capture registers by 19.6 ps
-(run record release_2_0).
+The layout is that of commit 2dd1fb8, built in the working build. The
+table gives what was run on it. Earlier layouts and their runs are in the
+run records grade_capture_lead, release_2_0 and grade_due_write.
 
 =================================================  ==========================================
 Step                                               Result
 =================================================  ==========================================
 ``signoff run signoff/dap_1g.toml --record``       SIGNOFF OPEN dap_1g: 24 passed; open:
 (working build)                                    bench, coverage, mutants, gatesim, goals,
-                                                   each on the pending list; setup +4.6 ps
-                                                   (func, SS), hold +1.8 ps (FF), port
-                                                   registers 29.0 ps from the mean, IR
-                                                   2.79%, power 74.2 mW
-``make grade-own-checks`` (working build)          pass: clock slew 51.7 ps at SS, skew
-                                                   46.3 ps, 9 scan chains, reset, RVT 75.9%
+                                                   each on the pending list; setup +6.5 ps
+                                                   (func, SS), hold +1.5 ps (FF), port
+                                                   registers 27.3 ps from the mean, IR
+                                                   2.79%, power 74.3 mW
+``make grade-own-checks`` (working build)          pass: clock slew 55.0 ps at SS, skew
+                                                   47.5 ps, 9 scan chains, reset, RVT 75.6%
                                                    routed, 512 pins equal to release 1.2's
 ``make grade-handoff`` (working build)             every view built, LEF and SDC checks pass
-Releases 1.0, 1.1 and 1.2 rebuilt in the working   final DEFs equal to those of 2b843ea
-build with the flow of 370533f                     (sha256 5ea5d70550f4ec2c,
-                                                   6602e8437d924802, d8ee4034c3c1c07e)
-``signoff run --release`` of dap_eco2, dap_eco     SIGNOFF PASS dap_eco2: 30 passed,
-and dap (working build, the rebuilt releases)      SIGNOFF PASS dap_eco: 30 passed,
-                                                   SIGNOFF PASS dap: 29 passed
-``make signoff`` in a fresh clone of 5645351       SIGNOFF PASS dap (29), dap_eco (30),
-                                                   dap_eco2 (30), own checks pass; dap_1g
-                                                   as in the working build (setup +4.6 ps,
-                                                   hold +1.8 ps), failed also the record
-                                                   check against the old recorded setup
-                                                   slack (updated in c51a2d1); exit 2
-``make signoff`` in a fresh clone of 00560ed       SIGNOFF PASS dap (29), dap_eco (30);
-                                                   dap_1g OPEN with 25 passed, the record
-                                                   check among them; own checks pass. The
-                                                   sign-off of dap_eco2 was ended by the
-                                                   out-of-memory killer beside two release
-                                                   runs (exit 2); run again alone there:
-                                                   SIGNOFF PASS dap_eco2 (30)
-``signoff run --release`` in that clone            SIGNOFF PASS dap_eco2: 30 passed,
-                                                   SIGNOFF PASS dap_eco: 30 passed,
-                                                   SIGNOFF PASS dap: 29 passed
-CI (``.ci/run``) on a clean clone of 535af42,      ci: 7 passed, 0 failed, in 1,036 s,
-with the grade's arbiter proof                     beside a fresh clone's make signoff
-CI on a clean clone of 353def1                     ci: 7 passed, 0 failed, in 1,065 s
-CI (``.ci/run``) on a clean clone of c1398ac       ci: 8 passed, 0 failed, in 1,828 s, above
-                                                   the aim of 20 minutes, with two other
-                                                   runs on the machine
-CI (``.ci/run``) on a clean clone of db82863,      ci: 6 passed, 0 failed, in 865 s, with
-its steps side by side after a shared              the storm copy's diagnostic run on the
-preparation                                        machine for its first 7 minutes
-``make grade-storm`` (commit 07bf9af)              storm copy at 1.0 ns, seeds 1 to 3: pass,
+``make grade-storm`` (commit a07ff44)              storm copy at 1.0 ns, seeds 1 to 3: pass,
                                                    walk 250 and 250, updates 125, ring wait
-                                                   45; ``make grade-storm-case`` fails on
-                                                   release 1.1's RTL as it must
-``make grade-storm-signoff`` (commit 07bf9af,      bench 16 of 16, netlist runs 24 of 24,
-diagnostic, layout of 370533f)                     coverage 99.6% and 98.9%, mutants 27 of
+                                                   45
+``make grade-storm-signoff`` (commit a07ff44,      bench 16 of 16, netlist runs 24 of 24,
+diagnostic)                                        coverage 99.6% and 98.6%, mutants 27 of
                                                    30 and 20 of 20, bench goals met
+``make write-wait-grade``                          move done after 1,172 cycles, second RDS
+                                                   forwarded at its first try
+``make grade-arbiter-proof``                       write wait 5 proved, ring wait 14 by
+                                                   k-induction, owed counts 6, lone snoop
 =================================================  ==========================================
 
-Open
-----
+Release 1.3
+===========
 
-The pending list holds the grade's rows for the snoop_storm run and what
-rests on it (bench, coverage, mutants, netlist runs and four goals). The
-ring wait bound of 14 cycles in the filter, from which the interface's
-grade section derives the answer bound of 50 cycles, is proved by
-k-induction since commit 249e4fd (13 is refuted). The grade's timing margins are
-thin (above). ``signoff run --release`` cannot pass on dap_1g while the
-pending list holds rows.
+Release 1.3 is a functional ECO of release 1.2. Under a snoop in every
+cycle, release 1.2 gave a queued filter write a slot only when the write
+queue was full or at rule (h), after every waiting snoop, and snoops that
+write nothing never fill the queue. A move whose walk waited for a queued
+allocation then never started, and an RDS or RDO of a line whose update
+was queued was rejected RETRY for as long as the snoops lasted (RV-51).
+Release 1.3 makes the write at the head of the queue due once it has waited
+four slots, and a due write takes the next slot that no snoop without
+contention needs (specification, section 7, rule c). The head then waits
+at most five slots, and a write is performed within 24 slots of its
+decision (specification, section 16).
 
+The RTL and testbench of release 1.0 stay frozen at commit 4811baa and the
+patches of releases 1.1 and 1.2 stay as released. The change is the RTL
+patch in ``eco3/``, applied after them, with three new registers
+(write_age). The locked testbench is unchanged, and the queued write bench
+(``tests/bench/write_wait_tb.sv``) stands beside it. Release 1.3 is laid
+out afresh from its own synthesis by the stage scripts and settings of
+release 1.0, in the die and with the pins of release 1.2, which come from
+the grade's pin list, so that it takes the same slot in the hub. An ECO on
+the routed database of release 1.2 was tried first: its gate-level patch
+held, but its routing stopped at 105 markers around the slot arbiter (run
+record release_1_3). Its rules are kept in ``eco3/trial/eco.mk``, outside
+the build and CI. ``make`` still rebuilds releases 1.0, 1.1 and 1.2.
+
+Change
+------
+
+The table lists what release 1.3 changes.
+
+==================================  ==========================================================
+Part                                Change
+==================================  ==========================================================
+Slot arbiter                        The head of the write queue has an age of three bits; at
+                                    four slots it is due and is granted at rule (c) unless a
+                                    snoop without contention needs the slot
+Assertions (simulation only)        a_write_wait: the head waits at most five slots
+Bench                               write_wait_tb beside the testbench: a QUERY snoop every
+                                    cycle, one allocation, a move and a second RDS of an
+                                    allocated line
+Proof                               The write wait added to the arbiter's bounds (make
+                                    eco3-arbiter-proof), failing on release 1.2
+Layout                              A new layout by the stage scripts of release 1.0 in
+                                    the die and pins of release 1.2 (``eco3/settings.tcl``)
+==================================  ==========================================================
+
+Sign-off
+--------
+
+The layout is that of commit 12e1907, built in the working build. The
+table gives what was run on it.
+
+=================================================  ==========================================
+Step                                               Result
+=================================================  ==========================================
+``signoff run signoff/dap_eco3.toml --record``     SIGNOFF PASS dap_eco3: 29 passed; setup
+(working build)                                    +56.3 ps (func, SS), hold +6.9 ps (FF),
+                                                   IR 2.23%, power 58.7 mW, coverage 99.5%
+                                                   and 98.5%, mutants 28 of 30 and 20 of 20,
+                                                   frozen ports, pins, pin order and outline
+``signoff run signoff/dap_eco3.toml --release``    SIGNOFF PASS dap_eco3: 30 passed
+(working build)
+``make eco3-own-checks`` (working build)           pass: clock slew 53.1 ps at SS, skew
+                                                   46.6 ps, 9 scan chains of 11,534 flops,
+                                                   reset, RVT 93.2% routed, 512 pins equal to
+                                                   release 1.2's
+``make eco3-handoff`` (working build)              every view built, LEF and SDC checks pass
+``make write-wait``, ``make write-wait-case``      pass on release 1.3, fails on release 1.2
+``make eco3-arbiter-proof`` and its case           write wait 5 proved and 4 refuted; the
+                                                   bound fails on release 1.2
+=================================================  ==========================================
 
 Release 1.2
 ===========

@@ -71,6 +71,11 @@ grade_c5           grade 0f7a940     GDS         +2.9    0      +3.5   —      
 grade_c6           grade 0f7a940     GDS         +0.7    0      +3.9   —         0    —            flow
 grade_c7           grade 0f7a940     GDS         -0.0    0      +4.5   —         0    —            flow
 grade_lead         370533f           sign-off    +4.6    0      +1.8   —         0    59.5%        sign-off
+grade_write1       grade 8ba8832     sign-off    -3.3    -13    —      —         0    —            sign-off
+grade_write2       grade 2dd1fb8     sign-off    +6.5    0      +1.5   —         0    —            sign-off
+eco3_trial         1.3 RTL, 239701c  ECO         —       —      —      —         105  —            flow
+eco3_first         1.3 RTL, 4f40f0b  GDS         +69.3   0      +8.2   —         0    —            flow
+release_1_3        1.3 RTL, 12e1907  sign-off    +56.3   0      +6.9   —         0    57.6%        sign-off
 =================  ================  ==========  ======  =====  =====  ========  ===  ===========  =================
 
 The ECO runs start from the routed layout of the sign-off build. eco_pass is
@@ -113,6 +118,19 @@ and c3, whose layouts were dropped. Their slack is the flow's own final
 timing. grade_lead is the layout of trial c8 (c6 with the sink slew aim
 kept by both steps), built by ``make grade-final`` in the working build and
 signed off there with ``--record``.
+
+The eco3 runs and release_1_3 go with the run record release_1_3.
+eco3_trial is the ECO on the routed database of release 1.2, stopped in
+its functional stage with 105 routing markers left after three router
+calls. eco3_first is the first fresh layout of release 1.3, whose die and
+pins the release's floorplan placed anew, and release_1_3 the layout with
+the die and pins of release 1.2, signed off with ``--record``.
+
+The grade_write runs lay out the grade with the due queued write of
+release 1.3 and go with the run record grade_due_write. grade_write1 was
+judged by the sign-off command's slack check alone, and grade_write2, with
+capture groups of fewer than seven registers joined to a larger one, by a
+whole sign-off run in the working build.
 
 The RTL took bug fixes between the routed runs, each one rebuilt by the
 content stamps from synthesis on, so slack moves from run to run by more
@@ -163,6 +181,10 @@ The runs that decided something have records of their own:
   own checks and hand-off, and the rebuilds of releases 1.0, 1.1 and 1.2.
 - ``grade_signoff.rst``: the first sign-off run of the 1 GHz grade's layout,
   with its figures beside those of release 1.2.
+- ``release_1_3.rst``: release 1.3, the due queued write, the ECO tried on
+  release 1.2, the new layout and its sign-off.
+- ``grade_due_write.rst``: the 1 GHz grade laid out again with the due
+  queued write, the capture group that got no clock lead, and the fix.
 - ``grade_rtl.rst``: bench runs of the 1 GHz grade's sources, the cause of
   the snoop_storm set-up failure at 1.0 ns, the copy of that run with the
   move's register write beside the walk's watch and the function checks on
