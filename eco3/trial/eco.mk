@@ -5,14 +5,18 @@
 
 # Release 1.3 is laid out afresh (eco3/release.mk). These rules are the ECO
 # on the routed database of release 1.2 that was tried first, kept outside
-# the build and CI: no make target or CI step reads this file. Its
-# functional stage routed the patch to 105 markers after three calls and
-# did not close (run record release_1_3). It runs at commit @COMMIT@ with
+# the build and CI: no make target or CI step reads this file. They ran as
+# the eco3- rules of eco3/release.mk at commit 239701c, with the router's
+# further calls of flow/eco3_function.tcl added after it, and their
+# functional stage left 105 markers after three calls (run record
+# release_1_3). Here they carry the prefix eco3-trial-, write only to
+# build/eco3/trial/ and take the synthesis of the layout, so from commit
+# 4f40f0b on they would run with
 #
 #     make eco3-synth
 #     make -f Makefile -f eco3/trial/eco.mk eco3-trial-final
 #
-# and writes only to build/eco3/trial/, from the synthesis of the layout.
+# which has not been run under these names.
 ECO3_TRIAL        := $(ECO3)/trial
 ECO3_TRIAL_BUILD  := $(ECO3_TRIAL)/$(DESIGN)
 ECO3_TRIAL_STAMPS := $(ECO3_TRIAL)/stamps

@@ -31,8 +31,10 @@ testbench. Release 1.3 is laid out afresh from its own synthesis by the
 stage scripts and settings of release 1.0, in the die and with the pins of
 release 1.2 (run record `runs/release_1_3.rst`). An ECO on the routed
 database of release 1.2 was tried first and did not close its routing (105
-markers around the slot arbiter). Its rules stay in `eco3/trial/eco.mk`,
-outside the build and CI, and run at commit 4f40f0b as that file says.
+markers around the slot arbiter). Its rules ran at commit 239701c and
+stay, renamed, in `eco3/trial/eco.mk`, outside the build and CI. That file
+gives the commands that would run them from commit 4f40f0b on, which were
+not run under the new names.
 
 Release 1.3 is signed off. In the working build of commit 12e1907,
 `signoff run signoff/dap_eco3.toml --record` gave `SIGNOFF PASS dap_eco3:
