@@ -164,9 +164,11 @@ nine chains of 11,534 flops, reset, RVT 93.2% of routed instances, the LEF
 and SDC checks of the hand-off, and the 512 pins of the hand-off LEF equal
 to release 1.2's in name, direction, use, shape and order.
 
-7. Not run
-==========
+7. Protocol models
+==================
 
-``make model`` ran beside three sign-off runs: message_move passed,
+``make model`` first ran beside three sign-off runs: message_move passed,
 message_one_domain stopped at its time limit (291 s), and the other models
-did not run. The models hold neither the slot arbiter nor the write queue.
+did not run. Run again beside one sign-off run, every model passed
+(message_one_domain in 134 s, pipeline in 89 s). The models hold neither
+the slot arbiter nor the write queue, so they do not cover the change.

@@ -42,9 +42,9 @@ Release 1.3 is signed off. In the working build of commit 12e1907,
 wrote the figures of release 1.3 to `runs/signoff.csv`: setup +56.3 ps at
 SS, hold +6.9 ps at FF, IR drop 2.23%, coverage 99.5% of lines and 98.5% of
 branches, mutants 28 of 30 and 20 of 20, every bench goal met, and ports,
-pins, pin order and outline equal to release 1.2's. `signoff run signoff/dap_eco3.toml --release` in the same build gave
-`SIGNOFF PASS dap_eco3: 30 passed`. Its own
-checks pass: clock-path slew 53.1 ps at SS (limit 60), scan shift through
+pins, pin order and outline equal to release 1.2's. `signoff run
+signoff/dap_eco3.toml --release` in the same build gave `SIGNOFF PASS
+dap_eco3: 30 passed`. Its own checks pass: clock-path slew 53.1 ps at SS (limit 60), scan shift through
 all nine chains of 11,534 flops, reset, RVT 93.2% of routed instances, and
 the 512 pins of its hand-off LEF equal to release 1.2's.
 
@@ -68,8 +68,9 @@ build, `signoff run signoff/dap_1g.toml --record` on the layout of commit
 coverage, mutants, gatesim, goals; not applicable: antenna, rebuilt,
 levels, faults, record`, with every layout, timing and clock item passing
 and each open item on the pending list (`signoff/pending`) with its cause
-(run record `runs/grade_due_write.rst`). That run fails its own set-up check at 1.0 ns,
-on the RTL of release 1.2 as well (RV-39): the test watches for the walk's
+(run record `runs/grade_due_write.rst`). The locked testbench's snoop_storm
+run fails its own set-up check at 1.0 ns, on the RTL of release 1.2 as well
+(RV-39): the test watches for the walk's
 first back-invalidate only after the ring answer of the move's register
 write, about 80 ns, and at 1.0 ns the walk gets there first, so its
 allocations are queued late. A copy of the testbench with only that write
@@ -122,7 +123,7 @@ releases 1.2 and 1.1 are in run records `runs/release_1_2.rst` and
 | Coverage | 90% of lines and branches | not measured by sign-off at 1.0 ns (RV-39); 99.6% lines, 98.6% branches with the storm copy at 1.0 ns (diagnostic run) | 99.5% lines, 98.5% branches |
 | Mutants | 26 of 30, 14 of 20 in control | not measured by sign-off at 1.0 ns (RV-39); with the storm copy at 1.0 ns 27 of 30 (26 by the testbench alone), 20 of 20 (diagnostic run) | 28 of 30, 20 of 20 |
 | Scan shift through every chain | all 9 chains | pass, 9 chains, 12,083 flops (own check) | pass, 9 chains, 11,534 flops (own check) |
-| Protocol models | pass, each under five minutes | not run for the grade | fail: in a run of `make model` beside three sign-off runs message_move passed and message_one_domain hit its time limit (291 s), and the rest did not run; release 1.2: pass, 5 runs. The models hold neither the slot arbiter nor the write queue |
+| Protocol models | pass, each under five minutes | not run for the grade | pass, 5 runs (`make model` at commit 4f9bbdd, message_one_domain 134 s); a first run beside three sign-off runs hit the time limit of message_one_domain (291 s). The models hold neither the slot arbiter nor the write queue |
 
 Power at SS on the workload is 58.7 mW in release 1.3, 50.2 mW of it in the
 macros (59.3 mW in release 1.2). Release 2.0 takes 74.3 mW at 1 GHz, 62.5 mW
