@@ -113,10 +113,12 @@ eco3-final: eco3-synth
 	$(ECO3_MAKE) final
 
 # The pin check reads the hand-off abstracts of releases 1.2 and 1.3, so
-# the hand-off comes first.
-eco3-own-checks: eco3-handoff
+# both hand-offs come first.
+eco3-own-checks: eco3-handoff | $(ECO2_WORK)/ready
 	$(STALE3_VIEWS)
 	$(ECO3_MAKE) $(ECO3_KEEP) -k clock-slew clock-skew scan-check reset-check vt-final
+	$(STALE2_VIEWS)
+	$(MAKE) -C $(ECO2_WORK) $(ECO_KEEP) views
 	$(MAKE) eco3-pin-check
 
 eco3-handoff: eco3-final
