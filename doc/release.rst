@@ -186,6 +186,18 @@ Step                                               Result
 ``make write-wait``, ``make write-wait-case``      pass on release 1.3, fails on release 1.2
 ``make eco3-arbiter-proof`` and its case           write wait 5 proved and 4 refuted; the
                                                    bound fails on release 1.2
+Fresh clone of 0c59fa6, layouts rebuilt            final DEFs equal to the working build's
+                                                   for all five layouts
+``signoff run`` of each configuration there        SIGNOFF PASS dap (29), dap_eco (30),
+                                                   dap_eco2 (30); dap_1g OPEN (25 passed);
+                                                   dap_eco3 29 passed and the record check
+                                                   failed (no recorded row at that commit)
+``signoff run signoff/dap_eco3.toml`` in that      SIGNOFF PASS dap_eco3: 30 passed
+clone at d19bdc2
+Own checks in that clone                           pass; the pin check of release 1.3 passed
+                                                   once release 1.2's hand-off was built
+                                                   (d0fd6fb builds it first)
+CI (``.ci/run``) on a clean clone of d19bdc2       ci: 7 passed, 0 failed, in 868 s
 =================================================  ==========================================
 
 Release 1.2

@@ -172,3 +172,47 @@ message_one_domain stopped at its time limit (291 s), and the other models
 did not run. Run again beside one sign-off run, every model passed
 (message_one_domain in 134 s, pipeline in 89 s). The models hold neither
 the slot arbiter nor the write queue, so they do not cover the change.
+
+8. Fresh clone and continuous integration
+=========================================
+
+A fresh clone of commit 0c59fa6, with an empty build folder, an empty home
+folder and the lock beside it, rebuilt the five layouts with ``make -j3
+final eco-final eco2-final eco3-final grade-final`` in 2,582 s. Every final
+DEF equalled the working build's::
+
+    5ea5d70550f4ec2c  build/dap/final.def
+    6602e8437d924802  build/eco/dap/final.def
+    d8ee4034c3c1c07e  build/eco2/dap/final.def
+    6d4f00252431ae45  build/eco3/dap/final.def
+    9fce39e1dbae801b  build/grade/dap/final.def
+
+A first clone, of commit 63f6885, stopped at once: the parallel make
+started the grade's synthesis before the library set existed (LIB-001),
+which commit 0c59fa6 mended. The sign-off runs of the clone, one after
+another, gave::
+
+    SIGNOFF PASS dap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dap_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dap_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL dap_eco3 (not signed off): 29 passed; failed: record; ...
+        error run: runs/signoff.csv has no row for dap_eco3: run once with --record, and commit it
+    SIGNOFF OPEN dap_1g (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, goals; ...
+
+The record of release 1.3 was committed after that clone (commit
+db4d34f). With the clone brought to commit d19bdc2, its run gave
+``SIGNOFF PASS dap_eco3: 30 passed``, with the figures equal to the
+recorded ones. The own checks of releases 1.0, 1.1, 1.2 and of the grade,
+with the hand-off, passed. Those of release 1.3 passed but for its pin
+check, which ran before release 1.2's hand-off existed::
+
+    FAIL  [Errno 2] No such file or directory: 'build/eco2/dap/handoff/dap.lef'
+
+Commit d0fd6fb builds release 1.2's hand-off in the own checks of release
+1.3, and with that LEF removed from the clone they passed, the 512 pins
+equal. These steps are those of ``make signoff``, but they were run side by
+side and by hand, not by that target.
+
+CI (``.ci/run``) on clean clones with an empty home folder gave ``ci: 7
+passed, 0 failed`` in 889 s on commit 5b97651 and in 868 s on commit
+d19bdc2, each beside the fresh clone's runs.

@@ -76,6 +76,7 @@ grade_write2       grade 2dd1fb8     sign-off    +6.5    0      +1.5   —      
 eco3_trial         1.3 RTL, 239701c  ECO         —       —      —      —         105  —            flow
 eco3_first         1.3 RTL, 4f40f0b  GDS         +69.3   0      +8.2   —         0    —            flow
 release_1_3        1.3 RTL, 12e1907  sign-off    +56.3   0      +6.9   —         0    57.6%        sign-off
+clone_1_3          1.3 RTL, d19bdc2  sign-off    +56.3   0      +6.9   —         0    57.6%        sign-off
 =================  ================  ==========  ======  =====  =====  ========  ===  ===========  =================
 
 The ECO runs start from the routed layout of the sign-off build. eco_pass is
@@ -124,7 +125,8 @@ eco3_trial is the ECO on the routed database of release 1.2, stopped in
 its functional stage with 105 routing markers left after three router
 calls. eco3_first is the first fresh layout of release 1.3, whose die and
 pins the release's floorplan placed anew, and release_1_3 the layout with
-the die and pins of release 1.2, signed off with ``--record``.
+the die and pins of release 1.2, signed off with ``--record``. clone_1_3
+is the same layout rebuilt in a fresh clone and signed off there.
 
 The grade_write runs lay out the grade with the due queued write of
 release 1.3 and go with the run record grade_due_write. grade_write1 was

@@ -48,10 +48,25 @@ dap_eco3: 30 passed`. Its own checks pass: clock-path slew 53.1 ps at SS (limit 
 all nine chains of 11,534 flops, reset, RVT 93.2% of routed instances, and
 the 512 pins of its hand-off LEF equal to release 1.2's.
 
-Releases 1.0, 1.1 and 1.2 stay as released. In a working build of commit
-2b5efab with an empty build folder, `make eco2-final` rebuilt them with
-final DEFs whose sha256 begin 5ea5d70550f4ec2c, 6602e8437d924802 and
-d8ee4034c3c1c07e, those recorded for them.
+Releases 1.0, 1.1 and 1.2 stay as released. In a fresh clone of commit
+0c59fa6 with an empty build folder and an empty home folder, and the lock
+beside it, `make -j3 final eco-final eco2-final eco3-final grade-final`
+rebuilt all five layouts in 2,582 s with the final DEFs of the working build
+(sha256 5ea5d70550f4ec2c, 6602e8437d924802 and d8ee4034c3c1c07e for releases
+1.0 to 1.2, those recorded for them, 6d4f00252431ae45 for release 1.3 and
+9fce39e1dbae801b for the grade). The sign-off runs there, one after another,
+gave `SIGNOFF PASS dap: 29 passed`, `SIGNOFF PASS dap_eco: 30 passed`,
+`SIGNOFF PASS dap_eco2: 30 passed` and `SIGNOFF OPEN dap_1g (not signed
+off): 25 passed; open: bench, coverage, mutants, gatesim, goals`. Its
+dap_eco3 run failed only the record check, because that commit held no
+recorded row of release 1.3 yet; run again in the same clone at commit
+d19bdc2 it gave `SIGNOFF PASS dap_eco3: 30 passed`. Every own check passed
+there, except the pin check of release 1.3, which ran before release 1.2's
+hand-off existed. Commit d0fd6fb builds that hand-off first, and its own
+checks then passed in the clone with release 1.2's LEF removed. These steps
+are those of `make signoff`, run side by side and by hand rather than by
+that target. CI (`.ci/run`) on a clean clone of commit d19bdc2 with an empty
+home folder gave `ci: 7 passed, 0 failed` in 868 s.
 
 Release 2.0 (`doc/release.rst`) is the 1 GHz speed grade: the function of
 release 1.3 at a 1.0 ns core clock, synthesized, placed and routed afresh
