@@ -246,8 +246,9 @@ reasoning, and are not hidden by any figure above.
   are retried. The bench's move phases are seen through 64-cycle polls.
 - The move's drain waits for every RD, WR, RDS and RDO entry busy at its start,
   of any device, so a fabric that holds one completion holds the move.
-- The tree builder's 788 copies of clock gates are LVT and give most of the
-  LVT leakage at SS (threshold voltage report). Copies in RVT were not tried.
+- In release 1.2 the tree builder's 788 copies of clock gates are LVT and
+  give most of the LVT leakage at SS (threshold voltage report, which was
+  not redone for release 1.3). Copies in RVT were not tried.
 - The snoop compare against a back-invalidate allocated at the previous edge
   is tested by a sweep of snoop arrivals around an eviction. The DR-16 check
   was never seen to fail.
