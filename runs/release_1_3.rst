@@ -215,4 +215,5 @@ side and by hand, not by that target.
 
 CI (``.ci/run``) on clean clones with an empty home folder gave ``ci: 7
 passed, 0 failed`` in 889 s on commit 5b97651 and in 868 s on commit
-d19bdc2, each beside the fresh clone's runs.
+d19bdc2, each beside the fresh clone's runs, and in 651 s on commit 5b54f9e
+with the machine otherwise idle.
