@@ -96,7 +96,7 @@ The table gives the latencies that change. Cycles are core cycles, counted
 at the ports as in the interface specification.
 
 =============================================  ==============  ==============
-Item                                           Release 1.2     Grade
+Item                                           Release 1.3     Grade
 =============================================  ==============  ==============
 Snoop, no contention, snoop sampled to         5               6
 response sampled by the home agent
@@ -104,8 +104,8 @@ Snoop, no contention, worst case (bound 6)     6 (one slot     6 (no slot
                                                lost to a       lost)
                                                forced write)
 Snoop of the set of a due ring access          15              16
-Request sampled on rp_req to its forward or    as release 1.2  one cycle
-reject sampled on fab_req or rp_rej                            more
+Request sampled on rp_req to its forward or    6               7
+reject sampled on fab_req or rp_rej
 Entries for full rate at round trip R          R + 3           R + 4
 Credit pool for full rate at credit return L   L + 3           L + 4
 Ring access to a filter way, from grant to     2               3
@@ -203,7 +203,7 @@ every filter operation by one cycle. The figures of the specification,
 section 16, that change are given below for R = B = 80 cycles.
 
 ===========================================  ==============  ==============
-Figure                                       Release 1.2     Grade
+Figure                                       Release 1.3     Grade
 ===========================================  ==============  ==============
 Back-invalidate entry held                   B + 4           B + 5
 Back-invalidates carried by 16 entries       one in 5.25     one in 5.3
@@ -224,13 +224,13 @@ four cycles a set, about 1,140 cycles, which is 1.14 us at 1 GHz.
 What stays
 ==========
 
-The function at the ports is that of release 1.2 within the specification:
+The function at the ports is that of release 1.3 within the specification:
 one lookup per clock, an uncontended snoop within 6 cycles, the walk's one
 slot in four under a snoop every cycle with and without the update queues
 competing, the update queues' one slot in eight, and the move. The ring
 access bound under load is 55 cycles at 1 GHz (section 3). Formats, registers, outcomes and the order of
 outputs at each port are unchanged. The outputs keep their values between
-transfers as in release 1.2, one cycle later on fab_req and rp_rej. Resets keep their
+transfers as in release 1.3, one cycle later on fab_req and rp_rej. Resets keep their
 length and effect, and a request in R4 or R5 at a core reset is abandoned
 with the rest of the core, as the fabric resets with it.
 

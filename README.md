@@ -207,17 +207,17 @@ reasoning, and are not hidden by any figure above.
 
 - The fakeram macros have typical timing views only, so slacks that end at a
   macro, macro power, leakage and IR drop are estimates.
-- The ECO is as large as the logic that changes, not smaller than that of
-  release 1.1: the routed netlist built the slot's line, set and way enables
+- Release 1.2: the ECO is as large as the logic that changes, not smaller
+  than that of release 1.1: the routed netlist built the slot's line, set and way enables
   and the queues' read from the old arbiter's terms, not from the grant nets,
   so 115 ends are rebuilt with their queue reads (run record eco2_function).
-- The new logic is deep (the slot grants feed the owed counts and the walk's
-  state), and setup was closed by swapping the cells of the near-critical
+- Release 1.2: the new logic is deep (the slot grants feed the owed counts
+  and the walk's state), and setup was closed by swapping the cells of the near-critical
   paths to LVT after routing, picked on global-route estimates since the
   stage does not read its extraction back there (run record
   eco2_function).
-- The clock-path slew was closed by one size up of the S2 clock gate and
-  LVT twins of three clock drivers, after the ECO's routing had lengthened
+- Release 1.2: the clock-path slew was closed by one size up of the S2
+  clock gate and LVT twins of three clock drivers, after the ECO's routing had lengthened
   their nets; the worst pin reads 57.3 ps at SS, 2.7 ps under the limit,
   behind a driver with no LVT twin left. The router still moves release
   nets beside the ECO's wires (1,254 and 982 in the two timing ECO rounds),
@@ -313,7 +313,7 @@ versions and steps. Everything that names those four tools lives in `tools/`.
 | `bash .ci/run` | Continuous integration: after a shared preparation step (`make ci-prepare`), side by side, the test command, the filter benches of releases 1.3, 1.2 and 1.1 and the cases that fail the older filters, the bench of 1.2 failing on the RTL of 1.1, the ring copy and lone snoop cases, the queued write bench on releases 1.3 and 2.0 and its cases, the grade's filter, write queue proof and storm copy, the arbiter proofs of release 1.3 and of the grade and their cases, and the flow through placement of release 1.0 and of the grade with their own checks, equivalence and the early sign-off; then the documents |
 | `make place` | Library set, synthesis, floorplan, power grid, scan, placement and placed timing in both modes |
 | `make ci-flow` | `make place` plus the floorplan and threshold checks, their bad cases, the early sign-off and equivalence |
-| `make signoff` | Rebuilds release 1.0, the ECOs of releases 1.1, 1.2 and 1.3 and the 1 GHz grade to GDS, in that order, and runs the sign-off command and the own checks on each |
+| `make signoff` | Rebuilds release 1.0, the ECOs of releases 1.1 and 1.2, release 1.3 (laid out afresh) and the 1 GHz grade to GDS, in that order, and runs the sign-off command and the own checks on each |
 | `make final` | Release 1.0: layout through detailed routing, the ECO stage, fill and the GDS |
 | `make eco-sources`, `make eco-synth` | The patched sources of release 1.1 in `build/eco/src/`, and their synthesis |
 | `make eco-patch` | The gate-level change, proved equal to the synthesis of the patched RTL |
