@@ -216,4 +216,8 @@ side and by hand, not by that target.
 CI (``.ci/run``) on clean clones with an empty home folder gave ``ci: 7
 passed, 0 failed`` in 889 s on commit 5b97651 and in 868 s on commit
 d19bdc2, each beside the fresh clone's runs, and in 651 s on commit 5b54f9e
-with the machine otherwise idle.
+with the machine otherwise idle. On commit 330f24a, which changes documents only
+(the grade document's release 1.3 columns and the README's weaknesses of
+release 1.2's ECO), it gave ``ci: 7 passed, 0 failed`` in about 12 minutes
+on an idle machine (prepare 10 s, rtl-signoff 675 s, benches 282 s,
+grade-proof 623 s, flow 246 s, grade-flow 254 s, docs 17 s).

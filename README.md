@@ -67,8 +67,9 @@ checks then passed in the clone with release 1.2's LEF removed. These steps
 are those of `make signoff`, run side by side and by hand rather than by
 that target. CI (`.ci/run`) on clean clones with an empty home folder gave
 `ci: 7 passed, 0 failed` in 868 s on commit d19bdc2 and in 651 s on commit
-5b54f9e, the machine otherwise idle. The commits after 5b54f9e change
-documents and run records only.
+5b54f9e, the machine otherwise idle, and in about 12 minutes on commit
+330f24a (longest step rtl-signoff, 675 s). The commits after 5b54f9e
+change documents and run records only.
 
 Release 2.0 (`doc/release.rst`) is the 1 GHz speed grade: the function of
 release 1.3 at a 1.0 ns core clock, synthesized, placed and routed afresh
